@@ -1,0 +1,149 @@
+Cashel-MRL design review
+========================
+
+The plan was reviewed before design work by engineers who had no part in it,
+working from the requirements and the plan alone. Each finding below is a
+failing case that they could show. A second reading of the plan added the two
+cases at the end. The last column names the test or run that covers each
+finding and says whether it has run.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A (*,G) rule marks every source root entry. A lookup that descends
+       from a marked root entry into an unmarked level-1 child never reads the
+       root's header, so the vector SRAMs are gated off and the rule misses.
+       A /4 or /8 group rule under a host group fails the same way.
+     - high
+     - Only marked root entries have a header. Their level-1 children start
+       at base + 1 + rank and are all written marked, with the root's vector
+       unless they have their own.
+     - bench run ``test=fallback`` (case ``fallback``) and the model's
+       fallback tests; not yet run on the RTL
+   * - R2
+     - A register-port reset while write W1 is in the pipeline lets W1's late
+       completion acknowledge W2, which was never done. A core reset while
+       ``reg_ack`` is high replays the request with whatever the requester
+       shows by then.
+     - high
+     - Completion state lives on the ``reg_clk`` side, ``reg_ack`` is held
+       until ``reg_req`` falls, the core's busy level (synchronizer reset
+       value 1) gates new requests, the core never acknowledges a withdrawn
+       request, and the command is held in ``reg_clk`` registers.
+     - bench runs ``test=reg_reset`` and ``test=core_reset``; not yet run
+   * - R3
+     - 52% utilization does not fit seven 16.72 um macro columns with 9 um
+       channels and the cell estimate; the first outline gives 38 to 43%.
+     - high
+     - The outline is set from the first synthesis count and placed area,
+       with pin channels near 5 um, facing pairs and back-to-back columns.
+       A trial placement and global route decide pin access.
+     - the floorplan checker in CI and the trial global route in runs/;
+       not yet run
+   * - R4
+     - A root write from the write register collides with the next lookup's
+       root read, because the write register loads on the root's only free
+       edge.
+     - medium
+     - The command travels one slot ahead of its empty slot, so every SRAM
+       write, roots included, comes from the write register.
+     - bench run ``test=root_write``; not yet run
+   * - R5
+     - A write to an absent memory code gets no ``wr_ack`` and hangs the
+       port. A write to row 128 of a 128-row level loses bit 7 and overwrites
+       a live node.
+     - medium
+     - The addressed slice acknowledges every write at a fixed stage and
+       ignores absent memories and rows. The top answers its own register
+       addresses.
+     - bench run ``test=absent``; not yet run
+   * - R6
+     - ``req_ready`` from a flop cleared at the next edge lets the parser hand
+       over a request in the cycle in which the core reset falls.
+     - medium
+     - ``req_ready`` and ``reg_ack`` are ANDed with the asynchronously
+       cleared synchronizer output. The specification states the remaining
+       window.
+     - bench run ``test=core_reset``; not yet run
+   * - R7
+     - ``reg_ack`` and ``reg_rdata`` from ``clk`` flops miss the 1.8 ns
+       ``reg_clk`` budget by about 1.6 ns, or are unconstrained if declared
+       asynchronous.
+     - medium
+     - Both come from ``reg_clk`` flops loaded from the held snapshot after
+       the synchronized done. The crossing has a datapath-only maximum delay.
+     - ``signoff run --early`` on ``mrl_top`` and the full run's sdc and slack
+       in ``func``; not yet run
+   * - R8
+     - Source level 6 and the result SRAM stacked in column G need 63.6 um in
+       a 43 um band.
+     - medium
+     - The result SRAM moves to column G's south band.
+     - the floorplan script and the macros check of ``signoff run --early``;
+       not yet run
+   * - R9
+     - With RVT clock repeaters the 600 ps insertion limit is missed by about
+       95 ps, and delay chains balancing the west strip are early at FF.
+     - medium
+     - LVT or SLVT clock buffers on M6 and M7 under a double-width rule, and
+       top registers tapped at matched wire length.
+     - the flat insertion and skew script; not yet run
+   * - R10
+     - 384 host (S,G) rules with distinct sources need 384 level-6 words and
+       384 vectors; the SRAMs give 128 and 256.
+     - medium
+     - None in the design, because the SRAM sizes are fixed. The
+       specification states the capacity limits and the model's table
+       builder rejects a rule set beyond them.
+     - the model's capacity tests; not yet run
+   * - R11
+     - Port registers balanced to about 560 ps of insertion would miss the
+       400 ps and 500 ps output budgets.
+     - not adopted
+     - Port budgets count from the mean arrival at the port registers, so the
+       common latency cancels. Those registers must arrive within 5% of the
+       period of their mean.
+     - the full run's clocks and sdc checks on ``mrl_top``; not yet run
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The asynchronously cleared synchronizer output drives synchronous
+       reset gates. A root write in flight when ``rst_n`` falls can see its
+       write enable change inside the setup and hold window and overwrite a
+       good root entry, which no reset restores.
+     - high
+     - The asynchronous output only forces ``req_ready`` and ``reg_ack`` low.
+       Two more flops without asynchronous clear make each domain's
+       synchronous reset, so every other flop sees reset edges aligned to its
+       clock.
+     - specification (resets); the structure of the reset synchronizers in
+       the crossings check; not yet run
+   * - C2
+     - If busy drops when the request is withdrawn, a register-port reset can
+       let a second write leave dispatch while the first still waits in the
+       slice's single write register, which then loses it.
+     - medium
+     - Busy drops only when the request has been withdrawn and the
+       operation has finished, that is, after ``wr_ack`` has returned.
+     - bench run ``test=reg_reset``; not yet run

@@ -1,0 +1,190 @@
+Cashel-MRL interface
+====================
+
+This is what is seen at the pins of ``mrl_top`` and of the hardened
+``mrl_slice``. All ``clk`` signals are sampled and driven on the rising edge
+of ``clk``, and all register-port signals on the rising edge of ``reg_clk``.
+
+Top ports
+---------
+
+==============  ===  =====  ======  ==============================================
+port            dir  width  edge    function
+==============  ===  =====  ======  ==============================================
+``clk``         in   1      SW      core clock, 1.0 GHz
+``rst_n``       in   1      west    core reset, asynchronous, active low
+``req_valid``   in   1      west    request valid
+``req_ready``   out  1      west    request accepted when high with ``req_valid``
+``req_src``     in   32     west    IPv4 source
+``req_grp``     in   32     west    IPv4 group; bits 31:28 are not examined
+``req_iif``     in   12     west    ingress interface
+``req_tag``     in   8      west    returned with the result
+``res_valid``   out  1      east    result valid, one cycle; no back-pressure
+``res_data``    out  56     east    result, see below
+``reg_clk``     in   1      west    register-port clock, 250 MHz
+``reg_rst_n``   in   1      west    register-port reset, asynchronous, active low
+``reg_req``     in   1      west    request, four-phase
+``reg_write``   in   1      west    1 for a write, 0 for a read
+``reg_addr``    in   16     west    slice 15:13, memory 12:8, row 7:0
+``reg_wdata``   in   128    west    write data, one whole SRAM word
+``reg_ack``     out  1      west    acknowledge, four-phase
+``reg_rdata``   out  48     west    read data, valid while ``reg_ack`` is high
+``scan_en``     in   1      west    scan shift enable
+``test_mode``   in   1      west    test mode: reset bypass, clock gates on
+``scan_in``     in   9      west    chains 0-3 north row, 4-7 south row, 8 ``reg_clk``
+``scan_out``    out  9      east    chain outputs
+==============  ===  =====  ======  ==============================================
+
+Result
+~~~~~~
+
+=======  ==========================================================
+bits     field
+=======  ==========================================================
+55:48    tag, as given with the request
+47       hit
+46       RPF checked: hit and result word bit 28 clear
+45       RPF failed: checked and ``req_iif`` differs from bits 11:0 of the result word
+44       forward: hit and not RPF failed
+43:32    rule number, ``slice * RULES_PER_SLICE + local index``; zero on a miss
+31:0     result word of that rule; zero on a miss
+=======  ==========================================================
+
+Requests
+~~~~~~~~
+
+A request is accepted in every cycle in which ``req_valid`` and ``req_ready``
+are both high. Its result appears with ``res_valid`` exactly 25 cycles later,
+in request order. ``req_ready`` does not depend on ``req_valid``. It is low:
+
+* for one cycle for each table write, the write's empty slot;
+* while the core is in reset, and until the reset has passed the last slice,
+  at most 16 cycles after ``rst_n`` rises.
+
+It is high otherwise, so with ``req_valid`` held high the engine accepts a
+request in every cycle that is not a write's empty slot.
+
+Register port
+-------------
+
+The port is a four-phase handshake in ``reg_clk``:
+
+#. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata``, and holds all four steady until ``reg_ack`` is high.
+#. The port raises ``reg_ack`` when the access is done. For a read,
+   ``reg_rdata`` is valid from the same edge until ``reg_ack`` falls.
+#. The requester drops ``reg_req``.
+#. The port drops ``reg_ack`` at the first ``reg_clk`` edge that sees
+   ``reg_req`` low. The requester may raise ``reg_req`` again in the next
+   cycle.
+
+A write is done when it is in the table: every lookup accepted after
+``reg_ack`` rises sees it. ``reg_ack`` and ``reg_rdata`` come straight from
+``reg_clk`` flops (``reg_ack`` also passes one AND with the reset
+synchronizer).
+
+========================  =========  ========================================
+address                   access     effect
+========================  =========  ========================================
+code 0 to 24, present     write      writes the SRAM word, takes one lookup slot
+code 0 to 24, absent      write      takes one lookup slot, no change
+code 13-15 and 25-30      write      takes one lookup slot, no change
+code 0 to 30              read       zero data, no slot
+code 31, row 0, 1 or 2    read       hit, miss or RPF-failure counter
+code 31, row 0, 1 or 2    write      clears that counter, no slot
+code 31, rows 3 to 255    either     zero data, no change, no slot
+========================  =========  ========================================
+
+The memory codes are those of the specification's register map. Only
+``reg_wdata`` bits that the memory holds are written: 31:0 for a root, 63:0
+for a level or the result SRAM, all 128 for a vector SRAM.
+
+Where requests meet
+-------------------
+
+=========================================  ==================================================
+case                                       outcome
+=========================================  ==================================================
+write and lookups around it                lookups accepted before the write's empty slot see the old word, those after it the new one; the order is fixed by the slot, for every memory of the slice, roots included
+write to each SRAM class                   the same rule; roots, levels, vectors and result rows are each written in the empty slot's cycle at their stage
+two register requests                      there is one port, so they are served in handshake order; the second is forwarded only once the core's busy and done levels are low
+counter read while lookups count           the snapshot holds every result that left ``res_valid`` at least 3 cycles before the core took the read, and none that left after it was taken; the order of results within those 3 cycles is free
+counter clear while lookups count          the same boundary; an event counted in the clear's own cycle is lost
+counter read or clear and a table write    cannot meet: one register request at a time
+write to an absent memory code or row      acknowledged, takes its slot, no SRAM changes
+=========================================  ==================================================
+
+Resets
+~~~~~~
+
+=========================================  ==================================================
+case                                       outcome
+=========================================  ==================================================
+``rst_n`` falls in mid-traffic             ``req_ready`` falls at once; every lookup in flight returns its correct result or none; counters clear; tables are kept
+``rst_n`` falls in mid-handshake           the request stays pending and unacknowledged; after the core's reset the core takes it again and does it whole, then acknowledges it
+first cycle with ``req_ready`` high        a request accepted then is looked up normally
+``reg_rst_n`` falls in mid-handshake       ``reg_ack`` falls at once; the handshake returns to idle; a write taken by the core completes in the table and is not acknowledged
+``reg_rst_n`` falls in mid-traffic         lookups are unaffected, apart from the write's own empty slot
+first cycle after ``reg_rst_n`` rises      the port waits for the core's synchronized busy (reset value 1) and done to be low; a ``reg_req`` that is high then is served as a new request, once
+both resets together                       each domain behaves as above; the request, if still held, is served once both are out of reset
+=========================================  ==================================================
+
+No port accepts a transfer while the logic behind it is in reset: ``req_ready``
+is low from the core's reset until the last slice is out of it, and the
+register port neither forwards nor acknowledges while its own reset or the
+core's is active.
+
+Slice ports
+-----------
+
+The slice's pins are for the top alone. Request, write command, reset and
+result chain enter on the west edge and leave, registered, at the same heights
+on the east edge.
+
+==================  ===  =====  ======  ==================================================
+port                dir  width  edge    function
+==================  ===  =====  ======  ==================================================
+``clk``             in   1      south   core clock
+``rst_in``          in   1      west    synchronous core reset, from the west neighbour
+``rst_out``         out  1      east    ``rst_in`` registered
+``slice_id``        in   3      west    the slice's number, tied at the top
+``req_valid_in``    in   1      west    lookup valid
+``req_src_in``      in   32     west    source
+``req_grp_in``      in   28     west    group bits 27:0
+``req_valid_out``   out  1      east    registered at stage 0
+``req_src_out``     out  32     east    registered at stage 0
+``req_grp_out``     out  28     east    registered at stage 0
+``wr_valid_in``     in   1      west    write command valid
+``wr_addr_in``      in   16     west    slice 15:13, memory 12:8, row 7:0
+``wr_data_in``      in   128    west    write data
+``wr_valid_out``    out  1      east    registered at stage 0
+``wr_addr_out``     out  16     east    registered at stage 0
+``wr_data_out``     out  128    east    registered at stage 0
+``wr_ack``          out  1      west    one-cycle pulse for each write that names the slice
+``res_hit_in``      in   1      west    west neighbour's result: hit
+``res_rule_in``     in   12     west    west neighbour's rule number
+``res_word_in``     in   32     west    west neighbour's result word
+``res_valid_out``   out  1      east    lookup valid at stage 19
+``res_hit_out``     out  1      east    merged hit
+``res_rule_out``    out  12     east    merged rule number
+``res_word_out``    out  32     east    merged result word
+``scan_en``         in   1      west    scan shift enable
+``test_mode``       in   1      west    test mode
+``scan_in``         in   4      west    chain inputs
+``scan_out``        out  4      east    chain outputs
+==================  ===  =====  ======  ==================================================
+
+Column 0 of each row gets its request and write command from the dispatch
+register and ``res_hit_in`` low. ``res_*_in`` of column c is ``res_*_out``
+of column c-1, which is one cycle ahead with the same lookup, so column c
+merges it at its own stage 19. Each slice's ``wr_ack`` has its own wire to
+the west strip.
+
+Slice timing
+~~~~~~~~~~~~
+
+With T the edge at which a write command naming the slice is on its input
+pins, the slice writes the named memory at T+1 (roots), T+1+2n (level n),
+T+15 (vectors) or T+18 (result), and ``wr_ack`` is high in the cycle after
+edge T+18. A lookup whose request is on the input pins at edge t appears on
+``res_*_out`` after edge t+19.

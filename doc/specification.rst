@@ -1,0 +1,569 @@
+Cashel-MRL specification
+========================
+
+Cashel-MRL looks up the multicast route for an (S,G) request in a router's
+packet pipeline. A request carries an IPv4 source and group, the ingress
+interface and a tag. It is broadcast to eight copies of one rule slice, laid
+out as a 2x4 array. Each slice holds ``RULES_PER_SLICE`` rules in priority
+order, finds the first of its rules that matches both addresses, and offers
+that rule's 32-bit result word. The top takes the lowest-numbered hitting
+slice, checks the ingress interface against the rule's expected interface
+(the RPF check), counts hits, misses and RPF failures, and returns a 56-bit
+result 25 cycles after the request was accepted.
+
+The engine takes one lookup per cycle. Tables are written through an
+asynchronous request/acknowledge register port, and each table write costs
+exactly one lookup slot.
+
+We implement it on ASAP7 at 1.0 GHz as eight hardened ``mrl_slice`` blocks
+and the ``mrl_top`` level that places them.
+
+Parameters and sizes
+--------------------
+
+``RULES_PER_SLICE`` (R below) is 256, 384 or 512. Every width and memory
+count below follows from it. We write V = R/128 for the number of vector
+SRAMs per trie and S = R/32 for the number of summary bits.
+
+=============================  =====  =====  =====
+item                           R=256  R=384  R=512
+=============================  =====  =====  =====
+rules in the design            2048   3072   4096
+vector SRAMs per trie (V)      2      3      4
+summary bits (S)               8      12     16
+SRAMs per slice                18     20     22
+SRAMs in the design            144    160    176
+local rule index width         9      9      9
+rule number width              12     12     12
+=============================  =====  =====  =====
+
+The local rule index is always 9 bits wide so that the slice's ports do not
+change with R. The rule number returned by the top is
+``slice * R + local index``.
+
+Rules and the lookup
+--------------------
+
+A rule is a source prefix S/ls, a group prefix G/lg and a result word. Rule
+numbers give priority, lower first. The rules are split into rows of R as in
+'Energy-Efficient Multi-Field Packet Classification on FPGA' (section IV.A):
+slice s holds rules s*R to s*R + R - 1, and its local index i is the rule
+number less s*R.
+
+A lookup of (src, grp) returns the lowest-numbered rule whose source prefix
+matches src and whose group prefix matches grp. Group bits 31:28 are never
+examined, because the parser sends only class D groups. A group prefix of
+length 4 or less therefore matches every group.
+
+Each slice decomposes the search by field. A group trie and a source trie each
+return the rule vector of the deepest marked node on the request's path, which
+holds one bit for each of the slice's rules that matches on that field. The
+two vectors are ANDed and the first set bit names the slice's winner.
+
+Tries
+~~~~~
+
+Both tries are multibit tries with an 8-bit root stride and 4-bit strides
+below it.
+
+=======  =================  ========================================
+trie     levels below root  key bits by level
+=======  =================  ========================================
+group    5                  root grp[27:20], level n grp[23-4n:20-4n]
+source   6                  root src[31:24], level n src[27-4n:24-4n]
+=======  =================  ========================================
+
+A root is a 256x32 SRAM indexed by its 8 key bits. Each level is a 128x64
+SRAM. A node's children are stored as one block of consecutive rows in the
+next level, in nibble order, and a child bitmap says which of the 16 children
+exist. The child for nibble k of a node with bitmap B and base b is at row
+
+    b + popcount(B & ((1 << k) - 1))
+
+in the next level, and for the level-1 children of a marked root entry at
+
+    b + 1 + popcount(B & ((1 << k) - 1))
+
+because such a block starts with a header word. The sum is taken modulo 128.
+
+A marked node carries a vector pointer and S summary bits. The vector pointer
+selects one row of the trie's V vector SRAMs, which together hold an R-bit
+rule vector. Summary bit w is the OR of vector bits 32w to 32w+31.
+
+Root entries have no room for summary bits. A marked root entry therefore
+keeps its marked information in a header word at the start of its level-1
+child block. The header has the level-word format with the marked bit set.
+A path that ends at a marked root entry reads the header in the level-1 slot,
+and the header ends the path. A marked root entry with no children points at
+a header alone, and entries with the same vector may share one header.
+
+Every level-1 child of a marked root entry is written marked, with that
+entry's vector pointer and summary unless it has its own. A path that passes
+a marked root entry thus never needs the header, and only marked root entries
+have headers.
+
+Lookup algorithm
+~~~~~~~~~~~~~~~~
+
+The hardware computes the following, and the reference model computes the
+same thing from the table contents. Software is responsible for tables that
+give the rule-level answer of the previous section.
+
+For each trie, with L levels (5 for group, 6 for source):
+
+#. Read root entry E at the root key bits. Nothing is kept yet.
+#. Level 1. With k the level-1 nibble: if ``E.bitmap[k]`` is set, read level 1
+   at ``E.base + E.marked + rank``. Otherwise, if E is marked, read the header
+   at ``E.base`` and end the path after it. Otherwise the path ends.
+#. Level n, 2 to L. If the previous level was read, did not end the path, and
+   its word has ``bitmap[k]`` set, read level n at ``base + rank``. Otherwise
+   the path ends and no later level is read.
+#. Whenever a level word (header included) is read with its marked bit set,
+   its vector pointer and summary are kept, replacing what was kept before.
+
+The trie's answer is the kept pointer and summary, or none. If either trie has
+none, the slice misses. Otherwise, with both = gsum & ssum:
+
+#. Vector SRAM k (k < V) of both tries is read only if one of
+   ``both[4k+3:4k]`` is set. This is the read gating of
+   'Energy-Efficient Multi-Field Packet Classification on FPGA'
+   (section IV.B), at the granularity of one vector SRAM.
+#. For each read k, word k is ``GV_k[gptr] & SV_k[sptr]``. For each unread
+   k it is zero.
+#. The first set bit of the concatenated words (word 0 bit 0 is local rule 0)
+   is the local winner i. If no bit is set the slice misses.
+#. The result word is half ``i & 1`` of result row ``i >> 1``.
+
+Software must keep summaries true to the vectors. When it does not, the
+hardware still follows the steps above, and so does the model.
+
+The top then forms the result:
+
+* hit when any slice hits; the winner is the lowest-numbered hitting slice.
+* rule number ``s * R + i``.
+* RPF checked when hit and flag bit 28 of the result word is clear.
+* RPF failed when checked and the result word's expected interface (bits
+  11:0) differs from ``req_iif``.
+* forward when hit and not RPF failed.
+
+On a miss the rule number and result word are returned as zero.
+
+Memory word formats
+-------------------
+
+Root word, 32 bits:
+
+=======  ============================================
+bits     field
+=======  ============================================
+15:0     child bitmap
+22:16    child base (level-1 row)
+23       marked
+31:24    vector pointer (written as the header's; the lookup takes the header's)
+=======  ============================================
+
+Level word and header word, 64 bits:
+
+==========  ============================================
+bits        field
+==========  ============================================
+15:0        child bitmap (ignored in a header)
+22:16       child base (ignored in a header)
+23          marked
+31:24       vector pointer
+31+S:32     summary, bit 32+w for rule word w
+63:32+S     unused, written as zero
+==========  ============================================
+
+Vector word, 128 bits: bit j of vector SRAM k is local rule 128k + j.
+
+Result row, 64 bits: bits 31:0 are the result word of the even local rule
+2r and bits 63:32 that of the odd rule 2r+1.
+
+Result word, 32 bits:
+
+=======  ============================================
+bits     field
+=======  ============================================
+11:0     expected ingress interface
+27:12    replication list
+28       skip the RPF check
+31:29    flags, returned unchanged
+=======  ============================================
+
+Capacity limits
+---------------
+
+The SRAM sizes bound what a slice holds. The reference model's table builder
+rejects a rule set that exceeds any of these.
+
+* 256 root entries per trie, one per 8-bit root key.
+* 128 words per level, headers included in level 1.
+* 256 distinct rule vectors per trie.
+* R rules per slice.
+
+A slice of 384 host rules (S/32, G/32) with distinct sources does not fit,
+because source level 6 has 128 rows and each host source needs its own
+level-6 word. With distinct sources the practical limit is about 128 host
+sources per slice, fewer where their upper bits differ. Prefix rules and
+rules that share sources fit far better.
+
+Table construction
+~~~~~~~~~~~~~~~~~~
+
+The model builds each slice's tables as follows, and any other builder must
+produce tables that obey the same rules.
+
+* A prefix is expanded to the next stride boundary: group lengths count from
+  bit 27 (length 4 is the empty prefix), source lengths from bit 31. A prefix
+  that ends inside the root stride marks 2^(8-p) root entries, and one that
+  ends inside a level stride marks the matching nodes of that level.
+* A marked node's vector holds every rule whose expanded prefix covers the
+  node, its ancestors' rules included.
+* An unmarked node on a longer rule's path needs no vector, because its deepest
+  marked ancestor already has the right one.
+* Marked root entries get a header; level-1 children of a marked root entry
+  are written marked as stated above.
+* Identical vectors share one vector row.
+
+Architecture
+------------
+
+The engine is a west-to-east pipeline. The request and the table-write
+command enter each row of slices on the west, pass through every slice
+registered, and leave on the east. A result chain runs alongside: each slice
+keeps the incoming result if it hits and otherwise offers its own.
+
+Top level
+~~~~~~~~~
+
+===================  ======================================================
+unit                 work
+===================  ======================================================
+``mrl_dispatch``     accepts requests, issues table writes, drives both rows
+``mrl_regport``      register-port handshake in ``reg_clk``
+``mrl_regcore``      register commands in ``clk``, counter snapshot
+``mrl_delay_line``   ``req_iif`` and ``req_tag``, 23 stages
+``mrl_merge``        north row over south row, RPF check, output register
+``mrl_counters``     hit, miss and RPF-failure counters
+``mrl_reset_sync``   reset synchronizers, one per domain
+``mrl_sync``         level synchronizers between the domains
+``mrl_top``          the 2x4 array and the strips
+===================  ======================================================
+
+Slices 0 to 3 form the north row, west to east, and slices 4 to 7 the south
+row. Column c holds slices c and c+4. Each slice is told its number on its
+``slice_id`` pins, which the top ties off.
+
+Slice
+~~~~~
+
+==================  ======================================================
+unit                work
+==================  ======================================================
+``mrl_trie``        one trie, root and levels, with the deepest-marked state
+``mrl_gate``        summary AND, vector enables and addresses
+``mrl_vector``      one facing pair of vector SRAMs and their AND register
+``mrl_find_first``  first set bit of one 128-bit word
+``mrl_result``      result SRAM, result half register
+``mrl_chain``       merge with the incoming result, slice output register
+``mrl_write``       the slice's write register and write timing
+``mrl_sram_*``      one wrapper per SRAM shape, owning the lookup/write mux
+``mrl_clock_gate``  clock gate cell for a register group
+==================  ======================================================
+
+Pipeline
+~~~~~~~~
+
+Cycle 0 is the cycle in which ``req_valid`` and ``req_ready`` are both high.
+Edge n is the rising edge of ``clk`` that ends cycle n-1, so edge 1 ends
+cycle 0. Slice column c (0 to 3) latches its root addresses at edge 2 + c.
+Inside a slice, stage r below happens at edge (2 + c) + r.
+
+=========  ==================  ============================================
+edge/stage unit                work
+=========  ==================  ============================================
+top 1      ``mrl_dispatch``    request or write command into the dispatch register
+0          ``mrl_trie`` x2     root addresses latched from the slice input pins; inputs registered to the east pins
+1                              root data registered
+2n         ``mrl_trie``        level n address latched: mask, 16-bit popcount, base add
+2n+1                           level n data registered, deepest marked word kept
+12, 13                         group trie result held two cycles
+14         ``mrl_gate``        summaries ANDed, vector enables and addresses latched
+15         ``mrl_vector`` x V  both words read and ANDed into a register
+16         ``mrl_find_first``  first set bit of each word registered
+17                             words combined, result SRAM address latched (no read on a miss)
+18         ``mrl_result``      result half registered
+19         ``mrl_chain``       merged with the incoming result, slice output register
+top 25     ``mrl_merge``       north over south, RPF check, output register
+=========  ==================  ============================================
+
+The source trie reads level n at stage 2n for n = 1 to 6. The group trie reads
+level n at stage 2n for n = 1 to 5 and holds its result through stages 12 and
+13. Column 3's output register is loaded at edge 24, and the merge registers
+the result at edge 25, so ``res_valid`` is high in cycle 25. The latency is
+25 cycles, one under the 26 allowed.
+
+``req_iif`` and ``req_tag`` do not enter the slices. They wait in the top's
+delay line, loaded at edges 2 to 24, and meet the merged result at edge 25.
+
+Counter events leave the output stage with the result and pass two more
+registers before the counters, which count them at edge 28.
+
+Every trie level takes two cycles because the SRAM's clock-to-output
+(218 ps in the typical view, 240 ps with the 10% derate) plus a popcount and
+an add does not fit in one. The one single-cycle path of a level runs from a
+data register through the mask, the popcount, the base add and the SRAM
+wrapper's write/lookup mux to the next SRAM's address pins.
+
+Read gating
+~~~~~~~~~~~
+
+Apart from the vector SRAMs gated as above, no SRAM is read for a slot that
+does not need it: roots only for a valid request, a level only when the path
+reaches it, and the result SRAM only when the slice hits. An unread SRAM's
+output is never used.
+
+Table writes
+------------
+
+The register port keeps its command (write flag, address and data) in
+``reg_clk`` registers until its handshake ends. It forwards a request into
+``clk`` by a level, ``port_req``, only while the core's synchronized busy and
+done levels are both low. The core raises busy when it takes the request and
+copies the held command into ``clk`` registers under the synchronized level.
+For a table write it then issues the write, waits for the addressed slice's
+``wr_ack`` and raises done. For a counter access it takes a snapshot (or
+clears the counter) and raises done at once. The port loads ``reg_rdata``
+from the held snapshot and raises ``reg_ack`` after it has seen done, and
+then withdraws ``port_req``.
+
+The core drops done when the request is withdrawn, and drops busy only when
+the request has been withdrawn and its operation has finished, that is,
+after the write's ``wr_ack`` has returned. The busy synchronizer resets to 1.
+The core never raises done for a request that was withdrawn before it
+finished.
+
+The dispatch unit issues a write as a command (slice, memory, row, 128-bit
+data) on the rows' write wires together with the slot of edge e, and holds
+``req_ready`` low in the cycle that follows, so that the slot of edge e+1 is
+empty. Each slice loads its write register from the command whatever the
+lookup valid bit, when the command names its ``slice_id``, at the edge
+(call it T) at which the command is on its input pins. The empty slot reaches
+stage 0 at edge T+1, and the slice writes the named SRAM from the write
+register when the empty slot reaches that SRAM's stage:
+
+=====================  ======  ==========
+memory                 stage   written at
+=====================  ======  ==========
+roots                  0       T + 1
+group or source level n 2n     T + 1 + 2n
+vector SRAMs           14      T + 15
+result SRAM            17      T + 18
+=====================  ======  ==========
+
+The slice pulses ``wr_ack`` for one cycle after edge T + 18 for every write
+that names it, including writes to a memory code or row that it does not
+have, which change nothing. Each slice returns ``wr_ack`` on its own wire to
+the top's west strip. Only one write is in flight at a time.
+
+Lookups accepted before the empty slot see the old table and lookups accepted
+after it see the new one, for every memory of the slice, because each memory
+is written in the empty slot's own cycle at its stage.
+
+Register map
+~~~~~~~~~~~~
+
+``reg_addr`` holds slice (15:13), memory code (12:8) and row (7:0). One write
+carries a whole SRAM word in the low bits of ``reg_wdata``.
+
+=======  =============================  ======
+code     memory                         rows
+=======  =============================  ======
+0        group root                     256
+1        source root                    256
+2-6      group level 1 to 5             128
+7-12     source level 1 to 6            128
+16-19    group vector 0 to 3            256, present for k < V
+20-23    source vector 0 to 3           256, present for k < V
+24       result                         256
+31       top registers (slice ignored)  3
+=======  =============================  ======
+
+Codes 13 to 15 and 25 to 30, vector codes of k >= V, and rows 128 to 255 of a
+level are absent. A write there takes its slot and is acknowledged by the
+slice, and changes nothing.
+
+The top registers are the hit counter (row 0), the miss counter (row 1) and
+the RPF-failure counter (row 2). A read returns the counter's 48 bits; a
+write clears it, whatever the data. Counter accesses take no lookup slot. A
+read of any other address is acknowledged with zero data and takes no slot.
+Rows 3 to 255 of code 31 read as zero and ignore writes.
+
+Counters
+~~~~~~~~
+
+Each counter is 48 bits and wraps. A counter's snapshot for a read is taken
+in ``clk`` in one cycle, so all 48 bits belong to one moment. Where a clear
+and an event meet in one cycle, the clear wins and the event is lost. A core
+reset clears all three counters.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` is the core clock (1.0 GHz) and ``reg_clk`` the register port's clock
+(250 MHz). They are asynchronous to each other. ``rst_n`` resets the core and
+``reg_rst_n`` the register port. Both are asynchronous and active low.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+Each reset passes a two-flop synchronizer in its own domain that clears
+asynchronously and releases on a clock edge. The synchronizer output is used
+only to force the domain's port handshake low at once: ``req_ready`` in
+``clk`` and ``reg_ack`` in ``reg_clk`` are ANDed with it. Two more flops
+without asynchronous clear follow it, and their output is the domain's
+synchronous reset. All other logic sees only that synchronous reset, so both
+of its edges are aligned to its clock. A root write in flight can then never
+see its write enable change inside the clock's setup and hold window.
+
+The core's synchronous reset also travels down each row with the data, one
+register per slice (``rst_in`` to ``rst_out``), and resets the slice behind
+it. ``req_ready`` stays low until that reset has ended in the last slice. It
+rises within 16 cycles of ``rst_n`` rising.
+
+A core reset alone:
+
+* drops every lookup in flight. A lookup accepted before ``rst_n`` fell either
+  returns its correct result or none at all, and no result appears after the
+  core's reset has ended for a lookup accepted before it.
+* clears the counters, the dispatch unit and the slices' write registers.
+  SRAM contents are kept.
+* keeps a register request waiting, unacknowledged, until the core is out of
+  reset. The core then takes it again from the held command and does it whole.
+
+A register-port reset alone:
+
+* returns the handshake to idle and drops ``reg_ack`` at once.
+* leaves a write already taken by the core to complete in the tables. It is
+  not acknowledged. The port, out of reset, waits until the core's busy level
+  is low before it forwards a request again.
+
+The requester sees one acknowledge for each request that it holds through to
+the acknowledge. A request that a reset of either domain interrupts may have
+been done once before the acknowledge, and is then done again; a table write
+carries a whole word, so this leaves the same table.
+
+``rst_n`` can fall at any point of a cycle. ``req_ready`` then falls after the
+synchronizer's clear-to-output and one gate, so a falling ``rst_n`` within
+that delay plus the request's 400 ps output budget before an edge may still
+see a request accepted at that edge. Such a lookup is dropped or delivered
+like any other lookup in flight.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flop but the reset synchronizers' is a scan flop. Scan flops are put in
+after floorplanning, so the RTL declares the scan ports and ties the scan
+outputs low. Chains never mix ``clk`` and ``reg_clk``. Each slice has four
+chains that enter on its west edge and leave on its east edge, and the top
+joins them along each row: top chains 0 to 3 run through the north row and 4
+to 7 through the south row, with the top's own ``clk`` flops on them, and
+chain 8 holds the ``reg_clk`` flops. ``scan_in`` is on the west edge and
+``scan_out`` on the east.
+
+``test_mode`` bypasses both reset synchronizers and turns on every clock gate.
+``scan_en`` selects shift.
+
+Each register group of 16 flops or more that is loaded only for a valid slot
+(trie level data, the vector AND registers, find-first, the write register,
+the delay line) has its own ``mrl_clock_gate``, an ICG cell. Valid bits and
+control state are never gated.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+At R = 384 the slice's macros take 13,804 um2. Utilization is standard-cell
+area (taps included, fill and decap excluded) over core area less macro area,
+and is 52% on the routed slice. The outline is near-square and is set from
+the first synthesis count and placed area (see the run records).
+
+* Seven macro columns, A to G west to east. All macro pins lie on one vertical
+  edge, so columns face each other in pairs (A mirrored to B, C mirrored to D,
+  E mirrored to F, G unmirrored) and stand back to back otherwise.
+* South band: the six vector SRAMs in columns A to F, group vector k facing
+  source vector k, and the result SRAM in G. Bit i of both vectors sits at the
+  same height, so the AND is one gate between the two pin edges.
+* North band: the roots in A (group root facing west, source root facing
+  east), then group and source level n in the column that follows, and source
+  level 6 in G.
+* A horizontal channel between the bands carries the pass-through bus and the
+  vector address broadcast.
+* Request, write command, result chain and scan enter on the west edge and
+  leave on the east edge, at the same heights on both edges so that the top
+  joins neighbours with straight wires. ``wr_ack`` leaves on the west edge.
+  ``clk`` is on the south edge. Signal pins are on M4 and M6 and the slice
+  routes on M1 to M6.
+
+Top
+~~~
+
+The top is a 2x4 array of slices with plain channels of at most 12 um.
+Slices 0 to 3 (north row) are unmirrored and slices 4 to 7 (south row) are
+mirrored about the x axis, so that every slice's clock pin faces the central
+channel. The west strip holds the dispatch unit, the register port, the
+synchronizers, the counters and the delay line. The east strip holds the merge
+and the output registers. The request and register ports are on the west
+edge, the result on the east edge and ``clk`` at the southwest corner.
+
+Clock distribution
+------------------
+
+``clk`` enters at the southwest corner and runs along the west strip and the
+central channel to an H-tree whose root is at the centre of the central
+channel. The tree and trunk use LVT or SLVT buffers on M6 and M7 under a
+double-width, double-spacing rule. The top's own registers are tapped off the
+tree at matched wire length.
+
+==================================  =========
+budget at SS                        ps
+==================================  =========
+southwest pin to slice clock pins   300
+slice clock pin to sinks            230
+margin                              70
+insertion limit                     600
+skew between slice pins             30
+skew inside a slice                 50
+margin                              20
+skew limit                          100
+==================================  =========
+
+Port timing counts from the mean clock arrival at the port registers, so the
+common insertion delay cancels. Those registers must arrive within 5% of the
+period of their mean. Inside a slice the SRAM clock pins hang on the register
+tree.
+
+Timing budgets
+--------------
+
+=============================  ==========================================
+item                           figure
+=============================  ==========================================
+clock                          1000 ps at SS, 0.63 V, 100 C; hold also at FF
+setup uncertainty              30 ps (3%); 300 ps in shift at 10 ns
+hold uncertainty               8 ps
+on-chip variation              5% early and late on cells and nets
+SRAM derate                    10% on the typical-only SRAM views
+register port                  4 ns, 120 ps uncertainty
+request ports                  400 ps in and out
+result ports                   500 ps out
+register port pins             1.8 ns in and out
+=============================  ==========================================
+
+The trie's one-cycle path has 1000 - 30 (uncertainty) - 55 (SRAM setup with
+derate) - 50 (5% OCV) = 865 ps for the mask, popcount, add and mux, before
+clock skew. The vector stage has 1000 - 30 - 240 (SRAM output with derate) -
+50 = 680 ps for the AND and the wires from both pin edges to its register.

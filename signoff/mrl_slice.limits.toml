@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeram7_128x64 = 1.0
+macro_mw.fakeram7_256x32 = 1.0
+macro_mw.fakeram_256x64 = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.03]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]

@@ -1,0 +1,35 @@
+include = "signoff/mrl_slice.limits.toml"
+design = "designs/mrl_slice.json"
+
+[files]
+synth = "build/mrl_slice/results/asap7/mrl_slice/base/1_2_yosys.v"
+odb = "build/mrl_slice/results/asap7/mrl_slice/base/6_final.odb"
+gds = "build/mrl_slice/results/asap7/mrl_slice/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mrl_slice.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrl_slice.sdc"]
+vars = { MODE = "shift" }
