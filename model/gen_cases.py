@@ -1,0 +1,952 @@
+import argparse
+import copy
+import dataclasses
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import mrl_model as model  # noqa: E402
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DEPTH = 16384
+OP_END, OP_WRITE, OP_LOOKUP, OP_LIVE_WRITE, OP_LOOKUP2, OP_REFRESH, OP_MARK = range(7)
+WORD = model.WORD_MASK
+LIVE_GROUP_LOOKUPS = 64
+
+
+# ACTIONS
+
+@dataclasses.dataclass
+class Lookup:
+    src: int
+    grp: int
+    iif: int
+    reference: tuple
+    lost: bool = False  # false summary: the hardware answer must differ
+
+
+@dataclasses.dataclass
+class Lookup2:
+    src: int
+    grp: int
+    iif: int
+    before: tuple
+    after: tuple
+
+
+@dataclasses.dataclass
+class Write:
+    op: int
+    slice_id: int
+    code: int
+    row: int
+    data: int
+
+
+@dataclasses.dataclass
+class Mark:
+    phase: int
+
+
+@dataclasses.dataclass
+class RefreshPool:
+    count: int
+
+
+@dataclasses.dataclass
+class Case:
+    name: str
+    rule_count: int
+    tables: dict
+    actions: list
+    check: object = None
+    notes: list = dataclasses.field(default_factory=list)
+
+
+# REFERENCE ANSWERS
+
+def answer_of(rule):
+    return None if rule is None else (rule.number, rule.word)
+
+
+def reference(rule_set, src, grp, slice_winner=None):
+    winner = slice_winner or rule_set.slice_winner
+    for slice_id in range(model.SLICES):
+        rule = winner(slice_id, src, grp)
+        if rule is not None:
+            return answer_of(rule)
+    return None
+
+
+def outcome_answer(outcome):
+    return (outcome.rule_number, outcome.word) if outcome.hit else None
+
+
+def choose_iif(rng, answer, fail_share=0.3):
+    if answer is None:
+        return rng.getrandbits(12)
+    expected = answer[1] & 0xFFF
+    if rng.random() < fail_share:
+        return (expected + 1 + rng.randrange(4095)) % 4096
+    return expected
+
+
+def flatten(tables):
+    words = {}
+    for slice_id, table in enumerate(tables):
+        for (code, row), data in table.words.items():
+            words[(slice_id, code, row)] = data
+    return words
+
+
+def loaded_model(rules_per_slice, words, strict=True):
+    hardware = model.HardwareModel(rules_per_slice, strict)
+    for (slice_id, code, row), data in words.items():
+        hardware.slices[slice_id].write(code, row, data)
+    return hardware
+
+
+# ADDRESSES AND RULES
+
+def extend(rng, value, length, new_length):
+    return (value | rng.getrandbits(new_length - length) << (32 - new_length)) & model.prefix_mask(new_length)
+
+
+def fill(rng, value, length):
+    return value | (rng.getrandbits(32 - length) if length < 32 else 0)
+
+
+def covers(value, length, address):
+    return length == 0 or not (address ^ value) >> (32 - length)
+
+
+def grow_pool(rng, roots, lengths, count):
+    pool = list(roots)
+    while len(pool) < count:
+        value, length = rng.choice(pool)
+        longer = [candidate for candidate in lengths if candidate > length]
+        if not longer:
+            continue
+        new_length = rng.choice(longer)
+        child = (extend(rng, value, length, new_length), new_length)
+        if child not in pool:
+            pool.append(child)
+    return pool
+
+
+def pick_inside(rng, pool, value, length, root_end=8):
+    inner = [(inner_value, inner_length) for inner_value, inner_length in pool
+             if inner_length >= length and covers(value, length, inner_value)]
+    inner_value, inner_length = rng.choice(inner or [(value, length)])
+    address = fill(rng, inner_value, inner_length)
+
+    # Few root keys below a short prefix, because every root entry read costs a write
+    if inner_length < root_end:
+        span = root_end - inner_length
+        shift = 32 - root_end
+        chosen = rng.choice((0, 1, (1 << span) - 1))
+        address = (address & ~(((1 << span) - 1) << shift)) | chosen << shift
+    return address
+
+
+def make_rule(rng, number, source, group, skip_share=0.15):
+    return model.Rule(number, source[0], source[1], group[0], group[1],
+                      iif=rng.getrandbits(12), replication=rng.getrandbits(16),
+                      skip_rpf=rng.random() < skip_share, flags=rng.getrandbits(3))
+
+
+def source_pool(rng, count):
+    roots = [(10 << 24, 8), (172 << 24 | 16 << 16, 12), (192 << 24 | 168 << 16, 16), (100 << 24, 6),
+             (198 << 24 | 51 << 16, 16), (45 << 24, 8)]
+    pool = grow_pool(rng, roots, (12, 16, 20, 24, 27, 28, 30, 32), count)
+    return pool + [(0, 0)]
+
+
+def group_pool(rng, count):
+    roots = [(0xEF000000, 8), (0xE8000000, 8), (0xE1000000, 9), (0xEA000000, 12)]
+    pool = grow_pool(rng, roots, (12, 13, 16, 20, 24, 26, 28, 32), count)
+    return pool + [(0xE0000000, 4)]
+
+
+MISS_SOURCES = [(11 << 24, 8), (203 << 24 | 113 << 8, 24)]
+MISS_GROUPS = [(0xE77B0000, 16), (0xEE000000 | 0x2A << 16, 16)]
+
+
+def mixed_rules(rng, rules_per_slice, per_slice, shared_pairs, sources, groups, slices=range(model.SLICES)):
+    hot = [(rng.choice(sources), rng.choice(groups)) for _ in range(shared_pairs)]
+    pairs = []
+    for pair in hot:
+        pairs += [pair] * rng.randrange(2, 5)
+    while len(pairs) < per_slice * len(slices):
+        pair = (rng.choice(sources), rng.choice(groups))
+        if pair[0][1] + pair[1][1] > 4:
+            pairs.append(pair)
+
+    # Deal the more specific pairs to the lower slices, as a route table would
+    pairs.sort(key=lambda pair: -(pair[0][1] + pair[1][1] + rng.randrange(24)))
+    rules = []
+    for position, slice_id in enumerate(slices):
+        chunk = pairs[position * per_slice:(position + 1) * per_slice]
+        rng.shuffle(chunk)
+        indices = sorted(rng.sample(range(rules_per_slice), len(chunk)))
+        for index, (source, group) in zip(indices, chunk):
+            rules.append(make_rule(rng, slice_id * rules_per_slice + index, source, group))
+    return rules
+
+
+def mixed_request(rng, rule_set, slice_id, sources, groups, miss_share, cross_share, foreign_share):
+    roll = rng.random()
+    if roll < miss_share:
+        src = fill(rng, *rng.choice(MISS_SOURCES))
+        grp = fill(rng, *rng.choice(MISS_GROUPS)) if rng.random() < 0.7 else pick_inside(rng, groups, 0xE0000000, 4, 12)
+    elif roll < miss_share + cross_share or not rule_set.slices[slice_id]:
+        src = pick_inside(rng, sources, *rng.choice(sources))
+        grp = pick_inside(rng, groups, *rng.choice(groups), 12)
+    else:
+        rule = rng.choice(rule_set.slices[slice_id])
+        src = pick_inside(rng, sources, rule.src, rule.src_len)
+        grp = pick_inside(rng, groups, rule.grp, rule.grp_len, 12)
+    if rng.random() < foreign_share:
+        grp = (grp & model.GROUP_KEY_MASK) | rng.getrandbits(4) << 28
+    return src, grp
+
+
+def mixed_lookups(rng, rule_set, count, sources, groups, miss_share=0.1, cross_share=0.1, foreign_share=0.05):
+    actions = []
+    for index in range(count):
+        src, grp = mixed_request(rng, rule_set, index % model.SLICES, sources, groups,
+                                 miss_share, cross_share, foreign_share)
+        answer = reference(rule_set, src, grp)
+        actions.append(Lookup(src, grp, choose_iif(rng, answer), answer))
+    return actions
+
+
+def require(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def require_every_slice_hit(outcomes, minimum):
+    hits = [0] * model.SLICES
+    for action, outcome in outcomes:
+        if isinstance(action, Lookup) and outcome.hit:
+            hits[outcome.slice_id] += 1
+    require(min(hits) >= minimum, f"hits by slice {hits}, fewer than {minimum} in some slice")
+
+
+# CASE: LOOKUP
+
+def case_lookup(rules_per_slice):
+    rng = random.Random(1101)
+    sources = source_pool(rng, 18)
+    groups = group_pool(rng, 14)
+    rules = mixed_rules(rng, rules_per_slice, 26, 10, sources, groups)
+    rule_set = model.RuleSet(rules, rules_per_slice)
+    actions = [Mark(1)] + mixed_lookups(rng, rule_set, 400, sources, groups)
+
+    def check(outcomes):
+        require_every_slice_hit(outcomes, 5)
+        several_slices = sum(1 for _, outcome in outcomes if sum(answer.hit for answer in outcome.slices) > 1)
+        both_rows = sum(1 for _, outcome in outcomes
+                        if any(answer.hit for answer in outcome.slices[:4])
+                        and any(answer.hit for answer in outcome.slices[4:]))
+        south_wins = sum(1 for _, outcome in outcomes
+                         if outcome.hit and outcome.slice_id >= 4 and sum(a.hit for a in outcome.slices[4:]) > 1)
+        several_rules = 0
+        for action, outcome in outcomes:
+            if outcome.hit:
+                matching = [rule for rule in rule_set.slices[outcome.slice_id] if rule.matches(action.src, action.grp)]
+                several_rules += len(matching) > 1
+        require(several_slices >= 20 and both_rows >= 10 and south_wins >= 3 and several_rules >= 20,
+                "priority coverage too thin")
+        return [f"matched in several slices {several_slices}, in both rows {both_rows}, "
+                f"south row won over another south slice {south_wins}, several rules in the winning slice {several_rules}"]
+
+    return Case("lookup", len(rules), flatten(model.build_tables(rule_set, rules_per_slice)), actions, check)
+
+
+# CASE: FALLBACK
+
+def fallback_rules(rng, slice_id, rules_per_slice, source_octet, group_octet):
+    host_source = source_octet << 24 | 1 << 16 | 2 << 8 | 3
+    other_source = source_octet << 24 | 1 << 16 | 9 << 8 | 7
+    host_group = group_octet << 24 | 1 << 16 | 1 << 8 | 1
+    other_group = group_octet << 24 | 2 << 16 | 2 << 8 | 2
+    pairs = [
+        ((host_source, 32), (host_group, 32)),
+        ((0, 0), (host_group, 32)),
+        ((host_source, 32), (group_octet << 24, 8)),
+        ((host_source, 32), (0xE0000000, 4)),
+        ((other_source, 32), (other_group, 32)),
+        ((source_octet << 24 | 1 << 16, 16), (host_group, 32)),
+        ((source_octet << 24, 8), (group_octet << 24 | 1 << 16 | 1 << 8, 24)),
+        ((0, 0), (group_octet << 24 | 2 << 16, 16)),
+    ]
+    indices = sorted(rng.sample(range(rules_per_slice), len(pairs)))
+    return [make_rule(rng, slice_id * rules_per_slice + index, source, group)
+            for index, (source, group) in zip(indices, pairs)]
+
+
+def fallback_requests(rng, source_octet, group_octet):
+    host_source = source_octet << 24 | 1 << 16 | 2 << 8 | 3
+    other_source = source_octet << 24 | 1 << 16 | 9 << 8 | 7
+    host_group = group_octet << 24 | 1 << 16 | 1 << 8 | 1
+    other_group = group_octet << 24 | 2 << 16 | 2 << 8 | 2
+    far_source = 198 << 24 | 51 << 16 | 100 << 8
+    requests = []
+    for _ in range(5):
+        requests += [
+            (host_source, host_group),
+            (source_octet << 24 | rng.randrange(0x80, 0x100) << 16 | rng.getrandbits(16), host_group),
+            (far_source | rng.getrandbits(8), host_group),
+            (source_octet << 24 | 2 << 16 | rng.getrandbits(16), host_group),
+            (source_octet << 24 | 2 << 16 | rng.getrandbits(16), group_octet << 24 | 1 << 16 | 1 << 8 | rng.getrandbits(8)),
+            (source_octet << 24 | 1 << 16 | 2 << 8 | rng.randrange(4, 256), host_group),
+            (host_source, group_octet << 24 | 1 << 16 | rng.randrange(0x10, 0x100) << 8 | rng.getrandbits(8)),
+            (host_source, group_octet << 24 | rng.randrange(3, 16) << 16 | rng.getrandbits(16)),
+            (host_source, group_octet << 24 | rng.randrange(0x20, 0x100) << 16 | rng.getrandbits(16)),
+            (host_source, 0xE2000000 | rng.getrandbits(24)),
+            (other_source, host_group),
+            (other_source, other_group),
+            (far_source | rng.getrandbits(8), group_octet << 24 | 2 << 16 | rng.getrandbits(16)),
+            (far_source | rng.getrandbits(8), group_octet << 24 | 7 << 16 | rng.getrandbits(16)),
+        ]
+    return requests
+
+
+def path_kinds(outcome, slice_id):
+    kinds = set()
+    answer = outcome.slices[slice_id]
+    for path in (answer.group, answer.source):
+        name = "group" if path is answer.group else "source"
+        if path.header:
+            kinds.add(f"{name} header")
+        elif path.marked_root and path.depth >= 1:
+            kinds.add(f"{name} through marked root")
+            if path.kept_level is not None and path.kept_level < len(path.reads) - 1:
+                kinds.add(f"{name} stop below marked level")
+            if path.depth == 1:
+                kinds.add(f"{name} stop at level 1")
+    return kinds
+
+
+def case_fallback(rules_per_slice):
+    rng = random.Random(1102)
+    designs = [(1, 10, 239), (6, 172, 232)]
+    rules = []
+    requests = []
+    for slice_id, source_octet, group_octet in designs:
+        rules += fallback_rules(rng, slice_id, rules_per_slice, source_octet, group_octet)
+        requests += fallback_requests(rng, source_octet, group_octet)
+    rule_set = model.RuleSet(rules, rules_per_slice)
+    rng.shuffle(requests)
+    actions = [Mark(1)]
+    for src, grp in requests:
+        answer = reference(rule_set, src, grp)
+        actions.append(Lookup(src, grp, choose_iif(rng, answer), answer))
+
+    def check(outcomes):
+        counts = {}
+        for _, outcome in outcomes:
+            if outcome.hit:
+                for kind in path_kinds(outcome, outcome.slice_id):
+                    counts[kind] = counts.get(kind, 0) + 1
+        wanted = ["source header", "group header", "source through marked root", "group through marked root",
+                  "source stop at level 1", "group stop at level 1", "source stop below marked level"]
+        require(all(counts.get(kind, 0) >= 3 for kind in wanted), f"fallback path coverage {counts}")
+        return ["winning paths: " + ", ".join(f"{kind} {counts[kind]}" for kind in sorted(counts))]
+
+    return Case("fallback", len(rules), flatten(model.build_tables(rule_set, rules_per_slice)), actions, check)
+
+
+# CASE: GATING
+
+def gating_rules(rng, slice_id, rules_per_slice, source_octet, group_octet):
+    vectors = model.vector_count(rules_per_slice)
+    base = slice_id * rules_per_slice
+
+    def host(octet, a, b, c):
+        return (octet << 24 | a << 16 | b << 8 | c, 32)
+
+    def group_host(a, b, c):
+        return (group_octet << 24 | a << 16 | b << 8 | c, 32)
+
+    placed = []
+    for index in range(vectors):
+        for word in (index % 4, (index + 2) % 4):
+            local = 128 * index + 32 * word + (7 * index + 3) % 32
+            placed.append((local, host(source_octet, 10 + index, word, 1), group_host(10 + index, word, 1)))
+    placed += [
+        (127, (source_octet << 24 | 50 << 16 | 1 << 8, 24), group_host(50, 1, 1)),
+        (128, host(source_octet, 50, 1, 9), group_host(50, 1, 1)),
+        (129, host(source_octet, 51, 1, 9), group_host(50, 1, 1)),
+        (5, host(source_octet, 60, 0, 1), group_host(60, 0, 2)),
+        (10, host(source_octet, 60, 0, 2), group_host(60, 0, 1)),
+        (rules_per_slice - 3, host(source_octet, 60, 0, 1), group_host(60, 0, 1)),
+    ]
+    rules = [make_rule(rng, base + local, source, group) for local, source, group in placed]
+    return rules, [(source[0], group[0]) for _, source, group in placed]
+
+
+def case_gating(rules_per_slice):
+    rng = random.Random(1103)
+    vectors = model.vector_count(rules_per_slice)
+    rules = []
+    requests = []
+    for slice_id, source_octet, group_octet in [(3, 10, 239), (4, 172, 232)]:
+        slice_rules, pairs = gating_rules(rng, slice_id, rules_per_slice, source_octet, group_octet)
+        rules += slice_rules
+        requests += pairs * 3
+        requests += [(source_octet << 24 | 50 << 16 | 1 << 8 | rng.getrandbits(8),
+                      group_octet << 24 | 50 << 16 | 1 << 8 | 1) for _ in range(3)]
+
+    # False summary target in slice 3, backed by a slice 7 rule
+    lost_local = 128 * (vectors - 1) + 64 + 9
+    kept_local = 128 * (vectors - 1) + 64 + 20
+    lost_source = 10 << 24 | 70 << 16 | 1 << 8 | 1
+    lost_group = 239 << 24 | 70 << 16 | 1 << 8 | 1
+    kept_source = 10 << 24 | 70 << 16 | 1 << 8 | 2
+    rules.append(make_rule(rng, 3 * rules_per_slice + lost_local, (lost_source, 32), (lost_group, 32), 0))
+    rules.append(make_rule(rng, 3 * rules_per_slice + kept_local, (kept_source, 32), (lost_group, 32), 0))
+    rules.append(make_rule(rng, 7 * rules_per_slice + 40, (lost_source & 0xFFFFFF00, 24), (lost_group, 32), 0))
+    requests += [(kept_source, lost_group)] * 3
+    rule_set = model.RuleSet(rules, rules_per_slice)
+    words = flatten(model.build_tables(rule_set, rules_per_slice))
+
+    # Clear the summary bit of the lost rule's word in its source level 6 word
+    probe = loaded_model(rules_per_slice, words).examine(lost_source, lost_group)
+    source_path = probe.slices[3].source
+    code, row = source_path.reads[source_path.kept_level]
+    summary_bit = 32 + lost_local // 32
+    require((words[(3, code, row)] >> summary_bit) & 1, "false summary target bit is not set")
+    words[(3, code, row)] &= ~(1 << summary_bit)
+
+    rng.shuffle(requests)
+    actions = [Mark(1)]
+    for src, grp in requests:
+        answer = reference(rule_set, src, grp)
+        actions.append(Lookup(src, grp, choose_iif(rng, answer), answer))
+    for _ in range(4):
+        answer = reference(rule_set, lost_source, lost_group)
+        actions.append(Lookup(lost_source, lost_group, choose_iif(rng, answer), answer, lost=True))
+
+    def check(outcomes):
+        winners = set()
+        gated_off = 0
+        lost = 0
+        for action, outcome in outcomes:
+            if outcome.hit and outcome.slice_id in (3, 4):
+                answer = outcome.slices[outcome.slice_id]
+                winners.add((outcome.slice_id, answer.local_index // 128))
+                gated_off += 0 not in answer.vectors_read
+            lost += action.lost and outcome.slice_id == 7
+        wanted = {(slice_id, index) for slice_id in (3, 4) for index in range(vectors)}
+        require(wanted <= winners, f"winners in vector SRAMs {sorted(winners)}")
+        read_zero = sum(1 for _, outcome in outcomes if outcome.hit and outcome.slice_id in (3, 4)
+                        and len(outcome.slices[outcome.slice_id].vectors_read) > 1
+                        and outcome.slices[outcome.slice_id].vectors_read[0] == 0
+                        and outcome.slices[outcome.slice_id].local_index >= 128)
+        require(read_zero >= 3 and lost == 4, "gating coverage too thin")
+        return [f"hits in every vector SRAM of slices 3 and 4, {read_zero} wins after a read SRAM 0 gave zero, "
+                f"{gated_off} wins with SRAM 0 gated off, {lost} hits lost to the false summary "
+                f"({model.memory_name(code)} row {row} of slice 3, summary bit {summary_bit - 32})"]
+
+    return Case("gating", len(rules), words, actions, check)
+
+
+# CASE: ROOT_WRITE
+
+def substitute(shape, src, grp, depth, new_path):
+    key = shape.key(src, grp)
+    shift = shape.key_width - model.ROOT_STRIDE - model.LEVEL_STRIDE * depth
+    new_key = new_path << shift | (key & ((1 << shift) - 1))
+    if shape is model.GROUP_TRIE:
+        return src, (grp & ~model.GROUP_KEY_MASK & WORD) | new_key
+    return new_key, grp
+
+
+def changed_requests(rule_set, candidates, new_winner):
+    chosen = []
+    for src, grp in candidates:
+        before = reference(rule_set, src, grp)
+        after = reference(rule_set, src, grp, new_winner)
+        if before != after and (src, grp, before, after) not in chosen:
+            chosen.append((src, grp, before, after))
+    return chosen
+
+
+def live_group(rng, hardware, change, data, chosen):
+    slice_id, code, row = change
+    old_word = hardware.slices[slice_id].words[(code, row)]
+    actions = [Write(OP_LIVE_WRITE, slice_id, code, row, data)]
+    picks = [chosen[index % len(chosen)] for index in range(LIVE_GROUP_LOOKUPS)]
+    rng.shuffle(picks)
+    for src, grp, before, after in picks:
+        actions.append(Lookup2(src, grp, choose_iif(rng, after), before, after))
+    actions.append(Write(OP_LIVE_WRITE, slice_id, code, row, old_word))
+    rng.shuffle(picks)
+    for src, grp, before, after in picks:
+        actions.append(Lookup2(src, grp, choose_iif(rng, before), after, before))
+    return actions
+
+
+def ranked(items):
+    counts = {}
+    for item in items:
+        counts[item] = counts.get(item, 0) + 1
+    return sorted(counts, key=lambda item: (-counts[item], item))
+
+
+def root_options(rule_set, hardware, winners, shape, slice_id, clear=False):
+    roots = ranked([shape.root_key(shape.key(src, grp)) for src, grp, outcome in winners
+                    if outcome.slice_id == slice_id])
+    memory = hardware.slices[slice_id]
+    for root in roots:
+        if clear:
+            def cleared(index, src, grp, root=root):
+                if index == slice_id and shape.root_key(shape.key(src, grp)) == root:
+                    return None
+                return rule_set.slice_winner(index, src, grp)
+            yield (slice_id, shape.root_code, root), 0, cleared, f"{shape.name} root {root} of slice {slice_id} cleared"
+            continue
+        for donor in roots:
+            if donor == root or memory.words[(shape.root_code, donor)] == memory.words[(shape.root_code, root)]:
+                continue
+
+            def copied(index, src, grp, root=root, donor=donor):
+                if index == slice_id and shape.root_key(shape.key(src, grp)) == root:
+                    return rule_set.slice_winner(index, *substitute(shape, src, grp, 0, donor))
+                return rule_set.slice_winner(index, src, grp)
+            yield ((slice_id, shape.root_code, root), memory.words[(shape.root_code, donor)], copied,
+                   f"{shape.name} root {root} of slice {slice_id} copied from entry {donor}")
+
+
+def level_options(rule_set, hardware, winners):
+    seen = set()
+    for src, grp, outcome in winners:
+        slice_id = outcome.slice_id
+        memory = hardware.slices[slice_id]
+        path = outcome.slices[slice_id].source
+        for depth in range(2, path.depth + 1):
+            parent = memory.words[path.reads[depth - 1]]
+            nibble = model.SOURCE_TRIE.nibble(src, depth)
+            code, row = path.reads[depth]
+            for sibling in model.set_bits(parent & 0xFFFF):
+                if sibling == nibble or (slice_id, code, row, sibling) in seen:
+                    continue
+                seen.add((slice_id, code, row, sibling))
+                rank = model.popcount(parent & 0xFFFF & ((1 << sibling) - 1))
+                sibling_row = (((parent >> 16) & 0x7F) + rank) % model.LEVEL_ROWS
+                path_value = model.SOURCE_TRIE.path(src, depth)
+                sibling_path = (path_value & ~0xF) | sibling
+
+                def copied(index, src, grp, slice_id=slice_id, depth=depth, path_value=path_value,
+                           sibling_path=sibling_path):
+                    if index == slice_id and model.SOURCE_TRIE.path(src, depth) == path_value:
+                        return rule_set.slice_winner(index, *substitute(model.SOURCE_TRIE, src, grp, depth,
+                                                                        sibling_path))
+                    return rule_set.slice_winner(index, src, grp)
+                yield ((slice_id, code, row), memory.words[(code, sibling_row)], copied,
+                       f"{model.memory_name(code)} row {row} of slice {slice_id} copied from sibling row "
+                       f"{sibling_row}", (depth, path_value))
+
+
+def vector_options(rule_set, hardware, winners, rules_per_slice):
+    seen = set()
+    for src, grp, outcome in winners:
+        removed = rule_set.slice_winner(outcome.slice_id, src, grp)
+        if removed.grp_len != 32 or removed.number in seen:
+            continue
+        seen.add(removed.number)
+        slice_id = outcome.slice_id
+        local = removed.number - slice_id * rules_per_slice
+        pointer = outcome.slices[slice_id].group.kept[0]
+        code = model.GROUP_TRIE.vector_code(local // 128)
+        data = hardware.slices[slice_id].words[(code, pointer)] & ~(1 << (local % 128))
+
+        def cleared(index, src, grp, removed=removed):
+            for rule in rule_set.slices[index]:
+                if rule is not removed and rule.matches(src, grp):
+                    return rule
+            return None
+        yield ((slice_id, code, pointer), data, cleared,
+               f"{model.memory_name(code)} row {pointer} of slice {slice_id} loses rule {removed.number}")
+
+
+def result_options(rule_set, hardware, winners, rules_per_slice):
+    for number in ranked([outcome.rule_number for _, _, outcome in winners]):
+        slice_id = number // rules_per_slice
+        local = number - slice_id * rules_per_slice
+        rule = rule_set.rules[[r.number for r in rule_set.rules].index(number)]
+        changed_rule = dataclasses.replace(rule, iif=rule.iif ^ 0x5A5, replication=rule.replication ^ 0xFFFF,
+                                           skip_rpf=not rule.skip_rpf)
+        row_value = hardware.slices[slice_id].words[(model.RESULT_CODE, local >> 1)]
+        shift = 32 * (local & 1)
+        data = (row_value & ~(WORD << shift)) | changed_rule.word << shift
+
+        def changed(index, src, grp, rule=rule, changed_rule=changed_rule):
+            winner = rule_set.slice_winner(index, src, grp)
+            return changed_rule if winner is rule else winner
+        yield ((slice_id, model.RESULT_CODE, local >> 1), data, changed,
+               f"result row {local >> 1} of slice {slice_id} changes rule {number}")
+
+
+def case_root_write(rules_per_slice):
+    rng = random.Random(1104)
+    sources = source_pool(rng, 16)
+    groups = group_pool(rng, 12)
+    slices = (0, 2, 5, 7)
+    rules = mixed_rules(rng, rules_per_slice, 12, 4, sources, groups, slices=slices)
+    rule_set = model.RuleSet(rules, rules_per_slice)
+    words = flatten(model.build_tables(rule_set, rules_per_slice))
+    hardware = loaded_model(rules_per_slice, words)
+    pool_rng = random.Random(2104)
+    candidates = [mixed_request(pool_rng, rule_set, pool_rng.choice(slices), sources, groups, 0.0, 0.05, 0.0)
+                  for _ in range(800)]
+    winners = [(src, grp, outcome) for src, grp in candidates for outcome in [hardware.examine(src, grp)]
+               if outcome.hit]
+
+    option_lists = [
+        root_options(rule_set, hardware, winners, model.SOURCE_TRIE, 2, clear=True),
+        root_options(rule_set, hardware, winners, model.GROUP_TRIE, 0),
+        root_options(rule_set, hardware, winners, model.SOURCE_TRIE, 5),
+        level_options(rule_set, hardware, winners),
+        vector_options(rule_set, hardware, winners, rules_per_slice),
+        result_options(rule_set, hardware, winners, rules_per_slice),
+    ]
+    actions = [Mark(1)] + mixed_lookups(rng, rule_set, 80, sources, groups)
+    notes = []
+    for phase, options in enumerate(option_lists, start=2):
+        for change, data, new_winner, note, *extra in options:
+            tried = candidates
+            if extra:
+                depth, path_value = extra[0]
+                shift = 32 - model.ROOT_STRIDE - model.LEVEL_STRIDE * depth
+                tried = candidates + [(path_value << shift | pool_rng.getrandbits(shift), grp)
+                                      for _, grp, _ in winners[:200]]
+            chosen = changed_requests(rule_set, tried, new_winner)
+            if len(chosen) >= 8:
+                break
+        else:
+            raise AssertionError(f"root_write: no change of kind {phase - 1} is seen by 8 requests")
+        actions.append(Mark(phase))
+        actions += live_group(rng, hardware, change, data, chosen)
+        notes.append(f"{note} ({len(chosen)} distinct requests)")
+    actions.append(Mark(len(option_lists) + 2))
+    actions += mixed_lookups(rng, rule_set, 40, sources, groups)
+    return Case("root_write", len(rules), words, actions, notes=["live writes: " + "; ".join(notes)])
+
+
+# CASE: ABSENT
+
+def absent_rules(rng, slice_id, rules_per_slice, octets, group_octet, any_source_group):
+    pairs = []
+    for index, octet in enumerate(octets):
+        source = (octet << 24 | (17 * index + 3) << 16 | (29 * index + 5) << 8 | 7 + index, 32)
+        group = (group_octet << 24 | (16 * index + 1) << 16 | (31 * index + 2) << 8 | 9 + index, 32)
+        pairs.append((source, group))
+        pairs.append(((source[0] & 0xFFFF0000, 16), group))
+    pairs.append(((octets[0] << 24, 8), (group_octet << 24, 8)))
+    pairs.append(((0, 0), (any_source_group, 16)))
+    indices = sorted(rng.sample(range(rules_per_slice), len(pairs)))
+    return [make_rule(rng, slice_id * rules_per_slice + index, source, group)
+            for index, (source, group) in zip(indices, pairs)]
+
+
+def case_absent(rules_per_slice):
+    rng = random.Random(1105)
+    designs = [(2, (10, 45, 192), 239, 0xE3330000), (5, (172, 100, 198), 232, 0xE4440000)]
+    rules = []
+    requests = []
+    for slice_id, octets, group_octet, any_source_group in designs:
+        slice_rules = absent_rules(rng, slice_id, rules_per_slice, octets, group_octet, any_source_group)
+        rules += slice_rules
+        for rule in slice_rules:
+            for _ in range(3):
+                requests.append((fill(rng, rule.src, rule.src_len) if rule.src_len else
+                                 fill(rng, octets[1] << 24, 8), fill(rng, rule.grp, rule.grp_len)))
+    rule_set = model.RuleSet(rules, rules_per_slice)
+    words = flatten(model.build_tables(rule_set, rules_per_slice, level_origin=model.LEVEL_ROWS - 1))
+    rng.shuffle(requests)
+    lookups = []
+    for src, grp in requests:
+        answer = reference(rule_set, src, grp)
+        lookups.append(Lookup(src, grp, choose_iif(rng, answer), answer))
+
+    # Words read by the lookups, the rows an aliased write could hit
+    probe = loaded_model(rules_per_slice, words, strict=False)
+    read = set()
+    baseline = []
+    for lookup in lookups:
+        outcome = probe.examine(lookup.src, lookup.grp)
+        baseline.append(outcome.data)
+        for slice_id, answer in enumerate(outcome.slices):
+            read.update((slice_id, code, row) for code, row in answer.reads)
+
+    def harmful_data(slice_id, code, row):
+        memory = probe.slices[slice_id]
+        current = memory.words[(code, row)]
+        width = model.memory_width(code)
+        found = None
+        for data in (0, ~current & ((1 << width) - 1), (1 << width) - 1):
+            memory.write(code, row, data)
+            changed = any(probe.examine(lookup.src, lookup.grp).data != expected
+                          for lookup, expected in zip(lookups, baseline))
+            memory.write(code, row, current)
+            if changed:
+                found = data
+                break
+        return found
+
+    vectors = model.vector_count(rules_per_slice)
+    absent_codes = [13, 14, 15] + list(range(25, 31))
+    absent_codes += [16 + index for index in range(vectors, 4)] + [20 + index for index in range(vectors, 4)]
+    writes = []
+    harmful = 0
+    for slice_id in range(model.SLICES):
+        for code in absent_codes:
+            target = None
+            for bit in range(5):
+                alias = code & ~(1 << bit)
+                if alias != code and probe.slices[slice_id].present(alias, 0):
+                    rows = sorted(row for s, c, row in read if s == slice_id and c == alias)
+                    if rows:
+                        target = (alias, rows[0])
+                        break
+            data = rng.getrandbits(model.memory_width(code))
+            row = 0
+            if target:
+                row = target[1]
+                found = harmful_data(slice_id, *target)
+                if found is not None:
+                    data = found
+                    harmful += 1
+            writes.append(Write(OP_WRITE, slice_id, code, row, data & ((1 << 128) - 1)))
+    for slice_id, _, _, _ in designs:
+        for code in range(2, 13):
+            for row in (128, 255):
+                alias = row & 0x7F
+                require((slice_id, code, alias) in read, f"{model.memory_name(code)} row {alias} of slice "
+                        f"{slice_id} is not read by the lookups")
+                found = harmful_data(slice_id, code, alias)
+                require(found is not None, f"no harmful data for {model.memory_name(code)} row {alias} "
+                        f"of slice {slice_id}")
+                harmful += 1
+                writes.append(Write(OP_WRITE, slice_id, code, row, found))
+
+    actions = [Mark(1)] + lookups + [Mark(2)] + writes + [Mark(3)] + copy.deepcopy(lookups)
+
+    def check(outcomes):
+        half = len(outcomes) // 2
+        untagged = ~(0xFF << 48)
+        first = [outcome.data & untagged for _, outcome in outcomes[:half]]
+        second = [outcome.data & untagged for _, outcome in outcomes[half:]]
+        require(first == second, "absent writes changed a lookup")
+        return [f"{len(writes)} absent writes, {harmful} of them aimed at a live word with data that would "
+                f"change a lookup if the address were decoded short"]
+
+    return Case("absent", len(rules), words, actions, check)
+
+
+# CASE: WORKLOAD
+
+def case_workload(rules_per_slice):
+    rng = random.Random(1106)
+    sources = source_pool(rng, 20)
+    groups = group_pool(rng, 16)
+    rules = mixed_rules(rng, rules_per_slice, 20, 6, sources, groups)
+    rule_set = model.RuleSet(rules, rules_per_slice)
+    actions = [Mark(1), RefreshPool(96), Mark(2)]
+    actions += mixed_lookups(rng, rule_set, 3200, sources, groups, miss_share=0.12)
+
+    def check(outcomes):
+        require_every_slice_hit(outcomes, 100)
+        return []
+
+    return Case("workload", len(rules), flatten(model.build_tables(rule_set, rules_per_slice)), actions, check)
+
+
+# CASE: RESET
+
+def case_reset(rules_per_slice):
+    rng = random.Random(1107)
+    sources = source_pool(rng, 8)
+    groups = group_pool(rng, 7)
+    rules = mixed_rules(rng, rules_per_slice, 6, 2, sources, groups)
+    rule_set = model.RuleSet(rules, rules_per_slice)
+    actions = [Mark(1)] + mixed_lookups(rng, rule_set, 200, sources, groups)
+
+    def check(outcomes):
+        require_every_slice_hit(outcomes, 3)
+        return []
+
+    return Case("reset", len(rules), flatten(model.build_tables(rule_set, rules_per_slice)), actions, check)
+
+
+CASES = [case_lookup, case_fallback, case_gating, case_root_write, case_absent, case_workload, case_reset]
+
+
+# EMISSION
+
+def words_read(case, rules_per_slice):
+    hardware = loaded_model(rules_per_slice, case.tables)
+    read = set()
+    for action in case.actions:
+        if isinstance(action, (Lookup, Lookup2)):
+            for slice_id, answer in enumerate(hardware.examine(action.src, action.grp).slices):
+                read.update((slice_id, code, row) for code, row in answer.reads)
+        elif isinstance(action, Write):
+            hardware.slices[action.slice_id].write(action.code, action.row, action.data)
+    return read
+
+
+def request_field(src, grp, iif, tag):
+    return src << 52 | grp << 20 | iif << 8 | tag
+
+
+def write_record(op, slice_id, code, row, data):
+    address, data = model.encode_write(slice_id, code, row, data)
+    return op << 252 | address << 128 | data
+
+
+def refresh_choice(rng, written, count):
+    by_code = {}
+    for key in sorted(written):
+        by_code.setdefault(key[1], []).append(key)
+    chosen = [rng.choice(keys) for code, keys in sorted(by_code.items())]
+    remaining = sorted(set(written) - set(chosen))
+    chosen += rng.sample(remaining, count - len(chosen))
+    classes = {model.memory_class(code) for _, code, _ in chosen}
+    require(classes == {"root", "level", "vector", "result"}, f"refresh pool covers only {sorted(classes)}")
+    return chosen
+
+
+class Tally:
+    def __init__(self):
+        self.counts = {name: 0 for name in ("records", "writes", "live_writes", "refreshes", "lookups", "lookup2s",
+                                            "hits", "misses", "rpf_passed", "rpf_failed", "rpf_skipped")}
+        self.slice_hits = [0] * model.SLICES
+
+    def result(self, data, slice_id):
+        fields = model.unpack_result(data)
+        if not fields["hit"]:
+            self.counts["misses"] += 1
+            return
+        self.counts["hits"] += 1
+        self.slice_hits[slice_id] += 1
+        if not fields["checked"]:
+            self.counts["rpf_skipped"] += 1
+        elif fields["failed"]:
+            self.counts["rpf_failed"] += 1
+        else:
+            self.counts["rpf_passed"] += 1
+
+
+def emit(case, rules_per_slice):
+    rng = random.Random(len(case.name) * 7919 + rules_per_slice)
+    written = sorted(words_read(case, rules_per_slice))
+    hardware = model.HardwareModel(rules_per_slice)
+    tally = Tally()
+    records = []
+    for slice_id, code, row in written:
+        data = case.tables[(slice_id, code, row)]
+        hardware.slices[slice_id].write(code, row, data)
+        records.append(write_record(OP_WRITE, slice_id, code, row, data))
+    tally.counts["writes"] += len(written)
+
+    outcomes = []
+    before_model = None
+    tag = 0
+    for action in case.actions:
+        if isinstance(action, Lookup):
+            outcome = hardware.examine(action.src, action.grp, action.iif, tag)
+            got = outcome_answer(outcome)
+            if action.lost:
+                require(got != action.reference, f"{case.name}: false summary did not lose the hit")
+            else:
+                require(got == action.reference,
+                        f"{case.name}: hardware model {got} differs from reference {action.reference} "
+                        f"for src {action.src:08x} grp {action.grp:08x}")
+            records.append(OP_LOOKUP << 252 | request_field(action.src, action.grp, action.iif, tag) << 56
+                           | outcome.data)
+            tally.counts["lookups"] += 1
+            tally.result(outcome.data, outcome.slice_id)
+            outcomes.append((action, outcome))
+            tag = (tag + 1) & 0xFF
+        elif isinstance(action, Lookup2):
+            before = before_model.examine(action.src, action.grp, action.iif, tag)
+            after = hardware.examine(action.src, action.grp, action.iif, tag)
+            require(outcome_answer(before) == action.before and outcome_answer(after) == action.after,
+                    f"{case.name}: live write expectation differs from reference for src {action.src:08x}")
+            require(before.data != after.data, f"{case.name}: live write leaves a LOOKUP2 unchanged")
+            records.append(OP_LOOKUP2 << 252 | before.data << 196
+                           | request_field(action.src, action.grp, action.iif, tag) << 56 | after.data)
+            tally.counts["lookup2s"] += 1
+            tag = (tag + 1) & 0xFF
+        elif isinstance(action, Write):
+            if action.op == OP_LIVE_WRITE:
+                before_model = copy.deepcopy(hardware)
+                tally.counts["live_writes"] += 1
+            else:
+                tally.counts["writes"] += 1
+            hardware.slices[action.slice_id].write(action.code, action.row, action.data)
+            records.append(write_record(action.op, action.slice_id, action.code, action.row, action.data))
+        elif isinstance(action, RefreshPool):
+            for slice_id, code, row in refresh_choice(rng, written, action.count):
+                data = hardware.slices[slice_id].words[(code, row)]
+                require(hardware.slices[slice_id].write(code, row, data), "refresh of an absent word")
+                records.append(write_record(OP_REFRESH, slice_id, code, row, data))
+                tally.counts["refreshes"] += 1
+        elif isinstance(action, Mark):
+            records.append(OP_MARK << 252 | action.phase)
+    records.append(OP_END << 252)
+    tally.counts["records"] = len(records)
+    require(len(records) <= CASE_DEPTH, f"{case.name}: {len(records)} records, the bench holds {CASE_DEPTH}")
+    notes = list(case.notes)
+    if case.check:
+        notes += case.check(outcomes)
+    return records, tally, notes
+
+
+def write_case(path, case, rules_per_slice, records, tally):
+    counts = tally.counts
+    lines = [
+        "// Generated by model/gen_cases.py. Do not edit.",
+        f"// Regenerate from the repository root with python3 model/gen_cases.py --rules-per-slice {rules_per_slice}",
+        f"// Case {case.name} for RULES_PER_SLICE = {rules_per_slice} with {case.rule_count} rules and "
+        f"{counts['records']} records ({counts['writes']} writes, {counts['live_writes']} live writes, "
+        f"{counts['refreshes']} refreshes, {counts['lookups']} lookups, {counts['lookup2s']} lookup pairs)",
+    ]
+    lines += [f"{record:064x}" for record in records]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Write the Cashel-MRL testbench cases, checked against the rule-level reference.")
+    parser.add_argument("--rules-per-slice", type=int, default=384, choices=model.RULES_PER_SLICE_CHOICES)
+    parser.add_argument("--out-dir", default=os.path.join(REPOSITORY, "tests", "cases"))
+    parser.add_argument("--only", nargs="*", help="case names to write (default all)")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out_dir, exist_ok=True)
+    columns = ("records", "writes", "live_writes", "refreshes", "lookups", "lookup2s",
+               "hits", "misses", "rpf_passed", "rpf_failed", "rpf_skipped")
+    print(f"RULES_PER_SLICE {arguments.rules_per_slice}")
+    print(f"{'case':<11}{'rules':>6}" + "".join(f"{column:>12}" for column in columns) + "  hits by slice")
+    for build in CASES:
+        case = build(arguments.rules_per_slice)
+        if arguments.only and case.name not in arguments.only:
+            continue
+        records, tally, notes = emit(case, arguments.rules_per_slice)
+        write_case(os.path.join(arguments.out_dir, case.name + ".hex"), case, arguments.rules_per_slice,
+                   records, tally)
+        print(f"{case.name:<11}{case.rule_count:>6}" + "".join(f"{tally.counts[c]:>12}" for c in columns)
+              + "  " + " ".join(str(count) for count in tally.slice_hits))
+        for note in notes:
+            print(f"  {case.name}: {note}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,645 @@
+import dataclasses
+from collections import defaultdict
+
+# GEOMETRY
+
+SLICES = 8
+RULES_PER_SLICE_CHOICES = (256, 384, 512)
+ROOT_STRIDE = 8
+LEVEL_STRIDE = 4
+ROOT_ROWS = 256
+LEVEL_ROWS = 128
+VECTOR_ROWS = 256
+RESULT_ROWS = 256
+VECTOR_BITS = 128
+MAX_VECTORS = 256
+RESULT_CODE = 24
+TOP_CODE = 31
+COUNTER_ROWS = 3
+COUNTER_MASK = (1 << 48) - 1
+WORD_MASK = 0xFFFFFFFF
+GROUP_KEY_MASK = 0x0FFFFFFF
+
+
+class CapacityError(ValueError):
+    pass
+
+
+class UnwrittenReadError(RuntimeError):
+    pass
+
+
+def check_rules_per_slice(rules_per_slice):
+    if rules_per_slice not in RULES_PER_SLICE_CHOICES:
+        raise ValueError(f"RULES_PER_SLICE must be one of {RULES_PER_SLICE_CHOICES}, not {rules_per_slice}")
+
+
+def vector_count(rules_per_slice):
+    return rules_per_slice // VECTOR_BITS
+
+
+def summary_bits(rules_per_slice):
+    return rules_per_slice // 32
+
+
+@dataclasses.dataclass(frozen=True)
+class TrieShape:
+    name: str
+    key_width: int
+    levels: int
+    root_code: int
+    first_level_code: int
+    first_vector_code: int
+
+    def level_code(self, level):
+        return self.first_level_code + level - 1
+
+    def vector_code(self, index):
+        return self.first_vector_code + index
+
+    def key(self, src, grp):
+        if self.name == "group":
+            return grp & GROUP_KEY_MASK
+        return src & WORD_MASK
+
+    def root_key(self, key):
+        return key >> (self.key_width - ROOT_STRIDE)
+
+    def nibble(self, key, level):
+        return (key >> (self.key_width - ROOT_STRIDE - LEVEL_STRIDE * level)) & 0xF
+
+    def path(self, key, depth):
+        return key >> (self.key_width - ROOT_STRIDE - LEVEL_STRIDE * depth)
+
+
+GROUP_TRIE = TrieShape("group", 28, 5, 0, 2, 16)
+SOURCE_TRIE = TrieShape("source", 32, 6, 1, 7, 20)
+TRIES = (GROUP_TRIE, SOURCE_TRIE)
+
+
+def memory_width(code):
+    if code in (GROUP_TRIE.root_code, SOURCE_TRIE.root_code):
+        return 32
+    if 16 <= code <= 23:
+        return 128
+    return 64
+
+
+def memory_name(code):
+    if code == 0:
+        return "group root"
+    if code == 1:
+        return "source root"
+    if 2 <= code <= 6:
+        return f"group level {code - 1}"
+    if 7 <= code <= 12:
+        return f"source level {code - 6}"
+    if 16 <= code <= 19:
+        return f"group vector {code - 16}"
+    if 20 <= code <= 23:
+        return f"source vector {code - 20}"
+    if code == RESULT_CODE:
+        return "result"
+    if code == TOP_CODE:
+        return "top registers"
+    return f"undefined code {code}"
+
+
+def memory_class(code):
+    if code in (0, 1):
+        return "root"
+    if 2 <= code <= 12:
+        return "level"
+    if 16 <= code <= 23:
+        return "vector"
+    if code == RESULT_CODE:
+        return "result"
+    return "absent"
+
+
+def popcount(value):
+    return bin(value).count("1")
+
+
+def set_bits(value):
+    index = 0
+    while value:
+        if value & 1:
+            yield index
+        value >>= 1
+        index += 1
+
+
+# RULES
+
+@dataclasses.dataclass(frozen=True)
+class Rule:
+    number: int
+    src: int
+    src_len: int
+    grp: int
+    grp_len: int
+    iif: int = 0
+    replication: int = 0
+    skip_rpf: bool = False
+    flags: int = 0
+
+    def __post_init__(self):
+        if not 0 <= self.src_len <= 32 or not 0 <= self.grp_len <= 32:
+            raise ValueError(f"rule {self.number}: prefix length out of range")
+        if not 0 <= self.iif < 1 << 12 or not 0 <= self.replication < 1 << 16 or not 0 <= self.flags < 8:
+            raise ValueError(f"rule {self.number}: result field out of range")
+        if self.number < 0:
+            raise ValueError(f"rule number {self.number} is negative")
+        object.__setattr__(self, "src", self.src & prefix_mask(self.src_len))
+        object.__setattr__(self, "grp", self.grp & prefix_mask(self.grp_len))
+        object.__setattr__(self, "skip_rpf", bool(self.skip_rpf))
+
+    @property
+    def word(self):
+        return self.iif | self.replication << 12 | int(self.skip_rpf) << 28 | self.flags << 29
+
+    def prefix(self, shape):
+        if shape.name == "group":
+            return self.grp & GROUP_KEY_MASK, max(self.grp_len - 4, 0)
+        return self.src, self.src_len
+
+    def matches(self, src, grp):
+        for shape in TRIES:
+            value, length = self.prefix(shape)
+            if length and (shape.key(src, grp) ^ value) >> (shape.key_width - length):
+                return False
+        return True
+
+
+def prefix_mask(length):
+    return (WORD_MASK << (32 - length)) & WORD_MASK
+
+
+# RESULT PACKING
+
+def result_data(tag, iif, rule_number=None, word=0):
+    hit = rule_number is not None
+    checked = hit and not (word >> 28) & 1
+    failed = checked and (word & 0xFFF) != iif
+    forward = hit and not failed
+    data = (tag & 0xFF) << 48
+    data |= int(hit) << 47 | int(checked) << 46 | int(failed) << 45 | int(forward) << 44
+    if hit:
+        data |= rule_number << 32 | word
+    return data
+
+
+def unpack_result(data):
+    return {
+        "tag": (data >> 48) & 0xFF,
+        "hit": bool((data >> 47) & 1),
+        "checked": bool((data >> 46) & 1),
+        "failed": bool((data >> 45) & 1),
+        "forward": bool((data >> 44) & 1),
+        "rule": (data >> 32) & 0xFFF,
+        "word": data & WORD_MASK,
+    }
+
+
+# RULE-LEVEL REFERENCE
+
+class RuleSet:
+    def __init__(self, rules, rules_per_slice):
+        check_rules_per_slice(rules_per_slice)
+        self.rules_per_slice = rules_per_slice
+        self.rules = sorted(rules, key=lambda rule: rule.number)
+        numbers = [rule.number for rule in self.rules]
+        if len(set(numbers)) != len(numbers):
+            raise ValueError("rule numbers are not unique")
+        if numbers and numbers[-1] >= SLICES * rules_per_slice:
+            raise CapacityError(
+                f"rule {numbers[-1]} is beyond the {SLICES * rules_per_slice} rules of {SLICES} slices of {rules_per_slice}")
+        self.slices = [[] for _ in range(SLICES)]
+        for rule in self.rules:
+            self.slices[rule.number // rules_per_slice].append(rule)
+
+    def slot_rules(self, slice_id):
+        slots = [None] * self.rules_per_slice
+        for rule in self.slices[slice_id]:
+            slots[rule.number - slice_id * self.rules_per_slice] = rule
+        return slots
+
+    def slice_winner(self, slice_id, src, grp):
+        for rule in self.slices[slice_id]:
+            if rule.matches(src, grp):
+                return rule
+        return None
+
+    def lookup(self, src, grp):
+        for rule in self.rules:
+            if rule.matches(src, grp):
+                return rule
+        return None
+
+    def result(self, src, grp, iif, tag):
+        rule = self.lookup(src, grp)
+        if rule is None:
+            return result_data(tag, iif)
+        return result_data(tag, iif, rule.number, rule.word)
+
+
+# TABLE BUILDER
+
+def prefix_depth(length):
+    if length <= ROOT_STRIDE:
+        return 0
+    return (length - ROOT_STRIDE + LEVEL_STRIDE - 1) // LEVEL_STRIDE
+
+
+def summary_of(vector, rules_per_slice):
+    summary = 0
+    for word in range(summary_bits(rules_per_slice)):
+        if (vector >> (32 * word)) & WORD_MASK:
+            summary |= 1 << word
+    return summary
+
+
+def root_word(bitmap=0, base=0, marked=False, pointer=0):
+    return bitmap | base << 16 | int(marked) << 23 | pointer << 24
+
+
+def level_word(bitmap=0, base=0, marked=False, pointer=0, summary=0):
+    return bitmap | base << 16 | int(marked) << 23 | pointer << 24 | summary << 32
+
+
+@dataclasses.dataclass
+class TrieLayout:
+    level_words: list
+    vectors: int
+    headers: int
+    marked_roots: int
+
+
+class SliceTable:
+    def __init__(self, rules_per_slice):
+        self.rules_per_slice = rules_per_slice
+        self.words = {}
+        self.layouts = {}
+
+    def word(self, code, row):
+        return self.words[(code, row)]
+
+
+class _TrieBuilder:
+    def __init__(self, shape, rules_per_slice, level_origin):
+        self.shape = shape
+        self.rules_per_slice = rules_per_slice
+        self.level_origin = level_origin
+        self.ends = defaultdict(int)
+        self.nodes = [set() for _ in range(shape.levels + 1)]
+        self.children = defaultdict(int)
+        self.pointers = {}
+
+    def add(self, index, value, length):
+        width = self.shape.key_width
+        depth = prefix_depth(length)
+        node_bits = ROOT_STRIDE + LEVEL_STRIDE * depth
+        first = value >> (width - node_bits)
+        for path in range(first, first + (1 << (node_bits - length))):
+            self.ends[(depth, path)] |= 1 << index
+
+    def vector(self, depth, path):
+        bits = 0
+        for ancestor in range(depth + 1):
+            bits |= self.ends.get((ancestor, path >> (LEVEL_STRIDE * (depth - ancestor))), 0)
+        return bits
+
+    def pointer(self, vector):
+        if vector not in self.pointers:
+            if len(self.pointers) == MAX_VECTORS:
+                raise CapacityError(
+                    f"{self.shape.name} trie needs more than {MAX_VECTORS} distinct rule vectors")
+            self.pointers[vector] = len(self.pointers)
+        return self.pointers[vector]
+
+    def row(self, position):
+        return (self.level_origin + position) % LEVEL_ROWS
+
+    def check_level(self, depth, count):
+        if count > LEVEL_ROWS:
+            raise CapacityError(
+                f"{self.shape.name} level {depth} needs {count} words, limit {LEVEL_ROWS} (headers included)")
+
+    def build(self, table):
+        shape = self.shape
+        for depth, path in list(self.ends):
+            for ancestor in range(depth, -1, -1):
+                self.nodes[ancestor].add(path >> (LEVEL_STRIDE * (depth - ancestor)))
+        for depth in range(1, shape.levels + 1):
+            for path in self.nodes[depth]:
+                self.children[(depth - 1, path >> LEVEL_STRIDE)] |= 1 << (path & 0xF)
+
+        # Level 1: blocks of root entries with children, then shared headers
+        entries = [[] for _ in range(shape.levels + 1)]
+        base_of = {}
+        header_of = {}
+        marked_roots = sorted(path for path in self.nodes[0] if (0, path) in self.ends)
+        for root in sorted(self.nodes[0]):
+            bitmap = self.children.get((0, root), 0)
+            if not bitmap:
+                continue
+            base_of[(0, root)] = self.row(len(entries[1]))
+            if (0, root) in self.ends:
+                header_of.setdefault(self.vector(0, root), self.row(len(entries[1])))
+                entries[1].append(("header", root))
+            for nibble in set_bits(bitmap):
+                entries[1].append(("node", root << LEVEL_STRIDE | nibble))
+        for root in marked_roots:
+            if self.children.get((0, root), 0):
+                continue
+            vector = self.vector(0, root)
+            if vector not in header_of:
+                header_of[vector] = self.row(len(entries[1]))
+                entries[1].append(("header", root))
+            base_of[(0, root)] = header_of[vector]
+        self.check_level(1, len(entries[1]))
+
+        # Levels 2 and below, blocks in parent row order
+        for depth in range(1, shape.levels):
+            for kind, path in entries[depth]:
+                bitmap = self.children.get((depth, path), 0) if kind == "node" else 0
+                if not bitmap:
+                    continue
+                base_of[(depth, path)] = self.row(len(entries[depth + 1]))
+                for nibble in set_bits(bitmap):
+                    entries[depth + 1].append(("node", path << LEVEL_STRIDE | nibble))
+            self.check_level(depth + 1, len(entries[depth + 1]))
+
+        # Root words
+        for root in range(ROOT_ROWS):
+            word = 0
+            if root in self.nodes[0]:
+                marked = (0, root) in self.ends
+                pointer = self.pointer(self.vector(0, root)) if marked else 0
+                word = root_word(self.children.get((0, root), 0), base_of.get((0, root), 0), marked, pointer)
+            table.words[(shape.root_code, root)] = word
+
+        # Level words
+        headers = 0
+        marked_root_set = set(marked_roots)
+        for depth in range(1, shape.levels + 1):
+            for position, (kind, path) in enumerate(entries[depth]):
+                if kind == "header":
+                    headers += 1
+                    vector = self.vector(0, path)
+                    word = level_word(0, 0, True, self.pointer(vector), summary_of(vector, self.rules_per_slice))
+                else:
+                    bitmap = self.children.get((depth, path), 0)
+                    base = base_of.get((depth, path), 0)
+                    marked = (depth, path) in self.ends
+                    marked = marked or (depth == 1 and path >> LEVEL_STRIDE in marked_root_set)
+                    word = level_word(bitmap, base)
+                    if marked:
+                        vector = self.vector(depth, path)
+                        word = level_word(bitmap, base, True, self.pointer(vector),
+                                          summary_of(vector, self.rules_per_slice))
+                table.words[(shape.level_code(depth), self.row(position))] = word
+
+        # Vector rows
+        for vector, pointer in self.pointers.items():
+            for index in range(vector_count(self.rules_per_slice)):
+                part = (vector >> (VECTOR_BITS * index)) & ((1 << VECTOR_BITS) - 1)
+                table.words[(shape.vector_code(index), pointer)] = part
+
+        table.layouts[shape.name] = TrieLayout(
+            [len(entries[depth]) for depth in range(1, shape.levels + 1)],
+            len(self.pointers), headers, len(marked_roots))
+
+
+def build_slice(slot_rules, rules_per_slice, level_origin=0):
+    check_rules_per_slice(rules_per_slice)
+    if len(slot_rules) > rules_per_slice:
+        raise CapacityError(f"{len(slot_rules)} rules in one slice, limit {rules_per_slice} (RULES_PER_SLICE)")
+    table = SliceTable(rules_per_slice)
+    for shape in TRIES:
+        builder = _TrieBuilder(shape, rules_per_slice, level_origin)
+        for index, rule in enumerate(slot_rules):
+            if rule is not None:
+                value, length = rule.prefix(shape)
+                builder.add(index, value, length)
+        builder.build(table)
+    slots = list(slot_rules) + [None] * (rules_per_slice - len(slot_rules))
+    for row in range(rules_per_slice // 2):
+        even, odd = slots[2 * row], slots[2 * row + 1]
+        table.words[(RESULT_CODE, row)] = (even.word if even else 0) | (odd.word if odd else 0) << 32
+    return table
+
+
+def build_tables(rules, rules_per_slice, level_origin=0):
+    rule_set = rules if isinstance(rules, RuleSet) else RuleSet(rules, rules_per_slice)
+    return [build_slice(rule_set.slot_rules(slice_id), rules_per_slice, level_origin)
+            for slice_id in range(SLICES)]
+
+
+# REGISTER WRITES
+
+def register_address(slice_id, code, row):
+    return (slice_id & 7) << 13 | (code & 31) << 8 | (row & 255)
+
+
+def decode_address(address):
+    return (address >> 13) & 7, (address >> 8) & 31, address & 255
+
+
+def encode_write(slice_id, code, row, data):
+    return register_address(slice_id, code, row), data & ((1 << memory_width(code)) - 1)
+
+
+def table_writes(slice_id, table, keys=None):
+    keys = sorted(table.words) if keys is None else keys
+    return [encode_write(slice_id, code, row, table.words[(code, row)]) for code, row in keys]
+
+
+# HARDWARE MODEL
+
+@dataclasses.dataclass
+class TriePath:
+    reads: list
+    kept: tuple = None
+    kept_level: int = None
+    marked_root: bool = False
+    header: bool = False
+    depth: int = 0
+
+
+@dataclasses.dataclass
+class SliceAnswer:
+    group: TriePath
+    source: TriePath
+    vectors_read: list
+    local_index: int = None
+    word: int = 0
+    reads: list = dataclasses.field(default_factory=list)
+
+    @property
+    def hit(self):
+        return self.local_index is not None
+
+
+@dataclasses.dataclass
+class LookupOutcome:
+    slices: list
+    slice_id: int = None
+    rule_number: int = None
+    word: int = 0
+    data: int = 0
+
+    @property
+    def hit(self):
+        return self.rule_number is not None
+
+
+class SliceMemory:
+    def __init__(self, rules_per_slice, strict=True):
+        check_rules_per_slice(rules_per_slice)
+        self.rules_per_slice = rules_per_slice
+        self.vectors = vector_count(rules_per_slice)
+        self.summary_mask = (1 << summary_bits(rules_per_slice)) - 1
+        self.strict = strict
+        self.words = {}
+
+    def present(self, code, row):
+        if code in (0, 1):
+            return 0 <= row < ROOT_ROWS
+        if code == RESULT_CODE:
+            return 0 <= row < RESULT_ROWS
+        if 2 <= code <= 12:
+            return 0 <= row < LEVEL_ROWS
+        if 16 <= code <= 23:
+            return (code & 3) < self.vectors and 0 <= row < VECTOR_ROWS
+        return False
+
+    def write(self, code, row, data):
+        if not self.present(code, row):
+            return False
+        self.words[(code, row)] = data & ((1 << memory_width(code)) - 1)
+        return True
+
+    def read(self, code, row, reads):
+        reads.append((code, row))
+        if (code, row) not in self.words:
+            if self.strict:
+                raise UnwrittenReadError(f"{memory_name(code)} row {row} is read but was never written")
+            return 0
+        return self.words[(code, row)]
+
+    def walk(self, shape, key):
+        path = TriePath([])
+        entry = self.read(shape.root_code, shape.root_key(key), path.reads)
+        bitmap = entry & 0xFFFF
+        base = (entry >> 16) & 0x7F
+        marked = (entry >> 23) & 1
+        path.marked_root = bool(marked)
+        nibble = shape.nibble(key, 1)
+        if (bitmap >> nibble) & 1:
+            row = (base + marked + popcount(bitmap & ((1 << nibble) - 1))) % LEVEL_ROWS
+        elif marked:
+            row = base
+            path.header = True
+        else:
+            return path
+        level = 1
+        word = self.read(shape.level_code(1), row, path.reads)
+        while True:
+            path.depth = level
+            if (word >> 23) & 1:
+                path.kept = ((word >> 24) & 0xFF, (word >> 32) & self.summary_mask)
+                path.kept_level = level
+            if path.header or level == shape.levels:
+                return path
+            nibble = shape.nibble(key, level + 1)
+            bitmap = word & 0xFFFF
+            if not (bitmap >> nibble) & 1:
+                return path
+            row = (((word >> 16) & 0x7F) + popcount(bitmap & ((1 << nibble) - 1))) % LEVEL_ROWS
+            level += 1
+            word = self.read(shape.level_code(level), row, path.reads)
+
+    def lookup(self, src, grp):
+        group = self.walk(GROUP_TRIE, GROUP_TRIE.key(src, grp))
+        source = self.walk(SOURCE_TRIE, SOURCE_TRIE.key(src, grp))
+        answer = SliceAnswer(group, source, [])
+        answer.reads = group.reads + source.reads
+        if group.kept is None or source.kept is None:
+            return answer
+        group_pointer, group_summary = group.kept
+        source_pointer, source_summary = source.kept
+        both = group_summary & source_summary
+        combined = 0
+        for index in range(self.vectors):
+            if (both >> (4 * index)) & 0xF:
+                answer.vectors_read.append(index)
+                group_part = self.read(GROUP_TRIE.vector_code(index), group_pointer, answer.reads)
+                source_part = self.read(SOURCE_TRIE.vector_code(index), source_pointer, answer.reads)
+                combined |= (group_part & source_part) << (VECTOR_BITS * index)
+        if not combined:
+            return answer
+        answer.local_index = (combined & -combined).bit_length() - 1
+        row = self.read(RESULT_CODE, answer.local_index >> 1, answer.reads)
+        answer.word = (row >> (32 * (answer.local_index & 1))) & WORD_MASK
+        return answer
+
+
+class HardwareModel:
+    def __init__(self, rules_per_slice, strict=True):
+        check_rules_per_slice(rules_per_slice)
+        self.rules_per_slice = rules_per_slice
+        self.slices = [SliceMemory(rules_per_slice, strict) for _ in range(SLICES)]
+        self.counters = [0] * COUNTER_ROWS
+
+    @property
+    def hits(self):
+        return self.counters[0]
+
+    @property
+    def misses(self):
+        return self.counters[1]
+
+    @property
+    def rpf_failures(self):
+        return self.counters[2]
+
+    def load(self, tables, keys=None):
+        for slice_id, table in enumerate(tables):
+            for address, data in table_writes(slice_id, table, keys):
+                self.register_write(address, data)
+
+    def register_write(self, address, data):
+        slice_id, code, row = decode_address(address)
+        if code == TOP_CODE:
+            if row < COUNTER_ROWS:
+                self.counters[row] = 0
+            return False
+        return self.slices[slice_id].write(code, row, data)
+
+    def register_read(self, address):
+        _, code, row = decode_address(address)
+        if code == TOP_CODE and row < COUNTER_ROWS:
+            return self.counters[row]
+        return 0
+
+    def examine(self, src, grp, iif=0, tag=0):
+        outcome = LookupOutcome([memory.lookup(src, grp) for memory in self.slices])
+        for slice_id, answer in enumerate(outcome.slices):
+            if answer.hit:
+                outcome.slice_id = slice_id
+                outcome.rule_number = slice_id * self.rules_per_slice + answer.local_index
+                outcome.word = answer.word
+                break
+        outcome.data = result_data(tag, iif, outcome.rule_number, outcome.word)
+        return outcome
+
+    def lookup(self, src, grp, iif, tag):
+        outcome = self.examine(src, grp, iif, tag)
+        fields = unpack_result(outcome.data)
+        events = (fields["hit"], not fields["hit"], fields["failed"])
+        for index, event in enumerate(events):
+            if event:
+                self.counters[index] = (self.counters[index] + 1) & COUNTER_MASK
+        return outcome.data

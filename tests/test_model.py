@@ -1,0 +1,410 @@
+import copy
+import os
+import random
+import subprocess
+import sys
+
+import pytest
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(REPOSITORY, "model"))
+import mrl_model as model  # noqa: E402
+
+SIZES = model.RULES_PER_SLICE_CHOICES
+
+
+# HELPERS
+
+def host(a, b, c, d):
+    return a << 24 | b << 16 | c << 8 | d
+
+
+def rule(number, src, src_len, grp, grp_len, iif=1, skip=False):
+    return model.Rule(number, src, src_len, grp, grp_len, iif=iif, replication=number & 0xFFFF, skip_rpf=skip)
+
+
+def fill(rng, value, length):
+    return value | (rng.getrandbits(32 - length) if length < 32 else 0)
+
+
+def loaded(rules, rules_per_slice, level_origin=0):
+    rule_set = model.RuleSet(rules, rules_per_slice)
+    tables = model.build_tables(rule_set, rules_per_slice, level_origin)
+    hardware = model.HardwareModel(rules_per_slice)
+    hardware.load(tables)
+    return rule_set, tables, hardware
+
+
+def random_rules(rng, rules_per_slice, per_slice, slices=range(model.SLICES), specific_first=False):
+    sources = [(0, 0)]
+    groups = [(0xE0000000, 4)]
+    for _ in range(40):
+        value, length = rng.choice(sources)
+        new_length = rng.randint(length + 1, 32) if length < 32 else 32
+        sources.append((fill(rng, value, length) & model.prefix_mask(new_length), new_length))
+        value, length = rng.choice(groups)
+        new_length = rng.randint(length + 1, 32) if length < 32 else 32
+        groups.append((fill(rng, value, length) & model.prefix_mask(new_length), new_length))
+    rules = []
+    for slice_id in slices:
+        pairs = []
+        while len(pairs) < per_slice:
+            pair = (rng.choice(sources), rng.choice(groups))
+            if pair[0][1] + pair[1][1] > 4:
+                pairs.append(pair)
+        if specific_first:
+            pairs.sort(key=lambda pair: -(pair[0][1] + pair[1][1]))
+        for index, (source, group) in zip(sorted(rng.sample(range(rules_per_slice), per_slice)), pairs):
+            rules.append(model.Rule(slice_id * rules_per_slice + index, source[0], source[1], group[0], group[1],
+                                    iif=rng.getrandbits(12), replication=rng.getrandbits(16),
+                                    skip_rpf=rng.random() < 0.2, flags=rng.getrandbits(3)))
+    return rules, sources, groups
+
+
+def requests_for(rng, rules, sources, groups, count):
+    requests = []
+    for _ in range(count):
+        roll = rng.random()
+        if roll < 0.6:
+            chosen = rng.choice(rules)
+            src = fill(rng, chosen.src, chosen.src_len)
+            grp = fill(rng, chosen.grp, chosen.grp_len)
+        elif roll < 0.9:
+            src = fill(rng, *rng.choice(sources))
+            grp = fill(rng, *rng.choice(groups))
+        else:
+            src = rng.getrandbits(32)
+            grp = rng.getrandbits(32)
+        requests.append((src, grp, rng.getrandbits(12), rng.getrandbits(8)))
+    return requests
+
+
+# BUILDER AGAINST THE RULE-LEVEL REFERENCE
+
+@pytest.mark.parametrize("level_origin", [0, 100])
+@pytest.mark.parametrize("rules_per_slice", SIZES)
+def test_builder_matches_reference(rules_per_slice, level_origin):
+    rng = random.Random(rules_per_slice * 7 + level_origin)
+    rules, sources, groups = random_rules(rng, rules_per_slice, 48)
+    rule_set, _, hardware = loaded(rules, rules_per_slice, level_origin)
+    hits = 0
+    for src, grp, iif, tag in requests_for(rng, rules, sources, groups, 1500):
+        expected = rule_set.result(src, grp, iif, tag)
+        assert hardware.lookup(src, grp, iif, tag) == expected, f"src {src:08x} grp {grp:08x}"
+        hits += expected >> 47 & 1
+    assert 600 < hits < 1500
+
+
+@pytest.mark.parametrize("rules_per_slice", SIZES)
+def test_full_slice_matches_reference(rules_per_slice):
+    rng = random.Random(rules_per_slice)
+    rules, sources, groups = random_rules(rng, rules_per_slice, rules_per_slice, slices=[6], specific_first=True)
+    rule_set, tables, hardware = loaded(rules, rules_per_slice)
+    winners = set()
+    for src, grp, iif, tag in requests_for(rng, rules, sources, groups, 2000):
+        expected = rule_set.result(src, grp, iif, tag)
+        assert hardware.lookup(src, grp, iif, tag) == expected, f"src {src:08x} grp {grp:08x}"
+        if expected >> 47 & 1:
+            winners.add(((expected >> 32) & 0xFFF) % rules_per_slice // 128)
+    assert winners == set(range(model.vector_count(rules_per_slice)))
+
+
+def test_reference_ignores_group_top_bits():
+    rules = [rule(0, host(10, 1, 1, 1), 32, host(239, 1, 2, 3), 32), rule(1, 0, 0, 0xE0000000, 3)]
+    rule_set, _, hardware = loaded(rules, 384)
+    for top in range(16):
+        grp = top << 28 | host(239, 1, 2, 3) & model.GROUP_KEY_MASK
+        assert rule_set.lookup(host(10, 1, 1, 1), grp).number == 0
+        assert hardware.examine(host(10, 1, 1, 1), grp).rule_number == 0
+        assert hardware.examine(host(10, 1, 1, 2), grp).rule_number == 1
+
+
+def test_result_fields_and_counters():
+    rules = [rule(0, host(10, 0, 0, 1), 32, host(239, 0, 0, 1), 32, iif=7),
+             rule(384 * 5 + 3, 0, 0, host(239, 0, 0, 2), 32, iif=9, skip=True)]
+    _, _, hardware = loaded(rules, 384)
+    passed = hardware.lookup(host(10, 0, 0, 1), host(239, 0, 0, 1), 7, 0x11)
+    failed = hardware.lookup(host(10, 0, 0, 1), host(239, 0, 0, 1), 8, 0x12)
+    skipped = hardware.lookup(host(1, 2, 3, 4), host(239, 0, 0, 2), 8, 0x13)
+    missed = hardware.lookup(host(1, 2, 3, 4), host(239, 0, 0, 3), 8, 0x14)
+    assert passed == 0x11 << 48 | 0b1101 << 44 | rules[0].word
+    assert failed == 0x12 << 48 | 0b1110 << 44 | rules[0].word
+    assert skipped == 0x13 << 48 | 0b1001 << 44 | (384 * 5 + 3) << 32 | rules[1].word
+    assert missed == 0x14 << 48
+    assert (hardware.hits, hardware.misses, hardware.rpf_failures) == (3, 1, 1)
+    assert hardware.register_read(model.register_address(0, 31, 0)) == 3
+    hardware.register_write(model.register_address(4, 31, 1), 0)
+    assert hardware.register_read(model.register_address(0, 31, 1)) == 0
+    assert hardware.register_read(model.register_address(0, 31, 2)) == 1
+
+
+def test_register_write_encoding():
+    assert model.encode_write(5, 21, 200, (1 << 130) - 1) == (5 << 13 | 21 << 8 | 200, (1 << 128) - 1)
+    assert model.encode_write(7, 1, 255, (1 << 40) - 1) == (7 << 13 | 1 << 8 | 255, (1 << 32) - 1)
+    assert model.encode_write(0, 24, 3, (1 << 70) - 1) == (24 << 8 | 3, (1 << 64) - 1)
+    assert model.decode_address(5 << 13 | 21 << 8 | 200) == (5, 21, 200)
+
+
+# CAPACITY LIMITS
+
+def test_host_rules_with_distinct_sources_do_not_fit():
+    rules = [rule(index, host(10, 1, index >> 8, index & 0xFF), 32, host(239, 0, 0, index & 3), 32)
+             for index in range(384)]
+    with pytest.raises(model.CapacityError, match="source level 6 needs 384 words, limit 128"):
+        model.build_tables(rules, 384)
+
+
+def test_host_sources_fit_up_to_one_level():
+    def rules(count):
+        return [rule(index, host(10, 1, index >> 8, index & 0xFF), 32, host(239, 0, 0, 1), 32)
+                for index in range(count)]
+    tables = model.build_tables(rules(128), 384)
+    assert tables[0].layouts["source"].level_words[5] == 128
+    with pytest.raises(model.CapacityError, match="source level 6 needs 129 words"):
+        model.build_tables(rules(129), 384)
+
+
+def test_level_one_counts_headers():
+    def rules(count):
+        return [rule(index, index << 24, 8, host(239, 0, 0, 1), 32) for index in range(count)]
+    tables = model.build_tables(rules(128), 384)
+    assert tables[0].layouts["source"].headers == 128
+    with pytest.raises(model.CapacityError, match=r"source level 1 needs 129 words, limit 128 \(headers included\)"):
+        model.build_tables(rules(129), 384)
+
+
+def test_distinct_vector_limit():
+    def rules(extra):
+        result = [rule(index, host(10, index, 0, 0), 16, 0xE0000000, 4) for index in range(120)]
+        result += [rule(120 + index, host(11, 0, index, 0), 24, 0xE0000000, 4) for index in range(120)]
+        result += [rule(240 + index, host(12, 0, 0, index), 32, 0xE0000000, 4) for index in range(16 + extra)]
+        return result
+    tables = model.build_tables(rules(0), 512)
+    assert tables[0].layouts["source"].vectors == 256
+    with pytest.raises(model.CapacityError, match="more than 256 distinct rule vectors"):
+        model.build_tables(rules(1), 512)
+
+
+def test_rules_per_slice_limit():
+    slots = [rule(index, host(10, 0, 0, 0), 24, 0xE0000000, 4) for index in range(257)]
+    model.build_slice(slots[:256], 256)
+    with pytest.raises(model.CapacityError, match="257 rules in one slice, limit 256"):
+        model.build_slice(slots, 256)
+    with pytest.raises(model.CapacityError, match="beyond the 2048 rules"):
+        model.RuleSet([rule(2048, 0, 0, 0xE0000000, 4)], 256)
+
+
+# MARKED ROOTS AND THE FALLBACK RULES
+
+def paths(hardware, slice_id, src, grp):
+    answer = hardware.examine(src, grp).slices[slice_id]
+    return answer.group, answer.source
+
+
+def test_star_g_fallback_under_host_source():
+    source = host(10, 1, 2, 3)
+    group = host(239, 1, 1, 1)
+    rules = [rule(0, source, 32, group, 32), rule(1, 0, 0, group, 32), rule(2, host(10, 1, 0, 0), 16, group, 32)]
+    rule_set, tables, hardware = loaded(rules, 384)
+    assert hardware.examine(source, group).rule_number == 0
+
+    # Path ends at the marked root entry and reads its header
+    _, path = paths(hardware, 0, host(10, 0x90, 0, 1), group)
+    assert path.marked_root and path.header and path.kept_level == 1
+    assert hardware.examine(host(10, 0x90, 0, 1), group).rule_number == 1
+
+    # Path passes the marked root into a marked level-1 child and stops below it
+    _, path = paths(hardware, 0, host(10, 2, 0, 1), group)
+    assert path.marked_root and not path.header and path.depth == 1 and path.kept_level == 1
+    assert hardware.examine(host(10, 2, 0, 1), group).rule_number == 1
+    _, path = paths(hardware, 0, host(10, 1, 2, 4), group)
+    assert path.depth == 5 and path.kept_level == 2
+    assert hardware.examine(host(10, 1, 2, 4), group).rule_number == 1
+    assert hardware.examine(host(10, 1, 2, 4), host(239, 1, 1, 2)) .rule_number is None
+
+    # Root with no children reads a header alone
+    _, path = paths(hardware, 0, host(192, 0, 2, 1), group)
+    assert path.header and path.depth == 1
+    assert hardware.examine(host(192, 0, 2, 1), group).rule_number == 1
+
+    # Level-1 children of the marked root are written marked with its pointer
+    root = tables[0].word(1, 10)
+    assert root >> 23 & 1
+    base = root >> 16 & 0x7F
+    header = tables[0].word(7, base)
+    child = tables[0].word(7, base + 1)
+    assert header >> 23 & 1 and child >> 23 & 1 and child >> 24 & 0xFF == header >> 24 & 0xFF == root >> 24
+
+    for src in (source, host(10, 0x90, 0, 1), host(10, 2, 0, 1), host(10, 1, 2, 4), host(192, 0, 2, 1)):
+        assert hardware.examine(src, group).data == rule_set.result(src, group, 0, 0)
+
+
+def test_short_group_rules_under_host_group():
+    source = host(10, 1, 2, 3)
+    group = host(239, 1, 1, 1)
+    rules = [rule(0, source, 32, group, 32), rule(1, source, 32, host(239, 0, 0, 0), 8),
+             rule(2, source, 32, 0xE0000000, 4)]
+    rule_set, _, hardware = loaded(rules, 256)
+    cases = [
+        (group, 0, False, 5),
+        (host(239, 1, 200, 1), 1, False, 1),
+        (host(239, 5, 0, 1), 1, True, 1),
+        (host(239, 64, 0, 1), 1, True, 1),
+        (host(226, 9, 9, 9), 2, True, 1),
+    ]
+    for grp, number, header, depth in cases:
+        path, _ = paths(hardware, 0, source, grp)
+        assert path.marked_root and path.header == header and path.depth == depth, hex(grp)
+        assert hardware.examine(source, grp).rule_number == number
+        assert hardware.examine(source, grp).data == rule_set.result(source, grp, 0, 0)
+
+
+# HEADER SHARING
+
+def test_header_sharing():
+    rules = [rule(0, host(10, 1, 0, 0), 16, host(239, 0, 0, 1), 32), rule(1, host(10, 0, 0, 0), 7, 0xE0000000, 4),
+             rule(2, host(20, 0, 0, 0), 6, 0xE0000000, 4), rule(3, 0, 0, host(239, 0, 0, 9), 32)]
+    _, tables, hardware = loaded(rules, 384)
+    table = tables[0]
+
+    # Roots 10 and 11 share a vector, root 10 has children, so root 11 takes root 10's block header
+    root10 = table.word(1, 10)
+    root11 = table.word(1, 11)
+    assert root10 & 0xFFFF and not root11 & 0xFFFF
+    assert root10 >> 16 & 0x7F == root11 >> 16 & 0x7F
+
+    # Roots 20 to 23 share one header, and the other childless roots share another
+    bases = {table.word(1, root) >> 16 & 0x7F for root in range(20, 24)}
+    assert len(bases) == 1
+    others = {table.word(1, root) >> 16 & 0x7F for root in range(256) if root not in (10, 11, 20, 21, 22, 23)}
+    assert len(others) == 1 and not others & bases
+    layout = table.layouts["source"]
+    assert layout.marked_roots == 256 and layout.headers == 3
+    assert layout.level_words[0] == 4
+
+    for src in (host(11, 9, 9, 9), host(22, 0, 0, 1), host(99, 0, 0, 1), host(10, 1, 0, 1)):
+        for grp in (host(239, 0, 0, 1), host(239, 0, 0, 9), host(239, 7, 7, 7)):
+            assert hardware.examine(src, grp).data == model.RuleSet(rules, 384).result(src, grp, 0, 0)
+
+
+# READ GATING
+
+def test_false_summary_loses_the_hit():
+    rules = [rule(300, host(10, 0, 0, 1), 32, host(239, 0, 0, 1), 32), rule(7 * 384, host(10, 0, 0, 0), 24,
+                                                                         host(239, 0, 0, 1), 32)]
+    _, tables, hardware = loaded(rules, 384)
+    outcome = hardware.examine(host(10, 0, 0, 1), host(239, 0, 0, 1))
+    assert outcome.rule_number == 300 and outcome.slices[0].vectors_read == [2]
+    code, row = outcome.slices[0].source.reads[-1]
+    hardware.slices[0].words[(code, row)] &= ~(1 << (32 + 300 // 32))
+    outcome = hardware.examine(host(10, 0, 0, 1), host(239, 0, 0, 1))
+    assert outcome.slices[0].vectors_read == [] and outcome.rule_number == 7 * 384
+
+
+# ABSENT MEMORIES AND ROWS
+
+@pytest.mark.parametrize("rules_per_slice", SIZES)
+def test_absent_writes_change_nothing(rules_per_slice):
+    rng = random.Random(rules_per_slice + 1)
+    rules, sources, groups = random_rules(rng, rules_per_slice, 30)
+    _, _, hardware = loaded(rules, rules_per_slice)
+    requests = requests_for(rng, rules, sources, groups, 300)
+    before = [hardware.examine(src, grp, iif, tag).data for src, grp, iif, tag in requests]
+    snapshot = [dict(memory.words) for memory in hardware.slices]
+    vectors = model.vector_count(rules_per_slice)
+    codes = [13, 14, 15] + list(range(25, 31)) + [16 + k for k in range(vectors, 4)] + [20 + k for k in range(vectors, 4)]
+    for slice_id in range(model.SLICES):
+        for code in codes:
+            for row in range(256):
+                assert not hardware.register_write(model.register_address(slice_id, code, row), (1 << 128) - 1)
+        for code in range(2, 13):
+            for row in range(128, 256):
+                assert not hardware.register_write(model.register_address(slice_id, code, row), rng.getrandbits(64))
+    assert [memory.words for memory in hardware.slices] == snapshot
+    assert [hardware.examine(src, grp, iif, tag).data for src, grp, iif, tag in requests] == before
+
+
+def test_present_writes_change_the_word():
+    hardware = model.HardwareModel(384)
+    for code, row in [(0, 255), (1, 0), (2, 127), (12, 5), (16, 255), (22, 1), (24, 200)]:
+        assert hardware.register_write(model.register_address(3, code, row), (1 << 128) - 1)
+        assert hardware.slices[3].words[(code, row)] == (1 << model.memory_width(code)) - 1
+
+
+# CASE FILES
+
+def test_case_files_are_current(tmp_path):
+    committed = os.path.join(REPOSITORY, "tests", "cases")
+    names = sorted(name for name in os.listdir(committed) if name.endswith(".hex"))
+    assert len(names) == 7
+    subprocess.run([sys.executable, os.path.join(REPOSITORY, "model", "gen_cases.py"), "--out-dir", str(tmp_path)],
+                   check=True, capture_output=True)
+    for name in names:
+        with open(os.path.join(committed, name), "rb") as handle, open(tmp_path / name, "rb") as fresh:
+            assert handle.read() == fresh.read(), f"{name} differs from a fresh run of model/gen_cases.py"
+
+
+def case_records(name):
+    with open(os.path.join(REPOSITORY, "tests", "cases", name + ".hex")) as handle:
+        lines = handle.read().splitlines()
+    header = [line for line in lines if line.startswith("//")]
+    records = [line for line in lines if not line.startswith("//")]
+    assert lines[:len(header)] == header and header[0].startswith("// Generated by model/gen_cases.py")
+    assert all(len(record) == 64 for record in records)
+    return header, [int(record, 16) for record in records]
+
+
+@pytest.mark.parametrize("name", ["lookup", "fallback", "gating", "root_write", "absent", "workload", "reset"])
+def test_case_file_format(name):
+    header, records = case_records(name)
+    assert any("RULES_PER_SLICE = 384" in line for line in header)
+    assert records[-1] == 0 and all(record >> 252 for record in records[:-1])
+    assert len(records) <= 16384
+    for record in records:
+        op = record >> 252
+        assert op <= 6
+        if op in (1, 3, 5):
+            address = (record >> 128) & 0xFFFF
+            width = model.memory_width((address >> 8) & 31)
+            assert record & ~(0xF << 252 | 0xFFFF << 128 | (1 << width) - 1) == 0
+        elif op == 2:
+            assert record >> 48 & 0xFF == record >> 56 & 0xFF
+            assert record & ~(0xF << 252 | (1 << 140) - 1) == 0
+        elif op == 4:
+            before = record >> 196 & ((1 << 56) - 1)
+            assert before >> 48 == record >> 56 & 0xFF == record >> 48 & 0xFF
+            assert before != record & ((1 << 56) - 1)
+            assert record & ~(0xF << 252 | (1 << 252) - (1 << 196) | (1 << 140) - 1) == 0
+        elif op == 6:
+            assert record & ~(0xF << 252 | 0xFF) == 0
+
+
+@pytest.mark.parametrize("name", ["lookup", "fallback", "gating", "root_write", "absent", "workload", "reset"])
+def test_case_file_replays(name):
+    _, records = case_records(name)
+    hardware = model.HardwareModel(384)
+    before = None
+    checked = 0
+    for record in records:
+        op = record >> 252
+        address = (record >> 128) & 0xFFFF
+        data = record & ((1 << 128) - 1)
+        request = (record >> 56) & ((1 << 84) - 1)
+        src, grp, iif, tag = request >> 52, (request >> 20) & 0xFFFFFFFF, (request >> 8) & 0xFFF, request & 0xFF
+        if op == 1:
+            hardware.register_write(address, data)
+        elif op == 3:
+            before = copy.deepcopy(hardware)
+            hardware.register_write(address, data)
+        elif op == 5:
+            snapshot = dict(hardware.slices[address >> 13].words)
+            hardware.register_write(address, data)
+            assert hardware.slices[address >> 13].words == snapshot
+        elif op == 2:
+            assert hardware.examine(src, grp, iif, tag).data == record & ((1 << 56) - 1)
+            checked += 1
+        elif op == 4:
+            assert before.examine(src, grp, iif, tag).data == record >> 196 & ((1 << 56) - 1)
+            assert hardware.examine(src, grp, iif, tag).data == record & ((1 << 56) - 1)
+            checked += 1
+    assert checked >= 80
