@@ -926,7 +926,7 @@ def write_case(path, case, rules_per_slice, records, tally):
 def main():
     parser = argparse.ArgumentParser(
         description="Write the Cashel-MRL testbench cases, checked against the rule-level reference.")
-    parser.add_argument("--rules-per-slice", type=int, default=384, choices=model.RULES_PER_SLICE_CHOICES)
+    parser.add_argument("--rules-per-slice", type=int, default=512, choices=model.RULES_PER_SLICE_CHOICES)
     parser.add_argument("--out-dir", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="case names to write (default all)")
     arguments = parser.parse_args()

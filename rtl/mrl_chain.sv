@@ -1,6 +1,6 @@
 // Merge with the west neighbour's result and the slice output register.
 module mrl_chain #(
-    parameter int RULES_PER_SLICE = 384
+    parameter int RULES_PER_SLICE = 512
 ) (
     input  logic        clk,
     input  logic        rst,

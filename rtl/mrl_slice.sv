@@ -1,6 +1,6 @@
 // Hardened rule slice with both tries, the vector AND, first match and result chain.
 module mrl_slice #(
-    parameter int RULES_PER_SLICE = 384     // 256, 384 or 512
+    parameter int RULES_PER_SLICE = 512     // 256, 384 or 512
 ) (
     input  logic         clk,
     input  logic         rst_in,
