@@ -344,6 +344,10 @@ def test_case_files_are_current(tmp_path):
             assert handle.read() == fresh.read(), f"{name} differs from a fresh run of model/gen_cases.py"
 
 
+# the size that the committed cases are generated for
+CASE_RULES_PER_SLICE = 512
+
+
 def case_records(name):
     with open(os.path.join(REPOSITORY, "tests", "cases", name + ".hex")) as handle:
         lines = handle.read().splitlines()
@@ -357,7 +361,7 @@ def case_records(name):
 @pytest.mark.parametrize("name", ["lookup", "fallback", "gating", "root_write", "absent", "workload", "reset"])
 def test_case_file_format(name):
     header, records = case_records(name)
-    assert any("RULES_PER_SLICE = 384" in line for line in header)
+    assert any(f"RULES_PER_SLICE = {CASE_RULES_PER_SLICE}" in line for line in header)
     assert records[-1] == 0 and all(record >> 252 for record in records[:-1])
     assert len(records) <= 16384
     for record in records:
@@ -382,7 +386,7 @@ def test_case_file_format(name):
 @pytest.mark.parametrize("name", ["lookup", "fallback", "gating", "root_write", "absent", "workload", "reset"])
 def test_case_file_replays(name):
     _, records = case_records(name)
-    hardware = model.HardwareModel(384)
+    hardware = model.HardwareModel(CASE_RULES_PER_SLICE)
     before = None
     checked = 0
     for record in records:
