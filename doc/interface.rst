@@ -20,7 +20,7 @@ port            dir  width  edge    function
 ``req_iif``     in   12     west    ingress interface
 ``req_tag``     in   8      west    returned with the result
 ``res_valid``   out  1      east    result valid, one cycle; no back-pressure
-``res_data``    out  56     east    result, see below
+``res_data``    out  56     east    result, see below; meaningful only with ``res_valid``
 ``reg_clk``     in   1      west    register-port clock, 250 MHz
 ``reg_rst_n``   in   1      west    register-port reset, asynchronous, active low
 ``reg_req``     in   1      west    request, four-phase
@@ -28,7 +28,7 @@ port            dir  width  edge    function
 ``reg_addr``    in   16     west    slice 15:13, memory 12:8, row 7:0
 ``reg_wdata``   in   128    west    write data, one whole SRAM word
 ``reg_ack``     out  1      west    acknowledge, four-phase
-``reg_rdata``   out  48     west    read data, valid while ``reg_ack`` is high
+``reg_rdata``   out  48     west    read data, valid while ``reg_ack`` is high after a read
 ``scan_en``     in   1      west    scan shift enable
 ``test_mode``   in   1      west    test mode: reset bypass, clock gates on
 ``scan_in``     in   9      west    chains 0-3 north row, 4-7 south row, 8 ``reg_clk``
@@ -108,7 +108,7 @@ case                                       outcome
 write and lookups around it                lookups accepted before the write's empty slot see the old word, those after it the new one; the order is fixed by the slot, for every memory of the slice, roots included
 write to each SRAM class                   the same rule; roots, levels, vectors and result rows are each written in the empty slot's cycle at their stage
 two register requests                      there is one port, so they are served in handshake order; the second is forwarded only once the core's busy and done levels are low
-counter read while lookups count           the snapshot holds every result that left ``res_valid`` at least 3 cycles before the core took the read, and none that left after it was taken; the order of results within those 3 cycles is free
+counter read while lookups count           the snapshot holds every result that left ``res_valid`` at least 3 cycles before ``reg_req`` rose and none that left after ``reg_ack`` rose; whether results in between are counted is free
 counter clear while lookups count          the same boundary; an event counted in the clear's own cycle is lost
 counter read or clear and a table write    cannot meet: one register request at a time
 write to an absent memory code or row      acknowledged, takes its slot, no SRAM changes
@@ -173,6 +173,9 @@ port                dir  width  edge    function
 ``scan_in``         in   4      west    chain inputs
 ``scan_out``        out  4      east    chain outputs
 ==================  ===  =====  ======  ==================================================
+
+The ``req_*_out``, ``wr_*_out`` and ``res_*_out`` buses are meaningful only
+while their valid bit is high, and may hold stale values otherwise.
 
 Column 0 of each row gets its request and write command from the dispatch
 register and ``res_hit_in`` low. ``res_*_in`` of column c is ``res_*_out``

@@ -202,6 +202,11 @@ rejects a rule set that exceeds any of these.
 * 256 distinct rule vectors per trie.
 * R rules per slice.
 
+A prefix that covers a whole root stride (a source /0 or a group of length 4
+or less) marks all 256 root entries of its trie. Every one of those entries
+that has children then needs its own header at the start of its level-1
+block, which takes level-1 rows.
+
 A slice of 384 host rules (S/32, G/32) with distinct sources does not fit,
 because source level 6 has 128 rows and each host source needs its own
 level-6 word. With distinct sources the practical limit is about 128 host
@@ -262,10 +267,11 @@ Slice
 unit                work
 ==================  ======================================================
 ``mrl_trie``        one trie, root and levels, with the deepest-marked state
+``mrl_trie_level``  one level: rank and address, level SRAM, read flag
 ``mrl_gate``        summary AND, vector enables and addresses
 ``mrl_vector``      one facing pair of vector SRAMs and their AND register
 ``mrl_find_first``  first set bit of one 128-bit word
-``mrl_result``      result SRAM, result half register
+``mrl_result``      word combine, result SRAM, result half register
 ``mrl_chain``       merge with the incoming result, slice output register
 ``mrl_write``       the slice's write register and write timing
 ``mrl_sram_*``      one wrapper per SRAM shape, owning the lookup/write mux
@@ -292,7 +298,7 @@ top 1      ``mrl_dispatch``    request or write command into the dispatch regist
 14         ``mrl_gate``        summaries ANDed, vector enables and addresses latched
 15         ``mrl_vector`` x V  both words read and ANDed into a register
 16         ``mrl_find_first``  first set bit of each word registered
-17                             words combined, result SRAM address latched (no read on a miss)
+17         ``mrl_result``      words combined, result SRAM address latched (no read on a miss)
 18         ``mrl_result``      result half registered
 19         ``mrl_chain``       merged with the incoming result, slice output register
 top 25     ``mrl_merge``       north over south, RPF check, output register
@@ -312,9 +318,12 @@ registers before the counters, which count them at edge 28.
 
 Every trie level takes two cycles because the SRAM's clock-to-output
 (218 ps in the typical view, 240 ps with the 10% derate) plus a popcount and
-an add does not fit in one. The one single-cycle path of a level runs from a
-data register through the mask, the popcount, the base add and the SRAM
-wrapper's write/lookup mux to the next SRAM's address pins.
+an add does not fit in one. The data cycle after a level's read masks the
+child bitmap below the key nibble and adds it in four 4-bit groups, and
+registers those four partial counts with the base and the marked bit. The
+address cycle then adds the four counts, the base and the marked bit and
+passes the SRAM wrapper's write/lookup mux to the next SRAM's address pins.
+That is the trie's one single-cycle path.
 
 Read gating
 ~~~~~~~~~~~
@@ -429,8 +438,11 @@ see its write enable change inside the clock's setup and hold window.
 
 The core's synchronous reset also travels down each row with the data, one
 register per slice (``rst_in`` to ``rst_out``), and resets the slice behind
-it. ``req_ready`` stays low until that reset has ended in the last slice. It
-rises within 16 cycles of ``rst_n`` rising.
+it. ``req_ready`` stays low until that reset has been seen to end in column 3
+of both rows. It is high no later than the 16th rising edge of ``clk`` after
+``rst_n`` rises (10 in the RTL). At power-up each reset must be held low for
+at least 8 cycles of its clock with the clock running, so that the reset has
+passed every slice before it is released. Later pulses may be of any length.
 
 A core reset alone:
 
@@ -448,6 +460,12 @@ A register-port reset alone:
 * leaves a write already taken by the core to complete in the tables. It is
   not acknowledged. The port, out of reset, waits until the core's busy level
   is low before it forwards a request again.
+
+A write that a core reset interrupts is done again from the start after the
+reset. Its empty slot may then fall inside the reset recovery, while
+``req_ready`` is low anyway. Lookups accepted between an interrupted write's
+first empty slot and the end of its repeat may see the old or the new word.
+Every lookup accepted after ``reg_ack`` rises sees the new word.
 
 The requester sees one acknowledge for each request that it holds through to
 the acknowledge. A request that a reset of either domain interrupts may have
@@ -564,6 +582,6 @@ register port pins             1.8 ns in and out
 =============================  ==========================================
 
 The trie's one-cycle path has 1000 - 30 (uncertainty) - 55 (SRAM setup with
-derate) - 50 (5% OCV) = 865 ps for the mask, popcount, add and mux, before
-clock skew. The vector stage has 1000 - 30 - 240 (SRAM output with derate) -
+derate) - 50 (5% OCV) = 865 ps for the sum of the partial counts, the base
+add and the mux, before clock skew. The vector stage has 1000 - 30 - 240 (SRAM output with derate) -
 50 = 680 ps for the AND and the wires from both pin edges to its register.
