@@ -42,9 +42,12 @@ module mrl_write #(
 
     assign start = wr_valid_in && wr_addr_in[15:13] == slice_id;
 
+    // The register loads on every command, for any slice, because only one
+    // write is in flight. The gate's enable then comes straight from a pin,
+    // where the slice number compare would miss the gate's early clock.
     mrl_clock_gate u_write_gate (
         .clk       (clk),
-        .enable    (start),
+        .enable    (wr_valid_in),
         .test_mode (test_mode),
         .gated_clk (write_clk)
     );

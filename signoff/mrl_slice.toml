@@ -33,3 +33,43 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/mrl_slice.sdc"]
 vars = { MODE = "shift" }
+
+# PORTS
+# Slice outputs are registers that drive a neighbour's inputs across a
+# channel of at most 12 um, so each side gets half the period; wr_ack is
+# registered in the top's west strip after a long return wire.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "wr_ack"
+modes = ["func"]
+output_ns = [0.0, 0.7]
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "wr_ack"
+modes = ["shift"]
+output_ns = [0.0, 7.0]
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"

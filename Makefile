@@ -1,0 +1,111 @@
+NUM_CORES ?= 8
+RULES_PER_SLICE ?= 512
+SLICE_VARIANT ?= base
+SLICE_WORK ?= $(CURDIR)/build/mrl_slice
+PYTHON ?= python3
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 is banned so that every flop maps to DFFHQN, which has a scan twin.
+ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# MRL_SLICE
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/mrl_slice/config.mk \
+	WORK_HOME=$(SLICE_WORK) \
+	FLOW_VARIANT=$(SLICE_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	RULES_PER_SLICE=$(RULES_PER_SLICE) \
+	DONT_USE_CELLS='$(ASAP7_DONT_USE)'
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/mrl_slice/$(SLICE_VARIANT)
+
+# ORFS's run target pipes through tee, so bash with pipefail keeps the script's exit status.
+SLICE_RUN = $(SLICE_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
+
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice
+synth-slice:
+	$(SLICE_ORFS) synth
+
+floorplan-slice:
+	$(SLICE_ORFS) floorplan
+
+place-slice:
+	$(SLICE_ORFS) place
+
+cts-slice:
+	$(SLICE_ORFS) cts
+
+grt-slice: place-slice
+	$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/mrl_slice/trial_grt.tcl RUN_LOG_NAME_STEM=5_0_trial_grt
+
+.PHONY: gp-slice check-slice check-floorplan-slice ci-slice
+gp-slice:
+	$(SLICE_ORFS) 3_3_place_gp
+
+CHECK_STAGE ?= 3_place
+CHECK_ODB ?= $(SLICE_RESULTS)/$(CHECK_STAGE).odb
+CHECK_PLACEMENT = $(if $(filter 3_3_place_gp,$(CHECK_STAGE)),macros,all)
+CHECK_MODES ?= func shift
+
+check-slice:
+	$(foreach mode,$(CHECK_MODES),$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl \
+		RUN_LOG_NAME_STEM=ci_checks_$(mode) MODE=$(mode) CHECK_ODB=$(CHECK_ODB) CHECK_PLACEMENT=$(CHECK_PLACEMENT) &&) true
+
+check-floorplan-slice:
+	openroad -python -exit $(CURDIR)/scripts/check_floorplan.py \
+		--odb $(CHECK_ODB) --config $(CURDIR)/flow/mrl_slice/config.mk $(if $(filter macros,$(CHECK_PLACEMENT)),--global-placement) \
+		--pending $(CURDIR)/signoff/pending
+
+ci-slice:
+	$(MAKE) --no-print-directory SLICE_VARIANT=ci gp-slice
+	$(MAKE) --no-print-directory SLICE_VARIANT=ci CHECK_STAGE=3_3_place_gp check-slice check-floorplan-slice
+
+# CHECKER TESTS
+.PHONY: test-slice-checks
+test-slice-checks:
+	$(PYTHON) tests/test_check_floorplan.py --odb $(CHECK_ODB) \
+		--config $(CURDIR)/flow/mrl_slice/config.mk --work $(SLICE_WORK)/check_cases
+	$(PYTHON) tests/test_ci_checks.py --odb $(CHECK_ODB) --variant $(SLICE_VARIANT) --work $(SLICE_WORK)/check_cases
+
+# LAYOUT PICTURE
+SLICE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+IMAGE_STAGE ?= 3_place
+IMAGE ?= $(CURDIR)/runs/img/mrl_slice_place.png
+
+.PHONY: image-slice
+image-slice:
+	$(SLICE_ORFS) $(IMAGE_STAGE).odb.def
+	klayout -zz -r $(CURDIR)/flow/scripts/layout_image.py -rd design=$(SLICE_RESULTS)/$(IMAGE_STAGE).odb.def \
+		-rd lefs="$(SLICE_LEFS)" -rd out=$(IMAGE) $(if $(MARKERS),-rd markers=$(MARKERS))
+
+# WORST PATHS
+PATHS_STAGE ?= 3_place
+PATHS_COUNT ?= 20
+
+.PHONY: paths-slice
+paths-slice:
+	$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_$(PATHS_STAGE) \
+		PATHS_STAGE=$(PATHS_STAGE) PATHS_COUNT=$(PATHS_COUNT)
+
+# CONTINUOUS INTEGRATION
+# Function at both levels (bench and mutants), the slice's flow through
+# global placement with its checks, and the early sign-off of its constraints.
+SIGNOFF_CORES ?= 8
+CI_ODB = $(SLICE_WORK)/results/asap7/mrl_slice/ci/3_3_place_gp.odb
+
+.PHONY: ci test-model function-slice function-top early-slice
+ci: test-model function-top function-slice ci-slice early-slice
+	$(MAKE) --no-print-directory SLICE_VARIANT=ci CHECK_ODB=$(CI_ODB) test-slice-checks
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+function-top:
+	signoff run signoff/mrl_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-top
+
+function-slice:
+	signoff run signoff/mrl_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-slice
+
+early-slice: ci-slice
+	signoff run signoff/mrl_slice.toml --early $(CI_ODB) -j $(SIGNOFF_CORES) --out build/signoff/ci-early-slice

@@ -1,0 +1,73 @@
+# MODE
+set mode func
+if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+if {[info exists ::MODE]} { set mode $::MODE }
+if {$mode ni {func shift}} { error "mrl_slice.sdc: unknown mode '$mode'" }
+
+if {$mode eq "func"} {
+    set period 1000
+    set setup_uncertainty 30
+} else {
+    set period 10000
+    set setup_uncertainty 300
+}
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have only a typical view, so their delays and setup checks carry 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram*]
+
+# TEST CONTROLS
+if {$mode eq "func"} {
+    # Capture and functional operation: scan shift is off.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional operation: the clock gates follow their enables.
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Shift: every scan flop takes its scan input.
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift: test_mode holds every clock gate open.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# PORT GROUPS
+set east_outputs [get_ports {rst_out req_valid_out req_src_out* req_grp_out* wr_valid_out wr_addr_out* wr_data_out* res_valid_out res_hit_out res_rule_out* res_word_out* scan_out*}]
+set west_inputs [get_ports {rst_in slice_id* req_valid_in req_src_in* req_grp_in* wr_valid_in wr_addr_in* wr_data_in* res_hit_in res_rule_in* res_word_in* scan_in*}]
+set test_inputs [get_ports {scan_en test_mode}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $west_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $test_inputs
+set_load 4 $east_outputs
+set_load 10 [get_ports wr_ack]
+
+# PORT BUDGETS
+# A neighbour's output register drives each west input across a channel of
+# at most 12 um, so the period is split evenly between the sender's output
+# side and the receiver's input side. Each side's check takes the 30 ps
+# uncertainty that the joined path takes once, and that spare covers the
+# channel wire (under 10 ps). wr_ack is registered in the top's west strip,
+# up to about 500 um away, so the top gets 70% of the period for it.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set neighbour_budget [expr {0.5 * $period}]
+set ack_budget [expr {0.7 * $period}]
+
+set_input_delay {*}$outside -max $neighbour_budget $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_input_delay {*}$outside -max $neighbour_budget $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+
+set_output_delay {*}$outside -max $neighbour_budget $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+set_output_delay {*}$outside -max $ack_budget [get_ports wr_ack]
+set_output_delay {*}$outside -min 0 [get_ports wr_ack]

@@ -1,0 +1,145 @@
+# MODE
+set mode func
+if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+if {[info exists ::MODE]} { set mode $::MODE }
+if {$mode ni {func shift}} { error "mrl_top.sdc: unknown mode '$mode'" }
+
+if {$mode eq "func"} {
+    set core_period 1000
+    set register_period 4000
+    set core_setup_uncertainty 30
+    set register_setup_uncertainty 120
+} else {
+    set core_period 10000
+    set register_period 10000
+    set core_setup_uncertainty 300
+    set register_setup_uncertainty 300
+}
+
+# CLOCKS
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name reg_clk -period $register_period [get_ports reg_clk]
+set_clock_uncertainty -setup $register_setup_uncertainty [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have only a typical view, so their delays and setup checks carry 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram*]
+
+# TEST CONTROLS
+if {$mode eq "func"} {
+    # Capture and functional operation: scan shift is off.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional operation: reset synchronizers in use, clock gates follow their enables.
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Shift: every scan flop takes its scan input.
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift: reset synchronizers bypassed and every clock gate held open.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# PORT GROUPS
+set request_inputs [get_ports {req_valid req_src* req_grp* req_iif* req_tag*}]
+set result_outputs [get_ports {res_valid res_data*}]
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n scan_en test_mode}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $request_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $core_scan_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {reg_clk reg_rst_n scan_in[8]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $register_inputs
+set_load 4 [get_ports req_ready]
+set_load 10 $result_outputs
+set_load 4 $register_outputs
+set_load 4 [get_ports scan_out*]
+
+# PORT BUDGETS
+# The request, result and register ports count from the registers' mean clock
+# arrival in func, as their budgets are set. Every other port, and all of
+# them in shift, count from the clock pin.
+source /opt/signoff/sdc.tcl
+set core_pin [list -clock clk]
+set register_pin [list -clock reg_clk]
+if {$mode eq "func"} {
+    set core_outside [at_mean_arrival clk]
+    set register_outside [at_mean_arrival reg_clk]
+} else {
+    set core_outside $core_pin
+    set register_outside $register_pin
+}
+
+# CORE CLOCK PORTS
+set_input_delay {*}$core_outside -max 400 $request_inputs
+set_input_delay {*}$core_outside -min 0 $request_inputs
+set_output_delay {*}$core_outside -max 400 [get_ports req_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports req_ready]
+set_output_delay {*}$core_outside -max 500 $result_outputs
+set_output_delay {*}$core_outside -min 0 $result_outputs
+
+# The scan ports take the request's share of the period in both modes.
+set core_scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_pin -max $core_scan_budget $core_scan_inputs
+set_input_delay {*}$core_pin -min 0 $core_scan_inputs
+set_output_delay {*}$core_pin -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core_pin -min 0 $core_scan_outputs
+
+# REGISTER CLOCK PORTS
+set_input_delay {*}$register_outside -max 1800 $register_inputs
+set_input_delay {*}$register_outside -min 0 $register_inputs
+set_output_delay {*}$register_outside -max 1800 $register_outputs
+set_output_delay {*}$register_outside -min 0 $register_outputs
+
+set register_scan_budget [expr {0.4 * $register_period}]
+set_input_delay {*}$register_pin -max $register_scan_budget [get_ports {scan_in[8]}]
+set_input_delay {*}$register_pin -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$register_pin -max $register_scan_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$register_pin -min 0 [get_ports {scan_out[8]}]
+
+# RESETS AND TEST CONTROLS
+set_input_delay {*}$core_pin -max 400 [get_ports {scan_en test_mode rst_n}]
+set_input_delay {*}$core_pin -min 0 [get_ports {scan_en test_mode rst_n}]
+set_input_delay {*}$register_pin -max 1800 [get_ports reg_rst_n]
+set_input_delay {*}$register_pin -min 0 [get_ports reg_rst_n]
+if {$mode eq "func"} {
+    # rst_n is asynchronous. It clears the core's reset synchronizer at once
+    # and reaches req_ready through it, and its release is retimed by the
+    # synchronizer, so its paths are bounded by one core period instead of
+    # the clock's setup and hold relation.
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+    # No hold relation holds for an asynchronous input: see the bound above.
+    set_false_path -hold -from [get_ports rst_n]
+    # reg_rst_n does the same in the register port: one reg_clk period.
+    set_max_delay -ignore_clock_latency $register_period -from [get_ports reg_rst_n]
+    # No hold relation holds for an asynchronous input: see the bound above.
+    set_false_path -hold -from [get_ports reg_rst_n]
+}
+
+# CLOCK CROSSINGS
+# The held command crosses from reg_clk into clk under the synchronized
+# port_req level, and port_req itself enters a synchronizer in clk. Both are
+# bounded by one core period, the destination's.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks clk]
+# The command is steady from two clk edges before the core copies it until
+# the port has seen done, and port_req enters a synchronizer, so no hold
+# relation applies.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# The busy and done levels enter synchronizers in reg_clk, and reg_rdata
+# loads the counter snapshot once done has been seen. The snapshot is bounded
+# by one core period, and the levels share that tighter bound.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks reg_clk]
+# reg_rdata loads the snapshot only after done has passed the reg_clk
+# synchronizer, and busy and done enter synchronizers, so no hold relation
+# applies.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,58 @@
+MRL_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SLICE_FLOW_DIR := $(MRL_ROOT)/flow/mrl_slice
+FLOW_SCRIPTS_DIR := $(MRL_ROOT)/flow/scripts
+
+RULES_PER_SLICE ?= 512
+SLICE_MACROS = fakeram7_256x32 fakeram7_128x64 fakeram_256x128 fakeram_256x64
+
+export PLATFORM = asap7
+export DESIGN_NAME = mrl_slice
+export DESIGN_NICKNAME = mrl_slice
+export CORNER = WC
+
+# SYNTHESIS
+SLICE_UNITS = mrl_slice mrl_trie* mrl_gate mrl_vector mrl_find_first mrl_result mrl_chain mrl_write mrl_sram_* mrl_clock_gate
+export VERILOG_FILES = $(sort $(wildcard $(foreach unit,$(SLICE_UNITS),$(MRL_ROOT)/rtl/$(unit).sv)))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = RULES_PER_SLICE $(RULES_PER_SLICE)
+export SDC_FILE = $(MRL_ROOT)/constraints/mrl_slice.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The kit's adder map builds the trie's popcount and base add from FAx1 and
+# HAxp5 ripple cells of 70 to 100 ps a bit at SS. Without it ABC maps them
+# to gates, and the level step meets timing at placement.
+export ADDER_MAP_FILE =
+export ADDITIONAL_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# FLOORPLAN
+# The macros bind the outline (outline.py --cell-area 1543 --band-gap 22,
+# run 009). 52% would need a core of 140 um square, narrower than the eight
+# columns with 4.7 um pin channels. The 22 um gap between the bands keeps the
+# aspect ratio under 1.1 with a little to spare.
+export CORE_AREA = 1.08 1.08 163.08 150.39
+export DIE_AREA = 0 0 164.16 151.47
+export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(SLICE_FLOW_DIR)/clock_pin.tcl
+export POST_TAPCELL_TCL = $(SLICE_FLOW_DIR)/eco_whitespace.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
+export MRL_SDC = $(SDC_FILE)
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

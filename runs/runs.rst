@@ -1,0 +1,20 @@
+Runs
+====
+
+Figures are at SS with ideal clocks unless the record says otherwise. WNS
+and TNS are setup slack, hold is the worst hold slack, overflow is the trial
+global route's, and area is standard cells and taps.
+
+===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
+run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
+===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
+001  001_stand_in_floorplan.rst  uncommitted  detailed place  n/a       n/a       n/a        not run   not run  879
+002  002_first_synthesis.rst     uncommitted  synthesis       n/a       n/a       n/a        n/a       n/a      936
+003  003_first_placement.rst     uncommitted  global route    -113.2    -220.2    not read   0         not run  1,347
+004  004_adder_map.rst           uncommitted  global route    +27.2     0         +22.3      0         not run  1,388
+005  005_outline.rst             uncommitted  detailed place  +39.7     0         n/a        n/a       not run  1,388
+006  006_signoff_early.rst       uncommitted  detailed place  n/a       n/a       n/a        n/a       n/a      n/a
+007  007_clock_tree_trial.rst    uncommitted  clock tree      -56.3     -56.2     -4.6       not run   not run  1,628
+008  008_ci_target.rst           uncommitted  global place    n/a       n/a       n/a        not run   n/a      1,388
+009  009_slice_at_512.rst        uncommitted  global route    +63.1     0         +21.8      0         not run  1,543
+===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

@@ -1,0 +1,489 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+SIDES = {
+    "west": re.compile(r"^(rst_in|slice_id|req_\w+_in|wr_\w+_in|wr_ack|res_\w+_in|scan_en|test_mode|scan_in)(\[\d+\])?$"),
+    "east": re.compile(r"^(rst_out|req_\w+_out|wr_\w+_out|res_\w+_out|scan_out)(\[\d+\])?$"),
+    "south": re.compile(r"^clk$"),
+}
+EDGE_LAYERS = {"M4", "M6"}
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+NOT_PLACED_AREA = re.compile(r"^(FILLER|DECAP)")
+ECO_MASTERS = {"fakeram_256x128", "fakeram_256x64"}
+
+
+class Report:
+    def __init__(self, pending=None):
+        self.failures = 0
+        self.pending = pending or {}
+        self.seen = set()
+
+    def item(self, name, ok, detail):
+        key = f"floorplan_{name}"
+        self.seen.add(key)
+        if not ok and key in self.pending:
+            print(f"OPEN {name}: {detail} (pending: {self.pending[key]})")
+            return
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failures += 1
+        if ok and key in self.pending:
+            print(f"FAIL {name}: passes, so its row {key} must leave the pending list")
+            self.failures += 1
+
+
+# A missed target stays listed in the pending file under a key without a
+# colon (floorplan_ITEM), so that the run still shows it while work goes on.
+def read_pending(path):
+    rows = {}
+    if path is None:
+        return rows
+    with open(path) as pending:
+        for line in pending:
+            fields = line.strip().split(None, 1)
+            if fields and not fields[0].startswith("#") and fields[0].startswith("floorplan_"):
+                if len(fields) < 2:
+                    raise ValueError(f"pending row {fields[0]} has no reason")
+                rows[fields[0]] = fields[1]
+    return rows
+
+
+def read_config(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def setting(settings, name):
+    if name not in settings:
+        raise KeyError(f"{name} is not set in the flow configuration")
+    return settings[name]
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def macros_of(block):
+    return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+
+# UTILIZATION AND OUTLINE
+def check_outline(block, report, target, tolerance, aspect_low, aspect_high):
+    core = block.getCoreArea()
+    core_area = microns(block, core.dx()) * microns(block, core.dy())
+    macro_area = sum(microns(block, m.getMaster().getWidth()) * microns(block, m.getMaster().getHeight())
+                     for m in macros_of(block))
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or NOT_PLACED_AREA.match(master.getName()):
+            continue
+        cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    if core_area <= macro_area or cell_area == 0:
+        report.item("utilization", False, f"cannot compute: core {core_area:.1f} um2, macros {macro_area:.1f}, cells {cell_area:.1f}")
+    else:
+        utilization = 100 * cell_area / (core_area - macro_area)
+        report.item("utilization", abs(utilization - target) <= tolerance,
+                    f"{utilization:.2f}% = {cell_area:.1f} um2 of cells and taps / ({core_area:.1f} - {macro_area:.1f}) um2, target {target}% +- {tolerance}")
+    aspect = core.dx() / core.dy()
+    report.item("aspect_ratio", aspect_low <= aspect <= aspect_high,
+                f"core {microns(block, core.dx()):.2f} x {microns(block, core.dy()):.2f} um, ratio {aspect:.3f}, allowed {aspect_low}..{aspect_high}")
+
+
+# KEEP-OUTS
+def check_keepouts(block, report, halo_x, halo_y, legalized):
+    dbu = block.getDbUnitsPerMicron()
+    keepouts = []
+    for macro in macros_of(block):
+        box = macro.getBBox()
+        keepouts.append((macro.getName(), odb.Rect(box.xMin() - round(halo_x * dbu), box.yMin() - round(halo_y * dbu),
+                                                   box.xMax() + round(halo_x * dbu), box.yMax() + round(halo_y * dbu))))
+    if not keepouts:
+        report.item("keepouts", False, "no macros found")
+        return
+    rows_inside = [row.getName() for row in block.getRows()
+                   if any(overlaps(row.getBBox(), keepout) for _, keepout in keepouts)]
+    cells_inside = []
+    for inst in block.getInsts() if legalized else []:
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        cells_inside += [f"{inst.getName()} near {name}" for name, keepout in keepouts if overlaps(box, keepout)]
+    report.item("keepouts", not rows_inside and not cells_inside,
+                f"halo {halo_x} x {halo_y} um on {len(keepouts)} macros: {len(rows_inside)} rows"
+                + (f" and {len(cells_inside)} cells inside" if legalized else " inside, cells not judged before legalization")
+                + (f" ({', '.join((rows_inside + cells_inside)[:5])})" if rows_inside or cells_inside else ""))
+
+    eco_macros = [m for m in macros_of(block) if m.getMaster().getName() in ECO_MASTERS]
+    partial = [b for b in block.getBlockages() if not b.isSoft() and b.getMaxDensity() < 100]
+    missing = [m.getName() for m in eco_macros
+               if not any(abs(b.getBBox().yMax() - m.getBBox().yMax()) < dbu and
+                          (abs(b.getBBox().xMin() - m.getBBox().xMax()) <= 2 * halo_x * dbu or
+                           abs(b.getBBox().xMax() - m.getBBox().xMin()) <= 2 * halo_x * dbu) for b in partial)]
+    report.item("eco_whitespace", bool(eco_macros) and not missing,
+                f"{len(partial)} placement blockages for {len(eco_macros)} vector and result SRAMs"
+                + (f", none beside {', '.join(missing)}" if missing else ""))
+
+
+# PINS
+def pin_side(block, bterm):
+    die = block.getDieArea()
+    box = bterm.getBBox()
+    sides = []
+    if box.xMin() == die.xMin():
+        sides.append("west")
+    if box.xMax() == die.xMax():
+        sides.append("east")
+    if box.yMin() == die.yMin():
+        sides.append("south")
+    if box.yMax() == die.yMax():
+        sides.append("north")
+    return sides
+
+
+def pin_layer(bterm):
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            return box.getTechLayer().getName()
+    return None
+
+
+def check_pins(block, report):
+    wrong = []
+    unplaced = []
+    layers = []
+    heights = {}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if bterm.getFirstPinPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "COVER"):
+            unplaced.append(name)
+            continue
+        expected = [side for side, pattern in SIDES.items() if pattern.match(name)]
+        actual = pin_side(block, bterm)
+        layer = pin_layer(bterm)
+        if len(expected) != 1 or expected[0] not in actual:
+            wrong.append(f"{name} on {'/'.join(actual) or 'no edge'}, expected {'/'.join(expected) or 'unknown'}")
+        if name != "clk" and layer not in EDGE_LAYERS:
+            layers.append(f"{name} on {layer}")
+        heights[name] = (bterm.getBBox().yCenter(), layer)
+    report.item("pin_sides", not wrong and not unplaced and len(heights) > 0,
+                f"{len(heights)} pins placed, {len(unplaced)} unplaced, {len(wrong)} on the wrong edge"
+                + (f" ({'; '.join((unplaced + wrong)[:5])})" if wrong or unplaced else ""))
+    report.item("pin_layers", not layers and len(heights) > 0,
+                f"signal pins on {'/'.join(sorted(EDGE_LAYERS))}" + (f", except {', '.join(layers[:5])}" if layers else ""))
+    clock = block.findBTerm("clk")
+    report.item("clock_pin", clock is not None and "south" in pin_side(block, clock),
+                "clk on the south edge" if clock is not None else "no clk port")
+
+    mismatched = []
+    pairs = 0
+    for name, (height, layer) in heights.items():
+        partner = re.sub(r"_in(\[|$)", r"_out\1", name)
+        if partner == name or partner not in heights:
+            continue
+        pairs += 1
+        if heights[partner] != (height, layer):
+            mismatched.append(f"{name}/{partner}")
+    report.item("pin_pairs", pairs > 0 and not mismatched,
+                f"{pairs} west inputs and east outputs at equal heights and layers"
+                + (f", {len(mismatched)} differ ({', '.join(mismatched[:5])})" if mismatched else ""))
+
+
+# MACRO COLUMNS
+def macro_role(inst):
+    name = inst.getName()
+    master = inst.getMaster().getName()
+    trie = "group" if ("u_group_trie" in name or "u_group_sram" in name) else \
+        "source" if ("u_source_trie" in name or "u_source_sram" in name) else None
+    if master == "fakeram7_256x32" and "u_root" in name and trie:
+        return ("root", trie, 0)
+    level = re.search(r"level[^0-9]*([0-9]+)", name)
+    if master == "fakeram7_128x64" and level and trie:
+        return ("level", trie, int(level.group(1)))
+    vector = re.search(r"g_vector[^0-9]*([0-9]+)", name)
+    if master == "fakeram_256x128" and vector and trie:
+        return ("vector", trie, int(vector.group(1)))
+    if master == "fakeram_256x64" and "u_result_sram" in name:
+        return ("result", None, 0)
+    return None
+
+
+def check_macros(block, report):
+    roles = {}
+    unknown = []
+    for inst in macros_of(block):
+        role = macro_role(inst)
+        if role is None or role in roles:
+            unknown.append(inst.getName())
+        else:
+            roles[role] = inst
+    vectors = sorted(k for kind, trie, k in roles if kind == "vector" and trie == "group")
+    group_levels = sorted(n for kind, trie, n in roles if kind == "level" and trie == "group")
+    source_levels = sorted(n for kind, trie, n in roles if kind == "level" and trie == "source")
+    complete = (not unknown and len(vectors) in (3, 4) and len(group_levels) == 5 and len(source_levels) == 6
+                and all(("vector", "source", k) in roles for k in vectors)
+                and ("root", "group", 0) in roles and ("root", "source", 0) in roles and ("result", None, 0) in roles)
+    if not complete:
+        report.item("macro_columns", False,
+                    f"cannot map the macros to columns: {len(roles)} known, {len(vectors)} vector pairs, unknown {unknown[:5]}")
+        report.item("macro_orientations", False, "not judged without the column map")
+        return
+
+    # Three vector pairs: A..F vectors, G result (south) and source level 6.
+    # Four pairs: A..H vectors, G source level 6, H result (north).
+    pairs = len(vectors)
+    column_orient = ["MY", "R0"] * pairs + (["R0"] if pairs == 3 else [])
+    result = roles[("result", None, 0)]
+    south = [roles[("vector", trie, k)] for k in vectors for trie in ("group", "source")]
+    if pairs == 3:
+        south.append(result)
+    result_column = 6 if pairs == 3 else 7
+    upper = [roles[("level", "group", n)] for n in group_levels]
+    lower = [roles[("level", "source", n)] for n in source_levels]
+    root_group = roles[("root", "group", 0)]
+    root_source = roles[("root", "source", 0)]
+    expected = [(inst, column_orient[i]) for i, inst in enumerate(south)]
+    expected += [(inst, column_orient[i + 1]) for i, inst in enumerate(upper)]
+    expected += [(inst, column_orient[i + 1]) for i, inst in enumerate(lower)]
+    expected += [(root_group, "R0"), (root_source, "MY"), (result, column_orient[result_column])]
+    bad_orient = [f"{inst.getName()} {inst.getOrient()} (expected {orient})"
+                  for inst, orient in expected if inst.getOrient() != orient]
+    report.item("macro_orientations", not bad_orient,
+                f"{len(set(i.getName() for i, _ in expected))} macros in their column's orientation"
+                + (f"; {'; '.join(bad_orient[:5])}" if bad_orient else ""))
+
+    problems = []
+    lefts = [inst.getBBox().xMin() for inst in south]
+    if lefts != sorted(lefts):
+        problems.append("south band columns out of order")
+    for i, (upper_inst, lower_inst) in enumerate(zip(upper, lower)):
+        column_left = south[i + 1].getBBox().xMin()
+        if upper_inst.getBBox().xMin() != column_left or lower_inst.getBBox().xMin() != column_left:
+            problems.append(f"level {i + 1} pair not in column {'BCDEFG'[i]}")
+        if upper_inst.getBBox().yMin() < lower_inst.getBBox().yMax():
+            problems.append(f"group level {group_levels[i]} not above source level {source_levels[i]}")
+    if lower[5].getBBox().xMin() != south[6].getBBox().xMin():
+        problems.append("source level 6 not in column G")
+    if result.getBBox().xMin() != south[result_column].getBBox().xMin():
+        problems.append(f"result SRAM not in column {'ABCDEFGH'[result_column]}")
+    if root_group.getBBox().xMin() != south[0].getBBox().xMin() or root_source.getBBox().xMin() != root_group.getBBox().xMax():
+        problems.append("roots not back to back in column A")
+    north = upper + lower + [root_group, root_source] + ([result] if pairs == 4 else [])
+    north_bottom = min(inst.getBBox().yMin() for inst in north)
+    south_top = max(inst.getBBox().yMax() for inst in south)
+    if north_bottom <= south_top:
+        problems.append("no channel between the bands")
+    for left in range(0, 2 * pairs, 2):
+        if south[left].getBBox().xMax() >= south[left + 1].getBBox().xMin():
+            problems.append(f"no pin channel between columns {'ABCDEFGH'[left]} and {'ABCDEFGH'[left + 1]}")
+    channel = microns(block, north_bottom - south_top)
+    placement = "in G below source level 6" if pairs == 3 else "in H above the band channel"
+    report.item("macro_columns", not problems,
+                f"{pairs} vector pairs facing, roots in A, level pairs in B..F, source level 6 in G, the result {placement}, "
+                f"{channel:.2f} um between the bands" + (f"; {'; '.join(problems)}" if problems else ""))
+
+
+# SCAN
+def check_scan(block, report, keep_pattern):
+    keep = re.compile(keep_pattern) if keep_pattern else None
+    flops = []
+    plain = []
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if not SEQUENTIAL.match(master):
+            continue
+        if master.startswith("SDF"):
+            flops.append(inst)
+        elif not (keep and keep.search(inst.getName())):
+            plain.append(f"{inst.getName()} ({master})")
+    report.item("scan_flops", bool(flops) and not plain,
+                f"{len(flops)} scan flops, {len(plain)} other flops" + (f" ({', '.join(plain[:5])})" if plain else ""))
+
+    looped = 0
+    stitched = 0
+    open_inputs = []
+    for inst in flops:
+        source = scan_source(inst.findITerm("SI").getNet())
+        if source is None:
+            open_inputs.append(inst.getName())
+        elif source == inst.getName():
+            looped += 1
+        else:
+            stitched += 1
+    if open_inputs:
+        report.item("scan_chains", False, f"{len(open_inputs)} scan inputs not driven by a flop or port ({', '.join(open_inputs[:5])})")
+    elif stitched == 0:
+        report.item("scan_chains", bool(flops),
+                    f"not stitched yet: all {looped} scan inputs looped to their own flop's QN")
+    elif looped:
+        report.item("scan_chains", False, f"partly stitched: {stitched} chained, {looped} still looped")
+    else:
+        check_chains(block, report, flops)
+
+
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith("BUF")
+
+
+def scan_source(net):
+    """Name of the flop (or port) that drives a net, looking through buffers."""
+    while net is not None:
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        if is_buffer(inst):
+            net = next(iterm for iterm in inst.getITerms() if iterm.isInputSignal()).getNet()
+            continue
+        return inst.getName() if SEQUENTIAL.match(inst.getMaster().getName()) else None
+    return None
+
+
+def scan_sinks(net, seen=None):
+    """Scan flops and output ports fed by a net, looking through buffers."""
+    flops, ports = [], []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_buffer(inst):
+            output = next(term for term in inst.getITerms() if term.isOutputSignal()).getNet()
+            if output is not None:
+                more_flops, more_ports = scan_sinks(output)
+                flops += more_flops
+                ports += more_ports
+        elif iterm.getMTerm().getName() == "SI":
+            flops.append(inst)
+    ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+    return flops, ports
+
+
+def check_chains(block, report, flops):
+    visited = 0
+    problems = []
+    chains = 0
+    for bterm in sorted(block.getBTerms(), key=lambda b: b.getName()):
+        match = re.match(r"^scan_in\[(\d+)\]$", bterm.getName())
+        if not match:
+            continue
+        chains += 1
+        net = bterm.getNet()
+        length = 0
+        ends = []
+        while net is not None and length <= len(flops):
+            next_flops, ends = scan_sinks(net)
+            if len(next_flops) > 1:
+                problems.append(f"chain {match.group(1)} forks")
+                break
+            if not next_flops:
+                break
+            length += 1
+            net = next_flops[0].findITerm("QN").getNet()
+        visited += length
+        if f"scan_out[{match.group(1)}]" not in ends:
+            problems.append(f"chain {match.group(1)} does not reach scan_out[{match.group(1)}]")
+    report.item("scan_chains", chains > 0 and not problems and visited == len(flops),
+                f"{chains} chains through {visited} of {len(flops)} scan flops" + (f"; {'; '.join(problems)}" if problems else ""))
+
+
+# ROUTING LAYERS
+def wire_top_level(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    top = 0
+    operation = decoder.next()
+    while operation != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
+        if layer is not None:
+            top = max(top, layer.getRoutingLevel())
+        operation = decoder.next()
+    return top
+
+
+def check_layers(block, report, settings, top_layer):
+    tech = block.getTech()
+    limit = tech.findLayer(top_layer)
+    configured = setting(settings, "MAX_ROUTING_LAYER")
+    above = []
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                if layer.getRoutingLevel() > limit.getRoutingLevel():
+                    above.append(f"pin {bterm.getName()} on {layer.getName()}")
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getRoutingLevel() > limit.getRoutingLevel():
+                    above.append(f"{net.getName()} strap on {layer.getName()}")
+                    break
+        wire = net.getWire()
+        if wire is not None and wire_top_level(wire) > limit.getRoutingLevel():
+            above.append(f"{net.getName()} routed above {top_layer}")
+    report.item("routing_layers", configured == top_layer and not above,
+                f"MAX_ROUTING_LAYER {configured}, limit {top_layer}, {len(above)} shapes above it"
+                + (f" ({', '.join(above[:5])})" if above else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed mrl_slice database to its floorplan and scan targets.")
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--config", required=True, help="the slice's ORFS config.mk")
+    parser.add_argument("--utilization", type=float, default=52.0)
+    parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--aspect", type=float, nargs=2, default=(0.9, 1.1))
+    parser.add_argument("--top-layer", default="M6")
+    parser.add_argument("--scan-keep", default="", help="regular expression of flops that stay without scan")
+    parser.add_argument("--global-placement", action="store_true", help="cells are not legalized yet")
+    parser.add_argument("--pending", help="the pending list, whose floorplan_* rows mark known misses")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        report.pending = read_pending(args.pending)
+        settings = read_config(args.config)
+        halo_x = float(setting(settings, "MACRO_ROWS_HALO_X"))
+        halo_y = float(setting(settings, "MACRO_ROWS_HALO_Y"))
+        if not os.path.isfile(args.odb):
+            raise FileNotFoundError(args.odb)
+        db = odb.dbDatabase.create()
+        if odb.read_db(db, args.odb) is None or db.getChip() is None or db.getChip().getBlock() is None:
+            raise RuntimeError(f"no design in {args.odb}")
+        block = db.getChip().getBlock()
+        print(f"checking {args.odb}")
+        check_outline(block, report, args.utilization, args.tolerance, *args.aspect)
+        check_keepouts(block, report, halo_x, halo_y, not args.global_placement)
+        check_pins(block, report)
+        check_macros(block, report)
+        check_scan(block, report, args.scan_keep)
+        check_layers(block, report, settings, args.top_layer)
+    except Exception as error:
+        report.item("checker", False, f"could not complete: {type(error).__name__}: {error}")
+    for key in sorted(set(report.pending) - report.seen):
+        report.failures += 1
+        print(f"FAIL pending: {key} names no item of this check")
+    print(f"check_floorplan: {report.failures} failures")
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,42 @@
+import sys
+
+import odb
+
+source, case, target = sys.argv[1:4]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+die = block.getDieArea()
+
+if case == "macro_rotated":
+    inst = next(i for i in block.getInsts() if i.getMaster().getName() == "fakeram_256x128" and i.getOrient() == "MY")
+    inst.setPlacementStatus("PLACED")
+    inst.setOrient("R0")
+    inst.setPlacementStatus("FIRM")
+elif case == "pin_moved":
+    bterm = block.findBTerm("req_src_in[0]")
+    for bpin in bterm.getBPins():
+        box = bpin.getBoxes()[0]
+        layer = box.getTechLayer()
+        height = box.yMax() - box.yMin()
+        odb.dbBox.destroy(box)
+        odb.dbBox_create(bpin, layer, die.xMax() - 192, box.yMin(), die.xMax(), box.yMin() + height)
+elif case == "clock_moved":
+    bterm = block.findBTerm("clk")
+    for bpin in bterm.getBPins():
+        box = bpin.getBoxes()[0]
+        layer = block.getTech().findLayer("M4")
+        odb.dbBox.destroy(box)
+        middle = (die.yMin() + die.yMax()) // 2
+        odb.dbBox_create(bpin, layer, die.xMin(), middle, die.xMin() + 192, middle + 24)
+elif case == "plain_flop":
+    master = db.findMaster("DFFHQNx1_ASAP7_75t_R")
+    inst = odb.dbInst_create(block, master, "plain_flop_case")
+    core = block.getCoreArea()
+    inst.setLocation(core.xMin() + 2000, core.yMin() + 2000)
+    inst.setPlacementStatus("PLACED")
+else:
+    sys.exit(f"floorplan_mutations: unknown case {case}")
+
+odb.write_db(db, target)
+print(f"floorplan_mutations: wrote {case} to {target}")
