@@ -48,8 +48,10 @@ Findings
      - The outline is set from the first synthesis count and placed area,
        with pin channels near 5 um, facing pairs and back-to-back columns.
        A trial placement and global route decide pin access.
-     - the floorplan checker in CI and the trial global route in runs/;
-       not yet run
+     - the floorplan checker in CI and the trial global route of run 009:
+       zero overflow at 4.7 um pin channels, but 20.4% utilization, because
+       the RTL's cells take a third of the area the plan assumed and the
+       SRAM columns bind the outline; listed as open
    * - R4
      - A root write from the write register collides with the next lookup's
        root read, because the write register loads on the root's only free
@@ -89,8 +91,8 @@ Findings
        a 43 um band.
      - medium
      - The result SRAM moves to column G's south band.
-     - the floorplan script and the macros check of ``signoff run --early``;
-       not yet run
+     - the floorplan checker's macro columns item (run 009, passes); at
+       R = 512 the result SRAM sits in column H's north band
    * - R9
      - With RVT clock repeaters the 600 ps insertion limit is missed by about
        95 ps, and delay chains balancing the west strip are early at FF.

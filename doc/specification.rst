@@ -41,6 +41,23 @@ The local rule index is always 9 bits wide so that the slice's ports do not
 change with R. The rule number returned by the top is
 ``slice * R + local index``.
 
+We build the design at R = 512. The first synthesis by the flow (run 002, SS
+libraries) gave these counts, SRAMs and clock gates not included:
+
+=============  ======  ======  ======
+design         R=256   R=384   R=512
+=============  ======  ======  ======
+slice cells    5,928   6,760   7,582
+slice flops    1,564   1,794   2,022
+top cells      4,289   4,289   4,289
+all cells      51,700  58,400  64,900
+=============  ======  ======  ======
+
+The requirement estimates about 20,000 cells a slice and 170,000 in all.
+No accepted size reaches that, so the largest comes nearest. At R = 512 the
+design holds 4,096 rules in 176 SRAMs, 22 a slice. Clock tree, scan and hold
+buffers at the SRAM inputs add to these counts after placement.
+
 Rules and the lookup
 --------------------
 
@@ -504,27 +521,49 @@ Floorplan
 Slice
 ~~~~~
 
-At R = 384 the slice's macros take 13,804 um2. Utilization is standard-cell
-area (taps included, fill and decap excluded) over core area less macro area,
-and is 52% on the routed slice. The outline is near-square and is set from
-the first synthesis count and placed area (see the run records).
+At R = 512 the slice's 22 SRAMs take 16,613 um2. Utilization is
+standard-cell area (taps included, fill and decap excluded) over core area
+less macro area. The requirement is 52% on the routed slice and a near-square
+outline.
 
-* Seven macro columns, A to G west to east. All macro pins lie on one vertical
-  edge, so columns face each other in pairs (A mirrored to B, C mirrored to D,
-  E mirrored to F, G unmirrored) and stand back to back otherwise.
-* South band: the six vector SRAMs in columns A to F, group vector k facing
-  source vector k, and the result SRAM in G. Bit i of both vectors sits at the
-  same height, so the AND is one gate between the two pin edges.
+* Eight macro columns, A to H west to east. All macro pins lie on one vertical
+  edge, so columns face each other in pairs (A mirrored to B, C to D, E to F,
+  G to H) across pin channels and stand back to back otherwise.
+* South band: the eight vector SRAMs, group vector k in the west column of a
+  pair facing source vector k in the east column. Bit i of both vectors sits
+  at the same height, so the AND is one gate between the two pin edges.
 * North band: the roots in A (group root facing west, source root facing
-  east), then group and source level n in the column that follows, and source
-  level 6 in G.
+  east), then group and source level n stacked in the column that follows
+  (B to F), source level 6 in G, and the result SRAM in H facing G.
 * A horizontal channel between the bands carries the pass-through bus and the
   vector address broadcast.
 * Request, write command, result chain and scan enter on the west edge and
   leave on the east edge, at the same heights on both edges so that the top
   joins neighbours with straight wires. ``wr_ack`` leaves on the west edge.
-  ``clk`` is on the south edge. Signal pins are on M4 and M6 and the slice
-  routes on M1 to M6.
+  Signal pins are on M4 and M6, and ``clk`` is on M5 on the south edge, under
+  the C|D pin channel. The slice routes on M1 to M6.
+* Whitespace beside the vector and result SRAMs is kept free of cells for the
+  late change.
+
+The main sizes follow from the macros:
+
+=====================================  ===============
+item                                   figure
+=====================================  ===============
+columns, 8 x 16.72 um                  133.8 um
+pin channels, 4 x 4.7 um               18.8 um
+bands, 84 + 43.2 um                    127.2 um
+core for 52% at 1,543 um2 of cells     140 um square
+core as built (run 009)                162.0 x 149.3 um
+band channel as built                  22 um
+utilization as built                   20.4%
+=====================================  ===============
+
+The cells of the RTL take 1,543 um2 after placement, a third of what the plan
+assumed, so 52% would need a core narrower than the SRAM columns alone. The
+outline is therefore bound by the macros. The band channel is 22 um so that
+the outline stays near-square (aspect 1.085), and the miss against 52% is
+listed as open with this figure.
 
 Top
 ~~~

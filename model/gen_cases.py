@@ -476,11 +476,11 @@ def changed_requests(rule_set, candidates, new_winner):
     return chosen
 
 
-def live_group(rng, hardware, change, data, chosen):
+def live_group(rng, hardware, change, data, chosen, lookups=LIVE_GROUP_LOOKUPS):
     slice_id, code, row = change
     old_word = hardware.slices[slice_id].words[(code, row)]
     actions = [Write(OP_LIVE_WRITE, slice_id, code, row, data)]
-    picks = [chosen[index % len(chosen)] for index in range(LIVE_GROUP_LOOKUPS)]
+    picks = [chosen[index % len(chosen)] for index in range(lookups)]
     rng.shuffle(picks)
     for src, grp, before, after in picks:
         actions.append(Lookup2(src, grp, choose_iif(rng, after), before, after))
@@ -767,6 +767,455 @@ def case_workload(rules_per_slice):
     return Case("workload", len(rules), flatten(model.build_tables(rule_set, rules_per_slice)), actions, check)
 
 
+# FAULT COVER
+# Single stuck bits in the rank adders of every trie level and in the first-set-bit tree of every vector word,
+# applied to the hardware model. A fault counts as found when some request's answer in the faulty slice changes
+# with unwritten rows read as zeros and again as ones, and no lower slice hits for that request.
+
+RANK_SIGNALS = (("counted", 16, 1), ("pair", 8, 2), ("quad", 4, 3), ("kept", 4, 3), ("low", 1, 4),
+                ("high", 1, 4), ("rank", 1, 5), ("carry", 1, 1), ("partial", 1, 7), ("address", 1, 7))
+RANK_CONSTANT_ZERO = {("counted", 15, 0), ("pair", 7, 1), ("quad", 3, 2), ("kept", 3, 2), ("high", 0, 3),
+                      ("rank", 0, 4)}
+
+
+def faulty_row(fault, first, parent, nibble):
+    """Level address as the level logic forms it, with one signal bit stuck or the level-1 child test inverted."""
+    def tap(name, index, value, width):
+        if fault and fault[0] == name and fault[1] == index:
+            value = (value & ~(1 << fault[2])) | fault[3] << fault[2]
+        return value & ((1 << width) - 1)
+
+    bitmap = parent & 0xFFFF
+    base = (parent >> 16) & 0x7F
+    child = (bitmap >> nibble) & 1
+    marked = int(first and bool((parent >> 23) & 1))
+    counted = [tap("counted", bit, (bitmap >> bit) & int(bit < nibble), 1) for bit in range(16)]
+    pairs = [tap("pair", pair, counted[2 * pair] + counted[2 * pair + 1], 2) for pair in range(8)]
+    quads = [tap("quad", quad, pairs[2 * quad] + pairs[2 * quad + 1], 3) for quad in range(4)]
+    cleared = bool(child) if fault and fault[0] == "child" else not child
+    kept = [tap("kept", quad, 0 if cleared else quads[quad], 3) if first else quads[quad] for quad in range(4)]
+    low = tap("low", 0, kept[0] + kept[1], 4)
+    high = tap("high", 0, kept[2] + kept[3], 4)
+    rank = tap("rank", 0, low + high, 5)
+    carry = tap("carry", 0, marked & child, 1)
+    partial = tap("partial", 0, base + rank, 7)
+    return tap("address", 0, partial + carry, 7)
+
+
+def rank_faults(first):
+    faults = [("child", 0, 0, 0)] if first else []
+    for name, count, width in RANK_SIGNALS:
+        if not first and name == "kept":
+            continue
+        for index in range(count):
+            for bit in range(width):
+                for stuck in (0, 1):
+                    if stuck == 0 and ((name, index, bit) in RANK_CONSTANT_ZERO or (name == "carry" and not first)):
+                        continue
+                    faults.append((name, index, bit, stuck))
+    return faults
+
+
+class RecordingMemory(model.SliceMemory):
+    def __init__(self, rules_per_slice, words):
+        super().__init__(rules_per_slice)
+        self.words = words
+        self.calls = []
+
+    def level_row(self, shape, level, parent, nibble):
+        row = super().level_row(shape, level, parent, nibble)
+        self.calls.append((shape.name, level, parent, nibble, row))
+        return row
+
+
+class RankFaultMemory(model.SliceMemory):
+    def __init__(self, rules_per_slice, words, fill, place, fault):
+        super().__init__(rules_per_slice, strict=False, fill=fill)
+        self.words = words
+        self.place = place
+        self.fault = fault
+
+    def level_row(self, shape, level, parent, nibble):
+        if (shape.name, level) == self.place:
+            return faulty_row(self.fault, level == 1, parent, nibble)
+        return super().level_row(shape, level, parent, nibble)
+
+
+def first_set_tree(word):
+    """Found flag and index of every node of the first-set-bit tree, by pass."""
+    found = [[(word >> (2 * node)) & 3 != 0 for node in range(64)]]
+    index = [[0 if (word >> (2 * node)) & 1 else 1 for node in range(64)]]
+    for step in range(1, 7):
+        below_found, below_index = found[-1], index[-1]
+        found.append([below_found[2 * node] or below_found[2 * node + 1] for node in range(64 >> step)])
+        index.append([below_index[2 * node] if below_found[2 * node] else below_index[2 * node + 1] | 1 << step
+                      for node in range(64 >> step)])
+    return found, index
+
+
+def first_set_faulty(tree, fault):
+    """Top found flag and index with one node's found flag or index bit stuck."""
+    found, index = tree
+    step, node, name, bit, stuck = fault
+    node_found, node_index = found[step][node], index[step][node]
+    if name == "found":
+        node_found = bool(stuck)
+    else:
+        node_index = (node_index & ~(1 << bit)) | stuck << bit
+    while step < 6:
+        sibling = node ^ 1
+        low_found, low_index = (node_found, node_index) if node % 2 == 0 else (found[step][sibling], index[step][sibling])
+        high_found, high_index = (found[step][sibling], index[step][sibling]) if node % 2 == 0 else (node_found, node_index)
+        step += 1
+        node //= 2
+        node_found = low_found or high_found
+        node_index = low_index if low_found else high_index | 1 << step
+    return node_found, node_index
+
+
+def first_set_faults():
+    faults = []
+    for step in range(7):
+        for node in range(64 >> step):
+            faults += [(step, node, "found", 0, stuck) for stuck in (0, 1)]
+            # Above the node's own bits an index bit is 0, and one that the upper-child OR sets anyway is left out.
+            for bit in range(7):
+                upper = bit > step and (node >> (bit - 1 - step)) & 1
+                faults += [(step, node, "index", bit, stuck) for stuck in (0, 1) if (stuck or bit <= step) and not
+                           (stuck and upper)]
+    return faults
+
+
+def first_set_missed(words, memo={}):
+    key = frozenset(words)
+    if key not in memo:
+        trees = [(first_set_tree(word), bool(word), (word & -word).bit_length() - 1) for word in key]
+        missed = []
+        for fault in first_set_faults():
+            for tree, found, first in trees:
+                faulty_found, faulty_index = first_set_faulty(tree, fault)
+                if faulty_found != found or (found and faulty_index != first):
+                    break
+            else:
+                missed.append(fault)
+        memo[key] = missed
+    return memo[key]
+
+
+def fault_cover(rules_per_slice, words, requests):
+    requests = sorted(set(requests))
+    hardware = loaded_model(rules_per_slice, words)
+    good = [hardware.examine(src, grp) for src, grp in requests]
+    rank_total = rank_missed = first_total = first_missed = 0
+    missed_places = []
+    for slice_id in range(model.SLICES):
+        memory = RecordingMemory(rules_per_slice, hardware.slices[slice_id].words)
+        visible = [number for number, outcome in enumerate(good)
+                   if not any(answer.hit for answer in outcome.slices[:slice_id])]
+
+        # Rank adders: requests grouped by the parent word and nibble seen at each level
+        patterns = {}
+        for number in visible:
+            memory.calls = []
+            memory.lookup(*requests[number])
+            for shape_name, level, parent, nibble, row in memory.calls:
+                patterns.setdefault((shape_name, level), {}).setdefault((parent, nibble, row), []).append(number)
+        for shape in model.TRIES:
+            for level in range(1, shape.levels + 1):
+                place = (shape.name, level)
+                seen = patterns.get(place, {})
+                for fault in rank_faults(level == 1):
+                    rank_total += 1
+                    if not rank_fault_found(rules_per_slice, hardware, slice_id, place, fault, seen, requests, good):
+                        rank_missed += 1
+                        missed_places.append(f"slice {slice_id} {shape.name} level {level} {fault}")
+
+        # First set bit: the words in which the slice's winner is decided
+        deciding = [set() for _ in range(model.vector_count(rules_per_slice))]
+        for number in visible:
+            answer = good[number].slices[slice_id]
+            for index in answer.vectors_read:
+                deciding[index].add(answer.words[index])
+                if answer.words[index]:
+                    break
+        for index, observed in enumerate(deciding):
+            missed = first_set_missed(observed)
+            first_total += len(first_set_faults())
+            first_missed += len(missed)
+            missed_places += [f"slice {slice_id} vector {index} {fault}" for fault in missed[:4]]
+    require(not rank_missed and not first_missed,
+            f"dense: faults not found: {rank_missed} rank, {first_missed} first set bit: "
+            + "; ".join(missed_places[:20]))
+    return [f"rank adder faults found {rank_total - rank_missed} of {rank_total}, first-set-bit faults found "
+            f"{first_total - first_missed} of {first_total}, in every level and vector word of every slice"]
+
+
+def rank_fault_found(rules_per_slice, hardware, slice_id, place, fault, seen, requests, good):
+    first = place[1] == 1
+    memories = [RankFaultMemory(rules_per_slice, hardware.slices[slice_id].words, fill, place, fault)
+                for fill in (0, (1 << 128) - 1)]
+    for (parent, nibble, row), numbers in seen.items():
+        if faulty_row(fault, first, parent, nibble) == row:
+            continue
+        for number in numbers:
+            expected = good[number].slices[slice_id]
+            if all((answer.local_index, answer.word) != (expected.local_index, expected.word)
+                   for answer in (memory.lookup(*requests[number]) for memory in memories)):
+                return True
+    return False
+
+
+# CASE: DENSE
+
+DENSE_SOURCE_ROOTS = tuple(0x31 + 0x17 * slice_id for slice_id in range(model.SLICES))
+DENSE_GROUP_ROOT = 0xA6
+DENSE_CHAINS = {"source": (6, 11, 2, 15, 9), "group": (13, 4, 10, 7)}    # nibble that goes one level down
+DENSE_MARKED_CHILD = 5          # the one child of each trie's marked root
+DENSE_ZERO_LOOKUPS = 2
+DENSE_LIVE_SLICES = (0, 5)
+DENSE_LIVE_LOOKUPS = 32
+
+
+def dense_nodes(shape, root):
+    """Children of a chain of full nodes, one full node per level, as (level, path); the chain itself excluded."""
+    chain = DENSE_CHAINS[shape.name]
+    leaves = []
+    path = root
+    for level in range(1, shape.levels + 1):
+        for nibble in range(16):
+            if level == shape.levels or nibble != chain[level - 1]:
+                leaves.append((level, path << model.LEVEL_STRIDE | nibble))
+        if level < shape.levels:
+            path = path << model.LEVEL_STRIDE | chain[level - 1]
+    return leaves
+
+
+def chain_path(shape, root, level):
+    path = root
+    for nibble in DENSE_CHAINS[shape.name][:level]:
+        path = path << model.LEVEL_STRIDE | nibble
+    return path
+
+
+def node_prefix(shape, level, path):
+    """Prefix (value, length) of a trie node in the rule's own field."""
+    bits = model.ROOT_STRIDE + model.LEVEL_STRIDE * level
+    if shape is model.GROUP_TRIE:
+        return 0xE0000000 | path << (shape.key_width - bits), bits + 4
+    return path << (shape.key_width - bits), bits
+
+
+def dense_request(rng, src, src_len, grp, grp_len):
+    src = fill(rng, src, src_len)
+    grp = fill(rng, grp, grp_len)
+
+    # A request for a marked root itself reads its header, at a nibble above the root's child
+    if src_len == model.ROOT_STRIDE:
+        src = (src & ~(0xF << 20)) | rng.randrange(DENSE_MARKED_CHILD + 1, 16) << 20
+    if grp_len == model.ROOT_STRIDE + 4:
+        grp = (grp & ~(0xF << 16)) | rng.randrange(DENSE_MARKED_CHILD + 1, 16) << 16
+    if rng.random() < 0.1:
+        grp = (grp & model.GROUP_KEY_MASK) | rng.getrandbits(4) << 28
+    return src, grp
+
+
+def dense_slice(rng, slice_id, rules_per_slice):
+    vectors = model.vector_count(rules_per_slice)
+    sources = dense_nodes(model.SOURCE_TRIE, DENSE_SOURCE_ROOTS[slice_id])
+    groups = dense_nodes(model.GROUP_TRIE, DENSE_GROUP_ROOT)
+    rng.shuffle(sources)
+    rng.shuffle(groups)
+
+    # A marked root with one child in each trie, their rules kept in separate vector words so that no pair of
+    # them shares a word and each still wins alone
+    marked_sources = [(0, DENSE_SOURCE_ROOTS[slice_id] + 1), (1, (DENSE_SOURCE_ROOTS[slice_id] + 1) << 4 | DENSE_MARKED_CHILD)]
+    marked_groups = [(0, DENSE_GROUP_ROOT + 1), (1, (DENSE_GROUP_ROOT + 1) << 4 | DENSE_MARKED_CHILD)]
+    word_sources = [sources[word::vectors] for word in range(vectors)]
+    word_groups = [groups[word::vectors] for word in range(vectors)]
+    for position, node in enumerate(marked_sources + marked_groups):
+        (word_sources if position < 2 else word_groups)[position % vectors].append(node)
+    apart = {(source, group) for source in marked_sources for group in marked_groups}
+    rules = []
+    unused = []
+
+    # One rule for each pair chosen among the source and group nodes of one vector word
+    for word in range(vectors):
+        sources, groups = word_sources[word], word_groups[word]
+        pairs = [(sources[index % len(sources)], groups[index % len(groups)])
+                 for index in range(max(len(sources), len(groups)))]
+        require(not set(pairs) & apart, "dense: marked root nodes paired in one word")
+        taken = set(pairs) | apart
+        others = [(source, group) for source in sources for group in groups if (source, group) not in taken]
+        rng.shuffle(others)
+        count = model.VECTOR_BITS - len(pairs)
+        pairs += others[:count]
+        unused.append(others[count:])
+        positions = rng.sample(range(model.VECTOR_BITS), model.VECTOR_BITS)
+        for position, (source, group) in zip(positions, pairs):
+            number = slice_id * rules_per_slice + model.VECTOR_BITS * word + position
+            rules.append(make_rule(rng, number, node_prefix(model.SOURCE_TRIE, *source),
+                                   node_prefix(model.GROUP_TRIE, *group)))
+    return rules, unused
+
+
+def dense_live_options(rng, rule_set, hardware, slice_id, rules_per_slice):
+    memory = hardware.slices[slice_id]
+    own = rule_set.slices[slice_id]
+    answers = {rule: hardware.examine(*dense_request(rng, rule.src, rule.src_len, rule.grp, rule.grp_len))
+               .slices[slice_id] for rule in own}
+
+    def without(removed):
+        def winner(index, src, grp):
+            first = rule_set.slice_winner(index, src, grp)
+            if index != slice_id or first not in removed:
+                return first
+            return next((rule for rule in rule_set.slices[index] if rule.matches(src, grp) and rule not in removed),
+                        None)
+        return winner
+
+    def path_of(answer, shape):
+        return answer.group if shape is model.GROUP_TRIE else answer.source
+
+    # Roots cleared
+    for shape in model.TRIES:
+        root = DENSE_GROUP_ROOT if shape is model.GROUP_TRIE else DENSE_SOURCE_ROOTS[slice_id]
+        yield ((slice_id, shape.root_code, root), 0, without(set(own)),
+               f"{shape.name} root {root} of slice {slice_id} cleared", own)
+
+    # Each level: the full node, or at the last level a node with rules, takes a sibling's word
+    for shape in model.TRIES:
+        root = DENSE_GROUP_ROOT if shape is model.GROUP_TRIE else DENSE_SOURCE_ROOTS[slice_id]
+        chain = DENSE_CHAINS[shape.name]
+        for level in range(1, shape.levels + 1):
+            parent = chain_path(shape, root, level - 1)
+            nibbles = [nibble for nibble in range(16) if level == shape.levels or nibble != chain[level - 1]]
+            target = parent << model.LEVEL_STRIDE | (chain[level - 1] if level < shape.levels else rng.choice(nibbles))
+            sibling = parent << model.LEVEL_STRIDE | rng.choice([nibble for nibble in nibbles
+                                                                  if nibble != target & 0xF])
+            below = [rule for rule in own if shape.path(shape.key(rule.src, rule.grp), level) == target
+                     and rule.prefix(shape)[1] >= model.ROOT_STRIDE + model.LEVEL_STRIDE * level]
+            beside = [rule for rule in own if shape.path(shape.key(rule.src, rule.grp), level) == sibling
+                      and rule.prefix(shape)[1] >= model.ROOT_STRIDE + model.LEVEL_STRIDE * level]
+            require(below and beside, f"dense: no rules below {shape.name} level {level} nodes of slice {slice_id}")
+            change = path_of(answers[below[0]], shape).reads[level]
+            donor = path_of(answers[beside[0]], shape).reads[level]
+
+            def moved(index, src, grp, shape=shape, level=level, target=target, sibling=sibling):
+                if index == slice_id and shape.path(shape.key(src, grp), level) == target:
+                    return rule_set.slice_winner(index, *substitute(shape, src, grp, level, sibling))
+                return rule_set.slice_winner(index, src, grp)
+            yield ((slice_id, *change), memory.words[donor], moved,
+                   f"{model.memory_name(change[0])} row {change[1]} of slice {slice_id} takes the word of "
+                   f"row {donor[1]}", below)
+
+    # Each vector SRAM of both tries loses some rules of one node
+    for index in range(model.vector_count(rules_per_slice)):
+        for shape in model.TRIES:
+            nodes = {}
+            for rule in own:
+                nodes.setdefault(rule.prefix(shape), []).append(rule)
+            chosen = rng.choice([node_rules for node_rules in nodes.values() if len(node_rules) >= 2
+                                 and (node_rules[0].number % rules_per_slice) // model.VECTOR_BITS == index])
+            removed = set(rng.sample(chosen, (len(chosen) + 1) // 2))
+            pointer = path_of(answers[chosen[0]], shape).kept[0]
+            code = shape.vector_code(index)
+            data = memory.words[(code, pointer)]
+            for rule in removed:
+                data &= ~(1 << (rule.number % model.VECTOR_BITS))
+            yield ((slice_id, code, pointer), data, without(removed),
+                   f"{model.memory_name(code)} row {pointer} of slice {slice_id} loses {len(removed)} rules", chosen)
+
+    # Result row with both rules changed
+    row = rng.randrange(rules_per_slice // 2)
+    pair = [rule for rule in own if (rule.number % rules_per_slice) >> 1 == row]
+    changed = {rule: dataclasses.replace(rule, iif=rule.iif ^ 0x5A5, replication=rule.replication ^ 0xFFFF,
+                                         skip_rpf=not rule.skip_rpf) for rule in pair}
+    data = 0
+    for rule in pair:
+        data |= changed[rule].word << (32 * (rule.number & 1))
+
+    def rewritten(index, src, grp):
+        winner = rule_set.slice_winner(index, src, grp)
+        return changed.get(winner, winner) if index == slice_id else winner
+    yield ((slice_id, model.RESULT_CODE, row), data, rewritten,
+           f"result row {row} of slice {slice_id} changes rules {pair[0].number} and {pair[1].number}", pair)
+
+
+def case_dense(rules_per_slice):
+    rng = random.Random(1108)
+    rules = []
+    unused = []
+    for slice_id in range(model.SLICES):
+        slice_rules, slice_unused = dense_slice(rng, slice_id, rules_per_slice)
+        rules += slice_rules
+        unused.append(slice_unused)
+    rule_set = model.RuleSet(rules, rules_per_slice)
+
+    # Level blocks start near the top row and wrap, so that the level address adders carry out
+    words = flatten([model.build_slice(rule_set.slot_rules(slice_id), rules_per_slice, level_origin=114 + slice_id)
+                     for slice_id in range(model.SLICES)])
+    hardware = loaded_model(rules_per_slice, words)
+
+    # Every rule wins once; a few requests read a vector word that holds no match
+    requests = [dense_request(rng, rule.src, rule.src_len, rule.grp, rule.grp_len) for rule in rule_set.rules]
+    for slice_id, slice_unused in enumerate(unused):
+        for word_unused in slice_unused:
+            found = 0
+            for source, group in word_unused:
+                src, grp = dense_request(rng, *node_prefix(model.SOURCE_TRIE, *source),
+                                         *node_prefix(model.GROUP_TRIE, *group))
+                answer = hardware.examine(src, grp).slices[slice_id]
+                if answer.vectors_read and not answer.hit:
+                    requests.append((src, grp))
+                    found += 1
+                    if found == DENSE_ZERO_LOOKUPS:
+                        break
+            require(found == DENSE_ZERO_LOOKUPS, f"dense: slice {slice_id} has too few reads of an empty word")
+    rng.shuffle(requests)
+
+    # RPF passes alternate with failures in one bit of the interface, each bit in turn
+    actions = [Mark(1)]
+    turn = 0
+    for src, grp in requests:
+        answer = reference(rule_set, src, grp)
+        iif = rng.getrandbits(12)
+        if answer is not None and not (answer[1] >> 28) & 1:
+            iif = answer[1] & 0xFFF
+            if turn % 2:
+                iif ^= 1 << (turn // 2 % 12)
+            turn += 1
+        actions.append(Lookup(src, grp, iif, answer))
+    winners = {answer[0] for answer in (action.reference for action in actions[1:]) if answer}
+    require(winners == {rule.number for rule in rule_set.rules}, "dense: some rule never wins")
+
+    # Live writes to every memory of the live slices
+    notes = []
+    phase = 2
+    for slice_id in DENSE_LIVE_SLICES:
+        for change, data, new_winner, note, affected in dense_live_options(rng, rule_set, hardware, slice_id,
+                                                                         rules_per_slice):
+            candidates = [dense_request(rng, rule.src, rule.src_len, rule.grp, rule.grp_len)
+                          for rule in affected[:40] for _ in range(max(4, 48 // len(affected)))]
+            chosen = changed_requests(rule_set, candidates, new_winner)
+            require(len(chosen) >= 8, f"dense: {note} is seen by {len(chosen)} distinct requests")
+            actions.append(Mark(phase))
+            actions += live_group(rng, hardware, change, data, chosen, DENSE_LIVE_LOOKUPS)
+            notes.append(note)
+            phase += 1
+
+    def check(outcomes):
+        checked = [(action, outcome) for action, outcome in outcomes if outcome.hit and not (outcome.word >> 28) & 1]
+        failed_bits = {(action.iif ^ outcome.word) & 0xFFF for action, outcome in checked}
+        require(0 in failed_bits and all(1 << bit in failed_bits for bit in range(12)),
+                "dense: RPF passes and single-bit failures are not all present")
+        requests = [(action.src, action.grp) for action, _ in outcomes]
+        return ([f"{len(notes)} live writes, one to every memory of slices "
+                 + " and ".join(str(slice_id) for slice_id in DENSE_LIVE_SLICES)]
+                + fault_cover(rules_per_slice, words, requests))
+
+    return Case("dense", len(rules), words, actions, check)
+
+
 # CASE: RESET
 
 def case_reset(rules_per_slice):
@@ -784,7 +1233,8 @@ def case_reset(rules_per_slice):
     return Case("reset", len(rules), flatten(model.build_tables(rule_set, rules_per_slice)), actions, check)
 
 
-CASES = [case_lookup, case_fallback, case_gating, case_root_write, case_absent, case_workload, case_reset]
+CASES = [case_lookup, case_fallback, case_gating, case_root_write, case_absent, case_workload, case_reset,
+         case_dense]
 
 
 # EMISSION
@@ -886,7 +1336,9 @@ def emit(case, rules_per_slice):
             tag = (tag + 1) & 0xFF
         elif isinstance(action, Write):
             if action.op == OP_LIVE_WRITE:
-                before_model = copy.deepcopy(hardware)
+                before_model = model.HardwareModel(rules_per_slice)
+                for kept, memory in zip(before_model.slices, hardware.slices):
+                    kept.words = dict(memory.words)
                 tally.counts["live_writes"] += 1
             else:
                 tally.counts["writes"] += 1

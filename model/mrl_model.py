@@ -226,10 +226,26 @@ class RuleSet:
         return slots
 
     def slice_winner(self, slice_id, src, grp):
-        for rule in self.slices[slice_id]:
-            if rule.matches(src, grp):
-                return rule
-        return None
+        best = None
+        for length, rules in self.source_index(slice_id).items():
+            for rule in rules.get(src & prefix_mask(length), ()):
+                if best is not None and rule.number > best.number:
+                    break
+                if rule.matches(src, grp):
+                    best = rule
+                    break
+        return best
+
+    def source_index(self, slice_id):
+        """The slice's rules by source prefix length and value, each list in rule order."""
+        if not hasattr(self, "_source_index"):
+            self._source_index = [None] * SLICES
+        if self._source_index[slice_id] is None:
+            index = defaultdict(lambda: defaultdict(list))
+            for rule in self.slices[slice_id]:
+                index[rule.src_len][rule.src].append(rule)
+            self._source_index[slice_id] = index
+        return self._source_index[slice_id]
 
     def lookup(self, src, grp):
         for rule in self.rules:
@@ -473,6 +489,7 @@ class SliceAnswer:
     group: TriePath
     source: TriePath
     vectors_read: list
+    words: dict = dataclasses.field(default_factory=dict)    # ANDed word of each vector read
     local_index: int = None
     word: int = 0
     reads: list = dataclasses.field(default_factory=list)
@@ -496,12 +513,13 @@ class LookupOutcome:
 
 
 class SliceMemory:
-    def __init__(self, rules_per_slice, strict=True):
+    def __init__(self, rules_per_slice, strict=True, fill=0):
         check_rules_per_slice(rules_per_slice)
         self.rules_per_slice = rules_per_slice
         self.vectors = vector_count(rules_per_slice)
         self.summary_mask = (1 << summary_bits(rules_per_slice)) - 1
         self.strict = strict
+        self.fill = fill            # unwritten rows read as 0 or as all ones
         self.words = {}
 
     def present(self, code, row):
@@ -526,24 +544,34 @@ class SliceMemory:
         if (code, row) not in self.words:
             if self.strict:
                 raise UnwrittenReadError(f"{memory_name(code)} row {row} is read but was never written")
-            return 0
+            return self.fill & ((1 << memory_width(code)) - 1)
         return self.words[(code, row)]
+
+    def level_row(self, shape, level, parent, nibble):
+        """Row that the level's address logic forms from the parent word and the nibble."""
+        bitmap = parent & 0xFFFF
+        base = (parent >> 16) & 0x7F
+        child = (bitmap >> nibble) & 1
+        carry = int(level == 1 and bool((parent >> 23) & 1) and bool(child))
+        rank = popcount(bitmap & ((1 << nibble) - 1)) if child or level > 1 else 0
+        return (base + rank + carry) % LEVEL_ROWS
+
+    def first_set(self, index, word):
+        """First set bit of vector word `index`, or None."""
+        return (word & -word).bit_length() - 1 if word else None
 
     def walk(self, shape, key):
         path = TriePath([])
         entry = self.read(shape.root_code, shape.root_key(key), path.reads)
         bitmap = entry & 0xFFFF
-        base = (entry >> 16) & 0x7F
         marked = (entry >> 23) & 1
         path.marked_root = bool(marked)
         nibble = shape.nibble(key, 1)
-        if (bitmap >> nibble) & 1:
-            row = (base + marked + popcount(bitmap & ((1 << nibble) - 1))) % LEVEL_ROWS
-        elif marked:
-            row = base
+        if not (bitmap >> nibble) & 1:
+            if not marked:
+                return path
             path.header = True
-        else:
-            return path
+        row = self.level_row(shape, 1, entry, nibble)
         level = 1
         word = self.read(shape.level_code(1), row, path.reads)
         while True:
@@ -557,7 +585,7 @@ class SliceMemory:
             bitmap = word & 0xFFFF
             if not (bitmap >> nibble) & 1:
                 return path
-            row = (((word >> 16) & 0x7F) + popcount(bitmap & ((1 << nibble) - 1))) % LEVEL_ROWS
+            row = self.level_row(shape, level + 1, word, nibble)
             level += 1
             word = self.read(shape.level_code(level), row, path.reads)
 
@@ -571,26 +599,29 @@ class SliceMemory:
         group_pointer, group_summary = group.kept
         source_pointer, source_summary = source.kept
         both = group_summary & source_summary
-        combined = 0
         for index in range(self.vectors):
             if (both >> (4 * index)) & 0xF:
                 answer.vectors_read.append(index)
                 group_part = self.read(GROUP_TRIE.vector_code(index), group_pointer, answer.reads)
                 source_part = self.read(SOURCE_TRIE.vector_code(index), source_pointer, answer.reads)
-                combined |= (group_part & source_part) << (VECTOR_BITS * index)
-        if not combined:
+                answer.words[index] = group_part & source_part
+        for index in answer.vectors_read:
+            first = self.first_set(index, answer.words[index])
+            if first is not None:
+                answer.local_index = VECTOR_BITS * index + first
+                break
+        if answer.local_index is None:
             return answer
-        answer.local_index = (combined & -combined).bit_length() - 1
         row = self.read(RESULT_CODE, answer.local_index >> 1, answer.reads)
         answer.word = (row >> (32 * (answer.local_index & 1))) & WORD_MASK
         return answer
 
 
 class HardwareModel:
-    def __init__(self, rules_per_slice, strict=True):
+    def __init__(self, rules_per_slice, strict=True, fill=0):
         check_rules_per_slice(rules_per_slice)
         self.rules_per_slice = rules_per_slice
-        self.slices = [SliceMemory(rules_per_slice, strict) for _ in range(SLICES)]
+        self.slices = [SliceMemory(rules_per_slice, strict, fill) for _ in range(SLICES)]
         self.counters = [0] * COUNTER_ROWS
 
     @property

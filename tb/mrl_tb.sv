@@ -9,6 +9,8 @@ module mrl_tb;
   localparam int MAX_ERRORS = 20;
   localparam int ACK_TIMEOUT_CYCLES = 2000;
   localparam int FEED_DEPTH = 8;
+  // The core's synchronous reset acts at the third clk edge after rst_n falls.
+  localparam int RESULT_STOP_EDGES = 4;
   localparam real REG_PERIOD_NS = 3.98;
   localparam real REG_START_NS = 0.37;
   // Register-port inputs change just after the edge, because Verilator runs
@@ -124,7 +126,8 @@ module mrl_tb;
     CORE_RESET_EARLY,
     CORE_RESET_AFTER_SLOT,
     PORT_RESET_BEFORE_ACK,
-    PORT_RESET_AT_ACK
+    PORT_RESET_AT_ACK,
+    PORT_RESET_OTHER_WRITE
   } disturbance_t;
 
   // RUN STATE
@@ -166,6 +169,7 @@ module mrl_tb;
   int epoch = 0;
   bit guard = 1'b1;
   int rise_edges = 0;
+  int reset_edges = -1;           // clk edges since rst_n fell, -1 once req_ready is back
   bit first_accept_required = 1'b0;
   longint ready_low_cycles = 0;
   int hits_seen = 0;
@@ -413,6 +417,40 @@ module mrl_tb;
     close_access(id);
   endtask
 
+  // A write of another word's present data, cut off by a port reset two reg_clk edges
+  // after the request rose. The requester drops reg_req at the reset and does not retry.
+  task automatic interrupted_write(int index);
+    int id = new_access(1'b1, address_of(index));
+
+    align_reg_clk();
+    #(DRIVE_NS);
+    reg_write = 1'b1;
+    reg_addr = address_of(index);
+    reg_wdata = data_of(index);
+    reg_req = 1'b1;
+    accesses[id].request_ns = $realtime;
+    current_access = id;
+    access_active = 1'b1;
+
+    repeat (2) @(posedge reg_clk);
+    #(REG_PERIOD_NS * 0.3);
+    if (reg_ack)
+      fail("write acknowledged before the planned port reset");
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_req = 1'b0;
+    repeat (2) @(posedge reg_clk);
+    #(REG_PERIOD_NS * 0.4);
+    reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+    reg_edge_ns = $realtime;
+    access_active = 1'b0;
+    close_access(id);
+    $display("PORT_RESET_OTHER_WRITE: write %0d to %h cut off by reg_rst_n after %0d empty slots",
+             id, address_of(index), accesses[id].slots);
+  endtask
+
   task automatic table_write(int index);
     logic [47:0] unused;
     int id = new_access(1'b1, address_of(index));
@@ -434,6 +472,7 @@ module mrl_tb;
   bit ack_before = 1'b0;
   bit req_before = 1'b0;
   bit port_reset_since_edge = 1'b0;
+  logic [47:0] rdata_before = '0;
 
   always @(posedge reg_ack)
     if (access_active)
@@ -451,9 +490,12 @@ module mrl_tb;
       end
       if (!reg_ack && ack_before && req_before && !port_reset_since_edge && reg_rst_n)
         fail("reg_ack fell while reg_req was still high");
+      if (reg_ack && ack_before && reg_rdata !== rdata_before)
+        fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_before, reg_rdata));
     end
     ack_before = reg_ack;
     req_before = reg_req;
+    rdata_before = reg_rdata;
     port_reset_since_edge = 1'b0;
   end
 
@@ -564,6 +606,17 @@ module mrl_tb;
         finish_run();
       end
 
+      // A core reset drops every lookup in flight once its synchronous reset acts, so no
+      // result may leave from then until req_ready is back.
+      if (reset_edges >= 0) begin
+        reset_edges++;
+        if (reset_edges >= RESULT_STOP_EDGES && res_valid)
+          fail($sformatf("res_valid %0d clk edges after rst_n fell, before req_ready was back (res_data %h)",
+                         reset_edges, res_data));
+      end
+      if (powered_up && scan_out !== '0)
+        fail($sformatf("scan_out is %b outside scan", scan_out));
+
       // core reset guard
       if (!rst_n) begin
         guard = 1'b1;
@@ -574,6 +627,7 @@ module mrl_tb;
         rise_edges++;
         if (req_ready) begin
           guard = 1'b0;
+          reset_edges = -1;
           if (rise_edges - 1 > READY_RISE_LIMIT)
             fail($sformatf("req_ready rose %0d cycles after rst_n", rise_edges - 1));
           if (access_active && accesses[current_access].core_reset_seen)
@@ -686,6 +740,7 @@ module mrl_tb;
       epoch++;
       guard = 1'b1;
       rise_edges = 0;
+      reset_edges = 0;
       maybe_from_ns = '{$realtime, $realtime, $realtime};
       counted_from_ns = '{1.0e12, 1.0e12, 1.0e12};
       if (access_active && !accesses[current_access].core_reset_seen) begin
@@ -800,6 +855,17 @@ module mrl_tb;
         list.push_back(index);
   endfunction
 
+  // The last table word loaded that is not at the given address. Live writes put
+  // their words back, so the table still holds this record's data.
+  function automatic int other_write_record(logic [15:0] address);
+    for (int index = record_count - 1; index >= 0; index--)
+      if (op_of(index) == OP_WRITE && address_of(index) != address)
+        return index;
+    fail("no table write to another word");
+    finish_run();
+    return 0;
+  endfunction
+
   function automatic int last_write_record();
     int last = -1;
     for (int index = 0; index < record_count; index++)
@@ -881,6 +947,8 @@ module mrl_tb;
     end
     start_stream(group, 1'b1, id);
     clk_cycles(6);
+    if (mode == PORT_RESET_OTHER_WRITE)
+      interrupted_write(other_write_record(address_of(live)));
     reissue_after_port_reset = (mode == PORT_RESET_BEFORE_ACK);
     disturbance_running = 1'b1;
     fork
@@ -989,6 +1057,14 @@ module mrl_tb;
     $display("root_write: %0d live writes checked", count_ops(OP_LIVE_WRITE));
   endtask
 
+  task automatic test_dense();
+    test_case_run("dense");
+    if (count_ops(OP_LIVE_WRITE) == 0)
+      fail("case dense has no LIVE_WRITE records");
+    $display("dense: %0d live writes checked", count_ops(OP_LIVE_WRITE));
+    report_outcomes(1'b1);
+  endtask
+
   task automatic live_groups(int first, ref int groups [$]);
     groups.delete();
     for (int index = first; index < record_count; index++)
@@ -1054,14 +1130,16 @@ module mrl_tb;
     set_watchdog(30000, count_ops(OP_WRITE) + count_ops(OP_LIVE_WRITE), count_ops(OP_LOOKUP) + count_ops(OP_LOOKUP2));
     run_records(0, 1'b1, stopped);
     live_groups(stopped, groups);
-    if (groups.size() < 2)
-      fail("case root_write needs two LIVE_WRITE records for the port reset run");
+    if (groups.size() < 3)
+      fail("case root_write needs three LIVE_WRITE records for the port reset run");
 
     $display("reg_reset: reg_rst_n before reg_ack, request raised again after it");
     run_live_group(groups[0], PORT_RESET_BEFORE_ACK, next);
     $display("reg_reset: reg_rst_n while reg_ack is high, request held");
     run_live_group(groups[1], PORT_RESET_AT_ACK, next);
-    for (int group = 2; group < groups.size(); group++)
+    $display("reg_reset: reg_rst_n cuts off a write, a write of another word follows");
+    run_live_group(groups[2], PORT_RESET_OTHER_WRITE, next);
+    for (int group = 3; group < groups.size(); group++)
       run_live_group(groups[group], UNDISTURBED, next);
     check_counters("reg_reset: after writes");
   endtask
@@ -1287,6 +1365,7 @@ module mrl_tb;
       "counters": test_counters();
       "reg_rate": test_reg_rate();
       "workload": test_workload();
+      "dense": test_dense();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 
