@@ -24,6 +24,13 @@ model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v"]
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplanning and stitched after placement; functional mode holds scan_en and test_mode low"
+
 # MODES
 [[mode]]
 name = "func"
