@@ -10,7 +10,7 @@ import mrl_model as model  # noqa: E402
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DEPTH = 16384
-OP_END, OP_WRITE, OP_LOOKUP, OP_LIVE_WRITE, OP_LOOKUP2, OP_REFRESH, OP_MARK = range(7)
+OP_END, OP_WRITE, OP_LOOKUP, OP_LIVE_WRITE, OP_LOOKUP2, OP_REFRESH, OP_MARK, OP_BESIDE = range(8)
 WORD = model.WORD_MASK
 LIVE_GROUP_LOOKUPS = 64
 
@@ -33,6 +33,15 @@ class Lookup2:
     iif: int
     before: tuple
     after: tuple
+
+
+@dataclasses.dataclass
+class Beside:
+    """A lookup of another row of the memory that a live write changes, streamed while the write is in flight."""
+    src: int
+    grp: int
+    iif: int
+    reference: tuple
 
 
 @dataclasses.dataclass
@@ -476,15 +485,17 @@ def changed_requests(rule_set, candidates, new_winner):
     return chosen
 
 
-def live_group(rng, hardware, change, data, chosen, lookups=LIVE_GROUP_LOOKUPS):
+def live_group(rng, hardware, change, data, chosen, lookups=LIVE_GROUP_LOOKUPS, beside=()):
     slice_id, code, row = change
     old_word = hardware.slices[slice_id].words[(code, row)]
     actions = [Write(OP_LIVE_WRITE, slice_id, code, row, data)]
+    actions += [Beside(src, grp, choose_iif(rng, answer), answer) for src, grp, answer in beside]
     picks = [chosen[index % len(chosen)] for index in range(lookups)]
     rng.shuffle(picks)
     for src, grp, before, after in picks:
         actions.append(Lookup2(src, grp, choose_iif(rng, after), before, after))
     actions.append(Write(OP_LIVE_WRITE, slice_id, code, row, old_word))
+    actions += [Beside(src, grp, choose_iif(rng, answer), answer) for src, grp, answer in beside]
     rng.shuffle(picks)
     for src, grp, before, after in picks:
         actions.append(Lookup2(src, grp, choose_iif(rng, before), after, before))
@@ -974,6 +985,7 @@ DENSE_MARKED_CHILD = 5          # the one child of each trie's marked root
 DENSE_ZERO_LOOKUPS = 2
 DENSE_LIVE_SLICES = (0, 5)
 DENSE_LIVE_LOOKUPS = 32
+DENSE_BESIDE_LOOKUPS = 8
 
 
 def dense_nodes(shape, root):
@@ -1141,6 +1153,43 @@ def dense_live_options(rng, rule_set, hardware, slice_id, rules_per_slice):
            f"result row {row} of slice {slice_id} changes rules {pair[0].number} and {pair[1].number}", pair)
 
 
+class CollidingMemory(model.SliceMemory):
+    """Serves the written row to every read of the memory, as the lookup/write mux does when a write meets a read."""
+
+    def __init__(self, rules_per_slice, words, code, row):
+        super().__init__(rules_per_slice)
+        self.words = words
+        self.code = code
+        self.row = row
+
+    def read(self, code, row, reads):
+        return super().read(code, self.row if code == self.code else row, reads)
+
+
+def beside_requests(rng, rule_set, hardware, change, requests, count=DENSE_BESIDE_LOOKUPS):
+    """Requests that read another row of the written memory and whose answer changes if they are served the
+    written row instead, as a lookup meeting a write done a cycle early or late would be."""
+    slice_id, code, row = change
+    memory = hardware.slices[slice_id]
+    colliding = CollidingMemory(memory.rules_per_slice, memory.words, code, row)
+    pool = list(requests)
+    rng.shuffle(pool)
+    chosen = []
+    for src, grp in pool:
+        outcome = hardware.examine(src, grp)
+        answer = outcome.slices[slice_id]
+        rows = {read_row for read_code, read_row in answer.reads if read_code == code}
+        if not rows or row in rows or any(other.hit for other in outcome.slices[:slice_id]):
+            continue
+        served = colliding.lookup(src, grp)
+        if (served.local_index, served.word) != (answer.local_index, answer.word):
+            chosen.append((src, grp, reference(rule_set, src, grp)))
+            if len(chosen) == count:
+                break
+    require(len(chosen) >= 4, f"dense: {len(chosen)} requests beside the live write to {change}")
+    return chosen
+
+
 def case_dense(rules_per_slice):
     rng = random.Random(1108)
     rules = []
@@ -1198,8 +1247,9 @@ def case_dense(rules_per_slice):
                           for rule in affected[:40] for _ in range(max(4, 48 // len(affected)))]
             chosen = changed_requests(rule_set, candidates, new_winner)
             require(len(chosen) >= 8, f"dense: {note} is seen by {len(chosen)} distinct requests")
+            beside = beside_requests(rng, rule_set, hardware, change, requests)
             actions.append(Mark(phase))
-            actions += live_group(rng, hardware, change, data, chosen, DENSE_LIVE_LOOKUPS)
+            actions += live_group(rng, hardware, change, data, chosen, DENSE_LIVE_LOOKUPS, beside)
             notes.append(note)
             phase += 1
 
@@ -1243,7 +1293,7 @@ def words_read(case, rules_per_slice):
     hardware = loaded_model(rules_per_slice, case.tables)
     read = set()
     for action in case.actions:
-        if isinstance(action, (Lookup, Lookup2)):
+        if isinstance(action, (Lookup, Lookup2, Beside)):
             for slice_id, answer in enumerate(hardware.examine(action.src, action.grp).slices):
                 read.update((slice_id, code, row) for code, row in answer.reads)
         elif isinstance(action, Write):
@@ -1275,7 +1325,7 @@ def refresh_choice(rng, written, count):
 class Tally:
     def __init__(self):
         self.counts = {name: 0 for name in ("records", "writes", "live_writes", "refreshes", "lookups", "lookup2s",
-                                            "hits", "misses", "rpf_passed", "rpf_failed", "rpf_skipped")}
+                                            "besides", "hits", "misses", "rpf_passed", "rpf_failed", "rpf_skipped")}
         self.slice_hits = [0] * model.SLICES
 
     def result(self, data, slice_id):
@@ -1334,6 +1384,15 @@ def emit(case, rules_per_slice):
                            | request_field(action.src, action.grp, action.iif, tag) << 56 | after.data)
             tally.counts["lookup2s"] += 1
             tag = (tag + 1) & 0xFF
+        elif isinstance(action, Beside):
+            before = before_model.examine(action.src, action.grp, action.iif, tag)
+            after = hardware.examine(action.src, action.grp, action.iif, tag)
+            require(outcome_answer(after) == action.reference and before.data == after.data,
+                    f"{case.name}: lookup beside a live write differs from reference or changes")
+            records.append(OP_BESIDE << 252 | request_field(action.src, action.grp, action.iif, tag) << 56
+                           | after.data)
+            tally.counts["besides"] += 1
+            tag = (tag + 1) & 0xFF
         elif isinstance(action, Write):
             if action.op == OP_LIVE_WRITE:
                 before_model = model.HardwareModel(rules_per_slice)
@@ -1368,7 +1427,8 @@ def write_case(path, case, rules_per_slice, records, tally):
         f"// Regenerate from the repository root with python3 model/gen_cases.py --rules-per-slice {rules_per_slice}",
         f"// Case {case.name} for RULES_PER_SLICE = {rules_per_slice} with {case.rule_count} rules and "
         f"{counts['records']} records ({counts['writes']} writes, {counts['live_writes']} live writes, "
-        f"{counts['refreshes']} refreshes, {counts['lookups']} lookups, {counts['lookup2s']} lookup pairs)",
+        f"{counts['refreshes']} refreshes, {counts['lookups']} lookups, {counts['lookup2s']} lookup pairs"
+        + (f", {counts['besides']} lookups beside live writes)" if counts["besides"] else ")"),
     ]
     lines += [f"{record:064x}" for record in records]
     with open(path, "w") as handle:
@@ -1383,7 +1443,7 @@ def main():
     parser.add_argument("--only", nargs="*", help="case names to write (default all)")
     arguments = parser.parse_args()
     os.makedirs(arguments.out_dir, exist_ok=True)
-    columns = ("records", "writes", "live_writes", "refreshes", "lookups", "lookup2s",
+    columns = ("records", "writes", "live_writes", "refreshes", "lookups", "lookup2s", "besides",
                "hits", "misses", "rpf_passed", "rpf_failed", "rpf_skipped")
     print(f"RULES_PER_SLICE {arguments.rules_per_slice}")
     print(f"{'case':<11}{'rules':>6}" + "".join(f"{column:>12}" for column in columns) + "  hits by slice")

@@ -25,6 +25,7 @@ module mrl_tb;
   localparam logic [3:0] OP_LOOKUP2 = 4'd4;
   localparam logic [3:0] OP_REFRESH = 4'd5;
   localparam logic [3:0] OP_MARK = 4'd6;
+  localparam logic [3:0] OP_BESIDE = 4'd7;
 
   localparam logic [4:0] CODE_TOP = 5'd31;
 
@@ -252,7 +253,7 @@ module mrl_tb;
     ended = 1'b0;
     record_count = 0;
     for (int index = 0; index < CASE_DEPTH && !ended; index++) begin
-      if ($isunknown(records[index]) || op_of(index) > OP_MARK) begin
+      if ($isunknown(records[index]) || op_of(index) > OP_BESIDE) begin
         fail($sformatf("case %s record %0d cannot be read: %h", name, index, records[index]));
         finish_run();
         return;
@@ -261,7 +262,7 @@ module mrl_tb;
         ended = 1'b1;
       else
         record_count++;
-      if ((op_of(index) == OP_LOOKUP || op_of(index) == OP_LOOKUP2)
+      if ((op_of(index) == OP_LOOKUP || op_of(index) == OP_LOOKUP2 || op_of(index) == OP_BESIDE)
           && records[index][63:56] != records[index][55:48]) begin
         fail($sformatf("case %s record %0d: expected tag differs from the request's", name, index));
         finish_run();
@@ -925,16 +926,24 @@ module mrl_tb;
   endtask
 
   // LIVE WRITES
+  // While the write is in flight the stream holds the group's lookups of another row of
+  // the written memory when it has them. A write one cycle early or late meets the lookup
+  // of that slot in the SRAM, whose mux then serves the written row, and only a lookup of
+  // another row can tell. The lookups of the written word follow the acknowledge.
   task automatic run_live_group(int live, disturbance_t mode, output int next);
     int group [$];
+    int beside [$];
     int id;
     logic [47:0] unused;
     int index;
 
     index = live + 1;
-    while (index < record_count && (op_of(index) == OP_LOOKUP2 || op_of(index) == OP_MARK)) begin
+    while (index < record_count && (op_of(index) == OP_LOOKUP2 || op_of(index) == OP_BESIDE
+                                    || op_of(index) == OP_MARK)) begin
       if (op_of(index) == OP_LOOKUP2)
         group.push_back(index);
+      if (op_of(index) == OP_BESIDE)
+        beside.push_back(index);
       index++;
     end
     next = index;
@@ -945,7 +954,7 @@ module mrl_tb;
       register_access(id, data_of(live), unused);
       return;
     end
-    start_stream(group, 1'b1, id);
+    start_stream(beside.size() != 0 ? beside : group, 1'b1, id);
     clk_cycles(6);
     if (mode == PORT_RESET_OTHER_WRITE)
       interrupted_write(other_write_record(address_of(live)));
@@ -1000,8 +1009,8 @@ module mrl_tb;
           run_live_group(index, UNDISTURBED, next);
           index = next;
         end
-        OP_LOOKUP2: begin
-          fail($sformatf("case %s record %0d: LOOKUP2 without a LIVE_WRITE", case_name, index));
+        OP_LOOKUP2, OP_BESIDE: begin
+          fail($sformatf("case %s record %0d: LOOKUP2 or BESIDE without a LIVE_WRITE", case_name, index));
           index++;
         end
         OP_MARK: begin

@@ -336,7 +336,7 @@ def test_present_writes_change_the_word():
 def test_case_files_are_current(tmp_path):
     committed = os.path.join(REPOSITORY, "tests", "cases")
     names = sorted(name for name in os.listdir(committed) if name.endswith(".hex"))
-    assert len(names) == 7
+    assert len(names) == 8
     subprocess.run([sys.executable, os.path.join(REPOSITORY, "model", "gen_cases.py"), "--out-dir", str(tmp_path)],
                    check=True, capture_output=True)
     for name in names:
@@ -358,7 +358,10 @@ def case_records(name):
     return header, [int(record, 16) for record in records]
 
 
-@pytest.mark.parametrize("name", ["lookup", "fallback", "gating", "root_write", "absent", "workload", "reset"])
+CASE_NAMES = ["lookup", "fallback", "gating", "root_write", "absent", "workload", "reset", "dense"]
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_file_format(name):
     header, records = case_records(name)
     assert any(f"RULES_PER_SLICE = {CASE_RULES_PER_SLICE}" in line for line in header)
@@ -366,12 +369,12 @@ def test_case_file_format(name):
     assert len(records) <= 16384
     for record in records:
         op = record >> 252
-        assert op <= 6
+        assert op <= 7
         if op in (1, 3, 5):
             address = (record >> 128) & 0xFFFF
             width = model.memory_width((address >> 8) & 31)
             assert record & ~(0xF << 252 | 0xFFFF << 128 | (1 << width) - 1) == 0
-        elif op == 2:
+        elif op in (2, 7):
             assert record >> 48 & 0xFF == record >> 56 & 0xFF
             assert record & ~(0xF << 252 | (1 << 140) - 1) == 0
         elif op == 4:
@@ -383,7 +386,7 @@ def test_case_file_format(name):
             assert record & ~(0xF << 252 | 0xFF) == 0
 
 
-@pytest.mark.parametrize("name", ["lookup", "fallback", "gating", "root_write", "absent", "workload", "reset"])
+@pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_file_replays(name):
     _, records = case_records(name)
     hardware = model.HardwareModel(CASE_RULES_PER_SLICE)
@@ -405,6 +408,10 @@ def test_case_file_replays(name):
             hardware.register_write(address, data)
             assert hardware.slices[address >> 13].words == snapshot
         elif op == 2:
+            assert hardware.examine(src, grp, iif, tag).data == record & ((1 << 56) - 1)
+            checked += 1
+        elif op == 7:
+            assert before.examine(src, grp, iif, tag).data == record & ((1 << 56) - 1)
             assert hardware.examine(src, grp, iif, tag).data == record & ((1 << 56) - 1)
             checked += 1
         elif op == 4:
