@@ -88,6 +88,9 @@ paths-slice:
 	$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_$(PATHS_STAGE) \
 		PATHS_STAGE=$(PATHS_STAGE) PATHS_COUNT=$(PATHS_COUNT)
 
+# MRL_TOP
+include flow/mrl_top/top.mk
+
 # CONTINUOUS INTEGRATION
 # Function at both levels (bench and mutants), the slice's flow through
 # global placement with its checks, and the early sign-off of its constraints.

@@ -17,4 +17,8 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 007  007_clock_tree_trial.rst    uncommitted  clock tree      -56.3     -56.2     -4.6       not run   not run  1,628
 008  008_ci_target.rst           uncommitted  global place    n/a       n/a       n/a        not run   n/a      1,388
 009  009_slice_at_512.rst        uncommitted  global route    +63.1     0         +21.8      0         not run  1,543
+010  010_top_slice_abstract.rst  uncommitted  abstract        n/a       n/a       n/a        n/a       n/a      n/a
+011  011_top_delay_line.rst      uncommitted  global route    +62.4     0         +22.4      0         not run  1,074
+012  012_top_channels.rst        uncommitted  global route    -10.8     -18.4     +22.2      0         not run  1,088
+013  013_top_placement.rst       uncommitted  global route    -9.3      -11.1     +23.2      0         not run  1,123
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

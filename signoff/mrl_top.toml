@@ -1,4 +1,4 @@
-include = "signoff/mrl_top.limits.toml"
+include = ["signoff/mrl_top.limits.toml", "signoff/mrl_top.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -32,8 +32,10 @@ if case == "slice_unmirrored":
     inst.setOrient("R0")
     inst.setPlacementStatus("FIRM")
 elif case == "channel_widened":
-    move("u_slice_3", 5 * dbu, 0)
-    move("u_slice_7", 5 * dbu, 0)
+    channel = block.findInst("u_slice_3").getBBox().xMin() - block.findInst("u_slice_2").getBBox().xMax()
+    shift = 13 * dbu - channel
+    move("u_slice_3", shift, 0)
+    move("u_slice_7", shift, 0)
 elif case == "slice_raised":
     move("u_slice_1", 0, round(0.192 * dbu))
 elif case == "slice_off_track":

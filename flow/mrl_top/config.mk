@@ -1,0 +1,68 @@
+MRL_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW_DIR := $(MRL_ROOT)/flow/mrl_top
+FLOW_SCRIPTS_DIR := $(MRL_ROOT)/flow/scripts
+SLICE_ABSTRACT ?= $(MRL_ROOT)/build/mrl_top/slice_abstract/results/asap7/mrl_slice/base
+
+export PLATFORM = asap7
+export DESIGN_NAME = mrl_top
+export DESIGN_NICKNAME = mrl_top
+export CORNER = WC
+
+# SYNTHESIS
+# The slice is a black box here, read from its abstract's LEF and Liberty.
+# mrl_clock_gate is shared with the top and stays in.
+SLICE_ONLY_UNITS = mrl_slice mrl_trie% mrl_gate mrl_vector mrl_find_first mrl_result mrl_chain mrl_write mrl_sram_%
+export VERILOG_FILES = $(filter-out $(foreach unit,$(SLICE_ONLY_UNITS),$(MRL_ROOT)/rtl/$(unit).sv),$(sort $(wildcard $(MRL_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(MRL_ROOT)/constraints/mrl_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The kit's adder map makes the 48-bit counter increment a half-adder ripple
+# that misses the period; ABC maps the adds for speed instead.
+export ADDER_MAP_FILE =
+export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/mrl_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_ABSTRACT)/mrl_slice_$(CORNER).lib
+
+# The SRAMs' Liberty is read although no SRAM is instantiated here, so that
+# the SRAM derates in the constraints name cells that exist.
+SLICE_MACROS = fakeram7_256x32 fakeram7_128x64 fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LIBS += $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# FLOORPLAN
+# Strip and channel widths in um, measured between slice edges and to the
+# core's edge. Slice sizes and pins come from the abstract's LEF. The column
+# channels carry straight joins, tie cells and a few hold buffers inside
+# 1 um row halos; the row channel also carries the clock trunk and the
+# delay line's last stages.
+export TOP_WEST_STRIP = 20
+export TOP_EAST_STRIP = 12
+export TOP_COLUMN_CHANNEL = 5
+export TOP_ROW_CHANNEL = 10
+export TOP_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/scan_replace.tcl
+export SCAN_KEEP_PATTERN = ^u_(core|port)_reset_sync\.
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+# The placer's congestion estimate counts the tiles over the slices, where
+# only M7 is free, and reverts placement at every round for them. The top's
+# congestion is read from the trial global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/delay_line_place.tcl
+export TOP_DELAY_LINE_FREE_STAGES = 3
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place_post.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+# The top's single-cycle paths cross up to 600 um of die (wr_ack from column
+# 3, the reset to the merge), and only resistance-aware layer assignment
+# takes them up to M6 and M7.
+export ENABLE_RESISTANCE_AWARE = 1
