@@ -97,8 +97,8 @@ include flow/mrl_top/top.mk
 SIGNOFF_CORES ?= 8
 CI_ODB = $(SLICE_WORK)/results/asap7/mrl_slice/ci/3_3_place_gp.odb
 
-.PHONY: ci test-model function-slice function-top early-slice
-ci: test-model function-top function-slice ci-slice early-slice
+.PHONY: ci test-model function-slice function-top early-slice early-top
+ci: test-model function-top function-slice ci-slice early-slice early-top
 	$(MAKE) --no-print-directory SLICE_VARIANT=ci CHECK_ODB=$(CI_ODB) test-slice-checks
 
 test-model:
@@ -112,3 +112,10 @@ function-slice:
 
 early-slice: ci-slice
 	signoff run signoff/mrl_slice.toml --early $(CI_ODB) -j $(SIGNOFF_CORES) --out build/signoff/ci-early-slice
+
+# The top's synthesis reads the slice as a black box with the abstract of
+# the CI slice's floorplan.
+early-top: ci-slice
+	$(MAKE) --no-print-directory SLICE_VARIANT=ci abstract-slice
+	$(MAKE) --no-print-directory SLICE_VARIANT=ci TOP_VARIANT=ci synth-top
+	signoff run signoff/mrl_top.toml --early $(TOP_WORK)/results/asap7/mrl_top/ci/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/ci-early-top

@@ -80,11 +80,12 @@
     "fakeram7_256x32",
     "fakeram7_128x64",
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "mrl_slice"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/mrl_slice/config.mk",
+    "config": "flow/mrl_top/config.mk",
     "sdc": [
       "constraints/mrl_top.sdc"
     ]

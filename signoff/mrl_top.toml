@@ -24,6 +24,10 @@ model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v"]
 
+[[macro]]
+name = "mrl_slice"
+model = ["rtl/mrl_slice.sv", "rtl/mrl_trie.sv", "rtl/mrl_trie_level.sv", "rtl/mrl_gate.sv", "rtl/mrl_vector.sv", "rtl/mrl_find_first.sv", "rtl/mrl_result.sv", "rtl/mrl_chain.sv", "rtl/mrl_write.sv", "rtl/mrl_sram_256x32.sv", "rtl/mrl_sram_128x64.sv", "rtl/mrl_sram_256x128.sv", "rtl/mrl_sram_256x64.sv", "rtl/mrl_clock_gate.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -41,3 +45,98 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/mrl_top.sdc"]
 vars = { MODE = "shift" }
+
+# PORTS
+# The locked limits give the request, result and register-port budgets;
+# these add the scan, test and reset pins and the shift mode.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "reg_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "reg_rst_n"
+input_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 1.6]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+load_ff = 4
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 4
