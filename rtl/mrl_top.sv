@@ -137,16 +137,21 @@ module mrl_top (
     );
 
     // WEST STRIP RETURNS
+    // wr_ack of column 3 crosses the whole array, so it takes two registers
+    // on its way to the dispatch unit.
     logic [7:0] wr_ack;
+    logic [7:0] write_ack_return;
     logic [7:0] write_ack;
     logic       rst_east [8];
     logic       rows_in_reset;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
+            write_ack_return <= 8'd0;
             write_ack <= 8'd0;
         end else begin
-            write_ack <= wr_ack;
+            write_ack_return <= wr_ack;
+            write_ack <= write_ack_return;
         end
     end
 
