@@ -540,7 +540,7 @@ outline.
 * Request, write command, result chain and scan enter on the west edge and
   leave on the east edge, at the same heights on both edges so that the top
   joins neighbours with straight wires. ``wr_ack`` leaves on the west edge.
-  Signal pins are on M4 and M6, and ``clk`` is on M5 on the south edge, under
+  Signal pins are on M6, and ``clk`` is on M5 on the south edge, under
   the C|D pin channel. The slice routes on M1 to M6.
 * Whitespace beside the vector and result SRAMs is kept free of cells for the
   late change.

@@ -10,7 +10,7 @@ SIDES = {
     "east": re.compile(r"^(rst_out|req_\w+_out|wr_\w+_out|res_\w+_out|scan_out)(\[\d+\])?$"),
     "south": re.compile(r"^clk$"),
 }
-EDGE_LAYERS = {"M4", "M6"}
+EDGE_LAYERS = {"M6"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 NOT_PLACED_AREA = re.compile(r"^(FILLER|DECAP)")
 ECO_MASTERS = {"fakeram_256x128", "fakeram_256x64"}

@@ -47,8 +47,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # WEST AND EAST EDGES
-# Slots alternate between M4 and M6 at a pitch of 0.384 um, a multiple of both
-# layers' track pitches, and the block of slots is centred on the edge.
+# Every slot is on M6, 0.384 um apart (six tracks), and the block of slots is
+# centred on the edge. The south row of the top mirrors the slice about the x
+# axis, and no origin of a mirrored copy puts both M4 and M6 pins on their
+# tracks, so the edges use one layer.
 set die [$block getDieArea]
 set die_left [expr {[$die xMin] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
@@ -63,15 +65,9 @@ set index 0
 foreach slot $slots {
     lassign $slot west east
     set y [expr {$first - $index * $pitch}]
-    if {$index % 2 == 0} {
-        set layer M4
-        set size {0.192 0.024}
-        set y [expr {round(($y - 0.012) / 0.048) * 0.048 + 0.012}]
-    } else {
-        set layer M6
-        set size {0.256 0.032}
-        set y [expr {round(($y - 0.016) / 0.064) * 0.064 + 0.016}]
-    }
+    set layer M6
+    set size {0.256 0.032}
+    set y [expr {round(($y - 0.016) / 0.064) * 0.064 + 0.016}]
     if {$west ne {}} {
         place_pin -pin_name $west -layer $layer -location [list $die_left $y] -pin_size $size -force_to_die_boundary
     }
