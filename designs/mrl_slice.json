@@ -59,7 +59,8 @@
       "+test=reg_reset",
       "+test=counters",
       "+test=reg_rate",
-      "+test=workload"
+      "+test=workload",
+      "+test=dense"
     ]
   },
   "spec": "doc/specification.rst",

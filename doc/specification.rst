@@ -463,9 +463,11 @@ passed every slice before it is released. Later pulses may be of any length.
 
 A core reset alone:
 
-* drops every lookup in flight. A lookup accepted before ``rst_n`` fell either
-  returns its correct result or none at all, and no result appears after the
-  core's reset has ended for a lookup accepted before it.
+* drops every lookup in flight. The synchronous reset acts at the third
+  rising edge of ``clk`` after ``rst_n`` falls, so no result leaves from the
+  fourth edge until ``req_ready`` is high again. A lookup accepted before
+  ``rst_n`` fell either returns its correct result before then or none at
+  all.
 * clears the counters, the dispatch unit and the slices' write registers.
   SRAM contents are kept.
 * keeps a register request waiting, unacknowledged, until the core is out of

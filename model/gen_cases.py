@@ -37,7 +37,6 @@ class Lookup2:
 
 @dataclasses.dataclass
 class Beside:
-    """A lookup of another row of the memory that a live write changes, streamed while the write is in flight."""
     src: int
     grp: int
     iif: int
@@ -789,8 +788,8 @@ RANK_CONSTANT_ZERO = {("counted", 15, 0), ("pair", 7, 1), ("quad", 3, 2), ("kept
                       ("rank", 0, 4)}
 
 
+# Level address as the level logic forms it, with one bit stuck or the level-1 child test inverted
 def faulty_row(fault, first, parent, nibble):
-    """Level address as the level logic forms it, with one signal bit stuck or the level-1 child test inverted."""
     def tap(name, index, value, width):
         if fault and fault[0] == name and fault[1] == index:
             value = (value & ~(1 << fault[2])) | fault[3] << fault[2]
@@ -853,7 +852,6 @@ class RankFaultMemory(model.SliceMemory):
 
 
 def first_set_tree(word):
-    """Found flag and index of every node of the first-set-bit tree, by pass."""
     found = [[(word >> (2 * node)) & 3 != 0 for node in range(64)]]
     index = [[0 if (word >> (2 * node)) & 1 else 1 for node in range(64)]]
     for step in range(1, 7):
@@ -865,7 +863,6 @@ def first_set_tree(word):
 
 
 def first_set_faulty(tree, fault):
-    """Top found flag and index with one node's found flag or index bit stuck."""
     found, index = tree
     step, node, name, bit, stuck = fault
     node_found, node_index = found[step][node], index[step][node]
@@ -874,9 +871,9 @@ def first_set_faulty(tree, fault):
     else:
         node_index = (node_index & ~(1 << bit)) | stuck << bit
     while step < 6:
-        sibling = node ^ 1
-        low_found, low_index = (node_found, node_index) if node % 2 == 0 else (found[step][sibling], index[step][sibling])
-        high_found, high_index = (found[step][sibling], index[step][sibling]) if node % 2 == 0 else (node_found, node_index)
+        faulty = (node_found, node_index)
+        sibling = (found[step][node ^ 1], index[step][node ^ 1])
+        (low_found, low_index), (high_found, high_index) = (faulty, sibling) if node % 2 == 0 else (sibling, faulty)
         step += 1
         node //= 2
         node_found = low_found or high_found
@@ -897,8 +894,12 @@ def first_set_faults():
     return faults
 
 
-def first_set_missed(words, memo={}):
+FIRST_SET_MISSED = {}
+
+
+def first_set_missed(words):
     key = frozenset(words)
+    memo = FIRST_SET_MISSED
     if key not in memo:
         trees = [(first_set_tree(word), bool(word), (word & -word).bit_length() - 1) for word in key]
         missed = []
@@ -988,8 +989,8 @@ DENSE_LIVE_LOOKUPS = 32
 DENSE_BESIDE_LOOKUPS = 8
 
 
+# Every child of a chain of full nodes, one full node for each level, except the chain's own nodes
 def dense_nodes(shape, root):
-    """Children of a chain of full nodes, one full node per level, as (level, path); the chain itself excluded."""
     chain = DENSE_CHAINS[shape.name]
     leaves = []
     path = root
@@ -1010,7 +1011,6 @@ def chain_path(shape, root, level):
 
 
 def node_prefix(shape, level, path):
-    """Prefix (value, length) of a trie node in the rule's own field."""
     bits = model.ROOT_STRIDE + model.LEVEL_STRIDE * level
     if shape is model.GROUP_TRIE:
         return 0xE0000000 | path << (shape.key_width - bits), bits + 4
@@ -1040,8 +1040,10 @@ def dense_slice(rng, slice_id, rules_per_slice):
 
     # A marked root with one child in each trie, their rules kept in separate vector words so that no pair of
     # them shares a word and each still wins alone
-    marked_sources = [(0, DENSE_SOURCE_ROOTS[slice_id] + 1), (1, (DENSE_SOURCE_ROOTS[slice_id] + 1) << 4 | DENSE_MARKED_CHILD)]
-    marked_groups = [(0, DENSE_GROUP_ROOT + 1), (1, (DENSE_GROUP_ROOT + 1) << 4 | DENSE_MARKED_CHILD)]
+    marked_source = DENSE_SOURCE_ROOTS[slice_id] + 1
+    marked_group = DENSE_GROUP_ROOT + 1
+    marked_sources = [(0, marked_source), (1, marked_source << 4 | DENSE_MARKED_CHILD)]
+    marked_groups = [(0, marked_group), (1, marked_group << 4 | DENSE_MARKED_CHILD)]
     word_sources = [sources[word::vectors] for word in range(vectors)]
     word_groups = [groups[word::vectors] for word in range(vectors)]
     for position, node in enumerate(marked_sources + marked_groups):
@@ -1153,9 +1155,8 @@ def dense_live_options(rng, rule_set, hardware, slice_id, rules_per_slice):
            f"result row {row} of slice {slice_id} changes rules {pair[0].number} and {pair[1].number}", pair)
 
 
+# Every read of the memory gets the written row, as from the lookup/write mux when a write meets a lookup
 class CollidingMemory(model.SliceMemory):
-    """Serves the written row to every read of the memory, as the lookup/write mux does when a write meets a read."""
-
     def __init__(self, rules_per_slice, words, code, row):
         super().__init__(rules_per_slice)
         self.words = words
@@ -1166,9 +1167,8 @@ class CollidingMemory(model.SliceMemory):
         return super().read(code, self.row if code == self.code else row, reads)
 
 
+# Requests that read another row of the written memory and whose answer changes when they get the written row
 def beside_requests(rng, rule_set, hardware, change, requests, count=DENSE_BESIDE_LOOKUPS):
-    """Requests that read another row of the written memory and whose answer changes if they are served the
-    written row instead, as a lookup meeting a write done a cycle early or late would be."""
     slice_id, code, row = change
     memory = hardware.slices[slice_id]
     colliding = CollidingMemory(memory.rules_per_slice, memory.words, code, row)

@@ -236,8 +236,8 @@ class RuleSet:
                     break
         return best
 
+    # Rules by source prefix length and value, each list in rule order
     def source_index(self, slice_id):
-        """The slice's rules by source prefix length and value, each list in rule order."""
         if not hasattr(self, "_source_index"):
             self._source_index = [None] * SLICES
         if self._source_index[slice_id] is None:
@@ -548,7 +548,6 @@ class SliceMemory:
         return self.words[(code, row)]
 
     def level_row(self, shape, level, parent, nibble):
-        """Row that the level's address logic forms from the parent word and the nibble."""
         bitmap = parent & 0xFFFF
         base = (parent >> 16) & 0x7F
         child = (bitmap >> nibble) & 1
@@ -557,7 +556,6 @@ class SliceMemory:
         return (base + rank + carry) % LEVEL_ROWS
 
     def first_set(self, index, word):
-        """First set bit of vector word `index`, or None."""
         return (word & -word).bit_length() - 1 if word else None
 
     def walk(self, shape, key):

@@ -5,7 +5,7 @@ The slice's floorplan, pin, power-grid and scan scripts were brought up
 before the RTL landed, on a throwaway netlist with the slice's real ports,
 its 20 SRAMs under the planned instance names and about 900 flops of token
 logic. The netlist and its results stayed under build/flow/ and are not
-part of the project. Commit: uncommitted.
+part of the project. Commit: scripts first committed in 89aa909.
 
 Three faults were found and fixed. Back-to-back columns were first snapped
 to the site grid one by one, and rounding pushed one into its neighbour::

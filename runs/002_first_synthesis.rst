@@ -4,7 +4,7 @@ Run 002: first synthesis at R = 256, 384 and 512
 The slice was synthesized by the flow (``make synth-slice``, ASAP7 SS
 libraries, RVT, the kit's adder map) at each legal ``RULES_PER_SLICE``, and
 ``mrl_top`` by the same Yosys and ABC steps with the eight slices as black
-boxes, from a scratch configuration. Commit: uncommitted (RTL as it stood on
+boxes, from a scratch configuration. Commit: scripts first committed in 89aa909 (RTL as it stood on
 landing). Standard cells exclude the SRAMs, and flops exclude the clock gates.
 
 ====================  ============  =====  ===========  ======  ===========

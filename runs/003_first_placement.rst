@@ -4,7 +4,7 @@ Run 003: first placement of the slice at R = 384
 The slice went through synthesis, the floorplan, placement and a trial
 global route (``make grt-slice``) at SS with ideal clocks, scan flops, the
 clock gates, 5% derates, the SRAMs' 10% derate and the locked uncertainty.
-Commit: uncommitted.
+Commit: scripts first committed in 89aa909.
 
 The outline was the one set before the RTL landed, for about 3,800 um2 of
 cells at 52% (core 145.26 x 144.45 um, pin channels 4.70 um, 17.18 um

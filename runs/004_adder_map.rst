@@ -4,7 +4,7 @@ Run 004: synthesis without the kit's adder map
 Run 003's misses were all FAx1 and HAxp5 ripple chains in the trie level's
 address add. This run set ``ADDER_MAP_FILE`` empty, so that Yosys no longer
 extracts full adders and ABC maps the adds with its speed script. Nothing
-else changed. Commit: uncommitted.
+else changed. Commit: scripts first committed in 89aa909.
 
 =====================  ===========  ===========
 figure                 run 003      run 004

@@ -20,7 +20,7 @@ RTL landed assumed about 3,800 um2 of cells (about 20,000 cells), which
 gives 4.7 um channels at 52%, and the RTL has a third of that. The outline
 is therefore set by the columns: six pin channels of 4.70 um, and a gap
 between the bands of 17.18 um that makes the core square (core 145.26 x
-144.45 um, die 147.42 x 146.61 um). Commit: uncommitted.
+144.45 um, die 147.42 x 146.61 um). Commit: scripts first committed in 89aa909.
 
 The pin channels were not narrowed further. In run 004 each vector pin
 channel holds 101 to 114 um2 of cells, 44% of its row area between the

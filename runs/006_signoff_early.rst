@@ -2,7 +2,7 @@ Run 006: the constraints against sign-off's early check
 =======================================================
 
 ``signoff run signoff/mrl_slice.toml --early`` was run on the placed slice
-of run 004 (``3_place.odb``). Commit: uncommitted. The checks on
+of run 004 (``3_place.odb``). Commit: scripts first committed in 89aa909. The checks on
 exceptions, unconstrained endpoints and taps passed in both modes, and the
 ``sdc`` check failed on every port::
 

@@ -5,7 +5,7 @@ The clock-tree stage (``make cts-slice``) ran once on run 004's placement to
 try its hooks. Before the tree the SRAM clock pins are taken off ``clk``.
 After it each joins the nearest leaf net of the register tree, the
 constraints are read again with the tree built, and setup and hold are
-repaired at SS. Commit: uncommitted. The stage took 39 s.
+repaired at SS. Commit: scripts first committed in 89aa909. The stage took 39 s.
 
 The tree builder put the 45 clock gates on the root net and the 1,794 flops
 below them (``Clock net "clk" for macros has 45 sinks``, ``"clk_regs" for

@@ -3,7 +3,7 @@ Run 008: the slice's CI target
 
 ``make ci-slice`` ran from an empty build folder at 8 threads: synthesis,
 the floorplan, global placement, the constraint and placement checks in
-both modes, and the floorplan checker. Commit: uncommitted. It took
+both modes, and the floorplan checker. Commit: scripts first committed in 89aa909. It took
 2 min 3 s, of which global placement took 39 s.
 
 The constraint and placement checks passed in both modes. A first run had

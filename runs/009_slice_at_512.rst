@@ -7,7 +7,7 @@ describes the seven columns of R = 384. At R = 512 the fourth vector pair
 takes columns G and H of the south band, source level 6 stays in G, facing
 east now, and the result SRAM moves to H's north band, facing it across the
 G|H channel. Run 004's settings are otherwise unchanged. Commit:
-uncommitted.
+scripts first committed in 89aa909.
 
 Synthesis gave 7,824 standard cells (2,022 flops, 46 clock gates) and
 placement 1,543 um2 of cells and taps. As in run 005 the macros bind the

@@ -5,7 +5,7 @@ The top reads each slice as a macro from an abstract of the placed slice
 (``make abstract-slice``). The abstract is run 009's placed slice
 (``3_place.odb`` at R = 512), one session for each corner (SS and FF), with
 ``write_abstract_lef -bloat_occupied_layers`` and ``write_timing_model``.
-Commit: uncommitted. Each session takes about 5 s.
+Commit: scripts first committed in 3535e82. Each session takes about 5 s.
 
 =============================  ==========================================
 figure                         value

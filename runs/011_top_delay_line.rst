@@ -4,7 +4,7 @@ Run 011: where the delay line goes
 The specification puts the delay line in the west strip and the merge in
 the east strip, so its last stage and the merge are a die's width apart.
 Four placements of the top at R = 384 (die 647.9 x 305.6 um) compared the
-choices, at SS with ideal clocks. Commit: uncommitted. These runs used the
+choices, at SS with ideal clocks. Commit: scripts first committed in 3535e82. These runs used the
 abstract that run 010 corrected, whose slice outputs read 425 ps early.
 None of the delay-line paths below passes a slice output.
 

@@ -3,7 +3,7 @@ Run 012: width of the column channels
 
 The top was placed and globally routed with run 010's abstract (R = 512)
 and column channels of 8 um, then of 5 um, all else equal. The row channel
-stayed at 10 um. Commit: uncommitted. Figures are at SS with ideal clocks
+stayed at 10 um. Commit: scripts first committed in 3535e82. Figures are at SS with ideal clocks
 and the trial route is resistance-aware.
 
 ===============================  ==============  ==============

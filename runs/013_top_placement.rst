@@ -5,7 +5,7 @@ Run 013: floorplan, placement and trial route of the top
 flow's optional timing repair and a trial global route (``make synth-top
 floorplan-top place-top repair-top grt-top``, 4 threads) with run 010's
 abstract of the R = 512 slice and run 012's channels. Figures are at SS with
-ideal clocks, the slices timed by their views. Commit: uncommitted. The
+ideal clocks, the slices timed by their views. Commit: scripts first committed in 3535e82. The
 flow took 4 min 39 s from synthesis to the trial route.
 
 Floorplan

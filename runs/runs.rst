@@ -3,22 +3,23 @@ Runs
 
 Figures are at SS with ideal clocks unless the record says otherwise. WNS
 and TNS are setup slack, hold is the worst hold slack, overflow is the trial
-global route's, and area is standard cells and taps.
+global route's, and area is standard cells and taps. The commit is the first
+that holds the run's scripts and sources.
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
-001  001_stand_in_floorplan.rst  uncommitted  detailed place  n/a       n/a       n/a        not run   not run  879
-002  002_first_synthesis.rst     uncommitted  synthesis       n/a       n/a       n/a        n/a       n/a      936
-003  003_first_placement.rst     uncommitted  global route    -113.2    -220.2    not read   0         not run  1,347
-004  004_adder_map.rst           uncommitted  global route    +27.2     0         +22.3      0         not run  1,388
-005  005_outline.rst             uncommitted  detailed place  +39.7     0         n/a        n/a       not run  1,388
-006  006_signoff_early.rst       uncommitted  detailed place  n/a       n/a       n/a        n/a       n/a      n/a
-007  007_clock_tree_trial.rst    uncommitted  clock tree      -56.3     -56.2     -4.6       not run   not run  1,628
-008  008_ci_target.rst           uncommitted  global place    n/a       n/a       n/a        not run   n/a      1,388
-009  009_slice_at_512.rst        uncommitted  global route    +63.1     0         +21.8      0         not run  1,543
-010  010_top_slice_abstract.rst  uncommitted  abstract        n/a       n/a       n/a        n/a       n/a      n/a
-011  011_top_delay_line.rst      uncommitted  global route    +62.4     0         +22.4      0         not run  1,074
-012  012_top_channels.rst        uncommitted  global route    -10.8     -18.4     +22.2      0         not run  1,088
-013  013_top_placement.rst       uncommitted  global route    -9.3      -11.1     +23.2      0         not run  1,123
+001  001_stand_in_floorplan.rst  89aa909      detailed place  n/a       n/a       n/a        not run   not run  879
+002  002_first_synthesis.rst     89aa909      synthesis       n/a       n/a       n/a        n/a       n/a      936
+003  003_first_placement.rst     89aa909      global route    -113.2    -220.2    not read   0         not run  1,347
+004  004_adder_map.rst           89aa909      global route    +27.2     0         +22.3      0         not run  1,388
+005  005_outline.rst             89aa909      detailed place  +39.7     0         n/a        n/a       not run  1,388
+006  006_signoff_early.rst       89aa909      detailed place  n/a       n/a       n/a        n/a       n/a      n/a
+007  007_clock_tree_trial.rst    89aa909      clock tree      -56.3     -56.2     -4.6       not run   not run  1,628
+008  008_ci_target.rst           89aa909      global place    n/a       n/a       n/a        not run   n/a      1,388
+009  009_slice_at_512.rst        89aa909      global route    +63.1     0         +21.8      0         not run  1,543
+010  010_top_slice_abstract.rst  3535e82      abstract        n/a       n/a       n/a        n/a       n/a      n/a
+011  011_top_delay_line.rst      3535e82      global route    +62.4     0         +22.4      0         not run  1,074
+012  012_top_channels.rst        3535e82      global route    -10.8     -18.4     +22.2      0         not run  1,088
+013  013_top_placement.rst       3535e82      global route    -9.3      -11.1     +23.2      0         not run  1,123
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

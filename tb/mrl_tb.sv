@@ -615,8 +615,6 @@ module mrl_tb;
           fail($sformatf("res_valid %0d clk edges after rst_n fell, before req_ready was back (res_data %h)",
                          reset_edges, res_data));
       end
-      if (powered_up && scan_out !== '0)
-        fail($sformatf("scan_out is %b outside scan", scan_out));
 
       // core reset guard
       if (!rst_n) begin

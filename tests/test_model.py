@@ -419,3 +419,24 @@ def test_case_file_replays(name):
             assert hardware.examine(src, grp, iif, tag).data == record & ((1 << 56) - 1)
             checked += 1
     assert checked >= 80
+
+
+# FAULT MODELS OF THE CASE GENERATOR
+
+def test_fault_free_address_and_first_set_bit_match_the_model():
+    sys.path.insert(0, os.path.join(REPOSITORY, "model"))
+    import gen_cases
+    rng = random.Random(5)
+    memory = model.SliceMemory(512)
+    for _ in range(4000):
+        parent = rng.getrandbits(24)
+        nibble = rng.randrange(16)
+        level = rng.choice((1, 2, 5))
+        shape = rng.choice(model.TRIES)
+        assert gen_cases.faulty_row(None, level == 1, parent, nibble) == memory.level_row(shape, level, parent, nibble)
+    for _ in range(500):
+        word = rng.getrandbits(128) & rng.getrandbits(128) & rng.getrandbits(128) & rng.getrandbits(128)
+        found, index = gen_cases.first_set_tree(word)
+        assert found[6][0] == bool(word)
+        assert not word or index[6][0] == memory.first_set(0, word)
+        assert gen_cases.first_set_faulty((found, index), (6, 0, "index", 0, index[6][0] & 1)) == (found[6][0], index[6][0])

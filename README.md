@@ -2,45 +2,70 @@
 
 Cashel-MRL is the multicast (S,G) route lookup engine of a router ASIC. It
 takes one 84-bit request per cycle (IPv4 source and group, ingress interface,
-tag), searches 3,072 rules held in eight identical rule slices, and returns a
+tag), searches the rules held in eight identical rule slices, and returns a
 56-bit result 25 cycles later: the first matching rule's number, its result
 word (expected interface, replication list, flags) and the RPF check. Tables
 are written through an asynchronous register port, one lookup slot per write.
-It is built for ASAP7 at 1.0 GHz as eight hardened `mrl_slice` blocks (20
-SRAMs each) and the `mrl_top` level that places them in a 2x4 array.
+It is built for ASAP7 at 1.0 GHz as eight hardened `mrl_slice` blocks and the
+`mrl_top` level that places them in a 2x4 array. With `RULES_PER_SLICE` at
+512 the design holds 4,096 rules in 176 SRAMs.
+
+![The placed slice, run 009](runs/img/mrl_slice_place.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
-`doc/interface.rst`, and the review findings in `doc/design_review.rst`.
+`doc/interface.rst`, and the review findings in `doc/design_review.rst`. Run
+records are in `runs/`.
 
 ## Status
 
-Work in progress: the RTL, reference model, testbench, constraints and the
-slice's flow through placement are being brought up. Nothing is signed off.
+The RTL, the reference model and the testbench are complete, and both levels
+are placed with their real clock. Nothing is routed or signed off yet. The
+figures below are from the runs named, on the commits named.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 1.0 GHz | not yet measured | |
-| latency | at most 26 cycles | not yet measured | |
-| lookup slot use under writes | 1.0 | not yet measured | |
-| slice utilization | 52% | not yet measured | |
-| top channels | at most 12 um | not yet measured | |
-| clock insertion, skew | 600 ps, 100 ps | not yet measured | |
-| SLVT share | at most 32% | not yet measured | |
-| static IR drop | 3% (slice 0.8%, top 2.2%) | not yet measured | |
+| core clock at SS, slice placed | 1.0 GHz, WNS at least -50 ps | +73.7 ps (ideal clocks) | run 009, 89aa909 |
+| core clock at SS, top trial route | 1.0 GHz | -9.3 ps after repair (ideal clocks) | run 013, 3535e82 |
+| latency | at most 26 cycles | 25 cycles | bench `test=workload`, eacb5de |
+| lookup slot use under writes | at least 1.0 | 1.0 (1,968 lookups and 39 writes in 2,007 cycles) | bench `test=workload`, eacb5de |
+| bench on RTL | every run passes | 11 of 11 pass | sign-off bench check |
+| mutants | 85% of all, 70% of control | open, see `signoff/pending` | sign-off mutants check |
+| slice utilization | 52% | 20.4%, open | run 009, 89aa909 |
+| slice outline | near-square | 162.0 x 149.3 um core, aspect 1.085 | run 009, 89aa909 |
+| top channels | at most 12 um | 5 um between columns, 10 um between rows | run 013, 3535e82 |
+| clock insertion, skew | 600 ps, 100 ps | not measured (no clock tree yet) | |
+| SLVT share | at most 32% | not measured | |
+| static IR drop | 3% (slice 0.8%, top 2.2%) | not measured | |
+
+Closed: the function at RTL (bench and coverage), the slice's placement
+timing with scan flops, clock gates, OCV and SRAM derates, the top's
+floorplan and placement, and the early sign-off of both levels' constraints.
+
+Open: the slice's 52% utilization cannot be reached, because the RTL's cells
+take a third of the area that the plan assumed and the 22 SRAM columns bind
+the outline (see the specification's floorplan and `signoff/pending`). Clock
+trees, routing, scan stitching, GDS and the whole sign-off run come next.
 
 ## Required tools
 
 The design is judged by the installed `signoff` command, which is the
 project's sign-off; only its SIGNOFF PASS counts as signed off. The flow uses
-OpenROAD-flow-scripts at `$FLOW_HOME` with the ASAP7 platform, Yosys,
-OpenROAD, Verilator and KLayout as installed on the build machine, and
-Python 3 with pytest.
+OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys (with
+`read_slang`), OpenROAD, Verilator and KLayout as installed on the build
+machine, and Python 3 with pytest.
 
-## Tests
+## Building and testing
 
 The test command, which CI runs, is:
 
     make ci
+
+It runs the model's tests, the bench and mutants at both levels through
+`signoff`, the slice's flow through global placement with its floorplan and
+constraint checks, and `signoff run --early` on the placed slice and on the
+top's synthesized netlist. `make place-slice`, `make grt-slice` and, for the
+top, `make abstract-slice synth-top place-top` build the placed databases
+under `build/`.
 
 ## Known limits
 
