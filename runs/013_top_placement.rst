@@ -42,6 +42,14 @@ origin (``place_macro`` says ``MPL-0005 Couldn't align pin``). Its test
 (``make test-check-floorplan-top``) passed 7 cases, each bad database
 failing the item it was made for.
 
+The slice's edge pins were then all put on M6 (commit f0f0b54). With the
+slice placed again, its abstract written again and the top floorplanned
+and placed again, the checker passed every item::
+
+    PASS pin_tracks: 4152 of 4152 slice edge pins on their layer's tracks
+    PASS straight_joins: 1536 east outputs meet their neighbour's west input at the same height and layer
+    check_floorplan_top: 0 failures
+
 Placement
 ---------
 
