@@ -102,7 +102,7 @@ ci: test-model function-top function-slice ci-slice early-slice early-top
 	$(MAKE) --no-print-directory SLICE_VARIANT=ci CHECK_ODB=$(CI_ODB) test-slice-checks
 
 test-model:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_check_async_resets.py
 
 function-top:
 	signoff run signoff/mrl_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-top
@@ -119,3 +119,4 @@ early-top: ci-slice
 	$(MAKE) --no-print-directory SLICE_VARIANT=ci abstract-slice
 	$(MAKE) --no-print-directory SLICE_VARIANT=ci TOP_VARIANT=ci synth-top
 	signoff run signoff/mrl_top.toml --early $(TOP_WORK)/results/asap7/mrl_top/ci/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/ci-early-top
+	$(PYTHON) scripts/check_async_resets.py $(TOP_WORK)/results/asap7/mrl_top/ci/1_2_yosys.v
