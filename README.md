@@ -26,13 +26,14 @@ figures below are from the runs named, on the commits named.
 |---|---|---|---|
 | core clock at SS, slice placed | 1.0 GHz, WNS at least -50 ps | +73.7 ps (ideal clocks) | run 009, 89aa909 |
 | core clock at SS, top trial route | 1.0 GHz | -9.3 ps after repair (ideal clocks) | run 013, 3535e82 |
-| latency | at most 26 cycles | 25 cycles | bench `test=workload`, eacb5de |
-| lookup slot use under writes | at least 1.0 | 1.0 (1,968 lookups and 39 writes in 2,007 cycles) | bench `test=workload`, eacb5de |
-| bench on RTL | every run passes | 11 of 11 pass | sign-off bench check |
-| mutants | 85% of all, 70% of control | open, see `signoff/pending` | sign-off mutants check |
+| latency | at most 26 cycles | 25 cycles | bench `test=workload`, 3b3f28e |
+| lookup slot use under writes | at least 1.0 | 1.0 (1,993 lookups and 39 writes in 2,032 cycles) | bench `test=workload`, 3b3f28e |
+| bench on RTL | every run passes | 11 of 11 pass | sign-off bench check, 3b3f28e |
+| mutants, top | 85% of all, 70% of control | 29 of 30, 20 of 20 | sign-off mutants check, 3b3f28e |
+| mutants, slice | 85% of all, 70% of control | 28 of 30, 19 of 20 | sign-off mutants check, 3b3f28e |
 | slice utilization | 52% | 20.4%, open | run 009, 89aa909 |
 | slice outline | near-square | 162.0 x 149.3 um core, aspect 1.085 | run 009, 89aa909 |
-| top channels | at most 12 um | 5 um between columns, 10 um between rows | run 013, 3535e82 |
+| top channels | at most 12 um | 5 um between columns, 10 um between rows | run 013, f0f0b54 |
 | clock insertion, skew | 600 ps, 100 ps | not measured (no clock tree yet) | |
 | SLVT share | at most 32% | not measured | |
 | static IR drop | 3% (slice 0.8%, top 2.2%) | not measured | |
