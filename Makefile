@@ -79,6 +79,46 @@ image-slice:
 	klayout -zz -r $(CURDIR)/flow/scripts/layout_image.py -rd design=$(SLICE_RESULTS)/$(IMAGE_STAGE).odb.def \
 		-rd lefs="$(SLICE_LEFS)" -rd out=$(IMAGE) $(if $(MARKERS),-rd markers=$(MARKERS))
 
+# ROUTING AND FINISH
+.PHONY: route-slice finish-slice
+route-slice:
+	$(SLICE_ORFS) route
+
+finish-slice:
+	$(SLICE_ORFS) finish
+
+ROUTE_IMAGE ?= $(CURDIR)/runs/img/mrl_slice_route.png
+
+.PHONY: image-route-slice
+image-route-slice:
+	klayout -zz -r $(CURDIR)/flow/scripts/route_image.py -rd gds=$(SLICE_RESULTS)/6_final.gds \
+		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(ROUTE_IMAGE)
+
+# HAND-OFF VIEWS
+# The routed slice's abstract, its Liberty at SS and FF (one corner a
+# session) and its GDS, in the file names that the top reads.
+VIEWS_DIR = $(SLICE_WORK)/views/$(SLICE_VARIANT)
+VIEW_CORNERS ?= WC BC
+
+.PHONY: views-slice
+views-slice: finish-slice
+	for corner in $(VIEW_CORNERS); do \
+		$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/mrl_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNER=$$corner \
+			VIEWS_ODB=$(SLICE_RESULTS)/6_final.odb VIEWS_SPEF=$(SLICE_RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+	done
+	cp $(SLICE_RESULTS)/6_final.gds $(VIEWS_DIR)/mrl_slice.gds
+
+# SIGN-OFF
+# The slice is rebuilt from an empty variant folder to GDS and views, and
+# signed off whole.
+SIGNOFF_SLICE_OUT ?= build/signoff/slice-full
+
+.PHONY: signoff-slice
+signoff-slice:
+	rm -rf $(foreach folder,results logs reports objects,$(SLICE_WORK)/$(folder)/asap7/mrl_slice/$(SLICE_VARIANT)) $(VIEWS_DIR)
+	$(MAKE) --no-print-directory views-slice
+	signoff run signoff/mrl_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_SLICE_OUT)
+
 # WORST PATHS
 PATHS_STAGE ?= 3_place
 PATHS_COUNT ?= 20

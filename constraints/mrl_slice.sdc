@@ -2,9 +2,9 @@
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 if {[info exists ::MODE]} { set mode $::MODE }
-if {$mode ni {func shift}} { error "mrl_slice.sdc: unknown mode '$mode'" }
+if {$mode ni {func shift flow}} { error "mrl_slice.sdc: unknown mode '$mode'" }
 
-if {$mode eq "func"} {
+if {$mode in {func flow}} {
     set period 1000
     set setup_uncertainty 30
 } else {
@@ -31,11 +31,15 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional operation: the clock gates follow their enables.
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "shift"} {
     # Shift: every scan flop takes its scan input.
     set_case_analysis 1 [get_ports scan_en]
     # Shift: test_mode holds every clock gate open.
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Implementation: the clock gates follow their enables, and scan_en is
+    # left free so that the flow times and repairs the scan paths too.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # PORT GROUPS

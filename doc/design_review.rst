@@ -28,8 +28,9 @@ Findings
      - Only marked root entries have a header. Their level-1 children start
        at base + 1 + rank and are all written marked, with the root's vector
        unless they have their own.
-     - bench run ``test=fallback`` (case ``fallback``) and the model's
-       fallback tests; not yet run on the RTL
+     - bench run ``test=fallback`` (case ``fallback``: header reads,
+       passes through a marked root, stops at level 1) and the model's
+       fallback tests; both pass on the RTL
    * - R2
      - A register-port reset while write W1 is in the pipeline lets W1's late
        completion acknowledge W2, which was never done. A core reset while
@@ -40,7 +41,10 @@ Findings
        until ``reg_req`` falls, the core's busy level (synchronizer reset
        value 1) gates new requests, the core never acknowledges a withdrawn
        request, and the command is held in ``reg_clk`` registers.
-     - bench runs ``test=reg_reset`` and ``test=core_reset``; not yet run
+     - bench runs ``test=reg_reset`` (a port reset in mid-handshake
+       followed by a different write, checked right after its acknowledge)
+       and ``test=core_reset`` (a write pending through the reset is done
+       and acknowledged once); both pass
    * - R3
      - 52% utilization does not fit seven 16.72 um macro columns with 9 um
        channels and the cell estimate; the first outline gives 38 to 43%.
@@ -59,7 +63,10 @@ Findings
      - medium
      - The command travels one slot ahead of its empty slot, so every SRAM
        write, roots included, comes from the write register.
-     - bench run ``test=root_write``; not yet run
+     - bench runs ``test=root_write`` (live root, level, vector and result
+       writes with lookups on both sides of the empty slot) and
+       ``test=dense`` (a live write to every memory of two slices); both
+       pass
    * - R5
      - A write to an absent memory code gets no ``wr_ack`` and hangs the
        port. A write to row 128 of a 128-row level loses bit 7 and overwrites
@@ -68,7 +75,8 @@ Findings
      - The addressed slice acknowledges every write at a fixed stage and
        ignores absent memories and rows. The top answers its own register
        addresses.
-     - bench run ``test=absent``; not yet run
+     - bench run ``test=absent`` (every undefined code and rows 128 and 255
+       of each level, tables checked unchanged); passes
    * - R6
      - ``req_ready`` from a flop cleared at the next edge lets the parser hand
        over a request in the cycle in which the core reset falls.
@@ -76,7 +84,9 @@ Findings
      - ``req_ready`` and ``reg_ack`` are ANDed with the asynchronously
        cleared synchronizer output. The specification states the remaining
        window.
-     - bench run ``test=core_reset``; not yet run
+     - bench run ``test=core_reset`` (``req_ready`` low before the next
+       edge after ``rst_n`` falls, no result from the fourth edge until
+       ``req_ready`` returns); passes
    * - R7
      - ``reg_ack`` and ``reg_rdata`` from ``clk`` flops miss the 1.8 ns
        ``reg_clk`` budget by about 1.6 ns, or are unconstrained if declared
@@ -84,8 +94,8 @@ Findings
      - medium
      - Both come from ``reg_clk`` flops loaded from the held snapshot after
        the synchronized done. The crossing has a datapath-only maximum delay.
-     - ``signoff run --early`` on ``mrl_top`` and the full run's sdc and slack
-       in ``func``; not yet run
+     - ``signoff run --early`` on the top's netlist passes sdc, constrained
+       and exceptions; the full run's slack in ``func`` is not yet run
    * - R8
      - Source level 6 and the result SRAM stacked in column G need 63.6 um in
        a 43 um band.
@@ -107,7 +117,8 @@ Findings
      - None in the design, because the SRAM sizes are fixed. The
        specification states the capacity limits and the model's table
        builder rejects a rule set beyond them.
-     - the model's capacity tests; not yet run
+     - the model's capacity tests, which see the table builder reject 384
+       host rules with distinct sources; pass
    * - R11
      - Port registers balanced to about 560 ps of insertion would miss the
        400 ps and 500 ps output budgets.
@@ -139,8 +150,10 @@ Second reading
        Two more flops without asynchronous clear make each domain's
        synchronous reset, so every other flop sees reset edges aligned to its
        clock.
-     - specification (resets); the structure of the reset synchronizers in
-       the crossings check; not yet run
+     - ``scripts/check_async_resets.py`` on the top's synthesized netlist
+       in CI (only the synchronizers' first two stages clear
+       asynchronously; passes) and the bench's core reset runs; the
+       sign-off crossings check is not yet run
    * - C2
      - If busy drops when the request is withdrawn, a register-port reset can
        let a second write leave dispatch while the first still waits in the
@@ -148,4 +161,5 @@ Second reading
      - medium
      - Busy drops only when the request has been withdrawn and the
        operation has finished, that is, after ``wr_ack`` has returned.
-     - bench run ``test=reg_reset``; not yet run
+     - bench run ``test=reg_reset``; passes. The late change is not built
+       yet, and its revision will need the same case with a waiting write

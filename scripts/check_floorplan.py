@@ -299,7 +299,7 @@ def check_macros(block, report):
 
 
 # SCAN
-def check_scan(block, report, keep_pattern):
+def check_scan(block, report, keep_pattern, chain_count):
     keep = re.compile(keep_pattern) if keep_pattern else None
     flops = []
     plain = []
@@ -327,13 +327,10 @@ def check_scan(block, report, keep_pattern):
             stitched += 1
     if open_inputs:
         report.item("scan_chains", False, f"{len(open_inputs)} scan inputs not driven by a flop or port ({', '.join(open_inputs[:5])})")
-    elif stitched == 0:
-        report.item("scan_chains", bool(flops),
-                    f"not stitched yet: all {looped} scan inputs looped to their own flop's QN")
     elif looped:
-        report.item("scan_chains", False, f"partly stitched: {stitched} chained, {looped} still looped")
+        report.item("scan_chains", False, f"{stitched} scan inputs chained, {looped} still looped to their own flop's QN")
     else:
-        check_chains(block, report, flops)
+        check_chains(block, report, flops, chain_count)
 
 
 def is_buffer(inst):
@@ -376,10 +373,11 @@ def scan_sinks(net, seen=None):
     return flops, ports
 
 
-def check_chains(block, report, flops):
+def check_chains(block, report, flops, chain_count):
     visited = 0
     problems = []
     chains = 0
+    lengths = []
     for bterm in sorted(block.getBTerms(), key=lambda b: b.getName()):
         match = re.match(r"^scan_in\[(\d+)\]$", bterm.getName())
         if not match:
@@ -398,10 +396,17 @@ def check_chains(block, report, flops):
             length += 1
             net = next_flops[0].findITerm("QN").getNet()
         visited += length
+        lengths.append(length)
         if f"scan_out[{match.group(1)}]" not in ends:
             problems.append(f"chain {match.group(1)} does not reach scan_out[{match.group(1)}]")
-    report.item("scan_chains", chains > 0 and not problems and visited == len(flops),
-                f"{chains} chains through {visited} of {len(flops)} scan flops" + (f"; {'; '.join(problems)}" if problems else ""))
+    if chains != chain_count:
+        problems.append(f"{chain_count} chains expected")
+    # Balanced chains differ by one flop at most.
+    if lengths and max(lengths) - min(lengths) > 1:
+        problems.append(f"lengths {min(lengths)} to {max(lengths)} are not balanced")
+    report.item("scan_chains", not problems and visited == len(flops),
+                f"{chains} chains of {'/'.join(str(n) for n in lengths)} flops through {visited} of {len(flops)} scan flops"
+                + (f"; {'; '.join(problems)}" if problems else ""))
 
 
 # ROUTING LAYERS
@@ -453,6 +458,7 @@ def main():
     parser.add_argument("--aspect", type=float, nargs=2, default=(0.9, 1.1))
     parser.add_argument("--top-layer", default="M6")
     parser.add_argument("--scan-keep", default="", help="regular expression of flops that stay without scan")
+    parser.add_argument("--scan-chains", type=int, default=4)
     parser.add_argument("--global-placement", action="store_true", help="cells are not legalized yet")
     parser.add_argument("--pending", help="the pending list, whose floorplan_* rows mark known misses")
     args = parser.parse_args()
@@ -474,7 +480,7 @@ def main():
         check_keepouts(block, report, halo_x, halo_y, not args.global_placement)
         check_pins(block, report)
         check_macros(block, report)
-        check_scan(block, report, args.scan_keep)
+        check_scan(block, report, args.scan_keep, args.scan_chains)
         check_layers(block, report, settings, args.top_layer)
     except Exception as error:
         report.item("checker", False, f"could not complete: {type(error).__name__}: {error}")

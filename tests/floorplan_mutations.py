@@ -35,6 +35,26 @@ elif case == "plain_flop":
     core = block.getCoreArea()
     inst.setLocation(core.xMin() + 2000, core.yMin() + 2000)
     inst.setPlacementStatus("PLACED")
+elif case == "scan_looped":
+    flop = next(i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH"))
+    scan_input = flop.findITerm("SI")
+    scan_input.disconnect()
+    scan_input.connect(flop.findITerm("QN").getNet())
+elif case == "scan_unbalanced":
+    # The head of chain 0 moves to the front of chain 1.
+    def head_of(chain):
+        net = block.findNet(f"scan_in_buffered_{chain}")
+        return net, next(iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI")
+    first_net, first_input = head_of(0)
+    second_net, second_input = head_of(1)
+    moved = first_input.getInst()
+    follower = next(iterm for iterm in moved.findITerm("QN").getNet().getITerms() if iterm.getMTerm().getName() == "SI")
+    follower.disconnect()
+    follower.connect(first_net)
+    first_input.disconnect()
+    first_input.connect(second_net)
+    second_input.disconnect()
+    second_input.connect(moved.findITerm("QN").getNet())
 else:
     sys.exit(f"floorplan_mutations: unknown case {case}")
 

@@ -11,6 +11,8 @@ CASES = {
     "pin_moved": "pin_sides",
     "clock_moved": "clock_pin",
     "plain_flop": "scan_flops",
+    "scan_looped": "scan_chains",
+    "scan_unbalanced": "scan_chains",
 }
 
 

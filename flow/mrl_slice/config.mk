@@ -10,6 +10,10 @@ export DESIGN_NAME = mrl_slice
 export DESIGN_NICKNAME = mrl_slice
 export CORNER = WC
 
+# The flow's constraints leave scan_en free, so that repair times the scan
+# paths (shift) beside the functional ones; sign-off holds it in each mode.
+export MODE ?= flow
+
 # SYNTHESIS
 SLICE_UNITS = mrl_slice mrl_trie* mrl_gate mrl_vector mrl_find_first mrl_result mrl_chain mrl_write mrl_sram_* mrl_clock_gate
 export VERILOG_FILES = $(sort $(wildcard $(foreach unit,$(SLICE_UNITS),$(MRL_ROOT)/rtl/$(unit).sv)))
@@ -23,6 +27,23 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
 export ADDITIONAL_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# CORNERS
+# Repair sees setup at SS and hold at FF in one session. The SRAMs have one
+# view, which both corners read. LVT buffers and inverters are added for the
+# clock tree. Views are written one corner a session, so the targets that
+# write them (ABSTRACT_ODB, VIEWS_ODB) load CORNER alone.
+LVT_INVBUF_WC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+LVT_INVBUF_BC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+ifeq ($(strip $(ABSTRACT_ODB)$(VIEWS_ODB)),)
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LVT_INVBUF_WC) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LVT_INVBUF_BC) $(ADDITIONAL_LIBS)
+else
+export ADDITIONAL_LIBS += $(LVT_INVBUF_$(CORNER))
+endif
 
 # FLOORPLAN
 # The macros bind the outline (outline.py --cell-area 1543 --band-gap 22,
@@ -44,10 +65,17 @@ export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 4
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
 
 # CLOCK TREE
+# LVT buffers keep the tree near its 230 ps. Levels are balanced because
+# 46 clock gates put a gate's delay in front of most registers and not the
+# rest (382 ps of skew without it in the full1 trial).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
+export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
@@ -56,3 +84,4 @@ export MRL_SDC = $(SDC_FILE)
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_layers.tcl

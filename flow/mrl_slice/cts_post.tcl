@@ -72,5 +72,8 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
+report_tns
