@@ -121,7 +121,7 @@ Resets
 case                                       outcome
 =========================================  ==================================================
 ``rst_n`` falls in mid-traffic             ``req_ready`` falls at once; every lookup in flight returns its correct result or none; counters clear; tables are kept
-``rst_n`` falls in mid-handshake           the request stays pending and unacknowledged; after the core's reset the core takes it again and does it whole, then acknowledges it
+``rst_n`` falls in mid-handshake           the request stays pending and unacknowledged; after the core's reset the core takes it again and does it whole, then acknowledges it. If the core had finished the request before its reset took effect, the acknowledge may come during the core reset, and a counter read then returns the count from before the reset
 first cycle with ``req_ready`` high        a request accepted then is looked up normally
 ``reg_rst_n`` falls in mid-handshake       ``reg_ack`` falls at once; the handshake returns to idle; a write taken by the core completes in the table and is not acknowledged
 ``reg_rst_n`` falls in mid-traffic         lookups are unaffected, apart from the write's own empty slot

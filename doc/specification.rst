@@ -468,8 +468,9 @@ A core reset alone:
   fourth edge until ``req_ready`` is high again. A lookup accepted before
   ``rst_n`` fell either returns its correct result before then or none at
   all.
-* clears the counters, the dispatch unit and the slices' write registers.
-  SRAM contents are kept.
+* clears the counters, the dispatch unit and the state of the slices' write
+  units, so no write stays in flight. The write registers' row and data are
+  kept, as are the SRAM contents.
 * keeps a register request waiting, unacknowledged, until the core is out of
   reset. The core then takes it again from the held command and does it whole.
 

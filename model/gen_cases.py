@@ -10,9 +10,19 @@ import mrl_model as model  # noqa: E402
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DEPTH = 16384
-OP_END, OP_WRITE, OP_LOOKUP, OP_LIVE_WRITE, OP_LOOKUP2, OP_REFRESH, OP_MARK, OP_BESIDE = range(8)
+OP_END, OP_WRITE, OP_LOOKUP, OP_LIVE_WRITE, OP_LOOKUP2, OP_REFRESH, OP_MARK, OP_BESIDE, OP_RESET_WRITE = range(9)
 WORD = model.WORD_MASK
 LIVE_GROUP_LOOKUPS = 64
+# Level-1 children of the marked root entries in the fallback case, at least one in each group of four nibbles
+# that the rank adds, each with a rule of its own, and the nibbles between them at which lookups read the header
+FALLBACK_GROUP_CHILDREN = (1, 2, 6, 9, 12, 15)
+FALLBACK_SOURCE_CHILDREN = (0, 6, 9, 12, 15)
+FALLBACK_GROUP_HEADERS = tuple(nibble for nibble in range(3, 15) if nibble not in FALLBACK_GROUP_CHILDREN)
+FALLBACK_SOURCE_HEADERS = tuple(nibble for nibble in range(1, 15) if nibble not in FALLBACK_SOURCE_CHILDREN)
+RESET_ROW_SOURCE = 77           # first octets that no other request of the case uses
+RESET_ROW_GROUP = 230
+RESET_WRITE_SLICE = 6
+RESET_WRITE_CODE = 25           # absent
 
 
 # ACTIONS
@@ -291,6 +301,11 @@ def fallback_rules(rng, slice_id, rules_per_slice, source_octet, group_octet):
         ((source_octet << 24, 8), (group_octet << 24 | 1 << 16 | 1 << 8, 24)),
         ((0, 0), (group_octet << 24 | 2 << 16, 16)),
     ]
+
+    # A header read at another level-1 row then takes that child's own rule ahead of the last one
+    pairs += [((0, 0), (group_octet << 24 | nibble << 16, 16)) for nibble in FALLBACK_GROUP_CHILDREN if nibble != 2]
+    pairs += [((source_octet << 24 | nibble << 20, 12), (group_octet << 24, 8)) for nibble in FALLBACK_SOURCE_CHILDREN]
+    pairs.append(((0, 0), (group_octet << 24, 8)))
     indices = sorted(rng.sample(range(rules_per_slice), len(pairs)))
     return [make_rule(rng, slice_id * rules_per_slice + index, source, group)
             for index, (source, group) in zip(indices, pairs)]
@@ -319,6 +334,22 @@ def fallback_requests(rng, source_octet, group_octet):
             (other_source, other_group),
             (far_source | rng.getrandbits(8), group_octet << 24 | 2 << 16 | rng.getrandbits(16)),
             (far_source | rng.getrandbits(8), group_octet << 24 | 7 << 16 | rng.getrandbits(16)),
+
+            # Miss after a header in both tries
+            (far_source | rng.getrandbits(8), 0xE2000000 | rng.getrandbits(24)),
+        ]
+
+    # Headers with level-1 children at nibbles below and above
+    for nibble in FALLBACK_GROUP_HEADERS:
+        requests += [
+            (far_source | rng.getrandbits(8), group_octet << 24 | nibble << 16 | rng.getrandbits(16)),
+            (other_source, group_octet << 24 | nibble << 16 | rng.getrandbits(16)),
+        ]
+    for nibble in FALLBACK_SOURCE_HEADERS:
+        source = source_octet << 24 | nibble << 20 | rng.getrandbits(20)
+        requests += [
+            (source, group_octet << 24 | rng.randrange(0x30, 0x100) << 16 | rng.getrandbits(16)),
+            (source, group_octet << 24 | rng.choice(FALLBACK_GROUP_HEADERS) << 16 | rng.getrandbits(16)),
         ]
     return requests
 
@@ -339,9 +370,38 @@ def path_kinds(outcome, slice_id):
     return kinds
 
 
+# Lookups whose header read moves to a child row when the level-1 child test of one group of four nibbles
+# is stuck at 1, and with it the slice's answer, by slice, trie and group; the second count has children
+# above the nibble too
+def header_misreads(rules_per_slice, words, requests):
+    hardware = loaded_model(rules_per_slice, words)
+    counts = {}
+    for src, grp in requests:
+        outcome = hardware.examine(src, grp)
+        for slice_id, expected in enumerate(outcome.slices):
+            if any(answer.hit for answer in outcome.slices[:slice_id]):
+                break
+            for shape in model.TRIES:
+                path = expected.group if shape is model.GROUP_TRIE else expected.source
+                key = shape.key(src, grp)
+                nibble = shape.nibble(key, 1)
+                bitmap = hardware.slices[slice_id].words[path.reads[0]] & 0xFFFF
+                if not path.header or not bitmap & ((1 << nibble) - 1):
+                    continue
+                for fault in HEADER_CHILD_FAULTS:
+                    memories = [RankFaultMemory(rules_per_slice, hardware.slices[slice_id].words, fill,
+                                                (shape.name, 1), fault) for fill in (0, (1 << 128) - 1)]
+                    if all((answer.local_index, answer.word) != (expected.local_index, expected.word)
+                           for answer in (memory.lookup(src, grp) for memory in memories)):
+                        count = counts.setdefault((slice_id, shape.name, fault[1]), [0, 0])
+                        count[0] += 1
+                        count[1] += bool(bitmap >> nibble)
+    return counts
+
+
 def case_fallback(rules_per_slice):
     rng = random.Random(1102)
-    designs = [(1, 10, 239), (6, 172, 232)]
+    designs = [(1, 10, 239), (6, 172, 232), (0, 45, 229)]
     rules = []
     requests = []
     for slice_id, source_octet, group_octet in designs:
@@ -363,9 +423,21 @@ def case_fallback(rules_per_slice):
         wanted = ["source header", "group header", "source through marked root", "group through marked root",
                   "source stop at level 1", "group stop at level 1", "source stop below marked level"]
         require(all(counts.get(kind, 0) >= 3 for kind in wanted), f"fallback path coverage {counts}")
-        return ["winning paths: " + ", ".join(f"{kind} {counts[kind]}" for kind in sorted(counts))]
+        misreads = header_misreads(rules_per_slice, words, [(action.src, action.grp) for action, _ in outcomes])
+        places = [(slice_id, shape.name, quad) for slice_id, _, _ in designs for shape in model.TRIES
+                  for quad in range(4)]
+        require(all(misreads.get(place, [0, 0])[1] >= 3 for place in places),
+                f"fallback: header misreads with children on both sides {misreads}")
+        return ["winning paths: " + ", ".join(f"{kind} {counts[kind]}" for kind in sorted(counts)),
+                "header reads that change when the level-1 child test of nibbles 0-3, 4-7, 8-11 or 12-15 is "
+                "stuck at 1 (with children on both sides): "
+                + ", ".join(f"slice {slice_id} {name} " + "/".join(f"{misreads[(slice_id, name, quad)][0]}"
+                                                                  for quad in range(4))
+                            + " (" + "/".join(f"{misreads[(slice_id, name, quad)][1]}" for quad in range(4)) + ")"
+                            for slice_id, _, _ in designs for name in ("group", "source"))]
 
-    return Case("fallback", len(rules), flatten(model.build_tables(rule_set, rules_per_slice)), actions, check)
+    words = flatten(model.build_tables(rule_set, rules_per_slice))
+    return Case("fallback", len(rules), words, actions, check)
 
 
 # CASE: GATING
@@ -602,17 +674,10 @@ def result_options(rule_set, hardware, winners, rules_per_slice):
                f"result row {local >> 1} of slice {slice_id} changes rule {number}")
 
 
-def case_root_write(rules_per_slice):
-    rng = random.Random(1104)
-    sources = source_pool(rng, 16)
-    groups = group_pool(rng, 12)
-    slices = (0, 2, 5, 7)
-    rules = mixed_rules(rng, rules_per_slice, 12, 4, sources, groups, slices=slices)
-    rule_set = model.RuleSet(rules, rules_per_slice)
-    words = flatten(model.build_tables(rule_set, rules_per_slice))
-    hardware = loaded_model(rules_per_slice, words)
+# The first live write that changes a lookup in each kind, with its requests
+def root_write_changes(rule_set, base_set, hardware, sources, groups, slices, rules_per_slice):
     pool_rng = random.Random(2104)
-    candidates = [mixed_request(pool_rng, rule_set, pool_rng.choice(slices), sources, groups, 0.0, 0.05, 0.0)
+    candidates = [mixed_request(pool_rng, base_set, pool_rng.choice(slices), sources, groups, 0.0, 0.05, 0.0)
                   for _ in range(800)]
     winners = [(src, grp, outcome) for src, grp in candidates for outcome in [hardware.examine(src, grp)]
                if outcome.hit]
@@ -625,9 +690,8 @@ def case_root_write(rules_per_slice):
         vector_options(rule_set, hardware, winners, rules_per_slice),
         result_options(rule_set, hardware, winners, rules_per_slice),
     ]
-    actions = [Mark(1)] + mixed_lookups(rng, rule_set, 80, sources, groups)
-    notes = []
-    for phase, options in enumerate(option_lists, start=2):
+    changes = []
+    for kind, options in enumerate(option_lists, start=1):
         for change, data, new_winner, note, *extra in options:
             tried = candidates
             if extra:
@@ -639,13 +703,76 @@ def case_root_write(rules_per_slice):
             if len(chosen) >= 8:
                 break
         else:
-            raise AssertionError(f"root_write: no change of kind {phase - 1} is seen by 8 requests")
+            raise AssertionError(f"root_write: no change of kind {kind} is seen by 8 requests")
+        changes.append((change, data, chosen, note))
+    return changes
+
+
+# A rule at each half of the result row in every slice, in address space that no other request reaches
+def reset_row_rules(rules_per_slice, base_set, row):
+    rng = random.Random(3104)
+    taken = {rule.number for rule in base_set.rules}
+    rules = []
+    for slice_id in range(model.SLICES):
+        for half in (0, 1):
+            number = slice_id * rules_per_slice + 2 * row + half
+            require(number not in taken, f"root_write: rule {number} of the reset row is taken")
+            source = (RESET_ROW_SOURCE << 24 | slice_id << 16 | half << 8, 24)
+            group = (RESET_ROW_GROUP << 24 | slice_id << 16, 16)
+            rules.append(make_rule(rng, number, source, group))
+    return rules
+
+
+def case_root_write(rules_per_slice):
+    rng = random.Random(1104)
+    sources = source_pool(rng, 16)
+    groups = group_pool(rng, 12)
+    slices = (0, 2, 5, 7)
+    base_rules = mixed_rules(rng, rules_per_slice, 12, 4, sources, groups, slices=slices)
+    base_set = model.RuleSet(base_rules, rules_per_slice)
+    base_hardware = loaded_model(rules_per_slice, flatten(model.build_tables(base_set, rules_per_slice)))
+    first = root_write_changes(base_set, base_set, base_hardware, sources, groups, slices, rules_per_slice)[0]
+    reset_row = first[0][2]
+
+    # The first live write and its restore come just before the core reset run's resets, so
+    # every slice gets rules at both halves of the result row that they name.
+    reset_rules = reset_row_rules(rules_per_slice, base_set, reset_row)
+    rule_set = model.RuleSet(base_rules + reset_rules, rules_per_slice)
+    words = flatten(model.build_tables(rule_set, rules_per_slice))
+    hardware = loaded_model(rules_per_slice, words)
+    changes = root_write_changes(rule_set, base_set, hardware, sources, groups, slices, rules_per_slice)
+    require(changes[0][0] == first[0] and changes[0][1] == first[1], "root_write: the first live write moved")
+
+    actions = [Mark(1)] + mixed_lookups(rng, base_set, 80, sources, groups)
+    reset_rng = random.Random(4104)
+    for rule in reset_rules:
+        src = fill(reset_rng, rule.src, rule.src_len)
+        grp = fill(reset_rng, rule.grp, rule.grp_len)
+        answer = reference(rule_set, src, grp)
+        require(answer == (rule.number, rule.word), f"root_write: reset row rule {rule.number} does not win")
+        actions.append(Lookup(src, grp, choose_iif(reset_rng, answer), answer))
+
+    notes = []
+    for phase, (change, data, chosen, note) in enumerate(changes, start=2):
         actions.append(Mark(phase))
         actions += live_group(rng, hardware, change, data, chosen)
         notes.append(f"{note} ({len(chosen)} distinct requests)")
-    actions.append(Mark(len(option_lists) + 2))
-    actions += mixed_lookups(rng, rule_set, 40, sources, groups)
-    return Case("root_write", len(rules), words, actions, notes=["live writes: " + "; ".join(notes)])
+    actions.append(Mark(len(changes) + 2))
+    actions += mixed_lookups(rng, base_set, 40, sources, groups)
+
+    # A write to an absent code, which leaves its row and data in every slice's write register
+    slice_id, code, row = first[0]
+    spare = reset_rng.getrandbits(128)
+    restored = hardware.slices[slice_id].words[(code, row)]
+    for data in (spare, first[1], restored):
+        for rule in reset_rules:
+            half = rule.number & 1
+            require((data >> (32 * half)) & WORD != rule.word,
+                    f"root_write: data {data:x} leaves rule {rule.number} of the reset row unchanged")
+    actions.append(Write(OP_RESET_WRITE, RESET_WRITE_SLICE, RESET_WRITE_CODE, reset_row, spare))
+    notes = ["live writes: " + "; ".join(notes),
+             f"result row {reset_row} of every slice: rules " + ", ".join(str(rule.number) for rule in reset_rules)]
+    return Case("root_write", len(rule_set.rules), words, actions, notes=notes)
 
 
 # CASE: ABSENT
@@ -784,11 +911,13 @@ def case_workload(rules_per_slice):
 
 RANK_SIGNALS = (("counted", 16, 1), ("pair", 8, 2), ("quad", 4, 3), ("kept", 4, 3), ("low", 1, 4),
                 ("high", 1, 4), ("rank", 1, 5), ("carry", 1, 1), ("partial", 1, 7), ("address", 1, 7))
+HEADER_CHILD_FAULTS = [("child_set", quad, 0, 1) for quad in range(4)]
 RANK_CONSTANT_ZERO = {("counted", 15, 0), ("pair", 7, 1), ("quad", 3, 2), ("kept", 3, 2), ("high", 0, 3),
                       ("rank", 0, 4)}
 
 
-# Level address as the level logic forms it, with one bit stuck or the level-1 child test inverted
+# Level address as the level logic forms it, with one bit stuck, the level-1 child test inverted, or that
+# test stuck at 1 for one group of four nibbles
 def faulty_row(fault, first, parent, nibble):
     def tap(name, index, value, width):
         if fault and fault[0] == name and fault[1] == index:
@@ -803,7 +932,9 @@ def faulty_row(fault, first, parent, nibble):
     pairs = [tap("pair", pair, counted[2 * pair] + counted[2 * pair + 1], 2) for pair in range(8)]
     quads = [tap("quad", quad, pairs[2 * quad] + pairs[2 * quad + 1], 3) for quad in range(4)]
     cleared = bool(child) if fault and fault[0] == "child" else not child
-    kept = [tap("kept", quad, 0 if cleared else quads[quad], 3) if first else quads[quad] for quad in range(4)]
+    stuck = fault[1] if fault and fault[0] == "child_set" else None
+    kept = [tap("kept", quad, 0 if cleared and quad != stuck else quads[quad], 3) if first else quads[quad]
+            for quad in range(4)]
     low = tap("low", 0, kept[0] + kept[1], 4)
     high = tap("high", 0, kept[2] + kept[3], 4)
     rank = tap("rank", 0, low + high, 5)
@@ -1399,6 +1530,10 @@ def emit(case, rules_per_slice):
                 for kept, memory in zip(before_model.slices, hardware.slices):
                     kept.words = dict(memory.words)
                 tally.counts["live_writes"] += 1
+            elif action.op == OP_RESET_WRITE:
+                require(not hardware.slices[action.slice_id].present(action.code, action.row),
+                        f"{case.name}: the write kept for core resets names a present word")
+                tally.counts["writes"] += 1
             else:
                 tally.counts["writes"] += 1
             hardware.slices[action.slice_id].write(action.code, action.row, action.data)

@@ -26,6 +26,7 @@ module mrl_tb;
   localparam logic [3:0] OP_REFRESH = 4'd5;
   localparam logic [3:0] OP_MARK = 4'd6;
   localparam logic [3:0] OP_BESIDE = 4'd7;
+  localparam logic [3:0] OP_RESET_WRITE = 4'd8;
 
   localparam logic [4:0] CODE_TOP = 5'd31;
 
@@ -253,7 +254,7 @@ module mrl_tb;
     ended = 1'b0;
     record_count = 0;
     for (int index = 0; index < CASE_DEPTH && !ended; index++) begin
-      if ($isunknown(records[index]) || op_of(index) > OP_BESIDE) begin
+      if ($isunknown(records[index]) || op_of(index) > OP_RESET_WRITE) begin
         fail($sformatf("case %s record %0d cannot be read: %h", name, index, records[index]));
         finish_run();
         return;
@@ -984,7 +985,7 @@ module mrl_tb;
     stopped = record_count;
     while (index < record_count) begin
       case (op_of(index))
-        OP_WRITE: begin
+        OP_WRITE, OP_RESET_WRITE: begin
           wait_feed_empty();
           table_write(index);
           index++;
@@ -1079,19 +1080,38 @@ module mrl_tb;
         groups.push_back(index);
   endtask
 
+  // Every lookup of the case, checked against the table as loaded
+  task automatic replay_lookups(string label);
+    int lookups [$];
+    collect_ops(OP_LOOKUP, lookups);
+    stream_once(lookups);
+    wait_quiet();
+    $display("%s: %0d lookups replayed", label, lookups.size());
+  endtask
+
   task automatic test_core_reset();
     int lookups [$];
     int groups [$];
+    int reset_writes [$];
     int stopped;
     int next;
 
     load_case("root_write");
-    set_watchdog(30000, count_ops(OP_WRITE) + count_ops(OP_LIVE_WRITE), count_ops(OP_LOOKUP) + count_ops(OP_LOOKUP2));
+    set_watchdog(30000, count_ops(OP_WRITE) + count_ops(OP_LIVE_WRITE), 5 * count_ops(OP_LOOKUP) + count_ops(OP_LOOKUP2));
     run_records(0, 1'b1, stopped);
     live_groups(stopped, groups);
     if (groups.size() < 2)
       fail("case root_write needs two LIVE_WRITE records for the core reset run");
+    collect_ops(OP_RESET_WRITE, reset_writes);
+    if (reset_writes.size() != 1)
+      fail("case root_write needs one RESET_WRITE record for the core reset run");
     check_counters("core_reset: before resets");
+
+    // A core reset keeps the tables, whatever the slices' write registers hold. The last write
+    // before each reset, the reset write or the first group's own, names a result row that
+    // the lookups read in every slice, with other data, so a replay sees any write that leaks
+    // out of the reset.
+    table_write(reset_writes[0]);
 
     // reset in mid-traffic
     collect_ops(OP_LOOKUP, lookups);
@@ -1103,12 +1123,19 @@ module mrl_tb;
     stream_on = 1'b0;
     wait_quiet();
     check_counters("core_reset: after reset in mid-traffic");
+    replay_lookups("core_reset: after reset in mid-traffic");
 
     // reset in mid-handshake, before and after the write's slot
+    // The first group writes a word and the second puts it back, so each replay follows the second.
+    table_write(reset_writes[0]);
     $display("core_reset: rst_n early in a write's handshake");
     run_live_group(groups[0], CORE_RESET_EARLY, next);
+    run_live_group(groups[1], UNDISTURBED, next);
+    replay_lookups("core_reset: after rst_n early in a write's handshake");
+    run_live_group(groups[0], UNDISTURBED, next);
     $display("core_reset: rst_n after a write's empty slot");
     run_live_group(groups[1], CORE_RESET_AFTER_SLOT, next);
+    replay_lookups("core_reset: after rst_n after a write's empty slot");
     for (int group = 2; group < groups.size(); group++)
       run_live_group(groups[group], UNDISTURBED, next);
     check_counters("core_reset: after writes");
@@ -1116,6 +1143,7 @@ module mrl_tb;
     // counters cleared by a quiet reset
     if (hits_seen + misses_seen == 0)
       fail("no results before the quiet reset");
+    table_write(reset_writes[0]);
     $display("core_reset: quiet rst_n");
     pulse_core_reset(4, 1'b0);
     check_counters("core_reset: after quiet reset");
@@ -1126,6 +1154,7 @@ module mrl_tb;
       if (value !== '0)
         fail($sformatf("%s counter reads %0d after a core reset", counter_names[counter], value));
     end
+    replay_lookups("core_reset: after quiet reset");
   endtask
 
   task automatic test_reg_reset();

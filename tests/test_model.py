@@ -369,8 +369,8 @@ def test_case_file_format(name):
     assert len(records) <= 16384
     for record in records:
         op = record >> 252
-        assert op <= 7
-        if op in (1, 3, 5):
+        assert op <= 8
+        if op in (1, 3, 5, 8):
             address = (record >> 128) & 0xFFFF
             width = model.memory_width((address >> 8) & 31)
             assert record & ~(0xF << 252 | 0xFFFF << 128 | (1 << width) - 1) == 0
@@ -407,6 +407,8 @@ def test_case_file_replays(name):
             snapshot = dict(hardware.slices[address >> 13].words)
             hardware.register_write(address, data)
             assert hardware.slices[address >> 13].words == snapshot
+        elif op == 8:
+            assert not hardware.register_write(address, data)
         elif op == 2:
             assert hardware.examine(src, grp, iif, tag).data == record & ((1 << 56) - 1)
             checked += 1
@@ -440,3 +442,18 @@ def test_fault_free_address_and_first_set_bit_match_the_model():
         assert found[6][0] == bool(word)
         assert not word or index[6][0] == memory.first_set(0, word)
         assert gen_cases.first_set_faulty((found, index), (6, 0, "index", 0, index[6][0] & 1)) == (found[6][0], index[6][0])
+
+
+def test_header_read_with_the_child_test_stuck_at_one():
+    sys.path.insert(0, os.path.join(REPOSITORY, "model"))
+    import gen_cases
+    memory = model.SliceMemory(512)
+    root = model.root_word(bitmap=1 << 2 | 1 << 5 | 1 << 12, base=40, marked=True)
+
+    # Rows by nibble with the test stuck for nibbles 0-3, 4-7, 8-11 and 12-15; nibble 5 has a child
+    rows = {0: (40, 40, 40, 40), 3: (41, 40, 40, 40), 9: (41, 41, 40, 40), 14: (41, 41, 40, 41), 5: (42, 42, 42, 42)}
+    for nibble, faulty in rows.items():
+        header = 42 if nibble == 5 else 40
+        assert memory.level_row(model.GROUP_TRIE, 1, root, nibble) == header
+        assert gen_cases.faulty_row(None, True, root, nibble) == header
+        assert tuple(gen_cases.faulty_row(fault, True, root, nibble) for fault in gen_cases.HEADER_CHILD_FAULTS) == faulty
