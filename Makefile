@@ -131,6 +131,9 @@ paths-slice:
 # MRL_TOP
 include flow/mrl_top/top.mk
 
+# OWN CHECKS
+include flow/checks.mk
+
 # CONTINUOUS INTEGRATION
 # Function at both levels (bench and mutants), the slice's flow through
 # global placement with its checks, and the early sign-off of its constraints.

@@ -1,0 +1,110 @@
+CHECKS_WORK ?= $(CURDIR)/build/checks
+PENDING_LIST = $(CURDIR)/signoff/pending
+CHECK_TIMEOUT ?= 3600
+
+# LEVEL NETLISTS
+# FLAT_STAGE=final reads what signoff wrote for each level. FLAT_STAGE=place
+# writes each placed database's netlist and placement parasitics first, for
+# use until the levels are routed.
+FLAT_STAGE ?= final
+FLAT_SLICE_STAGE ?= 3_place
+FLAT_TOP_STAGE ?= 3_place
+FLAT_WORK = $(CHECKS_WORK)/flat
+LEVEL_LIBS = $(foreach threshold,RVT LVT SLVT,$(foreach group,AO_$(threshold)_SS_nldm_211120.lib.gz INVBUF_$(threshold)_SS_nldm_220122.lib.gz \
+	OA_$(threshold)_SS_nldm_211120.lib.gz SIMPLE_$(threshold)_SS_nldm_211120.lib.gz SEQ_$(threshold)_SS_nldm_220123.lib,\
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+	$(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# A final SPEF path names its corner through the shell variable corner,
+# which each session's loop sets.
+ifeq ($(FLAT_STAGE),final)
+FLAT_SLICE_NETLIST = $(CURDIR)/build/signoff/mrl_slice/layout/final.v
+FLAT_TOP_NETLIST = $(CURDIR)/build/signoff/mrl_top/layout/final.v
+FLAT_SLICE_SPEF = $(CURDIR)/build/signoff/mrl_slice/parasitics/$$corner.spef
+FLAT_TOP_SPEF = $(CURDIR)/build/signoff/mrl_top/parasitics/$$corner.spef
+FLAT_PROPAGATED = 1
+FLAT_SOURCE = final netlists with extracted parasitics
+else
+FLAT_SLICE_NETLIST = $(FLAT_WORK)/mrl_slice_$(FLAT_SLICE_STAGE).v
+FLAT_TOP_NETLIST = $(FLAT_WORK)/mrl_top_$(FLAT_TOP_STAGE).v
+FLAT_SLICE_SPEF = $(FLAT_WORK)/mrl_slice_$(FLAT_SLICE_STAGE).spef
+FLAT_TOP_SPEF = $(FLAT_WORK)/mrl_top_$(FLAT_TOP_STAGE).spef
+FLAT_PROPAGATED = 0
+FLAT_SOURCE = slice $(FLAT_SLICE_STAGE) and top $(FLAT_TOP_STAGE) databases with placement parasitics
+endif
+
+FLAT_ENV = MRL_ROOT=$(CURDIR) PENDING=$(PENDING_LIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_SOURCE='$(FLAT_SOURCE)'
+
+.PHONY: flat-netlists
+flat-netlists:
+	mkdir -p $(FLAT_WORK)
+	LEVEL_ODB=$(SLICE_RESULTS)/$(FLAT_SLICE_STAGE).odb LEVEL_LIBS='$(LEVEL_LIBS)' LEVEL_OUT=$(FLAT_WORK)/mrl_slice_$(FLAT_SLICE_STAGE) \
+		timeout $(CHECK_TIMEOUT) openroad -exit -no_init $(CURDIR)/scripts/level_netlist.tcl > $(FLAT_WORK)/mrl_slice_netlist.log 2>&1
+	LEVEL_ODB=$(TOP_RESULTS)/$(FLAT_TOP_STAGE).odb LEVEL_LIBS='$(LEVEL_LIBS) $(SLICE_ABSTRACT)/mrl_slice_WC.lib' \
+		LEVEL_OUT=$(FLAT_WORK)/mrl_top_$(FLAT_TOP_STAGE) \
+		timeout $(CHECK_TIMEOUT) openroad -exit -no_init $(CURDIR)/scripts/level_netlist.tcl > $(FLAT_WORK)/mrl_top_netlist.log 2>&1
+
+# FLAT TIMING AND CLOCK
+# One session for each mode and corner. Every session runs, and the target
+# fails at the end if any of them failed.
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+
+.PHONY: flat-timing flat-clock
+flat-timing:
+	mkdir -p $(FLAT_WORK)
+	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		log=$(FLAT_WORK)/timing_$${mode}_$$corner.log; \
+		$(FLAT_ENV) MODE=$$mode CORNER=$$corner FLAT_REPORT=$(FLAT_WORK)/timing_$${mode}_$$corner.rpt \
+			timeout $(CHECK_TIMEOUT) sta -no_init -exit $(CURDIR)/scripts/flat_timing.tcl > $$log 2>&1; \
+		code=$$?; grep -E '^(PASS|FAIL|OPEN|NOTE|netlists|flat_timing:|    )' $$log; \
+		test $$code -eq 0 || { echo "flat-timing $$mode $$corner: exit $$code, see $$log"; status=1; }; \
+	done; done; exit $$status
+
+flat-clock:
+	mkdir -p $(FLAT_WORK)
+	status=0; for corner in $(FLAT_CORNERS); do \
+		log=$(FLAT_WORK)/clock_$$corner.log; \
+		$(FLAT_ENV) CORNER=$$corner FLAT_REPORT=$(FLAT_WORK)/clock_$$corner.rpt \
+			timeout $(CHECK_TIMEOUT) sta -no_init -exit $(CURDIR)/scripts/flat_clock.tcl > $$log 2>&1; \
+		code=$$?; grep -E '^(PASS|FAIL|OPEN|NOTE|netlists|flat_clock:)' $$log; \
+		test $$code -eq 0 || { echo "flat-clock $$corner: exit $$code, see $$log"; status=1; }; \
+	done; exit $$status
+
+# SLVT SHARE
+.PHONY: slvt-share
+slvt-share:
+	timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/slvt_share.py --slice $(FLAT_SLICE_NETLIST) --top $(FLAT_TOP_NETLIST) --pending $(PENDING_LIST)
+
+# FOUR-STATE SIMULATION
+# The RTL, or with FLAT_STAGE=final the final netlists of both levels.
+.PHONY: fourstate fourstate-netlist
+fourstate:
+	timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/fourstate_sim.py --work $(CHECKS_WORK)/fourstate --pending $(PENDING_LIST)
+
+fourstate-netlist:
+	timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/fourstate_sim.py --netlist $(FLAT_TOP_NETLIST) --netlist $(FLAT_SLICE_NETLIST) \
+		--work $(CHECKS_WORK)/fourstate_netlist --pending $(PENDING_LIST)
+
+# SCAN SHIFT
+.PHONY: scan-shift-slice scan-shift-top
+scan-shift-slice:
+	timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/scan_shift.py --level slice --netlist $(FLAT_SLICE_NETLIST) \
+		--work $(CHECKS_WORK)/scan/slice --pending $(PENDING_LIST)
+
+scan-shift-top:
+	timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/scan_shift.py --level top --netlist $(FLAT_TOP_NETLIST) --netlist $(FLAT_SLICE_NETLIST) \
+		--work $(CHECKS_WORK)/scan/top --pending $(PENDING_LIST)
+
+# OWN CHECKS
+.PHONY: own-checks test-own-checks
+own-checks:
+	status=0; for check in fourstate fourstate-netlist slvt-share flat-timing flat-clock scan-shift-slice scan-shift-top; do \
+		$(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Each check is shown failing on a bad input built under build/checks/cases.
+test-own-checks:
+	timeout $(CHECK_TIMEOUT) $(PYTHON) tests/test_own_checks.py --work $(CHECKS_WORK)/cases \
+		--slice-netlist $(FLAT_SLICE_NETLIST) --top-netlist $(FLAT_TOP_NETLIST) \
+		--slice-spef $(subst $$corner,SS,$(FLAT_SLICE_SPEF)) --top-spef $(subst $$corner,SS,$(FLAT_TOP_SPEF))
