@@ -142,7 +142,7 @@ CI_ODB = $(SLICE_WORK)/results/asap7/mrl_slice/ci/3_3_place_gp.odb
 
 .PHONY: ci test-model function-slice function-top early-slice early-top
 ci: test-model function-top function-slice ci-slice early-slice early-top
-	$(MAKE) --no-print-directory SLICE_VARIANT=ci CHECK_ODB=$(CI_ODB) test-slice-checks
+	$(MAKE) --no-print-directory SLICE_VARIANT=ci CHECK_STAGE=3_3_place_gp test-slice-checks
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_check_async_resets.py

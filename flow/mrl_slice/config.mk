@@ -70,11 +70,8 @@ export SCAN_CHAINS = 4
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
 
 # CLOCK TREE
-# LVT buffers keep the tree near its 230 ps. Levels are balanced because
-# 46 clock gates put a gate's delay in front of most registers and not the
-# rest (382 ps of skew without it in the full1 trial).
+# LVT buffers keep the tree near its 230 ps of insertion.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
@@ -85,3 +82,8 @@ export MRL_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_layers.tcl
+
+# FINISH
+# Rows are filled after routing with plain fillers only, since decap cells
+# placed then can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

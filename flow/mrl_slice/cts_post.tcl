@@ -1,5 +1,9 @@
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the nearest leaf net of the ungated register tree.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
+# the net that feeds the nearest leaf of the ungated register tree and of the
+# same cell as that leaf's driver, so that it arrives with the registers.
+# Hung straight on a leaf, four SRAMs and their wires slowed one leaf to
+# 575 ps against 150 to 440 ps at the registers.
 set block [ord::get_db_block]
 
 proc leaf_nets {block} {
@@ -30,19 +34,21 @@ proc leaf_nets {block} {
     return $leaves
 }
 
-proc driver_location {net} {
+proc leaf_driver {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return {}
 }
 
 set leaves {}
 foreach net [leaf_nets $block] {
-    set location [driver_location $net]
-    if {$location ne {}} { lappend leaves [list $net {*}$location] }
+    set driver [leaf_driver $net]
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    lappend leaves [list $parent [$driver getMaster] {*}[$driver getLocation]]
 }
-if {[llength $leaves] == 0} { error "cts_post: no leaf nets on the register tree" }
+if {[llength $leaves] == 0} { error "cts_post: no buffered leaf nets on the register tree" }
 
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -51,13 +57,23 @@ foreach inst [$block getInsts] {
     lassign [$pin getAvgXY] found x y
     set best {}
     foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
+        lassign $leaf parent master leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq {} || $distance < [lindex $best 1]} { set best [list $net $distance] }
+        if {$best eq {} || $distance < [lindex $best 2]} { set best [list $parent $master $distance] }
     }
-    $pin connect [lindex $best 0]
-    utl::info FLW 920 "cts_post: [$inst getName] clocked from [[lindex $best 0] getName]"
+    lassign $best parent master
+    set index [$inst getId]
+    set clock_net [odb::dbNet_create $block "sram_clk_$index"]
+    $clock_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master "sram_clk_buffer_$index"]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $clock_net
+    $pin connect $clock_net
+    $buffer setLocation [expr {[$inst getOrient] eq "MY" ? $x + 1500 : $x - 1500 - [$master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 920 "cts_post: [$inst getName] clocked by [$buffer getName] from [$parent getName]"
 }
+detailed_placement
 
 # PORT BUDGETS AND REPAIR
 # The port budgets count from the registers' mean clock arrival, which only

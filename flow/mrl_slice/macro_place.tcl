@@ -154,9 +154,13 @@ if {$result_band eq "south"} {
 dict for {column inst} $north_upper {
     put $inst [dict get $column_left $column] [on_track_down [expr {$core_top - [height_of $inst]}]] [dict get $orientation $column]
 }
+# Stacked level SRAMs stand two M4 tracks apart. Abutted, the upper SRAM's
+# lowest pin lies 48 nm from the lower one's M4 obstruction, which counts as
+# wide metal and needs 72 nm (run 016).
+set stack_gap 0.096
 dict for {column lower} $north_lower {
     set level_height [height_of $lower]
-    set lower_bottom [on_track_down [expr {[on_track_down [expr {$core_top - $level_height}]] - $level_height}]]
+    set lower_bottom [on_track_down [expr {[on_track_down [expr {$core_top - $level_height}]] - $level_height - $stack_gap}]]
     put $lower [dict get $column_left $column] $lower_bottom [dict get $orientation $column]
 }
 
