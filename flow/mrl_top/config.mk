@@ -56,7 +56,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/delay_line_place.tcl
 export TOP_DELAY_LINE_FREE_STAGES = 3
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
+# The scan stitch also connects the supplies of the port buffers.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place_post.tcl
 
 # ROUTING
