@@ -510,6 +510,14 @@ to 7 through the south row, with the top's own ``clk`` flops on them, and
 chain 8 holds the ``reg_clk`` flops. ``scan_in`` is on the west edge and
 ``scan_out`` on the east.
 
+Chains are stitched by location after global placement. SDFH has only an
+inverted output, so each flop's scan input takes the previous flop's QN and
+a chain inverts at every flop. In the slice the four chains hold 505 or 506
+flops each. At the top, the west strip's ``clk`` flops join chains 0 to 7
+ahead of column 0 and the east strip's after column 3, in balanced shares,
+which gives chains of 2,162 to 2,167 flops, and chain 8 holds the 199
+``reg_clk`` flops. The eight reset synchronizer stages stay off the chains.
+
 ``test_mode`` bypasses both reset synchronizers and turns on every clock gate.
 ``scan_en`` selects shift.
 
