@@ -19,8 +19,9 @@ records are in `runs/`.
 ## Status
 
 The RTL, the reference model and the testbench are complete, and both levels
-are placed with their real clock. Nothing is routed or signed off yet. The
-figures below are from the runs named, on the commits named.
+are placed with their real clock. Scan chains are stitched at both levels and
+the slice has a first clock tree; routing is in progress. Nothing is signed
+off yet. The figures below are from the runs named, on the commits named.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -34,7 +35,8 @@ figures below are from the runs named, on the commits named.
 | slice utilization | 52% | 20.4%, open | run 009, 89aa909 |
 | slice outline | near-square | 162.0 x 149.3 um core, aspect 1.085 | run 009, 89aa909 |
 | top channels | at most 12 um | 5 um between columns, 10 um between rows | run 013, f0f0b54 |
-| clock insertion, skew | 600 ps, 100 ps | not measured (no clock tree yet) | |
+| clock insertion, skew | 600 ps, 100 ps | slice alone: 275 to 400 ps at SS, over its 230 ps and 50 ps budget; top not built | run 015 |
+| scan chains | every flop but the reset synchronizers | slice 4 chains of 505 or 506, top 9 chains, shift simulation passes on the placed netlists | run 014; top at 70729d1 |
 | SLVT share | at most 32% | not measured | |
 | static IR drop | 3% (slice 0.8%, top 2.2%) | not measured | |
 
@@ -44,8 +46,14 @@ floorplan and placement, and the early sign-off of both levels' constraints.
 
 Open: the slice's 52% utilization cannot be reached, because the RTL's cells
 take a third of the area that the plan assumed and the 22 SRAM columns bind
-the outline (see the specification's floorplan and `signoff/pending`). Clock
-trees, routing, scan stitching, GDS and the whole sign-off run come next.
+the outline (see the specification's floorplan and `signoff/pending`). The
+slice's clock tree misses its share of the insertion and skew budget (run
+015). The top's clock tree, routing of both levels, GDS, the hand-off views
+and the whole sign-off run come next, then RTL freeze. The project's own
+scripts for what `signoff` does not measure (four-state simulation, scan
+shift, flat timing and clock, SLVT share, floorplan checks) are in
+`scripts/` with make targets in `flow/checks.mk`; they wait for final
+netlists.
 
 ## Required tools
 
