@@ -91,8 +91,7 @@ ROUTE_IMAGE ?= $(CURDIR)/runs/img/mrl_slice_route.png
 
 .PHONY: image-route-slice
 image-route-slice:
-	klayout -zz -r $(CURDIR)/flow/scripts/route_image.py -rd gds=$(SLICE_RESULTS)/6_final.gds \
-		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(ROUTE_IMAGE)
+	klayout -zz -r $(CURDIR)/flow/scripts/route_image.py -rd gds=$(SLICE_RESULTS)/6_final.gds -rd out=$(ROUTE_IMAGE)
 
 # HAND-OFF VIEWS
 # The routed slice's abstract, its Liberty at SS and FF (one corner a

@@ -36,11 +36,9 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift: test_mode holds every clock gate open.
     set_case_analysis 1 [get_ports test_mode]
-} else {
-    # Implementation: the clock gates follow their enables, and scan_en is
-    # left free so that the flow times and repairs the scan paths too.
-    set_case_analysis 0 [get_ports test_mode]
 }
+# In the flow's own mode both test controls are left free, so that repair
+# times the scan paths and buffers the enables' nets like any other.
 
 # PORT GROUPS
 set east_outputs [get_ports {rst_out req_valid_out req_src_out* req_grp_out* wr_valid_out wr_addr_out* wr_data_out* res_valid_out res_hit_out res_rule_out* res_word_out* scan_out*}]

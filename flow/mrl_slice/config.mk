@@ -10,8 +10,9 @@ export DESIGN_NAME = mrl_slice
 export DESIGN_NICKNAME = mrl_slice
 export CORNER = WC
 
-# The flow's constraints leave scan_en free, so that repair times the scan
-# paths (shift) beside the functional ones; sign-off holds it in each mode.
+# The flow's constraints leave scan_en and test_mode free, so that repair
+# times the scan paths beside the functional ones and buffers both nets.
+# Sign-off holds them in each of its modes.
 export MODE ?= flow
 
 # SYNTHESIS
@@ -65,14 +66,23 @@ export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Repair keeps slews 20% inside Liberty's limit. The result chain's inputs
+# cross the slice on one BUFx2 each, and sign-off's extraction put two of
+# them at 337 and 354 ps against 320 (run 017).
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
 
 # CLOCK TREE
-# LVT buffers keep the tree near its 230 ps of insertion.
+# LVT buffers keep the tree near its 230 ps of insertion. Leaf clusters stay
+# within 20 um: one leaf of the find-first gate's tree spanned 100 um and
+# gave its clock pins 157 ps of slew at TT (run 017).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+export CTS_CLUSTER_DIAMETER = 20
+# Sign-off's extraction read hold 14 ps worse than the flow's global-route
+# estimate (run 017), and the top's flat timing costs a block a few more.
+export HOLD_SLACK_MARGIN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
@@ -84,6 +94,7 @@ export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_layers.tcl
 
 # FINISH
-# Rows are filled after routing with plain fillers only, since decap cells
+# Rows are filled after routing with plain fillers of both threshold
+# voltages (the clock buffers are LVT) and no decap cells, since decap cells
 # placed then can break spacing to the wires.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

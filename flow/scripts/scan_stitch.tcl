@@ -104,21 +104,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # TEST MODE BUFFER
 # buffer_ports leaves inputs under case analysis alone, so test_mode gets its
-# port buffer here.
+# port buffer here when the flow's constraints hold it.
 set test_net [port_net $block test_mode]
 set test_loads [$test_net getITerms]
 set first_load [[lindex $test_loads 0] getInst]
-if {[llength $test_loads] == 1 && [string match BUF* [[$first_load getMaster] getName]]} {
-    error "scan_stitch: test_mode already has a port buffer"
+if {[llength $test_loads] != 1 || ![string match BUF* [[$first_load getMaster] getName]]} {
+    set test_buffered [odb::dbNet_create $block test_mode_buffered]
+    set test_bterm [$block findBTerm test_mode]
+    lassign [[lindex [$test_bterm getBPins] 0] getBoxes] pin_box
+    foreach iterm $test_loads {
+        $iterm disconnect
+        $iterm connect $test_buffered
+    }
+    add_buffer $block $buffer_master test_mode_buffer $test_net $test_buffered [expr {[$core xMin] + $dbu}] [$pin_box yMin]
 }
-set test_buffered [odb::dbNet_create $block test_mode_buffered]
-set test_bterm [$block findBTerm test_mode]
-lassign [[lindex [$test_bterm getBPins] 0] getBoxes] pin_box
-foreach iterm $test_loads {
-    $iterm disconnect
-    $iterm connect $test_buffered
-}
-add_buffer $block $buffer_master test_mode_buffer $test_net $test_buffered [expr {[$core xMin] + $dbu}] [$pin_box yMin]
 global_connect
 
 # CHAIN FILE
