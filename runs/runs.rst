@@ -23,8 +23,8 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 011  011_top_delay_line.rst      3535e82      global route    +62.4     0         +22.4      0         not run  1,074
 012  012_top_channels.rst        3535e82      global route    -10.8     -18.4     +22.2      0         not run  1,088
 013  013_top_placement.rst       3535e82      global route    -9.3      -11.1     +23.2      0         not run  1,123
-014  014_scan_chains.rst         not yet      detailed place  -52.6     -1,854.9  not read   not run   not run  1,553
-015  015_clock_tree.rst          not yet      clock tree      +3.2      0         +9.6       not run   not run  not read
-016  016_first_route.rst         not yet      detailed route  +1.7      0         +10.0      0         4        1,757
-017  017_slice_signoff.rst       not yet      sign-off        +20.1     0         -4.6       0         0        1,770
+014  014_scan_chains.rst         8b8c1ea      detailed place  -52.6     -1,854.9  not read   not run   not run  1,553
+015  015_clock_tree.rst          8b8c1ea      clock tree      +3.2      0         +9.6       not run   not run  not read
+016  016_first_route.rst         8b8c1ea      detailed route  +1.7      0         +10.0      0         4        1,757
+017  017_slice_signoff.rst       8b8c1ea      sign-off        +20.1     0         -4.6       0         0        1,770
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

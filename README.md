@@ -19,13 +19,18 @@ records are in `runs/`.
 ## Status
 
 The RTL, the reference model and the testbench are complete, and both levels
-are placed with their real clock. Scan chains are stitched at both levels and
-the slice has a first clock tree; routing is in progress. Nothing is signed
-off yet. The figures below are from the runs named, on the commits named.
+are placed with their real clock. Scan chains are stitched at both levels.
+The slice has been built to GDS with its hand-off views and judged by one
+whole `signoff` run (run 017): 24 checks pass, among them routing, DRC, LVS,
+IR drop, gate-level simulation, equivalence and crossings, and four are open.
+The top has not been routed. Nothing is signed off yet. The figures below are
+from the runs named, on the commits named.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, slice placed | 1.0 GHz, WNS at least -50 ps | +73.7 ps (ideal clocks) | run 009, 89aa909 |
+| slice sign-off, whole run | SIGNOFF PASS | FAIL: 24 checks pass; hold at FF -4.6 ps on 15 port paths, clock-pin slew, port skew 52.3 ps against 50, test_mode slew | run 017, 8b8c1ea |
+| slice setup at SS, routed | slack at least 0 | +20.1 ps (sign-off's extraction; SRAM paths are estimates) | run 017, 8b8c1ea |
 | core clock at SS, top trial route | 1.0 GHz | -9.3 ps after repair (ideal clocks) | run 013, 3535e82 |
 | latency | at most 26 cycles | 25 cycles | bench `test=workload`, 3b3f28e |
 | lookup slot use under writes | at least 1.0 | 1.0 (1,993 lookups and 39 writes in 2,032 cycles) | bench `test=workload`, 3b3f28e |
@@ -35,10 +40,10 @@ off yet. The figures below are from the runs named, on the commits named.
 | slice utilization | 52% | 20.4%, open | run 009, 89aa909 |
 | slice outline | near-square | 162.0 x 149.3 um core, aspect 1.085 | run 009, 89aa909 |
 | top channels | at most 12 um | 5 um between columns, 10 um between rows | run 013, f0f0b54 |
-| clock insertion, skew | 600 ps, 100 ps | slice alone: 275 to 400 ps at SS, over its 230 ps and 50 ps budget; top not built | run 015 |
+| clock insertion, skew | 600 ps, 100 ps | slice alone: 324 ps mean, 136 ps spread at SS, over its 230 ps and 50 ps budget; top not built | runs 015, 017 |
 | scan chains | every flop but the reset synchronizers | slice 4 chains of 505 or 506, top 9 chains, shift simulation passes on the placed netlists | run 014; top at 70729d1 |
-| SLVT share | at most 32% | not measured | |
-| static IR drop | 3% (slice 0.8%, top 2.2%) | not measured | |
+| SLVT share | at most 32% | slice 0% (LVT 4.5%); top not routed | run 017, 8b8c1ea |
+| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.43% (estimate: SRAM power from typical-only views); top not measured | run 017, 8b8c1ea |
 
 Closed: the function at RTL (bench and coverage), the slice's placement
 timing with scan flops, clock gates, OCV and SRAM derates, the top's
@@ -47,9 +52,10 @@ floorplan and placement, and the early sign-off of both levels' constraints.
 Open: the slice's 52% utilization cannot be reached, because the RTL's cells
 take a third of the area that the plan assumed and the 22 SRAM columns bind
 the outline (see the specification's floorplan and `signoff/pending`). The
-slice's clock tree misses its share of the insertion and skew budget (run
-015). The top's clock tree, routing of both levels, GDS, the hand-off views
-and the whole sign-off run come next, then RTL freeze. The project's own
+slice's clock tree misses its share of the insertion and skew budget, and its
+sign-off misses are listed in `signoff/pending` with their causes; the flow
+changes that answer them have run only through global placement. The top's
+clock tree, routing, GDS and whole sign-off run come next, then RTL freeze. The project's own
 scripts for what `signoff` does not measure (four-state simulation, scan
 shift, flat timing and clock, SLVT share, floorplan checks) are in
 `scripts/` with make targets in `flow/checks.mk`; they wait for final
