@@ -84,7 +84,10 @@ set_propagated_clock [all_clocks]
 global_connect
 estimate_parasitics -placement
 repair_design_helper
-repair_timing_helper
+# About 3,000 hold buffers at a 25 ps margin, most at the SRAMs' 50 ps hold
+# on their data and address pins, reach the default cap of 20% of the cells
+# (RSZ-0060, run 018).
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
