@@ -94,10 +94,11 @@ image-route-slice:
 	klayout -zz -r $(CURDIR)/flow/scripts/route_image.py -rd gds=$(SLICE_RESULTS)/6_final.gds -rd out=$(ROUTE_IMAGE)
 
 # HAND-OFF VIEWS
-# The routed slice's abstract, its Liberty at SS and FF (one corner a
-# session) and its GDS, in the file names that the top reads.
+# The routed slice's abstract, its Liberty at SS, FF and TT (one corner a
+# session) with its registers' mean clock arrival, and its GDS, in the file
+# names that the top reads.
 VIEWS_DIR = $(SLICE_WORK)/views/$(SLICE_VARIANT)
-VIEW_CORNERS ?= WC BC
+VIEW_CORNERS ?= WC BC TC
 
 .PHONY: views-slice
 views-slice: finish-slice
@@ -117,6 +118,18 @@ signoff-slice:
 	rm -rf $(foreach folder,results logs reports objects,$(SLICE_WORK)/$(folder)/asap7/mrl_slice/$(SLICE_VARIANT)) $(VIEWS_DIR)
 	$(MAKE) --no-print-directory views-slice
 	signoff run signoff/mrl_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_SLICE_OUT)
+
+# WHOLE DESIGN
+# Every level from an empty build to GDS, each signed off whole, then the
+# project's own checks on the final netlists. Every step runs; the target
+# fails at the end if any of them failed.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # WORST PATHS
 PATHS_STAGE ?= 3_place
@@ -147,10 +160,10 @@ test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_check_async_resets.py
 
 function-top:
-	signoff run signoff/mrl_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-top
+	signoff run signoff/mrl_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-top
 
 function-slice:
-	signoff run signoff/mrl_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-slice
+	signoff run signoff/mrl_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-slice
 
 early-slice: ci-slice
 	signoff run signoff/mrl_slice.toml --early $(CI_ODB) -j $(SIGNOFF_CORES) --out build/signoff/ci-early-slice

@@ -596,6 +596,27 @@ channel. The tree and trunk use LVT or SLVT buffers on M6 and M7 under a
 double-width, double-spacing rule. The top's own registers are tapped off the
 tree at matched wire length.
 
+As built (``flow/mrl_top/cts_pre.tcl`` and ``cts_post.tcl``):
+
+* The trunk is a run of LVT BUFx12f buffers at most 80 um apart, north along
+  the west strip from the pin to the row channel and east along the channel
+  to the root at the midpoint of the four column pins.
+* The root drives two branch buffers, one at the middle of each half of the
+  array, and each branch drives two column buffers, one under each column's
+  pair of slice clock pins. Every edge is a straight run along the channel
+  with repeaters at most 80 um apart, so that all eight slice pins see the
+  same stages and the same wire.
+* The trunk and H-tree nets take a double-width, double-spacing rule on M6
+  and M7 (0.064 um wide, 0.072 um apart), and every clock net above the
+  leaves is routed on M6 and M7.
+* The top's own registers and clock gates get a tree from the tree builder,
+  built with the slices taken off ``clk``. Its root is moved onto the
+  H-tree's root behind a chain of delay buffers, laid along the channel to
+  the register tree's first buffer. The chain's length is set at SS so that
+  the top's registers arrive at the mean arrival of the slices' own registers
+  (slice pin arrival plus the slice's mean insertion delay from its views).
+* ``reg_clk`` has a tree of its own from the tree builder.
+
 ==================================  =========
 budget at SS                        ps
 ==================================  =========

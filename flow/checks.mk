@@ -18,10 +18,10 @@ LEVEL_LIBS = $(foreach threshold,RVT LVT SLVT,$(foreach group,AO_$(threshold)_SS
 # A final SPEF path names its corner through the shell variable corner,
 # which each session's loop sets.
 ifeq ($(FLAT_STAGE),final)
-FLAT_SLICE_NETLIST = $(CURDIR)/build/signoff/mrl_slice/layout/final.v
-FLAT_TOP_NETLIST = $(CURDIR)/build/signoff/mrl_top/layout/final.v
-FLAT_SLICE_SPEF = $(CURDIR)/build/signoff/mrl_slice/parasitics/$$corner.spef
-FLAT_TOP_SPEF = $(CURDIR)/build/signoff/mrl_top/parasitics/$$corner.spef
+FLAT_SLICE_NETLIST = $(CURDIR)/$(SIGNOFF_SLICE_OUT)/layout/final.v
+FLAT_TOP_NETLIST = $(CURDIR)/$(SIGNOFF_TOP_OUT)/layout/final.v
+FLAT_SLICE_SPEF = $(CURDIR)/$(SIGNOFF_SLICE_OUT)/parasitics/$$corner.spef
+FLAT_TOP_SPEF = $(CURDIR)/$(SIGNOFF_TOP_OUT)/parasitics/$$corner.spef
 FLAT_PROPAGATED = 1
 FLAT_SOURCE = final netlists with extracted parasitics
 else
@@ -41,7 +41,7 @@ flat-netlists:
 	mkdir -p $(FLAT_WORK)
 	LEVEL_ODB=$(SLICE_RESULTS)/$(FLAT_SLICE_STAGE).odb LEVEL_LIBS='$(LEVEL_LIBS)' LEVEL_OUT=$(FLAT_WORK)/mrl_slice_$(FLAT_SLICE_STAGE) \
 		timeout $(CHECK_TIMEOUT) openroad -exit -no_init $(CURDIR)/scripts/level_netlist.tcl > $(FLAT_WORK)/mrl_slice_netlist.log 2>&1
-	LEVEL_ODB=$(TOP_RESULTS)/$(FLAT_TOP_STAGE).odb LEVEL_LIBS='$(LEVEL_LIBS) $(SLICE_ABSTRACT)/mrl_slice_WC.lib' \
+	LEVEL_ODB=$(TOP_RESULTS)/$(FLAT_TOP_STAGE).odb LEVEL_LIBS='$(LEVEL_LIBS) $(TOP_SLICE)/mrl_slice_WC.lib' \
 		LEVEL_OUT=$(FLAT_WORK)/mrl_top_$(FLAT_TOP_STAGE) \
 		timeout $(CHECK_TIMEOUT) openroad -exit -no_init $(CURDIR)/scripts/level_netlist.tcl > $(FLAT_WORK)/mrl_top_netlist.log 2>&1
 

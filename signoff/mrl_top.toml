@@ -24,8 +24,13 @@ model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v"]
 
+# The routed slice's views (make views-slice) and its whole sign-off run.
 [[macro]]
 name = "mrl_slice"
+lef = "build/mrl_slice/views/base/mrl_slice.lef"
+gds = "build/mrl_slice/views/base/mrl_slice.gds"
+lib = { slow = "build/mrl_slice/views/base/mrl_slice_WC.lib", fast = "build/mrl_slice/views/base/mrl_slice_BC.lib", typical = "build/mrl_slice/views/base/mrl_slice_TC.lib" }
+report = "build/signoff/slice-full/report.json"
 model = ["rtl/mrl_slice.sv", "rtl/mrl_trie.sv", "rtl/mrl_trie_level.sv", "rtl/mrl_gate.sv", "rtl/mrl_vector.sv", "rtl/mrl_find_first.sv", "rtl/mrl_result.sv", "rtl/mrl_chain.sv", "rtl/mrl_write.sv", "rtl/mrl_sram_256x32.sv", "rtl/mrl_sram_128x64.sv", "rtl/mrl_sram_256x128.sv", "rtl/mrl_sram_256x64.sv", "rtl/mrl_clock_gate.sv"]
 
 # SCAN

@@ -36,6 +36,7 @@ export ADDITIONAL_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLD
 # write them (ABSTRACT_ODB, VIEWS_ODB) load CORNER alone.
 LVT_INVBUF_WC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
 LVT_INVBUF_BC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz
+LVT_INVBUF_TC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 ifeq ($(strip $(ABSTRACT_ODB)$(VIEWS_ODB)),)

@@ -41,6 +41,17 @@ read_spef $::env(VIEWS_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
+# CLOCK INSERTION
+# The mean clock arrival of the slice's registers from its clock pin, midway
+# between early and late, which the top's tree balances against.
+set insertion [mean_clock_arrival clk]
+if {$insertion <= 0} { error "views: no propagated clock arrival at the slice's registers" }
+set insertion_file [open $::env(VIEWS_DIR)/mrl_slice_clock_$::env(CORNER).txt w]
+puts $insertion_file "# Written by flow/mrl_slice/views.tcl from [file tail $::env(VIEWS_ODB)] and its SPEF."
+puts $insertion_file [format "mean_register_arrival_ps %.1f" $insertion]
+close $insertion_file
+utl::info FLW 951 [format "views: mean register clock arrival %.1f ps at %s" $insertion $::env(CORNER)]
+
 # VIEWS
 # The clock tree paths stay in the view: the top balances its tree against
 # this insertion delay.

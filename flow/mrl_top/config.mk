@@ -59,6 +59,11 @@ export TOP_DELAY_LINE_FREE_STAGES = 3
 # The scan stitch also connects the supplies of the port buffers.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place_post.tcl
+# Timing-driven global placement leaves a few registers between the west
+# strip and the slices' wr_ack pins over slice 0, up to 25 um from a free row,
+# and the detailed placer's default window of 500 sites and 100 rows then
+# finds no site for one of them (DPL-0036, write_ack_return[1]).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -67,3 +72,41 @@ export MAX_ROUTING_LAYER = M7
 # 3, the reset to the merge), and only resistance-aware layer assignment
 # takes them up to M6 and M7.
 export ENABLE_RESISTANCE_AWARE = 1
+
+# CORNERS
+# Repair sees setup at SS and hold at FF in one session, each with the
+# slice's view of that corner. LVT buffers are added for the clock tree.
+LVT_INVBUF_WC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+LVT_INVBUF_BC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz
+SRAM_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(wildcard $(SLICE_ABSTRACT)/mrl_slice.gds)
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LVT_INVBUF_WC) $(SLICE_ABSTRACT)/mrl_slice_WC.lib $(SRAM_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LVT_INVBUF_BC) $(SLICE_ABSTRACT)/mrl_slice_BC.lib $(SRAM_LIBS)
+
+# CLOCK TREE
+# The tree builder builds the top's register tree from the clk port with the
+# slices taken off; cts_post.tcl then builds the trunk and the H-tree to the
+# slices from LVT BUFx12f and moves the register tree onto the H-tree's root
+# behind a delay chain that matches the slices' insertion delay at SS.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export MRL_SDC = $(SDC_FILE)
+export TOP_TREE_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_CHAIN_BUFFER = BUFx2_ASAP7_75t_R
+export TOP_CHAIN_START = 8
+export TOP_TREE_STEP = 80
+export TOP_BALANCE_CORNER = WC
+# The slice's own flat timing reads hold a few ps worse than its view.
+export HOLD_SLACK_MARGIN = 15
+# Non-leaf clock nets (trunk, H-tree, the register tree's upper levels)
+# route on M6 and M7.
+export MIN_CLK_ROUTING_LAYER = M6
+
+# FINISH
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl

@@ -30,12 +30,15 @@ abstract-slice:
 	done
 
 # MRL_TOP
+# The top's full flow reads the routed slice's views (make views-slice);
+# early work and CI read the abstract of the placed slice.
+TOP_SLICE ?= $(SLICE_ABSTRACT)
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/mrl_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	FLOW_VARIANT=$(TOP_VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
-	SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
+	SLICE_ABSTRACT=$(TOP_SLICE) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 TOP_RUN = $(TOP_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 TOP_STAGE ?= 3_place
@@ -47,7 +50,7 @@ clean-top:
 	rm -rf $(foreach folder,results logs reports objects,$(TOP_WORK)/$(folder)/asap7/mrl_top/$(TOP_VARIANT))
 
 synth-top:
-	@test -f $(SLICE_ABSTRACT)/mrl_slice.lef || { echo "synth-top: no slice abstract, run abstract-slice first"; exit 1; }
+	@test -f $(TOP_SLICE)/mrl_slice.lef || { echo "synth-top: no slice views in $(TOP_SLICE), run abstract-slice or views-slice first"; exit 1; }
 	$(TOP_ORFS) synth
 
 floorplan-top:
@@ -64,6 +67,30 @@ repair-top: place-top
 
 grt-top: place-top
 	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/mrl_top/trial_grt.tcl RUN_LOG_NAME_STEM=5_0_trial_grt_$(TOP_STAGE) TOP_STAGE=$(TOP_STAGE)
+
+# CLOCK TREE, ROUTING AND FINISH
+.PHONY: cts-top route-top finish-top
+cts-top:
+	$(TOP_ORFS) cts
+
+route-top:
+	$(TOP_ORFS) route
+
+finish-top:
+	$(TOP_ORFS) finish
+
+# SIGN-OFF
+# The top is rebuilt from an empty variant folder on the routed slice's views
+# and signed off whole.
+SIGNOFF_TOP_OUT ?= build/signoff/top-full
+
+.PHONY: signoff-top
+signoff-top:
+	@test -f $(VIEWS_DIR)/mrl_slice.gds || { echo "signoff-top: no routed slice views in $(VIEWS_DIR), run views-slice first"; exit 1; }
+	rm -rf $(foreach folder,results logs reports objects,$(TOP_WORK)/$(folder)/asap7/mrl_top/$(TOP_VARIANT))
+	$(MAKE) --no-print-directory TOP_SLICE=$(VIEWS_DIR) synth-top
+	$(MAKE) --no-print-directory TOP_SLICE=$(VIEWS_DIR) finish-top
+	signoff run signoff/mrl_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_TOP_OUT)
 
 .PHONY: report-top
 report-top:
@@ -92,7 +119,7 @@ test-check-floorplan-top:
 # LAYOUT PICTURE
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(SLICE_ABSTRACT)/mrl_slice.lef
+	$(TOP_SLICE)/mrl_slice.lef
 TOP_IMAGE_STAGE ?= 3_place
 TOP_IMAGE ?= $(CURDIR)/runs/img/mrl_top_place.png
 
