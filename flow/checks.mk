@@ -97,10 +97,21 @@ scan-shift-top:
 	timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/scan_shift.py --level top --netlist $(FLAT_TOP_NETLIST) --netlist $(FLAT_SLICE_NETLIST) \
 		--work $(CHECKS_WORK)/scan/top --pending $(PENDING_LIST)
 
+# FINAL FLOORPLANS
+# Slice utilization and aspect ratio, and the top's channels and pin sides, on
+# the finished databases.
+.PHONY: floorplan-final-slice floorplan-final-top
+floorplan-final-slice:
+	$(MAKE) --no-print-directory CHECK_STAGE=6_final check-floorplan-slice
+
+floorplan-final-top:
+	$(MAKE) --no-print-directory TOP_CHECK_STAGE=6_final check-floorplan-top
+
 # OWN CHECKS
 .PHONY: own-checks test-own-checks
 own-checks:
-	status=0; for check in fourstate fourstate-netlist slvt-share flat-timing flat-clock scan-shift-slice scan-shift-top; do \
+	status=0; for check in fourstate fourstate-netlist slvt-share flat-timing flat-clock scan-shift-slice scan-shift-top \
+		floorplan-final-slice floorplan-final-top; do \
 		$(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Each check is shown failing on a bad input built under build/checks/cases.

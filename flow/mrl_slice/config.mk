@@ -81,6 +81,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
 # gave its clock pins 157 ps of slew at TT (run 017).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 20
+export SLICE_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # Sign-off's extraction read hold 14 ps worse than the flow's global-route
 # estimate (run 017), and the top's flat timing costs a block a few more.
 export HOLD_SLACK_MARGIN = 25

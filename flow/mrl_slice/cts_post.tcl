@@ -1,10 +1,16 @@
 # SRAM CLOCK PINS
 # Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
-# the net that feeds the nearest leaf of the ungated register tree and of the
-# same cell as that leaf's driver, so that it arrives with the registers.
-# Hung straight on a leaf, four SRAMs and their wires slowed one leaf to
-# 575 ps against 150 to 440 ps at the registers.
+# the net that feeds the nearest leaf of the ungated register tree, so that
+# it arrives with the registers. Hung straight on a leaf, four SRAMs and
+# their wires slowed one leaf to 575 ps against 150 to 440 ps at the
+# registers. A BUFx8 like the leaves' took 90 ps to drive the SRAM's 25 fF
+# pin (run 018), so the SRAM's buffer is SLICE_SRAM_CLOCK_BUFFER; a BUFx12f
+# brought the SRAMs' mean arrival at SS from 395 to 390 ps, against 358 ps
+# at the registers.
 set block [ord::get_db_block]
+if {![info exists ::env(SLICE_SRAM_CLOCK_BUFFER)]} { error "cts_post: SLICE_SRAM_CLOCK_BUFFER is not set" }
+set sram_master [[ord::get_db] findMaster $::env(SLICE_SRAM_CLOCK_BUFFER)]
+if {$sram_master eq "NULL"} { error "cts_post: no cell $::env(SLICE_SRAM_CLOCK_BUFFER)" }
 
 proc leaf_nets {block} {
     set root [[$block findBTerm clk] getNet]
@@ -61,7 +67,8 @@ foreach inst [$block getInsts] {
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq {} || $distance < [lindex $best 2]} { set best [list $parent $master $distance] }
     }
-    lassign $best parent master
+    lassign $best parent
+    set master $sram_master
     set index [$inst getId]
     set clock_net [odb::dbNet_create $block "sram_clk_$index"]
     $clock_net setSigType CLOCK
