@@ -315,7 +315,9 @@ read_sdc $::env(MRL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design_helper
-repair_timing_helper
+# Hold repair may add buffers up to half the cell count; at the default of
+# 20% it stops the flow (RSZ-0060) where the slice needed more (run 018).
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 global_connect
