@@ -88,12 +88,14 @@ set_output_delay {*}$core_outside -min 0 [get_ports req_ready]
 set_output_delay {*}$core_outside -max 500 $result_outputs
 set_output_delay {*}$core_outside -min 0 $result_outputs
 
-# The scan ports take the request's share of the period in both modes.
+# The scan ports take the request's share of the period in both modes, and
+# count from the same reference as the request ports: the registers' mean
+# clock arrival in func, as in the slice, and the clock pin in shift.
 set core_scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core_pin -max $core_scan_budget $core_scan_inputs
-set_input_delay {*}$core_pin -min 0 $core_scan_inputs
-set_output_delay {*}$core_pin -max $core_scan_budget $core_scan_outputs
-set_output_delay {*}$core_pin -min 0 $core_scan_outputs
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # REGISTER CLOCK PORTS
 set_input_delay {*}$register_outside -max 1800 $register_inputs
@@ -102,10 +104,10 @@ set_output_delay {*}$register_outside -max 1800 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
 set register_scan_budget [expr {0.4 * $register_period}]
-set_input_delay {*}$register_pin -max $register_scan_budget [get_ports {scan_in[8]}]
-set_input_delay {*}$register_pin -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$register_pin -max $register_scan_budget [get_ports {scan_out[8]}]
-set_output_delay {*}$register_pin -min 0 [get_ports {scan_out[8]}]
+set_input_delay {*}$register_outside -max $register_scan_budget [get_ports {scan_in[8]}]
+set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$register_outside -max $register_scan_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[8]}]
 
 # RESETS AND TEST CONTROLS
 set_input_delay {*}$core_pin -max 400 [get_ports {scan_en test_mode rst_n}]

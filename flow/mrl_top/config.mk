@@ -99,7 +99,7 @@ export MRL_SDC = $(SDC_FILE)
 export TOP_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_CHAIN_BUFFER = BUFx2_ASAP7_75t_R
 export TOP_CHAIN_START = 8
-export TOP_TREE_STEP = 80
+export TOP_TREE_STEP = 150
 export TOP_BALANCE_CORNER = WC
 # The slice's own flat timing reads hold a few ps worse than its view.
 export HOLD_SLACK_MARGIN = 15

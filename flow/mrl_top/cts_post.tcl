@@ -2,16 +2,17 @@
 # clk enters at the southwest corner. A trunk of buffers runs north along the
 # west strip to the row channel and east along it to the H-tree's root at the
 # centre of the channel. The root drives two branches, one to each half of
-# the array; each branch drives two column buffers, and each column buffer
-# the clock pins of the two slices that face each other across the channel.
-# The tree builder has already built the tree of the top's own registers and
-# clock gates from the clk port (cts_pre.tcl took the slices off clk); that
-# tree is moved onto a tap of the H-tree's root, behind a chain of delay
-# buffers whose length brings the top's registers to the mean arrival of the
-# slices' own registers (the slice's pin arrival plus its insertion delay).
+# the array; each branch drives two column nodes, and each column buffer the
+# clock pins of the two slices that face each other across the channel.
+# The tree builder has already built a tree for the top's west registers and
+# one for its east registers, each below a root buffer of cts_pre.tcl. Each
+# root is fed from the H-tree's outer column node on its side, the node that
+# also feeds that column's buffer, behind a chain of delay buffers whose
+# length brings the side's registers to the mean arrival of the slices' own
+# registers (the slice pins' arrival plus the slice's insertion delay).
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are global.
-global channel_y port_x port_y root_x register_root_x register_root_y root_net register_net chain_master slice_pins slice_insertion corner step tree_master tree_nets register_roots
+global channel_y port_x port_y root_x chain_master slice_pins slice_insertion corner step tree_master tree_nets side_root side_feed side_feed_x side_feed_y side_registers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::mrl_dbu [$block getDbUnitsPerMicron]
@@ -89,6 +90,41 @@ proc mrl_clock_net {name} {
     return $net
 }
 
+# SIDE TREES
+# The tree builder's own levels between the port and the two side roots
+# (buffers, and delay buffers for its balance) are removed; the side roots
+# are fed from the H-tree instead.
+set side_root [dict create]
+foreach side {west east} {
+    set inst [$block findInst clk_${side}_root]
+    if {$inst eq "NULL"} { error "cts_post: no clk_${side}_root from cts_pre.tcl" }
+    dict set side_root $side $inst
+}
+set upper {}
+set pending [list $port_net]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[lsearch -exact [dict values $side_root] $inst] >= 0} { $iterm disconnect; continue }
+        set master_name [[$inst getMaster] getName]
+        if {![string match BUF* $master_name]} { error "cts_post: [$inst getName] ($master_name) between the clk port and the side roots" }
+        lappend upper $inst
+        lappend pending [[$inst findITerm Y] getNet]
+    }
+}
+foreach inst $upper {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+}
+foreach side {west east} {
+    if {[[[dict get $side_root $side] findITerm A] getNet] ne "NULL"} { error "cts_post: clk_${side}_root still driven" }
+}
+utl::info FLW 965 "cts_post: [llength $upper] buffers of the tree builder removed between the clk port and the side roots"
+
 # A point at a given distance along the path north from the port to the
 # channel and then east along it.
 proc mrl_trunk_point {distance} {
@@ -98,48 +134,6 @@ proc mrl_trunk_point {distance} {
     }
     return [list [expr {$::port_x + ($::root_x >= $::port_x ? 1 : -1) * ($distance - $rise)}] $::channel_y]
 }
-
-# REGISTER TREE
-# The tree builder's root buffer stands near the middle of the registers'
-# spread, and the clock-net repair strung wire buffers from the port to it.
-# Those are removed; the root's net is kept for the tap.
-set register_root_net $port_net
-set wire_buffers {}
-while 1 {
-    set loads {}
-    foreach iterm [$register_root_net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] != 1} break
-    set inst [[lindex $loads 0] getInst]
-    if {![regexp {^wire[0-9]+$} [$inst getName]]} break
-    lappend wire_buffers $inst
-    set register_root_net [[$inst findITerm Y] getNet]
-}
-set register_roots {}
-foreach iterm [$register_root_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend register_roots $iterm }
-}
-if {[llength $register_roots] == 0} { error "cts_post: the clk port drives no register tree" }
-set root_sum_x 0
-set root_sum_y 0
-foreach iterm $register_roots {
-    lassign [$iterm getAvgXY] found x y
-    incr root_sum_x $x
-    incr root_sum_y $y
-    $iterm disconnect
-}
-foreach inst $wire_buffers {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL" && $net ne $register_root_net} { odb::dbNet_destroy $net }
-}
-if {$register_root_net ne $port_net} { odb::dbNet_destroy $register_root_net }
-foreach iterm [$port_net getITerms] { $iterm disconnect }
-set register_root_x [expr {round($root_sum_x / double([llength $register_roots]))}]
-set register_root_y [expr {round($root_sum_y / double([llength $register_roots]))}]
-utl::info FLW 965 [format "cts_post: %d wire buffers removed ahead of the register tree's %d root loads at (%.1f, %.1f)" \
-    [llength $wire_buffers] [llength $register_roots] [mrl_um $register_root_x] [mrl_um $register_root_y]]
 
 # TRUNK
 set step [mrl_dbu $::env(TOP_TREE_STEP)]
@@ -180,6 +174,7 @@ set root [mrl_buffer clk_htree_root $tree_master $root_x $channel_y]
 set root_net [mrl_clock_net clk_htree_0]
 [$root findITerm Y] connect $root_net
 lappend tree_nets $root_net
+set column_feed [dict create]
 foreach side {0 1} {
     set x [lindex $branch_x $side]
     set run_net [mrl_run $root_net clk_htree_1_$side $root_x $x]
@@ -191,6 +186,7 @@ foreach side {0 1} {
     foreach column [lrange $column_x [expr {2 * $side}] [expr {2 * $side + 1}]] {
         set index [lsearch -exact $column_x $column]
         set run_net [mrl_run $branch_net clk_htree_2_$index $x $column]
+        dict set column_feed $index $run_net
         set leaf [mrl_buffer clk_htree_column_$index $tree_master $column $channel_y]
         [$leaf findITerm A] connect $run_net
         set leaf_net [mrl_clock_net clk_htree_2_$index]
@@ -200,47 +196,73 @@ foreach side {0 1} {
     }
 }
 
-# DELAY CHAIN
-# From the root's output to the registers' tree, placed evenly along the
-# channel and then north or south to the tree's first buffer.
-set register_net [mrl_clock_net clk_registers]
-
-proc mrl_chain_point {fraction} {
-    set run [expr {abs($::register_root_x - $::root_x)}]
-    set rise [expr {abs($::register_root_y - $::channel_y)}]
-    set distance [expr {$fraction * ($run + $rise)}]
-    if {$distance <= $run} {
-        return [list [expr {$::root_x + ($::register_root_x >= $::root_x ? 1 : -1) * $distance}] $::channel_y]
+# DELAY CHAINS
+# Each side's root is fed from the node of the trunk or the H-tree nearest
+# to it: the trunk's output in the west strip for the west registers, and
+# the node that feeds column 3's buffer for the east. Fed from column 0's
+# node instead, the west registers came 87 ps after the slices' with no
+# delay buffer at all. A chain of delay buffers runs from the node along the
+# channel and then north or south to the root.
+set candidates {}
+for {set index 0} {$index < $trunk_count} {incr index} {
+    set buffer [$block findInst clk_trunk_buffer_$index]
+    lassign [$buffer getLocation] x y
+    lappend candidates [list [[$buffer findITerm Y] getNet] $x $y]
+}
+foreach index {0 3} {
+    lappend candidates [list [dict get $column_feed $index] [lindex $column_x $index] $channel_y]
+}
+set side_feed [dict create]
+set side_feed_x [dict create]
+set side_feed_y [dict create]
+foreach side {west east} {
+    lassign [[dict get $side_root $side] getLocation] target_x target_y
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate net x y
+        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+        if {$best eq {} || $distance < [lindex $best 3]} { set best [list $net $x $y $distance] }
     }
-    return [list $::register_root_x [expr {$::channel_y + ($::register_root_y >= $::channel_y ? 1 : -1) * ($distance - $run)}]]
+    lassign $best net x y distance
+    dict set side_feed $side $net
+    dict set side_feed_x $side $x
+    dict set side_feed_y $side $y
+    utl::info FLW 967 [format "cts_post: %s registers fed from %s at (%.1f, %.1f), %.1f um from their root" \
+        $side [$net getName] [mrl_um $x] [mrl_um $y] [mrl_um $distance]]
 }
 
-proc mrl_build_chain {count} {
+proc mrl_chain_point {side fraction} {
+    lassign [[dict get $::side_root $side] getLocation] target_x target_y
+    set start_x [dict get $::side_feed_x $side]
+    set start_y [dict get $::side_feed_y $side]
+    set run [expr {abs($target_x - $start_x)}]
+    set rise [expr {abs($target_y - $start_y)}]
+    set distance [expr {$fraction * ($run + $rise)}]
+    if {$distance <= $run} {
+        return [list [expr {$start_x + ($target_x >= $start_x ? 1 : -1) * $distance}] $start_y]
+    }
+    return [list $target_x [expr {$start_y + ($target_y >= $start_y ? 1 : -1) * ($distance - $run)}]]
+}
+
+proc mrl_build_chain {side count} {
     set block [ord::get_db_block]
-    foreach iterm $::register_roots { $iterm disconnect }
+    set root_pin [[dict get $::side_root $side] findITerm A]
+    $root_pin disconnect
     foreach inst [$block getInsts] {
-        if {[string match clk_chain_buffer_* [$inst getName]]} { odb::dbInst_destroy $inst }
+        if {[string match clk_chain_${side}_buffer_* [$inst getName]]} { odb::dbInst_destroy $inst }
     }
     foreach net [$block getNets] {
-        if {[string match clk_chain_* [$net getName]]} { odb::dbNet_destroy $net }
+        if {[string match clk_chain_${side}_* [$net getName]]} { odb::dbNet_destroy $net }
     }
-    if {$count == 0} {
-        foreach iterm $::register_roots { $iterm connect $::root_net }
-        return
-    }
-    set driver_net $::root_net
+    set driver_net [dict get $::side_feed $side]
     for {set index 0} {$index < $count} {incr index} {
-        lassign [mrl_chain_point [expr {($index + 0.5) / $count}]] x y
-        set buffer [mrl_buffer clk_chain_buffer_$index $::chain_master $x $y]
+        lassign [mrl_chain_point $side [expr {($index + 0.5) / $count}]] x y
+        set buffer [mrl_buffer clk_chain_${side}_buffer_$index $::chain_master $x $y]
         [$buffer findITerm A] connect $driver_net
-        if {$index == $count - 1} {
-            set driver_net $::register_net
-        } else {
-            set driver_net [mrl_clock_net clk_chain_$index]
-        }
+        set driver_net [mrl_clock_net clk_chain_${side}_$index]
         [$buffer findITerm Y] connect $driver_net
     }
-    foreach iterm $::register_roots { $iterm connect $::register_net }
+    $root_pin connect $driver_net
 }
 
 # BALANCE
@@ -254,8 +276,34 @@ proc mrl_pin_arrival {name} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} { error "cts_post: no pin $name" }
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $found clk $::corner]} { error "cts_post: no clk arrival at $name at $::corner: $found" }
+    if {![dict exists $found clk $::corner]} { error "cts_post: no clk arrival at $name at $::corner" }
     return [sta::time_sta_ui [dict get $found clk $::corner]]
+}
+
+# The side of each of the top's register clock pins, by the root above it.
+proc mrl_register_sides {} {
+    set sides [dict create]
+    set pending [list [list west [[[dict get $::side_root west] findITerm Y] getNet]] [list east [[[dict get $::side_root east] findITerm Y] getNet]]]
+    while {[llength $pending] > 0} {
+        lassign [lindex $pending 0] side net
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output {}
+            if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
+                }
+            }
+            if {$output ne {}} {
+                lappend pending [list $side $output]
+            } else {
+                dict set sides "[$inst getName]/[[$iterm getMTerm] getName]" $side
+            }
+        }
+    }
+    return $sides
 }
 
 proc mrl_measure {} {
@@ -269,34 +317,58 @@ proc mrl_measure {} {
         set sum [expr {$sum + $arrival}]
         lappend pins $arrival
     }
-    set slice_mean [expr {$sum / [llength $pins] + $::slice_insertion}]
-    set register_mean [mean_clock_arrival clk $::corner]
-    return [list $slice_mean $register_mean [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+    set result [dict create slice [expr {$sum / [llength $pins] + $::slice_insertion}] \
+        pin_min [tcl::mathfunc::min {*}$pins] pin_max [tcl::mathfunc::max {*}$pins]]
+    set sums [dict create west 0.0 east 0.0]
+    set counts [dict create west 0 east 0]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        if {$clock ne "clk"} continue
+        dict for {pin corners} $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} { error "cts_post: no database pin for [sta::get_full_name $pin]" }
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {![dict exists $::side_registers $name]} { error "cts_post: register clock pin $name is under neither side root" }
+            set side [dict get $::side_registers $name]
+            dict set sums $side [expr {[dict get $sums $side] + [sta::time_sta_ui [dict get $corners $::corner]]}]
+            dict incr counts $side
+        }
+    }
+    foreach side {west east} {
+        if {[dict get $counts $side] == 0} { error "cts_post: no $side register arrival" }
+        dict set result $side [expr {[dict get $sums $side] / [dict get $counts $side]}]
+    }
+    return $result
 }
 
-set chain_count $::env(TOP_CHAIN_START)
-set per_buffer {}
-for {set round 0} {$round < 6} {incr round} {
-    mrl_build_chain $chain_count
-    lassign [mrl_measure] slice_mean register_mean pin_min pin_max
-    set gap [expr {$slice_mean - $register_mean}]
-    utl::info FLW 962 [format "cts_post: %d delay buffers, slice registers %.1f ps, top registers %.1f ps, gap %.1f ps, slice pins %.1f to %.1f ps at %s" \
-        $chain_count $slice_mean $register_mean $gap $pin_min $pin_max $corner]
-    if {$chain_count > 0} {
-        set chain_in [mrl_pin_arrival clk_chain_buffer_0/A]
-        set chain_out [mrl_pin_arrival clk_chain_buffer_[expr {$chain_count - 1}]/Y]
-        set per_buffer [expr {($chain_out - $chain_in) / $chain_count}]
+set side_registers [mrl_register_sides]
+set chain [dict create west $::env(TOP_CHAIN_START) east $::env(TOP_CHAIN_START)]
+set settled 0
+for {set round 0} {$round < 8 && !$settled} {incr round} {
+    foreach side {west east} { mrl_build_chain $side [dict get $chain $side] }
+    set measured [mrl_measure]
+    set settled 1
+    foreach side {west east} {
+        set count [dict get $chain $side]
+        set gap [expr {[dict get $measured slice] - [dict get $measured $side]}]
+        utl::info FLW 962 [format "cts_post: %s, %d delay buffers, slice registers %.1f ps, %s registers %.1f ps, gap %.1f ps, slice pins %.1f to %.1f ps at %s" \
+            $side $count [dict get $measured slice] $side [dict get $measured $side] $gap [dict get $measured pin_min] [dict get $measured pin_max] $corner]
+        set per_buffer 25.0
+        if {$count > 0} {
+            set chain_in [mrl_pin_arrival clk_chain_${side}_buffer_0/A]
+            set chain_out [mrl_pin_arrival clk_chain_${side}_buffer_[expr {$count - 1}]/Y]
+            set per_buffer [expr {max(5.0, ($chain_out - $chain_in) / $count)}]
+        }
+        set next [expr {max(0, $count + round($gap / $per_buffer))}]
+        if {$next == 0 && $gap < 0} {
+            utl::warn FLW 963 "cts_post: the top's $side registers arrive after the slices' with no delay buffer"
+        }
+        if {$next != $count} {
+            set settled 0
+            dict set chain $side $next
+        }
     }
-    if {$per_buffer eq {}} { error "cts_post: TOP_CHAIN_START must be at least 1 to measure the chain" }
-    set next [expr {max(0, $chain_count + round($gap / $per_buffer))}]
-    if {$next == $chain_count} break
-    if {$next == 0 && $gap < 0} {
-        utl::warn FLW 963 "cts_post: the top's registers arrive after the slices' with no delay buffer"
-    }
-    set chain_count $next
 }
-if {$next != $chain_count} { error "cts_post: the delay chain did not settle ($chain_count, then $next)" }
-set ::mrl_balance [list $chain_count $slice_mean $register_mean $gap]
+if {!$settled} { error "cts_post: the delay chains did not settle ([dict get $chain west] and [dict get $chain east] buffers)" }
 
 # WIDE RULE
 # The trunk and the H-tree take double width and double spacing on M6 and M7.
@@ -321,9 +393,10 @@ repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 global_connect
-lassign [mrl_measure] slice_mean register_mean pin_min pin_max
-utl::info FLW 964 [format "cts_post: after repair, slice registers %.1f ps, top registers %.1f ps, slice pins %.1f to %.1f ps at %s, %d delay buffers" \
-    $slice_mean $register_mean $pin_min $pin_max $corner [lindex $::mrl_balance 0]]
+set measured [mrl_measure]
+utl::info FLW 964 [format "cts_post: after repair at %s, slice registers %.1f ps, west registers %.1f ps, east registers %.1f ps, slice pins %.1f to %.1f ps; %d and %d delay buffers" \
+    $corner [dict get $measured slice] [dict get $measured west] [dict get $measured east] [dict get $measured pin_min] [dict get $measured pin_max] \
+    [dict get $chain west] [dict get $chain east]]
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -1,19 +1,64 @@
 # SLICE CLOCK PINS
 # The slices are clocked by the top's own H-tree (cts_post.tcl), so their
 # clock pins are taken off clk here, and the tree builder sees only the top's
-# registers and clock gates. Their tree is joined to the H-tree afterwards.
+# registers and clock gates.
 set block [ord::get_db_block]
+set clk_net [$block findNet clk]
+if {$clk_net eq "NULL"} { error "cts_pre: no clk net" }
 set taken 0
+set pin_x {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "cts_pre: [$inst getName] has no connected clk pin" }
     if {[[$pin getNet] getName] ne "clk"} { error "cts_pre: [$inst getName]/clk is on [[$pin getNet] getName], not clk" }
+    lassign [$pin getAvgXY] found x y
+    lappend pin_x $x
     $pin disconnect
     incr taken
 }
 if {$taken != 8} { error "cts_pre: $taken slice clock pins taken off clk, expected 8" }
 utl::info FLW 960 "cts_pre: $taken slice clock pins taken off clk for the H-tree"
+
+# REGISTER GROUPS
+# The top's registers lie in the west strip, with the dispatch unit, the
+# register port and the delay line, and in the east strip with the merge.
+# One tree across the die took about 400 ps from its root, so each side gets
+# a tree of its own: its root buffer is placed at the middle of its sinks and
+# later fed from the H-tree's nearest column node (cts_post.tcl).
+set middle [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+set sides [dict create west {} east {}]
+foreach iterm [$clk_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sides [expr {$x < $middle ? "west" : "east"}] $iterm
+}
+set master [[ord::get_db] findMaster $::env(TOP_TREE_BUFFER)]
+if {$master eq "NULL"} { error "cts_pre: no cell $::env(TOP_TREE_BUFFER)" }
+foreach side {west east} {
+    set loads [dict get $sides $side]
+    if {[llength $loads] == 0} { error "cts_pre: no $side registers on clk" }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {round($sum_x / double([llength $loads]))}]
+    set y [expr {round($sum_y / double([llength $loads]))}]
+    set buffer [odb::dbInst_create $block $master clk_${side}_root]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_$side]
+    $net setSigType CLOCK
+    foreach iterm $loads { $iterm disconnect; $iterm connect $net }
+    [$buffer findITerm A] connect $clk_net
+    [$buffer findITerm Y] connect $net
+    utl::info FLW 966 [format "cts_pre: %d %s clock sinks on clk_%s, root buffer at (%.1f, %.1f)" \
+        [llength $loads] $side $side [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+detailed_placement
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um; the upper levels of the
