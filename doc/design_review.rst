@@ -1,11 +1,10 @@
 Cashel-MRL design review
 ========================
 
-The plan was reviewed before design work by engineers who had no part in it,
-working from the requirements and the plan alone. Each finding below is a
-failing case that they could show. A second reading of the plan added the two
-cases at the end. The last column names the test or run that covers each
-finding and says whether it has run.
+These are the findings of the plan's design review, each a failing case
+that the plan allowed, and the two cases of its second reading at the end.
+The last column names the test or run that covers each finding and says
+whether it has run.
 
 Findings
 --------

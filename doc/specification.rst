@@ -58,6 +58,31 @@ No accepted size reaches that, so the largest comes nearest. At R = 512 the
 design holds 4,096 rules in 176 SRAMs, 22 a slice. Clock tree, scan and hold
 buffers at the SRAM inputs add to these counts after placement.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``b46ceb4``: nothing under ``rtl/`` has changed
+since, and the first full pass to GDS at both levels (runs 018 to 020) asked
+for no RTL change. From here an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit. The frozen slice at
+R = 512 (run 018, SS libraries):
+
+==========================================  ==============================
+item                                        figure
+==========================================  ==============================
+synthesized cells                           7,821: 7,753 standard cells,
+                                            46 clock gates, 22 SRAMs
+placed standard-cell area, taps included    1,561.7 um2
+SRAM area                                   16,613 um2
+core for 52% utilization                    19,616 um2, 140.1 um square
+die for 52% (1.08 um margin)                142.2 x 142.2 um, 20,226 um2
+die as built                                164.16 x 151.47 um, 24,865 um2
+==========================================  ==============================
+
+The outline for 52% is narrower than the eight SRAM columns and their pin
+channels (152 um), so the die as built is bound by the macros (see the
+floorplan below).
+
 Rules and the lookup
 --------------------
 
@@ -598,24 +623,34 @@ tree at matched wire length.
 
 As built (``flow/mrl_top/cts_pre.tcl`` and ``cts_post.tcl``):
 
-* The trunk is a run of LVT BUFx12f buffers at most 80 um apart, north along
-  the west strip from the pin to the row channel and east along the channel
-  to the root at the midpoint of the four column pins.
+* The trunk is a run of LVT BUFx12f buffers at most 150 um apart, north
+  along the west strip from the pin to the row channel and east along the
+  channel to the root at the midpoint of the four column pins.
 * The root drives two branch buffers, one at the middle of each half of the
   array, and each branch drives two column buffers, one under each column's
   pair of slice clock pins. Every edge is a straight run along the channel
-  with repeaters at most 80 um apart, so that all eight slice pins see the
+  with repeaters at most 150 um apart, so that all eight slice pins see the
   same stages and the same wire.
 * The trunk and H-tree nets take a double-width, double-spacing rule on M6
   and M7 (0.064 um wide, 0.072 um apart), and every clock net above the
   leaves is routed on M6 and M7.
-* The top's own registers and clock gates get a tree from the tree builder,
-  built with the slices taken off ``clk``. Its root is moved onto the
-  H-tree's root behind a chain of delay buffers, laid along the channel to
-  the register tree's first buffer. The chain's length is set at SS so that
-  the top's registers arrive at the mean arrival of the slices' own registers
-  (slice pin arrival plus the slice's mean insertion delay from its views).
+* The top's own registers and clock gates are split by side: those west of
+  the array's middle (the west strip and the west half of the row channel)
+  and those east of it. Each side gets a tree from the tree builder below a
+  root buffer at the middle of its sinks, built with the slices taken off
+  ``clk``. One tree across the whole die took about 400 ps from its root.
+* Each side's root is fed from the node of the trunk or the H-tree nearest
+  to it, behind a chain of delay buffers: the west root from the trunk in
+  the west strip, the east root from the node that feeds column 3's buffer.
+  The chains' lengths are set at SS so that each side's registers arrive at
+  the mean arrival of the slices' own registers, which is the slice pins'
+  arrival plus the slice's mean insertion delay from its views.
 * ``reg_clk`` has a tree of its own from the tree builder.
+
+The west registers are therefore not tapped at a wire length matched to the
+slice pins, as the plan has it: fed from column 0's node, the H-tree's
+nearest node to the west strip, they arrived 87 ps after the slices' with no
+delay buffer at all (run 019).
 
 ==================================  =========
 budget at SS                        ps

@@ -27,4 +27,6 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 015  015_clock_tree.rst          8b8c1ea      clock tree      +3.2      0         +9.6       not run   not run  not read
 016  016_first_route.rst         8b8c1ea      detailed route  +1.7      0         +10.0      0         4        1,757
 017  017_slice_signoff.rst       8b8c1ea      sign-off        +20.1     0         -4.6       0         0        1,770
+018  018_slice_signoff.rst       b8836d5      sign-off        +15.3     0         +11.8      0         0        1,923
+019  019_top_clock_tree.rst      28de54f      global route    +14.1     0         +15.0      0         not run  n/a
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
