@@ -128,3 +128,9 @@ image-top:
 	$(TOP_ORFS) $(TOP_IMAGE_STAGE).odb.def
 	klayout -zz -r $(CURDIR)/flow/mrl_top/layout_image.py -rd design=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb.def \
 		-rd lefs="$(TOP_LEFS)" -rd out=$(TOP_IMAGE)
+
+TOP_ROUTE_IMAGE ?= $(CURDIR)/runs/img/mrl_top_route.png
+
+.PHONY: image-route-top
+image-route-top:
+	klayout -zz -r $(CURDIR)/flow/scripts/route_image.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd out=$(TOP_ROUTE_IMAGE)
