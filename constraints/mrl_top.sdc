@@ -2,9 +2,9 @@
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 if {[info exists ::MODE]} { set mode $::MODE }
-if {$mode ni {func shift}} { error "mrl_top.sdc: unknown mode '$mode'" }
+if {$mode ni {func shift flow}} { error "mrl_top.sdc: unknown mode '$mode'" }
 
-if {$mode eq "func"} {
+if {$mode in {func flow}} {
     set core_period 1000
     set register_period 4000
     set core_setup_uncertainty 30
@@ -39,12 +39,16 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional operation: reset synchronizers in use, clock gates follow their enables.
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "shift"} {
     # Shift: every scan flop takes its scan input.
     set_case_analysis 1 [get_ports scan_en]
     # Shift: reset synchronizers bypassed and every clock gate held open.
     set_case_analysis 1 [get_ports test_mode]
 }
+# In the flow's own mode both test controls are left free, so that repair
+# times the scan paths and buffers the enables' nets like any other. Held
+# at 0 there, scan_en reached 1,348 scan enables through one input buffer
+# (15.8 ns of slew, run 020).
 
 # PORT GROUPS
 set request_inputs [get_ports {req_valid req_src* req_grp* req_iif* req_tag*}]
@@ -72,7 +76,7 @@ set_load 4 [get_ports scan_out*]
 source /opt/signoff/sdc.tcl
 set core_pin [list -clock clk]
 set register_pin [list -clock reg_clk]
-if {$mode eq "func"} {
+if {$mode in {func flow}} {
     set core_outside [at_mean_arrival clk]
     set register_outside [at_mean_arrival reg_clk]
 } else {
@@ -110,23 +114,34 @@ set_output_delay {*}$register_outside -max $register_scan_budget [get_ports {sca
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[8]}]
 
 # RESETS AND TEST CONTROLS
-set_input_delay {*}$core_pin -max 400 [get_ports {scan_en test_mode rst_n}]
-set_input_delay {*}$core_pin -min 0 [get_ports {scan_en test_mode rst_n}]
+# Sign-off's modes hold scan_en and test_mode, and they count from the clock
+# pin. The flow's own mode times them like the request, from the registers'
+# mean arrival, so that repair buffers their nets without hold buffers for
+# an early arrival at the pin.
+if {$mode eq "flow"} {
+    set test_reference $core_outside
+} else {
+    set test_reference $core_pin
+}
+set_input_delay {*}$test_reference -max 400 [get_ports {scan_en test_mode}]
+set_input_delay {*}$test_reference -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_pin -max 400 [get_ports rst_n]
+set_input_delay {*}$core_pin -min 0 [get_ports rst_n]
 set_input_delay {*}$register_pin -max 1800 [get_ports reg_rst_n]
 set_input_delay {*}$register_pin -min 0 [get_ports reg_rst_n]
-if {$mode eq "func"} {
-    # rst_n is asynchronous. It clears the core's reset synchronizer at once
-    # and reaches req_ready through it, and its release is retimed by the
-    # synchronizer, so its paths are bounded by one core period instead of
-    # the clock's setup and hold relation.
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
-    # No hold relation holds for an asynchronous input: see the bound above.
-    set_false_path -hold -from [get_ports rst_n]
-    # reg_rst_n does the same in the register port: one reg_clk period.
-    set_max_delay -ignore_clock_latency $register_period -from [get_ports reg_rst_n]
-    # No hold relation holds for an asynchronous input: see the bound above.
-    set_false_path -hold -from [get_ports reg_rst_n]
-}
+# rst_n is asynchronous in every mode. It clears the core's reset
+# synchronizer at once and reaches req_ready through it, and its release is
+# retimed by the synchronizer, so its paths are bounded by one core period
+# instead of the clock's setup and hold relation. In shift the synchronizer
+# is bypassed but still clocked, and its first stage missed hold by 617 ps
+# against the clock pin (run 020).
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+# No hold relation holds for an asynchronous input: see the bound above.
+set_false_path -hold -from [get_ports rst_n]
+# reg_rst_n does the same in the register port: one reg_clk period.
+set_max_delay -ignore_clock_latency $register_period -from [get_ports reg_rst_n]
+# No hold relation holds for an asynchronous input: see the bound above.
+set_false_path -hold -from [get_ports reg_rst_n]
 
 # CLOCK CROSSINGS
 # The held command crosses from reg_clk into clk under the synchronized

@@ -15,6 +15,10 @@ SLICE_ONLY_UNITS = mrl_slice mrl_trie% mrl_gate mrl_vector mrl_find_first mrl_re
 export VERILOG_FILES = $(filter-out $(foreach unit,$(SLICE_ONLY_UNITS),$(MRL_ROOT)/rtl/$(unit).sv),$(sort $(wildcard $(MRL_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(MRL_ROOT)/constraints/mrl_top.sdc
+# The flow's constraints leave scan_en and test_mode free, so that repair
+# buffers both nets and times the scan paths beside the functional ones.
+# Sign-off holds them in each of its modes.
+export MODE ?= flow
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 # The kit's adder map makes the 48-bit counter increment a half-adder ripple
 # that misses the period; ABC maps the adds for speed instead.
@@ -101,8 +105,9 @@ export TOP_CHAIN_BUFFER = BUFx2_ASAP7_75t_R
 export TOP_CHAIN_START = 8
 export TOP_TREE_STEP = 150
 export TOP_BALANCE_CORNER = WC
-# The slice's own flat timing reads hold a few ps worse than its view.
-export HOLD_SLACK_MARGIN = 15
+# Sign-off's extraction read one scan path 2.4 ps short of hold at FF after
+# repair with a 15 ps margin (run 020).
+export HOLD_SLACK_MARGIN = 20
 # Non-leaf clock nets (trunk, H-tree, the register tree's upper levels)
 # route on M6 and M7.
 export MIN_CLK_ROUTING_LAYER = M6

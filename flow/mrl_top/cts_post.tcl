@@ -162,7 +162,8 @@ proc mrl_run {net name x0 x1} {
         set x [expr {$x0 + ($x1 - $x0) * double($index) / ($count + 1)}]
         set buffer [mrl_buffer ${name}_repeater_$index $::tree_master $x $::channel_y]
         [$buffer findITerm A] connect $net
-        set net [mrl_clock_net ${name}_repeater_$index]
+        # A net may not share its name with a cell in the netlist.
+        set net [mrl_clock_net ${name}_repeater_net_$index]
         [$buffer findITerm Y] connect $net
         lappend ::tree_nets $net
     }
