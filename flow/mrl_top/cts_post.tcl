@@ -12,7 +12,7 @@
 # registers (the slice pins' arrival plus the slice's insertion delay).
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are global.
-global channel_y port_x port_y root_x chain_master slice_pins slice_insertion corner step tree_master tree_nets side_root side_feed side_feed_x side_feed_y side_registers
+global channel_y port_x port_y root_x chain_master slice_pins slice_insertion corner step tree_master tree_nets side_root side_feed side_feed_x side_feed_y side_registers port_registers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::mrl_dbu [$block getDbUnitsPerMicron]
@@ -307,6 +307,34 @@ proc mrl_register_sides {} {
     return $sides
 }
 
+# The registers on the core clock's port paths (request, result and scan
+# ports), which sign-off holds within 50 ps of their mean arrival. Each side
+# is balanced on these where it has any: balanced on all its registers, the
+# east side's result registers behind the merge's clock gate came 79 ps
+# before the mean of the port registers (run 020).
+proc mrl_port_registers {} {
+    set skip {clk reg_clk rst_n reg_rst_n scan_en test_mode scan_in[8] scan_out[8]}
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $skip || [string match reg_* $name]} continue
+        lappend inputs $port
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        if {$name in $skip || [string match reg_* $name]} continue
+        lappend outputs $port
+    }
+    set names [dict create]
+    # Ports among the ends have no instance in the database and are skipped.
+    foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] [all_fanin -to $outputs -startpoints_only -flat]] {
+        if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
 proc mrl_measure {} {
     estimate_parasitics -placement
     # Arrivals are read from the timing graph, which this brings up to date.
@@ -320,8 +348,8 @@ proc mrl_measure {} {
     }
     set result [dict create slice [expr {$sum / [llength $pins] + $::slice_insertion}] \
         pin_min [tcl::mathfunc::min {*}$pins] pin_max [tcl::mathfunc::max {*}$pins]]
-    set sums [dict create west 0.0 east 0.0]
-    set counts [dict create west 0 east 0]
+    set sums [dict create west,all 0.0 east,all 0.0 west,port 0.0 east,port 0.0]
+    set counts [dict create west,all 0 east,all 0 west,port 0 east,port 0]
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         if {$clock ne "clk"} continue
         dict for {pin corners} $pins {
@@ -330,18 +358,27 @@ proc mrl_measure {} {
             set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             if {![dict exists $::side_registers $name]} { error "cts_post: register clock pin $name is under neither side root" }
             set side [dict get $::side_registers $name]
-            dict set sums $side [expr {[dict get $sums $side] + [sta::time_sta_ui [dict get $corners $::corner]]}]
-            dict incr counts $side
+            set arrival [sta::time_sta_ui [dict get $corners $::corner]]
+            set kinds [list $side,all]
+            if {[dict exists $::port_registers [[$iterm getInst] getName]]} { lappend kinds $side,port }
+            foreach kind $kinds {
+                dict set sums $kind [expr {[dict get $sums $kind] + $arrival}]
+                dict incr counts $kind
+            }
         }
     }
     foreach side {west east} {
-        if {[dict get $counts $side] == 0} { error "cts_post: no $side register arrival" }
-        dict set result $side [expr {[dict get $sums $side] / [dict get $counts $side]}]
+        set kind [expr {[dict get $counts $side,port] > 0 ? "port" : "all"}]
+        if {[dict get $counts $side,$kind] == 0} { error "cts_post: no $side register arrival" }
+        dict set result $side [expr {[dict get $sums $side,$kind] / [dict get $counts $side,$kind]}]
+        dict set result $side,kind "$kind ([dict get $counts $side,$kind])"
     }
     return $result
 }
 
 set side_registers [mrl_register_sides]
+set port_registers [mrl_port_registers]
+utl::info FLW 968 "cts_post: [dict size $port_registers] registers on the core clock's port paths"
 set chain [dict create west $::env(TOP_CHAIN_START) east $::env(TOP_CHAIN_START)]
 set settled 0
 for {set round 0} {$round < 8 && !$settled} {incr round} {
@@ -351,8 +388,8 @@ for {set round 0} {$round < 8 && !$settled} {incr round} {
     foreach side {west east} {
         set count [dict get $chain $side]
         set gap [expr {[dict get $measured slice] - [dict get $measured $side]}]
-        utl::info FLW 962 [format "cts_post: %s, %d delay buffers, slice registers %.1f ps, %s registers %.1f ps, gap %.1f ps, slice pins %.1f to %.1f ps at %s" \
-            $side $count [dict get $measured slice] $side [dict get $measured $side] $gap [dict get $measured pin_min] [dict get $measured pin_max] $corner]
+        utl::info FLW 962 [format "cts_post: %s, %d delay buffers, slice registers %.1f ps, %s registers, %s, %.1f ps, gap %.1f ps, slice pins %.1f to %.1f ps at %s" \
+            $side $count [dict get $measured slice] $side [dict get $measured $side,kind] [dict get $measured $side] $gap [dict get $measured pin_min] [dict get $measured pin_max] $corner]
         set per_buffer 25.0
         if {$count > 0} {
             set chain_in [mrl_pin_arrival clk_chain_${side}_buffer_0/A]
