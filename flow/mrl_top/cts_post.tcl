@@ -313,24 +313,35 @@ proc mrl_register_sides {} {
 # east side's result registers behind the merge's clock gate came 79 ps
 # before the mean of the port registers (run 020).
 proc mrl_port_registers {} {
+    set block [ord::get_db_block]
     set skip {clk reg_clk rst_n reg_rst_n scan_en test_mode scan_in[8] scan_out[8]}
-    set inputs {}
-    foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name in $skip || [string match reg_* $name]} continue
-        lappend inputs $port
-    }
-    set outputs {}
-    foreach port [all_outputs] {
-        set name [get_full_name $port]
-        if {$name in $skip || [string match reg_* $name]} continue
-        lappend outputs $port
-    }
     set names [dict create]
-    # Ports among the ends have no instance in the database and are skipped.
-    foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] [all_fanin -to $outputs -startpoints_only -flat]] {
-        if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
-        dict set names [$inst getName] 1
+    # Forward from each input port and backward from each output port through
+    # the cells that are not registers, at most eight levels.
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name in $skip || [string match reg_* $name] || [$bterm getNet] eq "NULL"} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set frontier [list [$bterm getNet]]
+        for {set level 0} {$level < 8 && [llength $frontier] > 0} {incr level} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]} {
+                        dict set names [$inst getName] 1
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
     }
     return $names
 }
