@@ -156,3 +156,14 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get
 # synchronizer, and busy and done enter synchronizers, so no hold relation
 # applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# TEST CONTROLS IN THE FLOW'S MODE
+if {$mode eq "flow"} {
+    # In the flow's own mode only, where scan_en and test_mode are left free
+    # so that repair buffers their nets: their paths into the register
+    # port's flops and outputs fall under the clk-to-reg_clk bound of one
+    # core period above, which the register port's 1.8 ns output budget
+    # alone exceeds (-2.2 ns at reg_ack, run 021). Both are held in every
+    # sign-off mode, where this exception does not exist.
+    set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
+}
