@@ -114,13 +114,16 @@ set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[8]}]
 # pin. The flow's own mode times them like the request, from the registers'
 # mean arrival, so that repair buffers their nets without hold buffers for
 # an early arrival at the pin.
+# They are static while the core runs, so there they arrive with the mean:
+# with the 400 ps budget, their paths into the slices' test pins missed by
+# 262 ps and repair after global route crashed on them (run 021).
 if {$mode eq "flow"} {
-    set test_reference $core_outside
+    set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 } else {
-    set test_reference $core_pin
+    set_input_delay {*}$core_pin -max 400 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_pin -min 0 [get_ports {scan_en test_mode}]
 }
-set_input_delay {*}$test_reference -max 400 [get_ports {scan_en test_mode}]
-set_input_delay {*}$test_reference -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_pin -max 400 [get_ports rst_n]
 set_input_delay {*}$core_pin -min 0 [get_ports rst_n]
 set_input_delay {*}$register_pin -max 1800 [get_ports reg_rst_n]
