@@ -108,7 +108,12 @@ Findings
      - medium
      - LVT or SLVT clock buffers on M6 and M7 under a double-width rule, and
        top registers tapped at matched wire length.
-     - the flat insertion and skew script; not yet run
+     - the top's tree as built (runs 019 to 021): LVT BUFx12f trunk and
+       H-tree; the west registers are fed from the trunk and the east from
+       the H-tree, each behind a delay chain sized at SS, so the review's
+       case of chains early at FF applies; the flat insertion and skew
+       script, run 021: 840 ps and 241 ps at SS, 551 ps and 206 ps at FF,
+       against 600 and 100; open
    * - R10
      - 384 host (S,G) rules with distinct sources need 384 level-6 words and
        384 vectors; the SRAMs give 128 and 256.

@@ -5,7 +5,8 @@ Figures are at SS with ideal clocks unless the record says otherwise. WNS
 and TNS are setup slack, hold is the worst hold slack, overflow is the trial
 global route's, and area is standard cells and taps. The commit is the first
 that holds the run's scripts and sources. From run 015 on the clock is
-propagated and hold is read at FF, and run 017's figures are sign-off's.
+propagated and hold is read at FF, and the figures of runs 017, 018, 020
+and 021 are sign-off's (020 the slice, 021 the top).
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -29,4 +30,6 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 017  017_slice_signoff.rst       8b8c1ea      sign-off        +20.1     0         -4.6       0         0        1,770
 018  018_slice_signoff.rst       b8836d5      sign-off        +15.3     0         +11.8      0         0        1,923
 019  019_top_clock_tree.rst      28de54f      global route    +14.1     0         +15.0      0         not run  n/a
+020  020_make_signoff.rst        03d541a      sign-off        +6.2      0         +7.3       0         0        1,915
+021  021_top_signoff.rst         5fada9b      sign-off        +10.8     0         +5.9       0         see run  959
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

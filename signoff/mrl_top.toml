@@ -149,3 +149,39 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 load_ff = 4
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["req_grp[28]", "req_grp[29]", "req_grp[30]", "req_grp[31]"]
+reason = "group bits 31:28 are never examined: the parser sends only class D groups (specification, rules and the lookup)"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regcore.busy", "u_regcore.done", "u_regport.port_req"]
+reason = "the busy and done levels enter two-stage synchronizers in reg_clk, and the held request level port_req one in clk (specification, register port)"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset_sync.clear_stage"]
+reason = "reg_rst_n clears the register port's reset synchronizer asynchronously and is released on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.clear_stage"]
+reason = "rst_n clears the core's reset synchronizer asynchronously and is released on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot"]
+to = ["u_regport.reg_rdata"]
+reason = "the counter snapshot is steady once the core has raised done, and reg_rdata loads it only after done has passed the reg_clk synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_write", "u_regport.held_wdata", "u_regport.held_addr"]
+to = ["u_regcore.command_write", "u_regcore.command_data", "u_regcore.command_addr"]
+reason = "the held command is steady while port_req is high, and the core copies it only after port_req has passed the clk synchronizer"

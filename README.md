@@ -10,7 +10,9 @@ It is built for ASAP7 at 1.0 GHz as eight hardened `mrl_slice` blocks and the
 `mrl_top` level that places them in a 2x4 array. With `RULES_PER_SLICE` at
 512 the design holds 4,096 rules in 176 SRAMs.
 
-![The placed slice, run 009](runs/img/mrl_slice_place.png)
+![The routed slice, run 018: M2 to M6](runs/img/mrl_slice_route.png)
+
+![The routed top with its eight slices, run 021: M2 to M6](runs/img/mrl_top_route.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the review findings in `doc/design_review.rst`. Run
@@ -18,48 +20,58 @@ records are in `runs/`.
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and both levels
-are placed with their real clock. Scan chains are stitched at both levels.
-The slice has been built to GDS with its hand-off views and judged by one
-whole `signoff` run (run 017): 24 checks pass, among them routing, DRC, LVS,
-IR drop, gate-level simulation, equivalence and crossings, and four are open.
-The top has not been routed. Nothing is signed off yet. The figures below are
-from the runs named, on the commits named.
+First full pass (issue 3). The RTL is frozen at commit `b46ceb4` (see the
+specification's RTL freeze). Both levels have been built to GDS from an
+empty `build/` and judged by whole `signoff` runs in both modes at every
+corner; nothing is signed off yet. The figures below are from the runs
+named, on the commits named; the records are in `runs/`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, slice placed | 1.0 GHz, WNS at least -50 ps | +73.7 ps (ideal clocks) | run 009, 89aa909 |
-| slice sign-off, whole run | SIGNOFF PASS | FAIL: 24 checks pass; hold at FF -4.6 ps on 15 port paths, clock-pin slew, port skew 52.3 ps against 50, test_mode slew | run 017, 8b8c1ea |
-| slice setup at SS, routed | slack at least 0 | +20.1 ps (sign-off's extraction; SRAM paths are estimates) | run 017, 8b8c1ea |
-| core clock at SS, top trial route | 1.0 GHz | -9.3 ps after repair (ideal clocks) | run 013, 3535e82 |
+| slice sign-off, whole run | SIGNOFF PASS | FAIL: 24 checks pass; one output buffer at 325.8 ps against 320 (pending); a stale pending row for clock slew, now removed | run 020 (`make signoff`), 03d541a |
+| slice setup at SS / hold at FF, routed | slack at least 0 | +6.2 ps / +7.3 ps (sign-off's extraction; SRAM paths are estimates) | run 020, 03d541a |
+| top sign-off, whole run | SIGNOFF PASS | FAIL: 19 checks pass, setup and hold among them (+10.8 ps at SS, +5.9 ps at FF); IR drop, port skew, clock slew, electrical slew, equiv and rtl (the slices' scan inputs), levels and record open; structure and crossings pass on the same build with the entries since added; DRC judged in its own run (run 021) | run 021, 5fada9b |
 | latency | at most 26 cycles | 25 cycles | bench `test=workload`, 3b3f28e |
 | lookup slot use under writes | at least 1.0 | 1.0 (1,993 lookups and 39 writes in 2,032 cycles) | bench `test=workload`, 3b3f28e |
-| bench on RTL | every run passes | 11 of 11 pass | sign-off bench check, 3b3f28e |
-| mutants, top | 85% of all, 70% of control | 29 of 30, 20 of 20 | sign-off mutants check, 3b3f28e |
-| mutants, slice | 85% of all, 70% of control | 28 of 30, 19 of 20 | sign-off mutants check, 3b3f28e |
-| slice utilization | 52% | 20.4%, open | run 009, 89aa909 |
-| slice outline | near-square | 162.0 x 149.3 um core, aspect 1.085 | run 009, 89aa909 |
-| top channels | at most 12 um | 5 um between columns, 10 um between rows | run 013, f0f0b54 |
-| clock insertion, skew | 600 ps, 100 ps | slice alone: 324 ps mean, 136 ps spread at SS, over its 230 ps and 50 ps budget; top not built | runs 015, 017 |
-| scan chains | every flop but the reset synchronizers | slice 4 chains of 505 or 506, top 9 chains, shift simulation passes on the placed netlists | run 014; top at 70729d1 |
-| SLVT share | at most 32% | slice 0% (LVT 4.5%); top not routed | run 017, 8b8c1ea |
-| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.43% (estimate: SRAM power from typical-only views); top not measured | run 017, 8b8c1ea |
+| bench on RTL | every run passes | 11 of 11 pass | sign-off bench check, run 020 |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 98.2% | sign-off coverage check, run 020; in CI |
+| mutants | 85% of all, 70% of control | slice 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off mutants check, run 020 |
+| slice utilization | 52% | 25.3% routed, open (pending) | run 020, 03d541a |
+| slice outline | near-square | 164.16 x 151.47 um die, core aspect 1.085 | run 020, 03d541a |
+| top channels | at most 12 um | 4.99 to 10.14 um | run 021, own floorplan check |
+| flat timing, both modes, SS and FF | slack at least 0 | setup +10.8 ps (SS), hold -20.6 ps on 29 port paths at SS (open), +5.8 ps at FF | run 021, own flat timing check |
+| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice chains pass | run 021, own checks |
+| clock insertion, skew | 600 ps, 100 ps | 840.0 ps and 241.2 ps at SS, 551.4 ps and 206.4 ps at FF, open | run 021, own flat clock check |
+| SLVT share | at most 32% | 0% at both levels (LVT 4.0% slice, 5.3% top) | run 021, own SLVT check |
+| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.43%; top 5.25% VDD and 5.99% VSS, open (estimates: SRAM power from typical-only views) | runs 020, 021 |
 
-Closed: the function at RTL (bench and coverage), the slice's placement
-timing with scan flops, clock gates, OCV and SRAM derates, the top's
-floorplan and placement, and the early sign-off of both levels' constraints.
+Closed at the slice: routing, DRC, LVS, equivalence, gate-level
+simulation, crossings, IR drop, clock slew and port skew, setup and hold at
+every corner. Closed at both levels: the function at RTL (bench, coverage,
+mutants).
 
-Open: the slice's 52% utilization cannot be reached, because the RTL's cells
-take a third of the area that the plan assumed and the 22 SRAM columns bind
-the outline (see the specification's floorplan and `signoff/pending`). The
-slice's clock tree misses its share of the insertion and skew budget, and its
-sign-off misses are listed in `signoff/pending` with their causes; the flow
-changes that answer them have run only through global placement. The top's
-clock tree, routing, GDS and whole sign-off run come next, then RTL freeze. The project's own
-scripts for what `signoff` does not measure (four-state simulation, scan
-shift, flat timing and clock, SLVT share, floorplan checks) are in
-`scripts/` with make targets in `flow/checks.mk`; they wait for final
-netlists.
+Open, each listed in `signoff/pending` with its figure and cause:
+
+- The slice's 52% utilization cannot be reached: the RTL's cells take a
+  third of the area that the plan assumed, and the 22 SRAM columns bind the
+  outline (see the specification's floorplan).
+- One output buffer of the slice at 325.8 ps of slew against 320.
+- At the top (run 021): IR drop of 5.25% and 5.99% against 2.2%; port skew
+  of 83 to 97 ps against 50 and clock-pin slew of 172 ps, both from the east
+  register tree; 41 pins over the slew limit on the write and slot buses;
+  equivalence and RTL comparison on the slices' scan inputs, which the top's
+  chains join only at layout; the level check, which waits for the slice to
+  pass; the record.
+- Flat: insertion 840 ps and skew 241 ps at SS; hold at SS on 29 port paths.
+- The clock: the slice's tree takes 290 ps from its pin to the mean register
+  at SS, against a budget of 230, and the top's trunk and H-tree take about
+  360 ps to the slice pins on estimated wires, against 300.
+
+The project's own scripts for what `signoff` does not measure (four-state
+simulation, scan shift, flat timing and clock, SLVT share, floorplan checks)
+are in `scripts/` with make targets in `flow/checks.mk`; `make signoff` runs
+them on the final netlists after the two sign-off runs (run 021's results
+above).
 
 ## Required tools
 
@@ -75,12 +87,18 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the bench and mutants at both levels through
-`signoff`, the slice's flow through global placement with its floorplan and
-constraint checks, and `signoff run --early` on the placed slice and on the
-top's synthesized netlist. `make place-slice`, `make grt-slice` and, for the
-top, `make abstract-slice synth-top place-top` build the placed databases
-under `build/`.
+It runs the model's tests, the bench, coverage and mutants at both levels
+through `signoff`, the slice's flow through global placement with its
+floorplan and constraint checks, and `signoff run --early` on the placed
+slice and on the top's synthesized netlist.
+
+`make signoff` rebuilds both levels from an empty `build/` to GDS (the
+slice, its views, then the top on those views), runs `signoff run` whole on
+each, and runs the project's own checks on the final netlists; it takes
+about three hours on 8 threads. `make signoff-slice`, `make signoff-top` and
+`make own-checks` run its parts. `make place-slice`, `make grt-slice` and,
+for the top, `make abstract-slice synth-top place-top` build the placed
+databases under `build/`.
 
 ## Known limits
 
