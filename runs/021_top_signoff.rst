@@ -53,7 +53,12 @@ the rest: every check but ``drc`` with ``--out build/signoff/top-full``
     structure, crossings, ir, clocks, electrical, levels, record; not
     applicable: lock, frozen, antenna, rebuilt, faults; not run: drc
 
-DRC_RESULT
+The ``drc``-only run had not finished when this record was written, an hour
+after it started on 4 threads; its result is not recorded. In run 020 the
+top's ``drc`` took 59 minutes on 8 threads and failed on the trunk and
+H-tree's non-default rule (26 markers of M6.W.3 and 2 of M7.W.3: a width
+that is an even multiple of the minimum, which the deck forbids; the rule
+draws 0.064 um, twice the minimum), and this build has the same rule.
 
 Setup and hold pass in both modes at every corner (+10.8 ps at SS, +5.9 ps
 at FF), and so do sdc, constraints, exceptions, routing, LVS, gate-level
@@ -105,14 +110,15 @@ four-state, final netlists  pass: the same, on the top's and the slice's final n
 SLVT share                  pass: 0% at both levels (LVT 532 of 13,314 slice cells, 353 of
                             6,669 top cells; 113,181 cells in all)
 scan shift, slice           pass: 4 chains through 2,022 of 2,022 scan flops, 505 to 506 long
-scan shift, top             SCAN_TOP
+scan shift, top             pass: 9 chains through 17,515 of 17,515 scan flops, 199 to
+                            2,167 long, the slices' chains included
 flat clock, SS              fail (pending): insertion 840.0 ps, skew 241.2 ps, the worst at
                             the delay line's last stage on the east tree's long leaf
 flat clock, FF              insertion 551.4 ps passes; skew 206.4 ps fails (pending)
 flat timing, func SS        setup +10.8 ps passes; hold -20.6 ps on 29 port paths (pending)
 flat timing, func FF        setup +268.7 ps, hold +5.8 ps, pass
 flat timing, shift SS       setup +4,961 ps, hold +7.3 ps, pass
-flat timing, shift FF       SHIFT_FF
+flat timing, shift FF       setup +5,290 ps, hold +14.3 ps, pass
 slice floorplan             open: utilization 25.29% (pending); every other item passes
 top floorplan               pass: channels 4.99 to 10.14 um, strips, pin tracks, straight
                             joins, pin sides, clock pin

@@ -21,16 +21,18 @@ records are in `runs/`.
 ## Status
 
 First full pass (issue 3). The RTL is frozen at commit `b46ceb4` (see the
-specification's RTL freeze). Both levels have been built to GDS from an
-empty `build/` and judged by whole `signoff` runs in both modes at every
-corner; nothing is signed off yet. The figures below are from the runs
-named, on the commits named; the records are in `runs/`.
+specification's RTL freeze). `make signoff` built both levels to GDS from an
+empty `build/` and judged each by a whole `signoff` run in both modes at
+every corner (run 020); the top, whose final netlist that run could not
+read, was rebuilt on run 020's slice and judged again with the own checks
+(run 021, DRC not recorded). Nothing is signed off yet. The figures below
+are from the runs named, on the commits named; the records are in `runs/`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | slice sign-off, whole run | SIGNOFF PASS | FAIL: 24 checks pass; one output buffer at 325.8 ps against 320 (pending); a stale pending row for clock slew, now removed | run 020 (`make signoff`), 03d541a |
 | slice setup at SS / hold at FF, routed | slack at least 0 | +6.2 ps / +7.3 ps (sign-off's extraction; SRAM paths are estimates) | run 020, 03d541a |
-| top sign-off, whole run | SIGNOFF PASS | FAIL: 19 checks pass, setup and hold among them (+10.8 ps at SS, +5.9 ps at FF); IR drop, port skew, clock slew, electrical slew, equiv and rtl (the slices' scan inputs), levels and record open; structure and crossings pass on the same build with the entries since added; DRC judged in its own run (run 021) | run 021, 5fada9b |
+| top sign-off, whole run | SIGNOFF PASS | FAIL: 19 checks pass, setup and hold among them (+10.8 ps at SS, +5.9 ps at FF); IR drop, port skew, clock slew, electrical slew, equiv and rtl (the slices' scan inputs), levels and record open; structure and crossings pass on the same build with the entries since added; DRC not recorded (its own run had not finished); in run 020 the top's DRC failed on the clock rule's 0.064 um width (M6.W.3, M7.W.3) | run 021, 5fada9b |
 | latency | at most 26 cycles | 25 cycles | bench `test=workload`, 3b3f28e |
 | lookup slot use under writes | at least 1.0 | 1.0 (1,993 lookups and 39 writes in 2,032 cycles) | bench `test=workload`, 3b3f28e |
 | bench on RTL | every run passes | 11 of 11 pass | sign-off bench check, run 020 |
@@ -40,7 +42,7 @@ named, on the commits named; the records are in `runs/`.
 | slice outline | near-square | 164.16 x 151.47 um die, core aspect 1.085 | run 020, 03d541a |
 | top channels | at most 12 um | 4.99 to 10.14 um | run 021, own floorplan check |
 | flat timing, both modes, SS and FF | slack at least 0 | setup +10.8 ps (SS), hold -20.6 ps on 29 port paths at SS (open), +5.8 ps at FF | run 021, own flat timing check |
-| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice chains pass | run 021, own checks |
+| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains and top 9 chains (17,515 scan flops) shift | run 021, own checks |
 | clock insertion, skew | 600 ps, 100 ps | 840.0 ps and 241.2 ps at SS, 551.4 ps and 206.4 ps at FF, open | run 021, own flat clock check |
 | SLVT share | at most 32% | 0% at both levels (LVT 4.0% slice, 5.3% top) | run 021, own SLVT check |
 | static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.43%; top 5.25% VDD and 5.99% VSS, open (estimates: SRAM power from typical-only views) | runs 020, 021 |
@@ -56,7 +58,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
   third of the area that the plan assumed, and the 22 SRAM columns bind the
   outline (see the specification's floorplan).
 - One output buffer of the slice at 325.8 ps of slew against 320.
-- At the top (run 021): IR drop of 5.25% and 5.99% against 2.2%; port skew
+- At the top (run 021): DRC (the clock rule's 0.064 um width is an even
+  multiple of M6's and M7's minimum, which the deck forbids, run 020); IR
+  drop of 5.25% and 5.99% against 2.2%; port skew
   of 83 to 97 ps against 50 and clock-pin slew of 172 ps, both from the east
   register tree; 41 pins over the slew limit on the write and slot buses;
   equivalence and RTL comparison on the slices' scan inputs, which the top's
@@ -70,8 +74,8 @@ Open, each listed in `signoff/pending` with its figure and cause:
 The project's own scripts for what `signoff` does not measure (four-state
 simulation, scan shift, flat timing and clock, SLVT share, floorplan checks)
 are in `scripts/` with make targets in `flow/checks.mk`; `make signoff` runs
-them on the final netlists after the two sign-off runs (run 021's results
-above).
+them on the final netlists after the two sign-off runs. Each was seen to
+fail on a bad input (`make test-own-checks`). Run 021's results are above.
 
 ## Required tools
 
