@@ -85,28 +85,24 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_in[8]"
 modes = ["func"]
-against = "mean"
 input_ns = [0.0, 1.6]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out[8]"
 modes = ["func"]
-against = "mean"
 output_ns = [0.0, 1.6]
 load_ff = 4
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-against = "mean"
 input_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-against = "mean"
 output_ns = [0.0, 0.4]
 load_ff = 4
 
