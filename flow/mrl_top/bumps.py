@@ -26,25 +26,42 @@ def supply_straps(block, layer_name):
     return straps
 
 
-def bump_sites(width, height, pitch, pad):
-    """Bump centres on a lattice of half the pitch, every other site used.
+def slice_columns(block):
+    """Centre x of each column of hardened blocks, in um."""
+    centres = set()
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            centres.add(round(microns(block, (box.xMin() + box.xMax()) / 2), 3))
+    return sorted(centres)
 
-    Power bumps sit on even rows and ground bumps on odd rows, so each
-    supply's bumps are one pitch apart in both directions and the two
-    supplies interleave.
+
+def bump_sites(width, height, pitch, pad, columns_x):
+    """Bump centres on a square lattice, power and ground in a checkerboard.
+
+    Neighbouring bumps are about pitch / sqrt(2) apart, so each supply's
+    bumps lie about one pitch apart on the diagonals, and both supplies
+    reach all four edges of the die. The lattice spacing divides the slice
+    columns' stride and a lattice column runs over each slice column's
+    centre, so that every slice sits on the same pattern of bumps.
     """
-    half = pitch / 2.0
-    columns = int(math.floor((width - pad) / half)) + 1
-    rows = int(math.floor((height - pad) / half)) + 1
-    x0 = (width - (columns - 1) * half) / 2.0
-    y0 = (height - (rows - 1) * half) / 2.0
+    spacing = pitch / math.sqrt(2.0)
+    x0 = None
+    if len(columns_x) > 1:
+        stride = (columns_x[-1] - columns_x[0]) / (len(columns_x) - 1)
+        spacing = stride / max(1, round(stride / spacing))
+        x0 = columns_x[0] - math.floor((columns_x[0] - pad / 2.0) / spacing) * spacing
+        columns = int(math.floor((width - pad / 2.0 - x0) / spacing)) + 1
+    else:
+        columns = int(math.floor((width - pad) / spacing)) + 1
+        x0 = (width - (columns - 1) * spacing) / 2.0
+    rows = int(math.floor((height - pad) / spacing)) + 1
+    y0 = (height - (rows - 1) * spacing) / 2.0
     sites = []
     for row in range(rows):
         for column in range(columns):
-            if (row + column) % 2:
-                continue
-            sites.append((row, column, x0 + column * half, y0 + row * half, row % 2 == 0))
-    return sites
+            sites.append((row, column, x0 + column * spacing, y0 + row * spacing, (row + column) % 2 == 0))
+    return spacing, sites
 
 
 def main():
@@ -53,6 +70,7 @@ def main():
     parser.add_argument("--out", required=True, help="TOML file with the [power] sources")
     parser.add_argument("--pitch", type=float, default=50.0, help="distance between bumps of one supply, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad side, um")
+    parser.add_argument("--step", type=float, default=2.0, help="distance between feed points along a strap under a pad, um")
     parser.add_argument("--layer", default="M9")
     args = parser.parse_args()
 
@@ -72,28 +90,36 @@ def main():
             sys.exit(f"bumps: {name} has no straps on {args.layer}")
 
     # FEED POINTS
-    # Each bump feeds its supply's straps that lie wholly under its pad, at
-    # the pad's centre height.
+    # Each bump feeds its supply's straps that lie wholly under its pad along
+    # the whole length that the pad covers. A single point a strap, at the
+    # pad's centre, would put all of the bump's current through one spot of
+    # a 0.4 ohm/square strap that the pad in fact covers for its full side.
     points = {name: [] for name in straps}
     lines = {name: [] for name in straps}
     counts = {name: [] for name in straps}
-    for row, column, x, y, power in bump_sites(microns(block, die.dx()), microns(block, die.dy()), args.pitch, args.pad):
+    spacing, sites = bump_sites(microns(block, die.dx()), microns(block, die.dy()), args.pitch, args.pad, slice_columns(block))
+    for row, column, x, y, power in sites:
         net = nets["POWER" if power else "GROUND"]
         half = args.pad / 2.0
-        under = sorted(((left + right) / 2.0) for left, bottom, right, top in straps[net][1]
+        under = sorted(((left + right) / 2.0, bottom, top) for left, bottom, right, top in straps[net][1]
                        if left >= x - half and right <= x + half and bottom <= y <= top)
         if not under:
             sys.exit(f"bumps: bump at ({x:.3f}, {y:.3f}) um has no {net} strap under its pad")
         counts[net].append(len(under))
-        for strap_x in under:
-            points[net].append((strap_x, y))
-            lines[net].append(f'    ["{args.layer}", {strap_x:.3f}, {y:.3f}],  # bump {net} row {row} column {column}')
+        steps = int(math.floor(args.pad / args.step))
+        for strap_x, bottom, top in under:
+            for index in range(steps + 1):
+                point_y = y - half + (args.pad - steps * args.step) / 2.0 + index * args.step
+                if not bottom <= point_y <= top:
+                    continue
+                points[net].append((strap_x, point_y))
+                lines[net].append(f'    ["{args.layer}", {strap_x:.3f}, {point_y:.3f}],  # bump {net} row {row} column {column}')
 
     with open(args.out, "w") as out:
         out.write(f"# Generated by flow/mrl_top/bumps.py (make bumps-top) from {os.path.basename(args.odb)} of mrl_top, "
                   f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um.\n")
-        out.write(f"# Bump pads of {args.pad:g} um, {args.pitch:g} um apart on each supply; "
-                  f"one feed point on each {args.layer} strap under a pad.\n")
+        out.write(f"# Bump pads of {args.pad:g} um on a {spacing:.3f} um checkerboard, {spacing * math.sqrt(2.0):.3f} um apart on each supply; "
+                  f"feed points {args.step:g} um apart along each {args.layer} strap under a pad.\n")
         out.write("[power]\n")
         for name in sorted(lines):
             out.write(f"sources.{name} = [\n")
