@@ -69,6 +69,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place_post.tcl
 # finds no site for one of them (DPL-0036, write_ack_return[1]).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
+# REPAIR
+# Repair keeps slews 20% inside Liberty's limit, as in the slice. At the
+# limit itself, sign-off's extraction read up to 426 ps against 320 on the
+# slot and write buses that run 240 um along the west strip (run 021).
+export SLEW_MARGIN = 20
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

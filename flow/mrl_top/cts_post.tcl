@@ -12,7 +12,7 @@
 # registers (the slice pins' arrival plus the slice's insertion delay).
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are global.
-global channel_y port_x port_y root_x chain_master slice_pins slice_insertion corner step tree_master tree_nets side_root side_feed side_feed_x side_feed_y side_registers port_registers
+global channel_y port_x port_y root_x chain_master slice_pins slice_insertion corner step tree_master tree_nets side_root side_feed side_feed_x side_feed_y side_registers port_registers sides
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::mrl_dbu [$block getDbUnitsPerMicron]
@@ -95,10 +95,15 @@ proc mrl_clock_net {name} {
 # (buffers, and delay buffers for its balance) are removed; the side roots
 # are fed from the H-tree instead.
 set side_root [dict create]
-foreach side {west east} {
+set sides {}
+foreach side {west channel_0 channel_1 channel_2 channel_3 east} {
     set inst [$block findInst clk_${side}_root]
-    if {$inst eq "NULL"} { error "cts_post: no clk_${side}_root from cts_pre.tcl" }
+    if {$inst eq "NULL"} {
+        if {![string match channel_* $side]} { error "cts_post: no clk_${side}_root from cts_pre.tcl" }
+        continue
+    }
     dict set side_root $side $inst
+    lappend sides $side
 }
 set upper {}
 set pending [list $port_net]
@@ -120,7 +125,7 @@ foreach inst $upper {
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
 }
-foreach side {west east} {
+foreach side $sides {
     if {[[[dict get $side_root $side] findITerm A] getNet] ne "NULL"} { error "cts_post: clk_${side}_root still driven" }
 }
 utl::info FLW 965 "cts_post: [llength $upper] buffers of the tree builder removed between the clk port and the side roots"
@@ -198,12 +203,13 @@ foreach side {0 1} {
 }
 
 # DELAY CHAINS
-# Each side's root is fed from the node of the trunk or the H-tree nearest
-# to it: the trunk's output in the west strip for the west registers, and
-# the node that feeds column 3's buffer for the east. Fed from column 0's
-# node instead, the west registers came 87 ps after the slices' with no
-# delay buffer at all. A chain of delay buffers runs from the node along the
-# channel and then north or south to the root.
+# Each group's root is fed from the node of the trunk or the H-tree nearest
+# to it: the trunk's output in the west strip for the west registers, the
+# node that feeds column 3's buffer for the east, and a node along the row
+# channel for the channel's registers. Fed from column 0's node instead, the
+# west registers came 87 ps after the slices' with no delay buffer at all.
+# A chain of delay buffers runs from the node along the channel and then
+# north or south to the root.
 set candidates {}
 for {set index 0} {$index < $trunk_count} {incr index} {
     set buffer [$block findInst clk_trunk_buffer_$index]
@@ -213,10 +219,19 @@ for {set index 0} {$index < $trunk_count} {incr index} {
 foreach index {0 3} {
     lappend candidates [list [dict get $column_feed $index] [lindex $column_x $index] $channel_y]
 }
+foreach net $tree_nets {
+    if {![string match clk_htree_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {[string match clk_htree_column_* [[$iterm getInst] getName]]} continue
+        lappend candidates [list $net $x $channel_y]
+    }
+}
 set side_feed [dict create]
 set side_feed_x [dict create]
 set side_feed_y [dict create]
-foreach side {west east} {
+foreach side $sides {
     lassign [[dict get $side_root $side] getLocation] target_x target_y
     set best {}
     foreach candidate $candidates {
@@ -284,7 +299,7 @@ proc mrl_pin_arrival {name} {
 # The side of each of the top's register clock pins, by the root above it.
 proc mrl_register_sides {} {
     set sides [dict create]
-    set pending [list [list west [[[dict get $::side_root west] findITerm Y] getNet]] [list east [[[dict get $::side_root east] findITerm Y] getNet]]]
+    set pending [lmap side $::sides { list $side [[[dict get $::side_root $side] findITerm Y] getNet] }]
     while {[llength $pending] > 0} {
         lassign [lindex $pending 0] side net
         set pending [lrange $pending 1 end]
@@ -333,6 +348,9 @@ proc mrl_port_registers {} {
                         dict set names [$inst getName] 1
                         continue
                     }
+                    # Scan ports 0 to 7 reach the slices through a port buffer alone.
+                    # A walk through a slice would mark every register feeding its row.
+                    if {[[$inst getMaster] isBlock]} continue
                     foreach other [$inst getITerms] {
                         if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
                             lappend next [$other getNet]
@@ -359,15 +377,21 @@ proc mrl_measure {} {
     }
     set result [dict create slice [expr {$sum / [llength $pins] + $::slice_insertion}] \
         pin_min [tcl::mathfunc::min {*}$pins] pin_max [tcl::mathfunc::max {*}$pins]]
-    set sums [dict create west,all 0.0 east,all 0.0 west,port 0.0 east,port 0.0]
-    set counts [dict create west,all 0 east,all 0 west,port 0 east,port 0]
+    set sums [dict create]
+    set counts [dict create]
+    foreach side $::sides {
+        foreach kind {all port} {
+            dict set sums $side,$kind 0.0
+            dict set counts $side,$kind 0
+        }
+    }
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         if {$clock ne "clk"} continue
         dict for {pin corners} $pins {
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || $iterm eq ""} { error "cts_post: no database pin for [sta::get_full_name $pin]" }
             set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            if {![dict exists $::side_registers $name]} { error "cts_post: register clock pin $name is under neither side root" }
+            if {![dict exists $::side_registers $name]} { error "cts_post: register clock pin $name is under no group root" }
             set side [dict get $::side_registers $name]
             set arrival [sta::time_sta_ui [dict get $corners $::corner]]
             set kinds [list $side,all]
@@ -378,7 +402,7 @@ proc mrl_measure {} {
             }
         }
     }
-    foreach side {west east} {
+    foreach side $::sides {
         set kind [expr {[dict get $counts $side,port] > 0 ? "port" : "all"}]
         if {[dict get $counts $side,$kind] == 0} { error "cts_post: no $side register arrival" }
         dict set result $side [expr {[dict get $sums $side,$kind] / [dict get $counts $side,$kind]}]
@@ -390,13 +414,14 @@ proc mrl_measure {} {
 set side_registers [mrl_register_sides]
 set port_registers [mrl_port_registers]
 utl::info FLW 968 "cts_post: [dict size $port_registers] registers on the core clock's port paths"
-set chain [dict create west $::env(TOP_CHAIN_START) east $::env(TOP_CHAIN_START)]
+set chain [dict create]
+foreach side $sides { dict set chain $side $::env(TOP_CHAIN_START) }
 set settled 0
 for {set round 0} {$round < 8 && !$settled} {incr round} {
-    foreach side {west east} { mrl_build_chain $side [dict get $chain $side] }
+    foreach side $sides { mrl_build_chain $side [dict get $chain $side] }
     set measured [mrl_measure]
     set settled 1
-    foreach side {west east} {
+    foreach side $sides {
         set count [dict get $chain $side]
         set gap [expr {[dict get $measured slice] - [dict get $measured $side]}]
         utl::info FLW 962 [format "cts_post: %s, %d delay buffers, slice registers %.1f ps, %s registers, %s, %.1f ps, gap %.1f ps, slice pins %.1f to %.1f ps at %s" \
@@ -417,12 +442,14 @@ for {set round 0} {$round < 8 && !$settled} {incr round} {
         }
     }
 }
-if {!$settled} { error "cts_post: the delay chains did not settle ([dict get $chain west] and [dict get $chain east] buffers)" }
+if {!$settled} { error "cts_post: the delay chains did not settle ([dict values $chain] buffers)" }
 
 # WIDE RULE
-# The trunk and the H-tree take double width and double spacing on M6 and M7.
-create_ndr -name MRL_CLK_2W2S -width {M6 0.064 M7 0.064} -spacing {M6 0.072 M7 0.072}
-foreach net $tree_nets { assign_ndr -ndr MRL_CLK_2W2S -net [$net getName] }
+# The trunk and the H-tree take a wide rule on M6 and M7. Double width
+# (0.064 um) is an even multiple of the minimum, which the deck forbids
+# (M6.W.3, M7.W.3), so the wires are three times the minimum.
+create_ndr -name MRL_CLK_3W2S -width {M6 0.096 M7 0.096} -spacing {M6 0.072 M7 0.072}
+foreach net $tree_nets { assign_ndr -ndr MRL_CLK_3W2S -net [$net getName] }
 
 # PLACEMENT
 global_connect
@@ -443,9 +470,10 @@ detailed_placement
 check_placement -verbose
 global_connect
 set measured [mrl_measure]
-utl::info FLW 964 [format "cts_post: after repair at %s, slice registers %.1f ps, west registers %.1f ps, east registers %.1f ps, slice pins %.1f to %.1f ps; %d and %d delay buffers" \
-    $corner [dict get $measured slice] [dict get $measured west] [dict get $measured east] [dict get $measured pin_min] [dict get $measured pin_max] \
-    [dict get $chain west] [dict get $chain east]]
+foreach side $sides {
+    utl::info FLW 964 [format "cts_post: after repair at %s, slice registers %.1f ps, slice pins %.1f to %.1f ps; %s registers %.1f ps behind %d delay buffers" \
+        $corner [dict get $measured slice] [dict get $measured pin_min] [dict get $measured pin_max] $side [dict get $measured $side] [dict get $chain $side]]
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

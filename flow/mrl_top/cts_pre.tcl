@@ -22,22 +22,74 @@ utl::info FLW 960 "cts_pre: $taken slice clock pins taken off clk for the H-tree
 
 # REGISTER GROUPS
 # The top's registers lie in the west strip, with the dispatch unit, the
-# register port and the delay line, and in the east strip with the merge.
-# One tree across the die took about 400 ps from its root, so each side gets
-# a tree of its own: its root buffer is placed at the middle of its sinks and
-# later fed from the H-tree's nearest column node (cts_post.tcl).
-set middle [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
-set sides [dict create west {} east {}]
+# register port and the held stages of the delay line, in the east strip with
+# the merge, and along the row channel, where the delay line's last stages
+# cross to the merge. One tree across the die took about 400 ps from its
+# root, and a tree for the east strip that also reached the channel's stages
+# was balanced by the tree builder to its farthest gated branch, 150 ps after
+# the slices' registers. So each group gets a tree of its own: its root
+# buffer is placed at the middle of its sinks and later fed from the nearest
+# node of the trunk or the H-tree (cts_post.tcl).
+set slice_west [[$block getCoreArea] xMax]
+set slice_east [[$block getCoreArea] xMin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set slice_west [expr {min($slice_west, [[$inst getBBox] xMin])}]
+    set slice_east [expr {max($slice_east, [[$inst getBBox] xMax])}]
+}
+# A clock gate goes with the registers that it drives, wherever the placer
+# put the gate itself.
+proc group_x {iterm} {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    if {![string match ICG* [[$inst getMaster] getName]]} { return $x }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return $x }
+    set sum 0
+    set count 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found load_x load_y
+        incr sum $load_x
+        incr count
+    }
+    return [expr {$count > 0 ? $sum / $count : $x}]
+}
+
+# Registers along the row channel are grouped by the nearest slice column,
+# whose H-tree node feeds them.
+set columns [lsort -integer -unique $pin_x]
+set sides [dict create west {}]
+for {set index 0} {$index < [llength $columns]} {incr index} {
+    dict set sides channel_$index {}
+}
+dict set sides east {}
 foreach iterm [$clk_net getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    dict lappend sides [expr {$x < $middle ? "west" : "east"}] $iterm
+    set x [group_x $iterm]
+    if {$x < $slice_west} {
+        set side west
+    } elseif {$x > $slice_east} {
+        set side east
+    } else {
+        set nearest 0
+        foreach column $columns {
+            if {abs($column - $x) < abs([lindex $columns $nearest] - $x)} { set nearest [lsearch $columns $column] }
+        }
+        set side channel_$nearest
+    }
+    dict lappend sides $side $iterm
 }
 set master [[ord::get_db] findMaster $::env(TOP_TREE_BUFFER)]
 if {$master eq "NULL"} { error "cts_pre: no cell $::env(TOP_TREE_BUFFER)" }
 foreach side {west east} {
+    if {[llength [dict get $sides $side]] == 0} { error "cts_pre: no $side registers on clk" }
+}
+foreach side [dict keys $sides] {
+    if {[llength [dict get $sides $side]] == 0} { dict unset sides $side }
+}
+foreach side [dict keys $sides] {
     set loads [dict get $sides $side]
-    if {[llength $loads] == 0} { error "cts_pre: no $side registers on clk" }
     set sum_x 0
     set sum_y 0
     foreach iterm $loads {
