@@ -55,8 +55,8 @@ set request_inputs [get_ports {req_valid req_src* req_grp* req_iif* req_tag*}]
 set result_outputs [get_ports {res_valid res_data*}]
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9]}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n scan_en test_mode}]
@@ -90,7 +90,10 @@ set_output_delay {*}$core_outside -max 500 $result_outputs
 set_output_delay {*}$core_outside -min 0 $result_outputs
 
 # The scan ports take the request's share of the period in both modes, and
-# count from the same reference as the request ports.
+# count from the same reference as the request ports. Chain 9 crosses the
+# die between two of its own flops and not at a port. scan_in[9] and
+# scan_out[9] only reach the flops of the west and east strips next to
+# them, so they keep the core budget.
 set core_scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs

@@ -31,8 +31,8 @@ port            dir  width  edge    function
 ``reg_rdata``   out  48     west    read data, valid while ``reg_ack`` is high after a read
 ``scan_en``     in   1      west    scan shift enable
 ``test_mode``   in   1      west    test mode: reset bypass, clock gates on
-``scan_in``     in   9      west    chains 0-3 north row, 4-7 south row, 8 ``reg_clk``
-``scan_out``    out  9      east    chain outputs
+``scan_in``     in   10     west    chains 0-3 north row, 4-7 south row, 8 ``reg_clk``, 9 top ``clk``
+``scan_out``    out  10     east    chain outputs
 ==============  ===  =====  ======  ==============================================
 
 Result

@@ -61,11 +61,20 @@ buffers at the SRAM inputs add to these counts after placement.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``b46ceb4``: nothing under ``rtl/`` has changed
-since, and the first full pass to GDS at both levels (runs 018 to 020) asked
-for no RTL change. From here an RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit. The frozen slice at
-R = 512 (run 018, SS libraries):
+The RTL is frozen at commit ``b46ceb4``. The first full pass to GDS at both
+levels (runs 018 to 020) asked for no RTL change. From here an RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit.
+
+One change has been made since the freeze, in ``mrl_top`` alone. Its
+``scan_in`` and ``scan_out`` grew from 9 to 10 bits, and ``scan_out[9]`` is
+tied low like ``scan_out[8]``, so that the top's own ``clk`` flops get a
+chain of their own (see scan and clock gating). The reason is run 021's
+sign-off report, where equiv and rtl failed on item macros because 8 of
+2,112 slice inputs differed. These were the slices' ``scan_in`` pins, which
+the layout had fed from the top's flops instead of the ports.
+
+The frozen slice at R = 512 (run 018, SS libraries):
 
 ==========================================  ==============================
 item                                        figure
@@ -527,21 +536,45 @@ Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every flop but the reset synchronizers' is a scan flop. Scan flops are put in
-after floorplanning, so the RTL declares the scan ports and ties the scan
-outputs low. Chains never mix ``clk`` and ``reg_clk``. Each slice has four
-chains that enter on its west edge and leave on its east edge, and the top
-joins them along each row: top chains 0 to 3 run through the north row and 4
-to 7 through the south row, with the top's own ``clk`` flops on them, and
-chain 8 holds the ``reg_clk`` flops. ``scan_in`` is on the west edge and
-``scan_out`` on the east.
+after floorplanning, so the RTL declares the scan ports and ties low the
+outputs of the chains that are stitched at layout. Chains never mix ``clk``
+and ``reg_clk``. ``scan_in`` is on the west edge and ``scan_out`` on the east.
+
+The scan is hierarchical. Each slice has four chains that enter on its west
+edge and leave on its east edge. The top's RTL joins them along each row, so
+top chains 0 to 3 run through the north row and 4 to 7 through the south row,
+each from its ``scan_in`` port buffer through four slices to its ``scan_out``
+port buffer. No top flop is put on these chains. The slices' scan inputs in
+the netlist are then those of the RTL, which the equivalence checks compare
+in functional mode. The top's own flops form two chains of their own.
+
+=====  ====================================================  ==============
+chain  path                                                  flops
+=====  ====================================================  ==============
+0-3    north row, slices 0 to 3, joined in the RTL           2,020 or 2,024
+4-7    south row, slices 4 to 7, joined in the RTL           2,020 or 2,024
+8      the top's ``reg_clk`` flops, stitched at layout       199
+9      the top's ``clk`` flops, west strip then east strip   1,140
+=====  ====================================================  ==============
 
 Chains are stitched by location after global placement. SDFH has only an
 inverted output, so each flop's scan input takes the previous flop's QN and
 a chain inverts at every flop. In the slice the four chains hold 505 or 506
-flops each. At the top, the west strip's ``clk`` flops join chains 0 to 7
-ahead of column 0 and the east strip's after column 3, in balanced shares,
-which gives chains of 2,162 to 2,167 flops, and chain 8 holds the 199
-``reg_clk`` flops. The eight reset synchronizer stages stay off the chains.
+flops each. At the top, chains 8 and 9 run west to east in strips 5 um wide.
+Chain 9 takes the flops west of the array's middle first and then those east
+of it, so it crosses the die once, between two flops. Its ports reach only
+the flops next to them and keep the core scan ports' budget. The eight reset
+synchronizer stages stay off the chains.
+
+The lengths at the top come from the top's placement trial with chain 9
+(``make place-top`` on the placed slice's abstract, not a numbered run).
+There chain 9 holds 1,058 west and 82 east flops. It runs along the row
+channel through the groups of delay line registers, and its longest hop is
+176 um, between two of those groups. With ideal clocks at SS every scan
+input on chain 9 has at least 497 ps of setup slack at the 1 ns period, the
+least at its first flop from ``scan_in[9]``. Its shift timing was not
+measured, because with ``test_mode`` held high the STA carries no clock
+through the clock gates, and the delay line registers are gated.
 
 ``test_mode`` bypasses both reset synchronizers and turns on every clock gate.
 ``scan_en`` selects shift.

@@ -23,9 +23,9 @@ module mrl_top (
     input  logic         scan_en,
     input  logic         test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [8:0]   scan_in,       // chain 8 is joined at scan insertion
+    input  logic [9:0]   scan_in,       // chains 8 and 9 are joined at scan insertion
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [8:0]   scan_out
+    output logic [9:0]   scan_out
 );
 
     // RESETS
@@ -560,5 +560,6 @@ module mrl_top (
     assign scan_out[3:0] = scan_east[3];
     assign scan_out[7:4] = scan_east[7];
     assign scan_out[8] = 1'b0;
+    assign scan_out[9] = 1'b0;    // the top's clk flops once scan is inserted
 
 endmodule

@@ -12,7 +12,7 @@ LIBRARY = os.path.join(sim_models.PLATFORM, "lib", "NLDM")
 LIBRARY_GROUPS = ["AO_{}_SS_nldm_211120.lib.gz", "INVBUF_{}_SS_nldm_220122.lib.gz", "OA_{}_SS_nldm_211120.lib.gz",
                   "SIMPLE_{}_SS_nldm_211120.lib.gz", "SEQ_{}_SS_nldm_220123.lib"]
 MACROS = ["fakeram7_256x32", "fakeram7_128x64", "fakeram_256x128", "fakeram_256x64"]
-LEVELS = {"slice": ("mrl_slice", 4), "top": ("mrl_top", 9)}
+LEVELS = {"slice": ("mrl_slice", 4), "top": ("mrl_top", 10)}
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_(R|L|SL)$")

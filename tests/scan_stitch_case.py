@@ -3,7 +3,6 @@ import re
 
 FLOP = re.compile(r"^ (SDF\w+_ASAP7_75t_\w+) (\\\S+ |\w+) \((.*?)\);\n", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
-BUFFER = re.compile(r"^ BUF\w+ \w+ \(\.A\(scan_in\[(\d)\]\),\s*\.Y\((\S+?)\)\);", re.M)
 
 
 def pins_of(body):
@@ -90,36 +89,24 @@ def mutate_slice(flops, quarter, connections, case):
 
 
 # TOP
-# The top's clk flops go ahead of the slice chains of rows 0 to 7, and its
-# reg_clk flops form chain 8.
+# Chains 0 to 7 are the slice rows as the RTL joins them. The top's reg_clk
+# flops form chain 8 and its clk flops chain 9.
 def stitch_top(text, case):
     flops = flops_of(text)
-    if stitched(text, 8):
+    if stitched(text, 9):
         connections = {name: {} for name, _ in flops}
         if case == "cut":
             connections[flops[len(flops) // 2][0]]["SI"] = "1'b0"
         return rewrite_flops(text, connections)
     register = [flop for flop in flops if flop[1]["CLK"] == "reg_clk"]
     core = [flop for flop in flops if flop[1]["CLK"] != "reg_clk"]
-    inputs = {int(index): net for index, net in BUFFER.findall(text)}
-    if sorted(inputs) != list(range(8)):
-        raise SystemExit(f"scan_stitch_case: input buffers of scan_in found for {sorted(inputs)}")
-    connections = {}
     extra = []
-    eighth = (len(core) + 7) // 8
-    for index in range(8):
-        last = stitch(core[index * eighth:(index + 1) * eighth], inputs[index], connections)
-        column = 0 if index < 4 else 4
-        slice_block = re.search(rf"^ mrl_slice u_slice_{column} \(.*?\);\n", text, re.S | re.M)
-        block = slice_block.group(0)
-        changed = re.sub(rf"(\.scan_in\(\{{[^}}]*?){re.escape(inputs[index])}\b", rf"\g<1>{last}", block)
-        if changed == block:
-            raise SystemExit(f"scan_stitch_case: {inputs[index]} is not on u_slice_{column}'s scan_in")
-        text = text.replace(block, changed)
-    last = stitch(register, "scan_in[8]", connections)
-    text = drive_output(text, 8, last, extra)
+    connections = {}
+    for index, chain in ((8, register), (9, core)):
+        last = stitch(chain, f"scan_in[{index}]", connections)
+        text = drive_output(text, index, last, extra)
     if case == "cut":
-        connections[register[5][0]]["SI"] = "1'b0"
+        connections[core[5][0]]["SI"] = "1'b0"
     return finish(rewrite_flops(text, connections), extra, [])
 
 

@@ -2,7 +2,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set keep_pattern {}
 if {[info exists ::env(SCAN_KEEP_PATTERN)]} { set keep_pattern $::env(SCAN_KEEP_PATTERN) }
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -31,6 +30,7 @@ proc clock_port {net} {
     }
 }
 
+set core [$block getCoreArea]
 set center [expr {([$core xMin] + [$core xMax]) / 2}]
 set west_flops {}
 set east_flops {}
@@ -72,37 +72,28 @@ proc add_buffer {block master name input output x y} {
 }
 
 # CHAIN ORDER
-# As in the slice, the flops are cut into horizontal bands of equal count,
-# the northern band for the lowest chain, and each band runs west to east in
-# strips 5 um wide, up one strip and down the next.
-proc serpentine {flops chain_count dbu} {
+# As in the slice, the flops run west to east in strips 5 um wide, up one
+# strip and down the next. Chain 9 takes the west flops first, so that it
+# crosses the die once.
+proc serpentine {flops dbu} {
     set strip [expr {5 * $dbu}]
-    set flops [lsort -integer -decreasing -index 2 $flops]
-    set total [llength $flops]
-    set chains {}
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set first [expr {$chain * $total / $chain_count}]
-        set last [expr {($chain + 1) * $total / $chain_count - 1}]
-        set keyed {}
-        foreach flop [lrange $flops $first $last] {
-            lassign $flop inst x y
-            set column [expr {$x / $strip}]
-            set height [expr {$column % 2 ? -$y : $y}]
-            lappend keyed [list $column $height $x $inst]
-        }
-        set keyed [lsort -integer -index 2 $keyed]
-        set keyed [lsort -integer -index 1 $keyed]
-        set keyed [lsort -integer -index 0 $keyed]
-        lappend chains [lmap entry $keyed { lindex $entry 3 }]
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        set column [expr {$x / $strip}]
+        set height [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $height $x $inst]
     }
-    return $chains
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap entry $keyed { lindex $entry 3 }]
 }
 
-set core_chains 8
-set west_chains [serpentine $west_flops $core_chains $dbu]
-set east_chains [serpentine $east_flops $core_chains $dbu]
-set register_chain [lindex [serpentine $register_flops 1 $dbu] 0]
+set register_chain [serpentine $register_flops $dbu]
 if {[llength $register_chain] == 0} { error "scan_stitch: no reg_clk scan flops" }
+set core_chain [concat [serpentine $west_flops $dbu] [serpentine $east_flops $dbu]]
+if {[llength $core_chain] == 0} { error "scan_stitch: no clk scan flops" }
 
 # STITCHING
 # SDFH has only QN, so each flop's SI takes the previous flop's QN and every
@@ -122,71 +113,96 @@ proc insert_run {members net load} {
     $load connect $previous
 }
 
-proc only_load {net} {
+# SLICE CHAINS
+# Chains 0 to 7 are the RTL's joins through the slice rows and carry no top
+# flop, so that the slices' scan inputs stay as in the RTL for the
+# equivalence checks. They are only checked here.
+proc buffered_loads {net} {
     set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend loads [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output NULL
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { set output [[$inst findITerm Y] getNet] }
+            if {$output ne "NULL"} {
+                lappend pending $output
+            } else {
+                lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
     }
-    if {[llength $loads] != 1} { error "scan_stitch: net [$net getName] has [llength $loads] loads, not one" }
-    return [lindex $loads 0]
+    return $loads
 }
 
-# The port buffers of scan_in and scan_out already sit on the RTL's joins to
-# slice columns 0 and 3, so the top's flops go between them and the slices.
 set report_lines {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set row [expr {$chain / 4}]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set west_slice u_slice_[expr {4 * ($chain / 4)}]
+    set east_slice u_slice_[expr {4 * ($chain / 4) + 3}]
     set slice_chain [expr {$chain % 4}]
-    set west_slice [$block findInst u_slice_[expr {4 * $row}]]
-    set east_slice [$block findInst u_slice_[expr {4 * $row + 3}]]
-    if {$west_slice eq "NULL" || $east_slice eq "NULL"} { error "scan_stitch: no slice at the ends of row $row" }
-
-    set west_pin [$west_slice findITerm "scan_in\[$slice_chain\]"]
-    set west_net [$west_pin getNet]
-    if {$west_net eq "NULL"} { error "scan_stitch: [$west_slice getName]/scan_in\[$slice_chain\] is open" }
-    insert_run [lindex $west_chains $chain] $west_net $west_pin
-
-    set east_net [[$east_slice findITerm "scan_out\[$slice_chain\]"] getNet]
-    if {$east_net eq "NULL"} { error "scan_stitch: [$east_slice getName]/scan_out\[$slice_chain\] is open" }
-    insert_run [lindex $east_chains $chain] $east_net [only_load $east_net]
-
-    set members [concat [lindex $west_chains $chain] [lindex $east_chains $chain]]
-    lappend report_lines [format "chain %d  %4d flops  %3d west  %3d east  %s -> %s" $chain [llength $members] \
-        [llength [lindex $west_chains $chain]] [llength [lindex $east_chains $chain]] \
-        [[lindex $members 0] getName] [[lindex $members end] getName]]
-}
-
-# Chain 8 has no port buffers, and the RTL ties scan_out[8] low, so its tie
-# cell gives way to the chain's end.
-set in_net [port_net $block "scan_in\[8\]"]
-set out_net [port_net $block "scan_out\[8\]"]
-foreach iterm [$out_net getITerms] {
-    set driver [$iterm getInst]
-    if {![string match TIE* [[$driver getMaster] getName]]} {
-        error "scan_stitch: scan_out\[8\] is driven by [$driver getName], not a tie cell"
+    set west_pin "$west_slice/scan_in\[$slice_chain\]"
+    set east_port "scan_out\[$chain\]"
+    set loads [buffered_loads [port_net $block "scan_in\[$chain\]"]]
+    if {[llength $loads] != 1 || [lindex $loads 0] ne $west_pin} {
+        error "scan_stitch: scan_in\[$chain\] reaches [llength $loads] loads ([join $loads {, }]), not $west_pin alone"
     }
-    odb::dbInst_destroy $driver
+    set inst [$block findInst $east_slice]
+    if {$inst eq "NULL"} { error "scan_stitch: no $east_slice" }
+    set net [[$inst findITerm "scan_out\[$slice_chain\]"] getNet]
+    if {$net eq "NULL"} { error "scan_stitch: $east_slice/scan_out\[$slice_chain\] is open" }
+    set loads [buffered_loads $net]
+    if {[llength $loads] != 1 || [lindex $loads 0] ne $east_port} {
+        error "scan_stitch: $east_slice/scan_out\[$slice_chain\] reaches [llength $loads] loads ([join $loads {, }]), not $east_port alone"
+    }
+    lappend report_lines [format "chain %d     0 flops  slices only  %s -> %s/scan_out\[%d\]" $chain $west_pin $east_slice $slice_chain]
 }
-set head [lindex $register_chain 0]
-set head_net [odb::dbNet_create $block scan_in_buffered_8]
-add_buffer $block $buffer_master scan_in_buffer_8 $in_net $head_net [expr {[$core xMin] + $dbu}] [lindex [$head getLocation] 1]
-set tail_net [odb::dbNet_create $block scan_out_buffered_8]
-set tail_buffer [add_buffer $block $buffer_master scan_out_buffer_8 $tail_net $out_net \
-    [expr {[$core xMax] - 2 * $dbu}] [lindex [[lindex $register_chain end] getLocation] 1]]
-insert_run $register_chain $head_net [$tail_buffer findITerm A]
+
+# TOP CHAINS
+# The RTL ties scan_out[8] and scan_out[9] low, so each tie cell gives way
+# to its chain's end. The port buffers sit on the core's west and east
+# edges at the height of the chain's first and last flop.
+proc stitch_port_chain {block master chain members} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set in_net [port_net $block "scan_in\[$chain\]"]
+    set out_net [port_net $block "scan_out\[$chain\]"]
+    foreach iterm [$out_net getITerms] {
+        set driver [$iterm getInst]
+        if {![string match TIE* [[$driver getMaster] getName]]} {
+            error "scan_stitch: scan_out\[$chain\] is driven by [$driver getName], not a tie cell"
+        }
+        odb::dbInst_destroy $driver
+    }
+    set head_net [odb::dbNet_create $block scan_in_buffered_$chain]
+    add_buffer $block $master scan_in_buffer_$chain $in_net $head_net \
+        [expr {[$core xMin] + $dbu}] [lindex [[lindex $members 0] getLocation] 1]
+    set tail_net [odb::dbNet_create $block scan_out_buffered_$chain]
+    set tail_buffer [add_buffer $block $master scan_out_buffer_$chain $tail_net $out_net \
+        [expr {[$core xMax] - 2 * $dbu}] [lindex [[lindex $members end] getLocation] 1]]
+    insert_run $members $head_net [$tail_buffer findITerm A]
+}
+
+stitch_port_chain $block $buffer_master 8 $register_chain
 lappend report_lines [format "chain 8  %4d flops  reg_clk  %s -> %s" [llength $register_chain] \
-    [$head getName] [[lindex $register_chain end] getName]]
+    [[lindex $register_chain 0] getName] [[lindex $register_chain end] getName]]
+
+stitch_port_chain $block $buffer_master 9 $core_chain
+lappend report_lines [format "chain 9  %4d flops  clk  %d west  %d east  %s -> %s" [llength $core_chain] \
+    [llength $west_flops] [llength $east_flops] [[lindex $core_chain 0] getName] [[lindex $core_chain end] getName]]
 global_connect
 
 # CHAIN FILE
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
-puts $chain_file "# written by flow/mrl_top/scan_stitch.tcl after global placement; top flops only, each slice's chain sits between west and east"
+puts $chain_file "# written by flow/mrl_top/scan_stitch.tcl after global placement; chains 0 to 7 hold only the slices' chains, 8 and 9 the top's flops"
 foreach line $report_lines { puts $chain_file $line }
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    puts $chain_file "west $chain [join [lmap inst [lindex $west_chains $chain] { $inst getName }]]"
-    puts $chain_file "east $chain [join [lmap inst [lindex $east_chains $chain] { $inst getName }]]"
-}
 puts $chain_file "order 8 [join [lmap inst $register_chain { $inst getName }]]"
+puts $chain_file "order 9 [join [lmap inst $core_chain { $inst getName }]]"
 close $chain_file
 foreach line $report_lines { utl::info FLW 913 "scan_stitch: $line" }
-utl::info FLW 914 "scan_stitch: [llength $west_flops] west and [llength $east_flops] east clk flops, [llength $register_chain] reg_clk flops, listed in scan_chains.txt"
+utl::info FLW 914 "scan_stitch: [llength $west_flops] west and [llength $east_flops] east clk flops on chain 9, [llength $register_chain] reg_clk flops on chain 8, listed in scan_chains.txt"

@@ -34,8 +34,8 @@ module mrl_fourstate_tb;
   wire [47:0] reg_rdata;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [8:0] scan_in = '0;
-  wire [8:0] scan_out;
+  logic [9:0] scan_in = '0;
+  wire [9:0] scan_out;
 
   mrl_top dut (
     .clk(clk),
