@@ -445,11 +445,12 @@ for {set round 0} {$round < 8 && !$settled} {incr round} {
 if {!$settled} { error "cts_post: the delay chains did not settle ([dict values $chain] buffers)" }
 
 # WIDE RULE
-# The trunk and the H-tree take a wide rule on M6 and M7. Double width
-# (0.064 um) is an even multiple of the minimum, which the deck forbids
-# (M6.W.3, M7.W.3), so the wires are three times the minimum.
-create_ndr -name MRL_CLK_3W2S -width {M6 0.096 M7 0.096} -spacing {M6 0.072 M7 0.072}
-foreach net $tree_nets { assign_ndr -ndr MRL_CLK_3W2S -net [$net getName] }
+# The trunk and the H-tree take double spacing on M6 and M7 at the minimum
+# width. Double width (0.064 um) is an even multiple of the minimum, which
+# the deck forbids (M6.W.3, M7.W.3), and three times the minimum stopped
+# global routing on the trunk (GRT-0228, edge usage over its limit).
+create_ndr -name MRL_CLK_2S -spacing {M6 0.072 M7 0.072}
+foreach net $tree_nets { assign_ndr -ndr MRL_CLK_2S -net [$net getName] }
 
 # PLACEMENT
 global_connect
