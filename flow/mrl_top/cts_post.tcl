@@ -98,13 +98,11 @@ set side_root [dict create]
 set sides {}
 foreach side {west channel_0 channel_1 channel_2 channel_3 east} {
     set inst [$block findInst clk_${side}_root]
-    if {$inst eq "NULL"} {
-        if {![string match channel_* $side]} { error "cts_post: no clk_${side}_root from cts_pre.tcl" }
-        continue
-    }
+    if {$inst eq "NULL"} continue
     dict set side_root $side $inst
     lappend sides $side
 }
+if {[llength $sides] == 0} { error "cts_post: no group root from cts_pre.tcl" }
 set upper {}
 set pending [list $port_net]
 while {[llength $pending] > 0} {

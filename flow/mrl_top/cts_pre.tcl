@@ -30,13 +30,7 @@ utl::info FLW 960 "cts_pre: $taken slice clock pins taken off clk for the H-tree
 # the slices' registers. So each group gets a tree of its own: its root
 # buffer is placed at the middle of its sinks and later fed from the nearest
 # node of the trunk or the H-tree (cts_post.tcl).
-set slice_west [[$block getCoreArea] xMax]
-set slice_east [[$block getCoreArea] xMin]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set slice_west [expr {min($slice_west, [[$inst getBBox] xMin])}]
-    set slice_east [expr {max($slice_east, [[$inst getBBox] xMax])}]
-}
+
 # A clock gate goes with the registers that it drives, wherever the placer
 # put the gate itself.
 proc group_x {iterm} {
@@ -56,38 +50,35 @@ proc group_x {iterm} {
     return [expr {$count > 0 ? $sum / $count : $x}]
 }
 
-# Registers along the row channel are grouped by the nearest slice column,
-# whose H-tree node feeds them.
+# Each sink goes to the nearest of the core's west edge, the slice columns'
+# clock pins and the core's east edge, so registers along the row channel
+# are grouped by the column whose H-tree node feeds them.
 set columns [lsort -integer -unique $pin_x]
-set sides [dict create west {}]
+set anchors [list west [[$block getCoreArea] xMin]]
 for {set index 0} {$index < [llength $columns]} {incr index} {
-    dict set sides channel_$index {}
+    lappend anchors channel_$index [lindex $columns $index]
 }
-dict set sides east {}
+lappend anchors east [[$block getCoreArea] xMax]
+set sides [dict create]
+foreach {side anchor} $anchors { dict set sides $side {} }
 foreach iterm [$clk_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set x [group_x $iterm]
-    if {$x < $slice_west} {
-        set side west
-    } elseif {$x > $slice_east} {
-        set side east
-    } else {
-        set nearest 0
-        foreach column $columns {
-            if {abs($column - $x) < abs([lindex $columns $nearest] - $x)} { set nearest [lsearch $columns $column] }
+    set nearest {}
+    foreach {side anchor} $anchors {
+        if {$nearest eq {} || abs($anchor - $x) < $distance} {
+            set nearest $side
+            set distance [expr {abs($anchor - $x)}]
         }
-        set side channel_$nearest
     }
-    dict lappend sides $side $iterm
+    dict lappend sides $nearest $iterm
 }
 set master [[ord::get_db] findMaster $::env(TOP_TREE_BUFFER)]
 if {$master eq "NULL"} { error "cts_pre: no cell $::env(TOP_TREE_BUFFER)" }
-foreach side {west east} {
-    if {[llength [dict get $sides $side]] == 0} { error "cts_pre: no $side registers on clk" }
-}
 foreach side [dict keys $sides] {
     if {[llength [dict get $sides $side]] == 0} { dict unset sides $side }
 }
+if {[dict size $sides] == 0} { error "cts_pre: no register on clk" }
 foreach side [dict keys $sides] {
     set loads [dict get $sides $side]
     set sum_x 0
