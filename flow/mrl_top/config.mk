@@ -70,10 +70,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place_post.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # REPAIR
-# Repair keeps slews 20% inside Liberty's limit, as in the slice. At the
-# limit itself, sign-off's extraction read up to 426 ps against 320 on the
-# slot and write buses that run 240 um along the west strip (run 021).
-export SLEW_MARGIN = 20
+# Repair keeps slews 35% inside Liberty's limit. At the limit itself,
+# sign-off's extraction read up to 426 ps against 320 on the write and slot
+# buses that run 240 um along the west strip (run 021), and with a 20%
+# margin still 367 ps on those buses and 350 ps on the scan enable's
+# branches there (run 022).
+export SLEW_MARGIN = 35
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -362,8 +362,19 @@ proc mrl_port_registers {} {
     return $names
 }
 
-proc mrl_measure {} {
-    estimate_parasitics -placement
+# Arrivals are read with global-route parasitics. With placement estimates
+# the slice pins read 363 ps at SS where the extracted layout gave 290, and
+# the groups, balanced on those estimates, came out 58 ps early (the merge)
+# to 28 ps late (the dispatch) against the slices' registers (run 022).
+# After the first full global route, each round routes only the chains that
+# it rebuilt.
+proc mrl_measure {route} {
+    if {$route eq "full"} {
+        global_route -allow_congestion
+    } else {
+        global_route -end_incremental -allow_congestion
+    }
+    estimate_parasitics -global_routing
     # Arrivals are read from the timing graph, which this brings up to date.
     sta::worst_slack_cmd max
     set sum 0.0
@@ -415,9 +426,11 @@ utl::info FLW 968 "cts_post: [dict size $port_registers] registers on the core c
 set chain [dict create]
 foreach side $sides { dict set chain $side $::env(TOP_CHAIN_START) }
 set settled 0
+source $::env(FASTROUTE_TCL)
 for {set round 0} {$round < 8 && !$settled} {incr round} {
+    if {$round > 0} { global_route -start_incremental }
     foreach side $sides { mrl_build_chain $side [dict get $chain $side] }
-    set measured [mrl_measure]
+    set measured [mrl_measure [expr {$round == 0 ? "full" : "incremental"}]]
     set settled 1
     foreach side $sides {
         set count [dict get $chain $side]
@@ -468,7 +481,7 @@ repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 global_connect
-set measured [mrl_measure]
+set measured [mrl_measure full]
 foreach side $sides {
     utl::info FLW 964 [format "cts_post: after repair at %s, slice registers %.1f ps, slice pins %.1f to %.1f ps; %s registers %.1f ps behind %d delay buffers" \
         $corner [dict get $measured slice] [dict get $measured pin_min] [dict get $measured pin_max] $side [dict get $measured $side] [dict get $chain $side]]

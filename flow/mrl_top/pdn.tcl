@@ -60,5 +60,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$master isBlock] && [$master getName] ni $slice_masters} { lappend slice_masters [$master getName] }
 }
 if {[llength $slice_masters] == 0} { error "pdn: no slices in the design" }
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_masters -halo {1.0 1.0 1.0 1.0}
+# The core grid keeps 0.5 um from the slices. At 1.0 um, the rows' own halo,
+# the M5 straps ended below the last row's upper rail under the north row, and
+# that rail, fed only from the strips, dropped 38.4 mV at a clock buffer in
+# the middle of the channel (run 022).
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_masters -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
