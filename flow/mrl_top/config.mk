@@ -119,6 +119,9 @@ export HOLD_SLACK_MARGIN = 20
 # Non-leaf clock nets (trunk, H-tree, the register tree's upper levels)
 # route on M6 and M7.
 export MIN_CLK_ROUTING_LAYER = M6
+# The balance's global routes in cts_post.tcl use the same layers.
+export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TOP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # FINISH
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

@@ -20,7 +20,7 @@ set ::mrl_dbu [$block getDbUnitsPerMicron]
 proc mrl_um {value} { return [expr {$value / double($::mrl_dbu)}] }
 proc mrl_dbu {value} { return [expr {round($value * $::mrl_dbu)}] }
 
-foreach name {MRL_SDC TOP_TREE_BUFFER TOP_CHAIN_BUFFER TOP_TREE_STEP TOP_CHAIN_START TOP_BALANCE_CORNER} {
+foreach name {MRL_SDC TOP_TREE_BUFFER TOP_CHAIN_BUFFER TOP_TREE_STEP TOP_CHAIN_START TOP_BALANCE_CORNER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS} {
     if {![info exists ::env($name)] || $::env($name) eq {}} { error "cts_post: $name is not set" }
 }
 set tree_master [$db findMaster $::env(TOP_TREE_BUFFER)]
@@ -426,7 +426,11 @@ utl::info FLW 968 "cts_post: [dict size $port_registers] registers on the core c
 set chain [dict create]
 foreach side $sides { dict set chain $side $::env(TOP_CHAIN_START) }
 set settled 0
-source $::env(FASTROUTE_TCL)
+# The flow clears the routing layer settings at this stage, so the layers
+# and the platform's adjustment are given here.
+set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) 0.25
+set_routing_layers -clock $::env(TOP_CLOCK_LAYERS)
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS)
 for {set round 0} {$round < 8 && !$settled} {incr round} {
     if {$round > 0} { global_route -start_incremental }
     foreach side $sides { mrl_build_chain $side [dict get $chain $side] }
