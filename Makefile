@@ -9,17 +9,24 @@ PYTHON ?= python3
 ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # MRL_SLICE
-SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+SLICE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/mrl_slice/config.mk \
 	WORK_HOME=$(SLICE_WORK) \
-	FLOW_VARIANT=$(SLICE_VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
 	RULES_PER_SLICE=$(RULES_PER_SLICE) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE)'
+SLICE_ORFS = $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_VARIANT)
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/mrl_slice/$(SLICE_VARIANT)
+
+# The closure ECO writes the finished slice as a variant of its own, whose
+# 6_final files the views, the sign-off and the own checks read.
+SLICE_ECO_VARIANT ?= closure
+SLICE_ECO_ORFS = $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_ECO_VARIANT)
+SLICE_FINAL = $(SLICE_WORK)/results/asap7/mrl_slice/$(SLICE_ECO_VARIANT)
 
 # ORFS's run target pipes through tee, so bash with pipefail keeps the script's exit status.
 SLICE_RUN = $(SLICE_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
+SLICE_ECO_RUN = $(SLICE_ECO_ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice
 synth-slice:
@@ -91,7 +98,28 @@ ROUTE_IMAGE ?= $(CURDIR)/runs/img/mrl_slice_route.png
 
 .PHONY: image-route-slice
 image-route-slice:
-	klayout -zz -r $(CURDIR)/flow/scripts/route_image.py -rd gds=$(SLICE_RESULTS)/6_final.gds -rd out=$(ROUTE_IMAGE)
+	klayout -zz -r $(CURDIR)/flow/scripts/route_image.py -rd gds=$(SLICE_FINAL)/6_final.gds -rd out=$(ROUTE_IMAGE)
+
+# CLOSURE ECO
+# The finished base variant is repaired on its extracted parasitics and
+# routed again where it changed. The stock finish stages then write the
+# closure variant's 6_final database, netlist, SPEF and GDS. The GDS comes
+# last, so the ECO runs again until it exists and whenever its inputs change.
+SLICE_ECO_INPUTS = $(foreach file,odb spef sdc,$(SLICE_RESULTS)/6_final.$(file)) \
+	$(CURDIR)/flow/mrl_slice/eco_closure.tcl $(CURDIR)/flow/mrl_slice/config.mk
+
+.PHONY: eco-slice
+eco-slice: finish-slice
+	@test "$(SLICE_ECO_VARIANT)" != "$(SLICE_VARIANT)" || { echo "eco-slice: SLICE_ECO_VARIANT must differ from $(SLICE_VARIANT)"; exit 1; }
+	$(MAKE) --no-print-directory $(SLICE_FINAL)/6_final.gds
+
+$(SLICE_FINAL)/6_final.gds: $(SLICE_ECO_INPUTS)
+	rm -rf $(foreach folder,results logs reports objects,$(SLICE_WORK)/$(folder)/asap7/mrl_slice/$(SLICE_ECO_VARIANT))
+	$(SLICE_ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/mrl_slice/eco_closure.tcl RUN_LOG_NAME_STEM=6_0_eco_closure \
+		ECO_ODB=$(SLICE_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_RESULTS)/6_final.spef ECO_SDC=$(SLICE_RESULTS)/6_final.sdc
+	$(SLICE_ECO_ORFS) do-6_report
+	cp $(SLICE_FINAL)/6_1_fill.sdc $(SLICE_FINAL)/6_final.sdc
+	$(SLICE_ECO_ORFS) do-gds
 
 # HAND-OFF VIEWS
 # The routed slice's abstract, its Liberty at SS, FF and TT (one corner a
@@ -101,21 +129,21 @@ VIEWS_DIR = $(SLICE_WORK)/views/$(SLICE_VARIANT)
 VIEW_CORNERS ?= WC BC TC
 
 .PHONY: views-slice
-views-slice: finish-slice
+views-slice: eco-slice
 	for corner in $(VIEW_CORNERS); do \
-		$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/mrl_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNER=$$corner \
-			VIEWS_ODB=$(SLICE_RESULTS)/6_final.odb VIEWS_SPEF=$(SLICE_RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+		$(SLICE_ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/mrl_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNER=$$corner \
+			VIEWS_ODB=$(SLICE_FINAL)/6_final.odb VIEWS_SPEF=$(SLICE_FINAL)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
 	done
-	cp $(SLICE_RESULTS)/6_final.gds $(VIEWS_DIR)/mrl_slice.gds
+	cp $(SLICE_FINAL)/6_final.gds $(VIEWS_DIR)/mrl_slice.gds
 
 # SIGN-OFF
-# The slice is rebuilt from an empty variant folder to GDS and views, and
-# signed off whole.
+# The slice is rebuilt from empty variant folders to GDS, its closure ECO
+# and views, and signed off whole.
 SIGNOFF_SLICE_OUT ?= build/signoff/slice-full
 
 .PHONY: signoff-slice
 signoff-slice:
-	rm -rf $(foreach folder,results logs reports objects,$(SLICE_WORK)/$(folder)/asap7/mrl_slice/$(SLICE_VARIANT)) $(VIEWS_DIR)
+	rm -rf $(foreach variant,$(SLICE_VARIANT) $(SLICE_ECO_VARIANT),$(foreach folder,results logs reports objects,$(SLICE_WORK)/$(folder)/asap7/mrl_slice/$(variant))) $(VIEWS_DIR)
 	$(MAKE) --no-print-directory views-slice
 	signoff run signoff/mrl_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_SLICE_OUT)
 

@@ -5,11 +5,13 @@ CHECK_TIMEOUT ?= 3600
 # LEVEL NETLISTS
 # FLAT_STAGE=final reads what signoff wrote for each level. FLAT_STAGE=place
 # writes each placed database's netlist and placement parasitics first, for
-# use until the levels are routed.
+# use until the levels are routed. The slice's 6_* stages are read from its
+# closure variant.
 FLAT_STAGE ?= final
 FLAT_SLICE_STAGE ?= 3_place
 FLAT_TOP_STAGE ?= 3_place
 FLAT_WORK = $(CHECKS_WORK)/flat
+FLAT_SLICE_ODB = $(if $(filter 6_%,$(FLAT_SLICE_STAGE)),$(SLICE_FINAL),$(SLICE_RESULTS))/$(FLAT_SLICE_STAGE).odb
 LEVEL_LIBS = $(foreach threshold,RVT LVT SLVT,$(foreach group,AO_$(threshold)_SS_nldm_211120.lib.gz INVBUF_$(threshold)_SS_nldm_220122.lib.gz \
 	OA_$(threshold)_SS_nldm_211120.lib.gz SIMPLE_$(threshold)_SS_nldm_211120.lib.gz SEQ_$(threshold)_SS_nldm_220123.lib,\
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
@@ -39,7 +41,7 @@ FLAT_ENV = MRL_ROOT=$(CURDIR) PENDING=$(PENDING_LIST) FLAT_SLICE_NETLIST=$(FLAT_
 .PHONY: flat-netlists
 flat-netlists:
 	mkdir -p $(FLAT_WORK)
-	LEVEL_ODB=$(SLICE_RESULTS)/$(FLAT_SLICE_STAGE).odb LEVEL_LIBS='$(LEVEL_LIBS)' LEVEL_OUT=$(FLAT_WORK)/mrl_slice_$(FLAT_SLICE_STAGE) \
+	LEVEL_ODB=$(FLAT_SLICE_ODB) LEVEL_LIBS='$(LEVEL_LIBS)' LEVEL_OUT=$(FLAT_WORK)/mrl_slice_$(FLAT_SLICE_STAGE) \
 		timeout $(CHECK_TIMEOUT) openroad -exit -no_init $(CURDIR)/scripts/level_netlist.tcl > $(FLAT_WORK)/mrl_slice_netlist.log 2>&1
 	LEVEL_ODB=$(TOP_RESULTS)/$(FLAT_TOP_STAGE).odb LEVEL_LIBS='$(LEVEL_LIBS) $(TOP_SLICE)/mrl_slice_WC.lib' \
 		LEVEL_OUT=$(FLAT_WORK)/mrl_top_$(FLAT_TOP_STAGE) \
@@ -102,7 +104,7 @@ scan-shift-top:
 # the finished databases.
 .PHONY: floorplan-final-slice floorplan-final-top
 floorplan-final-slice:
-	$(MAKE) --no-print-directory CHECK_STAGE=6_final check-floorplan-slice
+	$(MAKE) --no-print-directory CHECK_ODB=$(SLICE_FINAL)/6_final.odb check-floorplan-slice
 
 floorplan-final-top:
 	$(MAKE) --no-print-directory TOP_CHECK_STAGE=6_final check-floorplan-top

@@ -1,10 +1,11 @@
 include = "signoff/mrl_slice.limits.toml"
 design = "designs/mrl_slice.json"
 
+# The layout is the closure ECO's, on the base variant's synthesis.
 [files]
 synth = "build/mrl_slice/results/asap7/mrl_slice/base/1_2_yosys.v"
-odb = "build/mrl_slice/results/asap7/mrl_slice/base/6_final.odb"
-gds = "build/mrl_slice/results/asap7/mrl_slice/base/6_final.gds"
+odb = "build/mrl_slice/results/asap7/mrl_slice/closure/6_final.odb"
+gds = "build/mrl_slice/results/asap7/mrl_slice/closure/6_final.gds"
 
 # MACROS
 [[macro]]

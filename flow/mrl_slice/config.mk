@@ -100,3 +100,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_layers.tcl
 # voltages (the clock buffers are LVT) and no decap cells, since decap cells
 # placed then can break spacing to the wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# CLOSURE ECO
+# The ECO upsizes every driver whose net has a pin within 10% of its slew
+# limit at SS. It reads the flow's own extraction of the routed slice, which
+# put output284 at 325.8 ps like sign-off's (run 022's build), so the margin
+# need not cover estimated wires as repair's 20% does. It covers the wires
+# that the ECO routes again and the load that a larger cell adds upstream.
+export ECO_SLEW_MARGIN = 10
