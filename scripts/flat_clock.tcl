@@ -84,18 +84,18 @@ if {[catch {
         $insertion $insertion_limit $skew $skew_limit [llength $latencies] $sram_count]
     if {[llength $without_tree]} {
         check_item flat_clock_tree 0 "no clock tree in [join $without_tree {, }]"
-        check_item flat_insertion_ps 0 "not judged without a clock tree; on the clock nets as they are, $figures"
-        check_item flat_skew_ps 0 "not judged without a clock tree"
+        check_item flat_insertion_ps_$corner 0 "not judged without a clock tree; on the clock nets as they are, $figures"
+        check_item flat_skew_ps_$corner 0 "not judged without a clock tree"
     } else {
         check_item flat_clock_tree 1 "every level has a clock tree ([dict get $loaded source])"
-        check_item flat_insertion_ps [expr {$insertion <= $insertion_limit}] \
+        check_item flat_insertion_ps_$corner [expr {$insertion <= $insertion_limit}] \
             [format "%s: %.1f ps at %s, limit %.0f ps (%s)" [string toupper $corner] $insertion [lindex $latest 0] $insertion_limit $report_path]
-        check_item flat_skew_ps [expr {$skew <= $skew_limit}] \
+        check_item flat_skew_ps_$corner [expr {$skew <= $skew_limit}] \
             [format "%s: %.1f ps between %s and %s, limit %.0f ps" [string toupper $corner] $skew [lindex $earliest 0] [lindex $latest 0] $skew_limit]
     }
 } message]} {
-    foreach key {flat_clock_tree flat_insertion_ps flat_skew_ps} {
+    foreach key [list flat_clock_tree flat_insertion_ps_$corner flat_skew_ps_$corner] {
         check_item $key 0 "could not complete: $message"
     }
 }
-check_finish flat_clock {^flat_(clock_tree|insertion_ps|skew_ps)$}
+check_finish flat_clock {^flat_(clock_tree|insertion_ps_[a-z]+|skew_ps_[a-z]+)$}

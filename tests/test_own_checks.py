@@ -175,14 +175,14 @@ def test_flat_clock(cases, work, slice_netlist, top_netlist, slice_spef, top_spe
     bad_top = write(os.path.join(work, "clock_no_tree_top.v"), untied)
     result = run(["sta", "-no_init", "-exit", script],
                  flat_environment(work, slice_netlist, bad_top, "", "", "clock_no_tree.rpt"))
-    cases.expect("flat_clock_no_tree", result, 1, {"flat_clock_tree": "FAIL", "flat_insertion_ps": "FAIL", "flat_skew_ps": "FAIL"})
+    cases.expect("flat_clock_no_tree", result, 1, {"flat_clock_tree": "FAIL", "flat_insertion_ps_ss": "FAIL", "flat_skew_ps_ss": "FAIL"})
     if "no clock tree in mrl_top" not in result.stdout:
         print("FAIL flat_clock_no_tree: mrl_top is not named")
         cases.failed += 1
 
     result = run(["sta", "-no_init", "-exit", script],
                  flat_environment(work, slice_netlist, top_netlist, os.path.join(work, "missing.spef"), top_spef, "clock_missing.rpt"))
-    cases.expect("flat_clock_missing_spef", result, 1, {"flat_clock_tree": "FAIL", "flat_insertion_ps": "FAIL"})
+    cases.expect("flat_clock_missing_spef", result, 1, {"flat_clock_tree": "FAIL", "flat_insertion_ps_ss": "FAIL"})
 
 
 # SCAN SHIFT
