@@ -337,23 +337,23 @@ Edge n is the rising edge of ``clk`` that ends cycle n-1, so edge 1 ends
 cycle 0. Slice column c (0 to 3) latches its root addresses at edge 2 + c.
 Inside a slice, stage r below happens at edge (2 + c) + r.
 
-=========  ==================  ============================================
-edge/stage unit                work
-=========  ==================  ============================================
-top 1      ``mrl_dispatch``    request or write command into the dispatch register
-0          ``mrl_trie`` x2     root addresses latched from the slice input pins; inputs registered to the east pins
-1                              root data registered
-2n         ``mrl_trie``        level n address latched: mask, 16-bit popcount, base add
-2n+1                           level n data registered, deepest marked word kept
-12, 13                         group trie result held two cycles
-14         ``mrl_gate``        summaries ANDed, vector enables and addresses latched
-15         ``mrl_vector`` x V  both words read and ANDed into a register
-16         ``mrl_find_first``  first set bit of each word registered
-17         ``mrl_result``      words combined, result SRAM address latched (no read on a miss)
-18         ``mrl_result``      result half registered
-19         ``mrl_chain``       merged with the incoming result, slice output register
-top 25     ``mrl_merge``       north over south, RPF check, output register
-=========  ==================  ============================================
+==========  ==================  ============================================
+edge/stage  unit                work
+==========  ==================  ============================================
+top 1       ``mrl_dispatch``    request or write command into the dispatch register
+0           ``mrl_trie`` x2     root addresses latched from the slice input pins; inputs registered to the east pins
+1                               root data registered
+2n          ``mrl_trie``        level n address latched: mask, 16-bit popcount, base add
+2n+1                            level n data registered, deepest marked word kept
+12, 13                          group trie result held two cycles
+14          ``mrl_gate``        summaries ANDed, vector enables and addresses latched
+15          ``mrl_vector`` x V  both words read and ANDed into a register
+16          ``mrl_find_first``  first set bit of each word registered
+17          ``mrl_result``      words combined, result SRAM address latched (no read on a miss)
+18          ``mrl_result``      result half registered
+19          ``mrl_chain``       merged with the incoming result, slice output register
+top 25      ``mrl_merge``       north over south, RPF check, output register
+==========  ==================  ============================================
 
 The source trie reads level n at stage 2n for n = 1 to 6. The group trie reads
 level n at stage 2n for n = 1 to 5 and holds its result through stages 12 and
@@ -413,14 +413,14 @@ lookup valid bit, when the command names its ``slice_id``, at the edge
 stage 0 at edge T+1, and the slice writes the named SRAM from the write
 register when the empty slot reaches that SRAM's stage:
 
-=====================  ======  ==========
-memory                 stage   written at
-=====================  ======  ==========
-roots                  0       T + 1
-group or source level n 2n     T + 1 + 2n
-vector SRAMs           14      T + 15
-result SRAM            17      T + 18
-=====================  ======  ==========
+========================  ======  ==========
+memory                    stage   written at
+========================  ======  ==========
+roots                     0       T + 1
+group or source level n   2n      T + 1 + 2n
+vector SRAMs              14      T + 15
+result SRAM               17      T + 18
+========================  ======  ==========
 
 The slice pulses ``wr_ack`` for one cycle after edge T + 18 for every write
 that names it, including writes to a memory code or row that it does not
@@ -664,26 +664,45 @@ As built (``flow/mrl_top/cts_pre.tcl`` and ``cts_post.tcl``):
   pair of slice clock pins. Every edge is a straight run along the channel
   with repeaters at most 150 um apart, so that all eight slice pins see the
   same stages and the same wire.
-* The trunk and H-tree nets take a double-width, double-spacing rule on M6
-  and M7 (0.064 um wide, 0.072 um apart), and every clock net above the
-  leaves is routed on M6 and M7.
-* The top's own registers and clock gates are split by side: those west of
-  the array's middle (the west strip and the west half of the row channel)
-  and those east of it. Each side gets a tree from the tree builder below a
-  root buffer at the middle of its sinks, built with the slices taken off
-  ``clk``. One tree across the whole die took about 400 ps from its root.
-* Each side's root is fed from the node of the trunk or the H-tree nearest
-  to it, behind a chain of delay buffers: the west root from the trunk in
-  the west strip, the east root from the node that feeds column 3's buffer.
-  The chains' lengths are set at SS so that each side's registers arrive at
-  the mean arrival of the slices' own registers, which is the slice pins'
-  arrival plus the slice's mean insertion delay from its views.
+* The trunk and H-tree nets take a double-spacing rule on M6 and M7
+  (0.072 um) at the minimum width, and every clock net above the leaves is
+  routed on M6 and M7. Double width is 0.064 um, an even multiple of the
+  minimum width, which the deck forbids (M6.W.3, M7.W.3), and a rule at
+  three times the minimum stopped global routing on the trunk (GRT-0228).
+* The top's own registers and clock gates are split into groups by place,
+  a clock gate going by the middle of the registers that it drives. Each
+  sink joins the nearest of the core's west edge (the west strip), the four
+  column clock pins (the row channel, where the delay line's last three
+  stages sit at 177, 353 and 529 um) and the core's east edge (the merge).
+  Each group gets a tree from the tree builder below a root buffer at the
+  middle of its sinks, built with the slices taken off ``clk``.
+* Each group's root is fed from the nearest node of the trunk or the H-tree,
+  behind a chain of delay buffers: the west root from the trunk in the west
+  strip, the east root from the node that feeds column 3's buffer, and each
+  channel group from the H-tree node along the channel. The chains' lengths
+  are set at SS so that each group's registers (its port registers where it
+  has any) arrive at the mean arrival of the slices' own registers, which is
+  the slice pins' arrival plus the slice's mean insertion delay from its
+  views.
 * ``reg_clk`` has a tree of its own from the tree builder.
 
-The west registers are therefore not tapped at a wire length matched to the
-slice pins, as the plan has it: fed from column 0's node, the H-tree's
-nearest node to the west strip, they arrived 87 ps after the slices' with no
-delay buffer at all (run 019).
+The top's registers are therefore not tapped at a wire length matched to the
+slice pins, as the plan has it. Fed from column 0's node, the H-tree's
+nearest node to the west strip, the west registers arrived 87 ps after the
+slices' with no delay buffer at all (run 019). With one tree for the whole
+east half, the tree builder balanced the merge's registers to a delay line
+clock gate 160 um away along the channel, and they came 150 ps after the
+slices' (run 021). With a tree for each group, every group came within
+12 ps of the slices' 653.1 ps at SS after the clock tree of run 022.
+The balance is set on estimated wires, and the extracted layout differs by
+group. In run 022 the slice pins came 73 ps earlier than estimated (290 ps
+at SS) and the merge's result registers 125 ps earlier, so the merge came
+58 ps before the slices' registers and the port registers spread over
+103 ps at SS against 50. Balancing on global-route parasitics (run 024)
+changed nothing, since both estimates take the platform's M6 capacitance
+(0.176 fF/um) for the trunk and H-tree, where the extraction gives about
+0.105 fF/um on their double-spaced wires. The balance is therefore to be
+set on the routed database with its extracted parasitics.
 
 ==================================  =========
 budget at SS                        ps
@@ -702,6 +721,52 @@ Port timing counts from the mean clock arrival at the port registers, so the
 common insertion delay cancels. Those registers must arrive within 5% of the
 period of their mean. Inside a slice the SRAM clock pins hang on the register
 tree.
+
+Power grid
+----------
+
+The slice's grid has M1 and M2 rails on the rows, M5 straps 0.12 um wide and
+M6 straps 0.288 um wide, each supply every 5.4 um. The M6 straps are the
+slice's supply pins. The SRAMs join the M5 straps from their M4 pins.
+
+The top repeats the slice's rails and M5 and M6 straps in its strips and
+channels, keeping 0.5 um from the slices, and a mesh on M7 to M9 covers the
+whole core, slices included. With 1.0 um, the rows' own halo, the M5 straps
+ended below the upper rail of the row channel's last row under the north
+slices, which was then fed only from the strips (38.4 mV at one clock
+buffer in run 022).
+
+========  ==========  ========================================================
+layer     width (um)  placement
+========  ==========  ========================================================
+M7        0.544       ground and power pairs 0.3 um apart, one pair every
+                      10.572 um (the column stride divided by 16), a pair
+                      over the centre line of each slice column
+M8        1.8         each supply every 6.0 um
+M9        1.8         each supply every 6.0 um
+========  ==========  ========================================================
+
+The drop analysis takes a slice's supply current at the middle of each of
+its M6 supply pins. With M7 straps every 10.8 um regardless of the slices,
+that current crossed up to 4 um of M6 pin to reach an M7 strap, so the M7
+pairs are aligned to the slice columns.
+
+The mesh is fed from bumps on M9. The bumps sit on a checkerboard of
+16 um pads, power and ground alternating, 33.8 um apart (a fifth of the
+column stride), so that bumps of one supply are 47.8 um apart and both
+supplies reach every edge of the die. A lattice column runs over each slice
+column. Each pad feeds the M9 straps of its supply that it covers, at points
+2 um apart along them. ``flow/mrl_top/bumps.py`` writes these feed points
+into the sign-off configuration.
+
+The drop limit of 3% is shared out as 0.8% inside the slice and 2.2% at the
+top. In run 021, with one feed point a strap at each pad's centre, bump rows
+that left one supply 45 um short of an edge and M7 straps every 10.8 um, the
+top read 5.25% on VDD and 5.99% on VSS. OpenROAD's drop analysis of the
+placed top (not a sign-off figure) read 5.1% and 5.7% at TT for that grid
+and about 1.9% for this one. Sign-off read 1.99% on VDD and 1.96% on VSS
+in run 024, at the slices, with 749 mW (an estimate, since the SRAMs'
+power comes from their typical-only views and the requirements' figures).
 
 Timing budgets
 --------------

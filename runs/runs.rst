@@ -5,8 +5,9 @@ Figures are at SS with ideal clocks unless the record says otherwise. WNS
 and TNS are setup slack, hold is the worst hold slack, overflow is the trial
 global route's, and area is standard cells and taps. The commit is the first
 that holds the run's scripts and sources. From run 015 on the clock is
-propagated and hold is read at FF, and the figures of runs 017, 018, 020
-and 021 are sign-off's (020 the slice, 021 the top).
+propagated and hold is read at FF, and the figures of runs 017, 018, 020,
+021 to 024 are sign-off's (020 and 023 the slice, 021, 022 and 024 the
+top).
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -32,4 +33,7 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 019  019_top_clock_tree.rst      28de54f      global route    +14.1     0         +15.0      0         not run  n/a
 020  020_make_signoff.rst        03d541a      sign-off        +6.2      0         +7.3       0         0        1,915
 021  021_top_signoff.rst         5fada9b      sign-off        +10.8     0         +5.9       0         see run  959
+022  022_make_signoff.rst        539409c      sign-off        +42.4     0         +15.6      0         0        922
+023  023_slice_closure_eco.rst   16a9e51      sign-off        +13.3     0         +7.4       0         0        1,915
+024  024_top_balance_grid.rst    15ead68      sign-off        +36.0     0         -1.0 (SS)  0         0        937
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

@@ -12,7 +12,7 @@ It is built for ASAP7 at 1.0 GHz as eight hardened `mrl_slice` blocks and the
 
 ![The routed slice, run 018: M2 to M6](runs/img/mrl_slice_route.png)
 
-![The routed top with its eight slices, run 021: M2 to M6](runs/img/mrl_top_route.png)
+![The routed top with its eight slices, run 022: M2 to M6](runs/img/mrl_top_route.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the review findings in `doc/design_review.rst`. Run
@@ -20,62 +20,70 @@ records are in `runs/`.
 
 ## Status
 
-First full pass (issue 3). The RTL is frozen at commit `b46ceb4` (see the
-specification's RTL freeze). `make signoff` built both levels to GDS from an
-empty `build/` and judged each by a whole `signoff` run in both modes at
-every corner (run 020); the top, whose final netlist that run could not
-read, was rebuilt on run 020's slice and judged again with the own checks
-(run 021, DRC not recorded). Nothing is signed off yet. The figures below
-are from the runs named, on the commits named; the records are in `runs/`.
+First full pass done (issue 3), closure under way. The RTL is frozen at
+commit `b46ceb4` (see the specification's RTL freeze), with one change
+since, in `mrl_top` alone (`35008f1`: the top's own flops on a scan chain
+of their own, for the equivalence checks). Run 022 built both levels from
+an empty `build/` with `make signoff` in its parts (the top continued from
+its placed database after a fix to the clock tree script) and judged each
+by a whole `signoff` run in both modes at every corner, with the own checks
+on the final netlists. Run 023 is the slice's closure ECO on run 022's
+routed slice, which signs off. Run 024 rebuilt the top on run 022's slice
+with the committed top scripts (grid, slew margin and clock balance
+answers to run 022). The top has not yet been built on the ECO's slice, so
+nothing is signed off as a whole. The figures below are
+from the runs named, on the commits named; the records are in `runs/`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| slice sign-off, whole run | SIGNOFF PASS | FAIL: 24 checks pass; one output buffer at 325.8 ps against 320 (pending); a stale pending row for clock slew, now removed | run 020 (`make signoff`), 03d541a |
-| slice setup at SS / hold at FF, routed | slack at least 0 | +6.2 ps / +7.3 ps (sign-off's extraction; SRAM paths are estimates) | run 020, 03d541a |
-| top sign-off, whole run | SIGNOFF PASS | FAIL: 19 checks pass, setup and hold among them (+10.8 ps at SS, +5.9 ps at FF); IR drop, port skew, clock slew, electrical slew, equiv and rtl (the slices' scan inputs), levels and record open; structure and crossings pass on the same build with the entries since added; DRC not recorded (its own run had not finished); in run 020 the top's DRC failed on the clock rule's 0.064 um width (M6.W.3, M7.W.3) | run 021, 5fada9b |
-| latency | at most 26 cycles | 25 cycles | bench `test=workload`, 3b3f28e |
-| lookup slot use under writes | at least 1.0 | 1.0 (1,993 lookups and 39 writes in 2,032 cycles) | bench `test=workload`, 3b3f28e |
-| bench on RTL | every run passes | 11 of 11 pass | sign-off bench check, run 020 |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 98.2% | sign-off coverage check, run 020; in CI |
-| mutants | 85% of all, 70% of control | slice 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off mutants check, run 020 |
-| slice utilization | 52% | 25.3% routed, open (pending) | run 020, 03d541a |
-| slice outline | near-square | 164.16 x 151.47 um die, core aspect 1.085 | run 020, 03d541a |
-| top channels | at most 12 um | 4.99 to 10.14 um | run 021, own floorplan check |
-| flat timing, both modes, SS and FF | slack at least 0 | setup +10.8 ps (SS), hold -20.6 ps on 29 port paths at SS (open), +5.8 ps at FF | run 021, own flat timing check |
-| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains and top 9 chains (17,515 scan flops) shift | run 021, own checks |
-| clock insertion, skew | 600 ps, 100 ps | 840.0 ps and 241.2 ps at SS, 551.4 ps and 206.4 ps at FF, open | run 021, own flat clock check |
-| SLVT share | at most 32% | 0% at both levels (LVT 4.0% slice, 5.3% top) | run 021, own SLVT check |
-| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.43%; top 5.25% VDD and 5.99% VSS, open (estimates: SRAM power from typical-only views) | runs 020, 021 |
+| slice sign-off, whole run | SIGNOFF PASS | PASS (every check) after the closure ECO; before it, OPEN on one output buffer's slew (325.8 ps against 320) | run 023 (ECO on run 022's slice); run 022, dfcc688 |
+| slice setup at SS / hold at FF, routed | slack at least 0 | +13.3 ps / +7.4 ps (sign-off's extraction; SRAM paths are estimates) | run 023 |
+| top sign-off, whole run | SIGNOFF PASS | FAIL: DRC (0 markers), LVS, equiv and rtl, IR drop, pin slew, clock slew, setup (+36.0 ps at SS) and hold at FF (+10.5 ps) pass; open: port skew (103.4 ps at SS), hold at SS (-1.0 ps on one path), levels, record | run 024, 15ead68 |
+| top setup at SS / hold at FF, routed | slack at least 0 | +36.0 ps / +10.5 ps; hold at SS -1.0 ps (run 022: +42.4 ps / +15.6 ps, hold at SS +29.9 ps) | run 024; run 022, 539409c |
+| latency | at most 26 cycles | 25 cycles | sign-off bench, run 022 |
+| lookup slot use under writes | at least 1.0 | 1.0 (1,993 lookups and 39 writes in 2,032 cycles) | sign-off goal, run 022 |
+| bench on RTL | every run passes | 15 of 15 pass at the top | sign-off bench check, run 022 |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 98.2% | sign-off coverage, runs 022 and 023; in CI |
+| mutants | 85% of all, 70% of control | 96.7% of all and 100% of control at each level | sign-off mutants, runs 022 and 023 |
+| slice utilization | 52% | 25.3% routed, open (pending) | run 022, own floorplan check |
+| slice outline | near-square | 164.16 x 151.47 um die, core aspect 1.085 | run 022 |
+| top channels | at most 12 um | 4.99 to 10.14 um | run 022, own floorplan check |
+| flat timing, both modes, SS and FF | slack at least 0 | setup +42.8 ps at SS; hold -1.0 ps at SS (both modes) and -6.0 ps on scan_out[9] at FF, open; the rest passes | run 024, own flat timing check |
+| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains and top 10 chains (17,515 scan flops) shift | run 022, own checks |
+| clock insertion, skew | 600 ps, 100 ps | 712.6 ps and 147.7 ps at SS (open), 455.1 ps and 122.2 ps at FF (skew open) | run 024, own flat clock check |
+| SLVT share | at most 32% | 0% at both levels (4,614 LVT of 112,916 cells) | run 022, own SLVT check |
+| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.43%; top 1.99% VDD and 1.96% VSS (estimates: SRAM power from typical-only views) | runs 023, 024 |
 
-Closed at the slice: routing, DRC, LVS, equivalence, gate-level
-simulation, crossings, IR drop, clock slew and port skew, setup and hold at
-every corner. Closed at both levels: the function at RTL (bench, coverage,
-mutants).
+Closed at the slice (run 023): every sign-off check, routing, DRC, LVS,
+equivalence, gate-level simulation, crossings, IR drop, clock slew and
+port skew, pin slew, setup and hold at every corner. Closed at the top
+(run 024): DRC, LVS, routing, equivalence and RTL comparison, crossings,
+IR drop, pin and clock slew, setup at every corner, hold at FF and TT,
+power, the bench, coverage, mutants and the lookup-rate goal.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
 - The slice's 52% utilization cannot be reached: the RTL's cells take a
   third of the area that the plan assumed, and the 22 SRAM columns bind the
   outline (see the specification's floorplan).
-- One output buffer of the slice at 325.8 ps of slew against 320.
-- At the top (run 021): DRC (the clock rule's 0.064 um width is an even
-  multiple of M6's and M7's minimum, which the deck forbids, run 020); IR
-  drop of 5.25% and 5.99% against 2.2%; port skew
-  of 83 to 97 ps against 50 and clock-pin slew of 172 ps, both from the east
-  register tree; 41 pins over the slew limit on the write and slot buses;
-  equivalence and RTL comparison on the slices' scan inputs, which the top's
-  chains join only at layout; the level check, which waits for the slice to
-  pass; the record.
-- Flat: insertion 840 ps and skew 241 ps at SS; hold at SS on 29 port paths.
+- At the top (run 024): port skew of 103 ps at SS against 50, and hold at
+  SS short by 1.0 ps on one path. The register groups are balanced on
+  estimated wires, which read the double-spaced trunk and H-tree slower
+  than the extraction, so the merge's registers come about 100 ps before
+  the mean. The balance is to move onto the routed database.
+- The level check, which needs the top rebuilt on the closure ECO's slice;
+  the top's record.
+- Flat: insertion 713 ps at SS; skew 148 ps at SS and 122 ps at FF; hold
+  short by 1.0 ps at SS and by 6.0 ps at FF on scan_out[9].
 - The clock: the slice's tree takes 290 ps from its pin to the mean register
-  at SS, against a budget of 230, and the top's trunk and H-tree take about
-  360 ps to the slice pins on estimated wires, against 300.
+  at SS, against a budget of 230; the top's trunk and H-tree take 290 ps to
+  the slice pins in the extracted layout, against 300.
 
 The project's own scripts for what `signoff` does not measure (four-state
 simulation, scan shift, flat timing and clock, SLVT share, floorplan checks)
 are in `scripts/` with make targets in `flow/checks.mk`; `make signoff` runs
 them on the final netlists after the two sign-off runs. Each was seen to
-fail on a bad input (`make test-own-checks`). Run 021's results are above.
+fail on a bad input (`make test-own-checks`). Run 022's results are above.
 
 ## Required tools
 
@@ -97,12 +105,24 @@ floorplan and constraint checks, and `signoff run --early` on the placed
 slice and on the top's synthesized netlist.
 
 `make signoff` rebuilds both levels from an empty `build/` to GDS (the
-slice, its views, then the top on those views), runs `signoff run` whole on
-each, and runs the project's own checks on the final netlists; it takes
-about three hours on 8 threads. `make signoff-slice`, `make signoff-top` and
+slice, its closure ECO, its views, then the top on those views), runs
+`signoff run` whole on each, and runs the project's own checks on the final
+netlists; it took about three hours on 8 threads before the closure ECO
+was added (run 020). `make signoff-slice`, `make signoff-top` and
 `make own-checks` run its parts. `make place-slice`, `make grt-slice` and,
 for the top, `make abstract-slice synth-top place-top` build the placed
 databases under `build/`.
+
+The slice's closure ECO (`make eco-slice`) reads the finished `base` variant
+with its extracted parasitics and upsizes every driver whose net has a pin
+within `ECO_SLEW_MARGIN` of its slew limit at SS. It legalises the resized
+cells alone, routes their nets again, extracts, and repeats while the router
+has pushed a neighbouring net over its margin, for three rounds at most. It
+writes the `closure` variant, whose layout the views, the sign-off and the
+own checks read, and its log lists each resized cell with its slews before
+and after. A slice with nothing to repair gives an unchanged copy. On run 022's
+routed slice (run 023) it took two rounds and 51 minutes on 4 threads,
+most of it in detailed routing.
 
 ## Known limits
 
