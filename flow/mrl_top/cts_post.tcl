@@ -362,18 +362,21 @@ proc mrl_port_registers {} {
     return $names
 }
 
-# Arrivals are read with global-route parasitics. With placement estimates
+# Arrivals are read with global-route parasitics, and with M6 and M7 taken
+# at the resistance and capacitance that the extraction gave the H-tree's
+# double-spaced wires in run 022 (clk_htree_1_1: 2,441 ohm and 17.9 fF on
+# two 85 um runs). With the platform's values (11.9 ohm/um, 0.176 fF/um)
 # the slice pins read 363 ps at SS where the extracted layout gave 290, and
-# the groups, balanced on those estimates, came out 58 ps early (the merge)
-# to 28 ps late (the dispatch) against the slices' registers (run 022).
-# After the first full global route, each round routes only the chains that
-# it rebuilt.
+# the groups came out 58 ps early (the merge) to 28 ps late (the dispatch)
+# against the slices' registers (runs 022 and 024). After the first full
+# global route, each round routes only the chains that it rebuilt.
 proc mrl_measure {route} {
     if {$route eq "full"} {
         global_route -allow_congestion
     } else {
         global_route -end_incremental -allow_congestion
     }
+    foreach layer {M6 M7} { set_layer_rc -layer $layer -resistance 0.0144 -capacitance 0.105 }
     estimate_parasitics -global_routing
     # Arrivals are read from the timing graph, which this brings up to date.
     sta::worst_slack_cmd max
@@ -417,6 +420,8 @@ proc mrl_measure {route} {
         dict set result $side [expr {[dict get $sums $side,$kind] / [dict get $counts $side,$kind]}]
         dict set result $side,kind "$kind ([dict get $counts $side,$kind])"
     }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M6
     return $result
 }
 
