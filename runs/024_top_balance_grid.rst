@@ -75,5 +75,4 @@ scan shift, slice           pass: 4 chains, 2,022 scan flops
 ==========================  ===================================================================
 
 The top's scan shift was still running when this record was written and
-is not recorded. The README's top figures are this run's, since its
-scripts are the ones committed.
+is not recorded.

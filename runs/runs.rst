@@ -6,8 +6,8 @@ and TNS are setup slack, hold is the worst hold slack, overflow is the trial
 global route's, and area is standard cells and taps. The commit is the first
 that holds the run's scripts and sources. From run 015 on the clock is
 propagated and hold is read at FF, and the figures of runs 017, 018, 020,
-021 to 024 are sign-off's (020 and 023 the slice, 021, 022 and 024 the
-top).
+021 to 025 are sign-off's (020 and 023 the slice, 021, 022, 024 and 025
+the top).
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -36,4 +36,5 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 022  022_make_signoff.rst        539409c      sign-off        +42.4     0         +15.6      0         0        922
 023  023_slice_closure_eco.rst   16a9e51      sign-off        +13.3     0         +7.4       0         0        1,915
 024  024_top_balance_grid.rst    15ead68      sign-off        +36.0     0         -1.0 (SS)  0         0        937
+025  025_top_balance_rc.rst      fc309cb      sign-off        +59.8     0         +10.4      0         0        942
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

@@ -28,18 +28,18 @@ an empty `build/` with `make signoff` in its parts (the top continued from
 its placed database after a fix to the clock tree script) and judged each
 by a whole `signoff` run in both modes at every corner, with the own checks
 on the final netlists. Run 023 is the slice's closure ECO on run 022's
-routed slice, which signs off. Run 024 rebuilt the top on run 022's slice
-with the committed top scripts (grid, slew margin and clock balance
-answers to run 022). The top has not yet been built on the ECO's slice, so
-nothing is signed off as a whole. The figures below are
+routed slice, which signs off. Runs 024 and 025 rebuilt the top on run
+022's slice with the answers to run 022 (grid, slew margin, and in run 025
+a clock balance on the tree's extracted wire values). The top has not yet
+been built on the ECO's slice, so nothing is signed off as a whole. The figures below are
 from the runs named, on the commits named; the records are in `runs/`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | slice sign-off, whole run | SIGNOFF PASS | PASS (every check) after the closure ECO; before it, OPEN on one output buffer's slew (325.8 ps against 320) | run 023 (ECO on run 022's slice); run 022, dfcc688 |
 | slice setup at SS / hold at FF, routed | slack at least 0 | +13.3 ps / +7.4 ps (sign-off's extraction; SRAM paths are estimates) | run 023 |
-| top sign-off, whole run | SIGNOFF PASS | FAIL: DRC (0 markers), LVS, equiv and rtl, IR drop, pin slew, clock slew, setup (+36.0 ps at SS) and hold at FF (+10.5 ps) pass; open: port skew (103.4 ps at SS), hold at SS (-1.0 ps on one path), levels, record | run 024, 15ead68 |
-| top setup at SS / hold at FF, routed | slack at least 0 | +36.0 ps / +10.5 ps; hold at SS -1.0 ps (run 022: +42.4 ps / +15.6 ps, hold at SS +29.9 ps) | run 024; run 022, 539409c |
+| top sign-off, whole run | SIGNOFF PASS | FAIL (25 checks pass): LVS, equiv and rtl, IR drop, pin and clock slew, setup and hold in both modes at every corner, power, bench, coverage and mutants pass; open: port skew (52.5 ps at SS against 50), levels, record; DRC passes (on the 455 of 2,272 windows that the command drew) | run 025, fc309cb |
+| top setup at SS / hold at FF, routed | slack at least 0 | +59.8 ps / +10.4 ps (hold at SS +16.8 ps) | run 025, fc309cb |
 | latency | at most 26 cycles | 25 cycles | sign-off bench, run 022 |
 | lookup slot use under writes | at least 1.0 | 1.0 (1,993 lookups and 39 writes in 2,032 cycles) | sign-off goal, run 022 |
 | bench on RTL | every run passes | 15 of 15 pass at the top | sign-off bench check, run 022 |
@@ -52,25 +52,26 @@ from the runs named, on the commits named; the records are in `runs/`.
 | four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains and top 10 chains (17,515 scan flops) shift | run 022, own checks |
 | clock insertion, skew | 600 ps, 100 ps | 712.6 ps and 147.7 ps at SS (open), 455.1 ps and 122.2 ps at FF (skew open) | run 024, own flat clock check |
 | SLVT share | at most 32% | 0% at both levels (4,614 LVT of 112,916 cells) | run 022, own SLVT check |
-| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.43%; top 1.99% VDD and 1.96% VSS (estimates: SRAM power from typical-only views) | runs 023, 024 |
+| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.43%; top 1.99% VDD and 1.96% VSS (estimates: SRAM power from typical-only views) | runs 023, 025 |
 
 Closed at the slice (run 023): every sign-off check, routing, DRC, LVS,
 equivalence, gate-level simulation, crossings, IR drop, clock slew and
 port skew, pin slew, setup and hold at every corner. Closed at the top
-(run 024): DRC, LVS, routing, equivalence and RTL comparison, crossings,
-IR drop, pin and clock slew, setup at every corner, hold at FF and TT,
-power, the bench, coverage, mutants and the lookup-rate goal.
+(run 025): LVS, routing, equivalence and RTL comparison, crossings, IR
+drop, pin and clock slew, setup and hold in both modes at every corner,
+port skew at TT and FF, power, the bench, coverage, mutants and the
+lookup-rate goal.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
 - The slice's 52% utilization cannot be reached: the RTL's cells take a
   third of the area that the plan assumed, and the 22 SRAM columns bind the
   outline (see the specification's floorplan).
-- At the top (run 024): port skew of 103 ps at SS against 50, and hold at
-  SS short by 1.0 ps on one path. The register groups are balanced on
-  estimated wires, which read the double-spaced trunk and H-tree slower
-  than the extraction, so the merge's registers come about 100 ps before
-  the mean. The balance is to move onto the routed database.
+- At the top (run 025): port skew of 52.5 ps at SS against 50. The
+  register groups are balanced on estimated wires (with M6 and M7 at the
+  values that the extraction gave the tree), and the merge's registers
+  still come 52 ps before the mean. The balance is to move onto the routed
+  database.
 - The level check, which needs the top rebuilt on the closure ECO's slice;
   the top's record.
 - Flat: insertion 713 ps at SS; skew 148 ps at SS and 122 ps at FF; hold
