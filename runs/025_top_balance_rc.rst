@@ -58,3 +58,22 @@ that the command drew, IR drop read 1.99% on VDD and 1.96% on VSS, and
 equiv, rtl, LVS, pin slew, power (749.2 mW), the bench, coverage and
 mutants passed. levels waits for the top to be built on the closure ECO's
 slice.
+
+Own checks
+----------
+
+==========================  ===================================================================
+check                       result
+==========================  ===================================================================
+four-state                  pass, RTL and final netlists
+SLVT share                  pass: 0% (4,641 LVT of 113,077 cells in all)
+flat timing                 pass in both modes at SS and FF: setup +57.6 ps and hold +16.8 ps
+                            at SS, setup +311.0 ps and hold +10.4 ps at FF
+flat clock, SS              insertion 717.7 ps and skew 121.5 ps, both open
+flat clock, FF              insertion 454.1 ps passes; skew 100.1 ps open
+scan shift                  pass: slice 4 chains, top 10 chains through 17,515 scan flops
+top floorplan               pass
+slice floorplan             could not run: it reads the closure ECO's database, which this
+                            build, on run 022's slice, does not have
+==========================  ===================================================================
+

@@ -48,10 +48,10 @@ from the runs named, on the commits named; the records are in `runs/`.
 | slice utilization | 52% | 25.3% routed, open (pending) | run 022, own floorplan check |
 | slice outline | near-square | 164.16 x 151.47 um die, core aspect 1.085 | run 022 |
 | top channels | at most 12 um | 4.99 to 10.14 um | run 022, own floorplan check |
-| flat timing, both modes, SS and FF | slack at least 0 | setup +42.8 ps at SS; hold -1.0 ps at SS (both modes) and -6.0 ps on scan_out[9] at FF, open; the rest passes | run 024, own flat timing check |
-| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains and top 10 chains (17,515 scan flops) shift | run 022, own checks |
-| clock insertion, skew | 600 ps, 100 ps | 712.6 ps and 147.7 ps at SS (open), 455.1 ps and 122.2 ps at FF (skew open) | run 024, own flat clock check |
-| SLVT share | at most 32% | 0% at both levels (4,614 LVT of 112,916 cells) | run 022, own SLVT check |
+| flat timing, both modes, SS and FF | slack at least 0 | setup +57.6 ps and hold +16.8 ps at SS, setup +311.0 ps and hold +10.4 ps at FF; shift passes | run 025, own flat timing check |
+| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains and top 10 chains (17,515 scan flops) shift | run 025, own checks |
+| clock insertion, skew | 600 ps, 100 ps | 717.7 ps and 121.5 ps at SS (open), 454.1 ps and 100.1 ps at FF (skew open) | run 025, own flat clock check |
+| SLVT share | at most 32% | 0% at both levels (4,641 LVT of 113,077 cells) | run 025, own SLVT check |
 | static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.43%; top 1.99% VDD and 1.96% VSS (estimates: SRAM power from typical-only views) | runs 023, 025 |
 
 Closed at the slice (run 023): every sign-off check, routing, DRC, LVS,
@@ -74,8 +74,8 @@ Open, each listed in `signoff/pending` with its figure and cause:
   database.
 - The level check, which needs the top rebuilt on the closure ECO's slice;
   the top's record.
-- Flat: insertion 713 ps at SS; skew 148 ps at SS and 122 ps at FF; hold
-  short by 1.0 ps at SS and by 6.0 ps at FF on scan_out[9].
+- Flat (run 025): insertion 718 ps at SS; skew 122 ps at SS and 100.1 ps
+  at FF.
 - The clock: the slice's tree takes 290 ps from its pin to the mean register
   at SS, against a budget of 230; the top's trunk and H-tree take 290 ps to
   the slice pins in the extracted layout, against 300.
