@@ -191,3 +191,106 @@ pins, the slice writes the named memory at T+1 (roots), T+1+2n (level n),
 T+15 (vectors) or T+18 (result), and ``wr_ack`` is high in the cycle after
 edge T+18. A lookup whose request is on the input pins at edge t appears on
 ``res_*_out`` after edge t+19.
+
+ECO revision
+------------
+
+The ECO revision has the same ports and the same register map at both
+levels. Writes to vector and result SRAMs wait for a cycle in which the SRAM
+is not read instead of taking a lookup slot, as the specification's ECO
+revision describes. This changes the following at the pins.
+
+Lookup slots
+~~~~~~~~~~~~
+
+``req_ready`` is low:
+
+* for one cycle for each write to a root, a level or an absent code, as before;
+* for one cycle for each stall request, which a vector or result write makes
+  only after its SRAM has been read in eight cycles in a row, and at most once;
+* while the core is in reset, as before.
+
+A vector or result write that finds a cycle without a read of its SRAM within
+eight cycles takes no slot at all. With ``req_valid`` held high, the lookups
+accepted in a window are its cycles less the slots of root, level and
+absent-code writes and of stalls.
+
+Write latency
+~~~~~~~~~~~~~
+
+The core issues a write at edge e, and the slice of column c (0 to 3) has it
+on its pins at T = e + 1 + c. The core raises done D cycles after e:
+
+===========================  ========  =====================  =====================
+write                        revision  SRAM written at W      D, ``clk`` cycles
+===========================  ========  =====================  =====================
+root, level, absent code     both      T + 1 + stage          22 + c
+vector or result             base      T + 15 or T + 18       22 + c
+vector or result, no stall   ECO       T + 1 to T + 8         5 + c to 12 + c
+vector, stalled              ECO       T + 9 to T + 27 + c    13 + c to 31 + 2c
+result, stalled              ECO       T + 9 to T + 30 + c    13 + c to 34 + 2c
+===========================  ========  =====================  =====================
+
+In the ECO revision D = W - T + 4 + c. From the ``reg_clk`` edge that takes
+the request to the ``reg_clk`` edge that raises ``reg_ack``, a write takes
+11 + D to 16 + D ns at 1.0 GHz and 250 MHz, or one cycle of either clock
+more where a synchronizer flop resolves late:
+
+========================  ========  ============  ================
+write                     revision  ns            ``reg_clk`` cycles
+========================  ========  ============  ================
+every table write         base      33 to 41      9 or 10
+root, level, absent code  ECO       33 to 41      9 or 10
+vector or result          ECO       16 to 56      5 to 14
+========================  ========  ============  ================
+
+Busy is held from the core's taking of a request until the write's
+acknowledge has been decoded, so the port forwards no other request, counter
+accesses included, while a write waits or stalls.
+
+Writes and lookups
+~~~~~~~~~~~~~~~~~~
+
+=========================================  ==================================================
+case                                       outcome
+=========================================  ==================================================
+vector or result write and lookups         a lookup accepted in cycle a reads the SRAM at edge a + 2 + c + s (s = 14 for vectors, 17 for the result); it sees the old word if that edge is before W and the new word if after; no lookup reads the SRAM at W
+lookups accepted before the write          may see the new word, up to 13 cycles (vectors) or 16 (result) before the write was issued, because the SRAM is written when they reach it
+one lookup across several writes           each memory is old or new by its own read edge, so a lookup can see a new vector with an old result word between two writes; every lookup sees a prefix of the acknowledged writes
+root or level write and lookups            as before: the empty slot divides old from new
+stall                                      ``req_ready`` low for one cycle, 3 cycles after ``wr_ack`` rises for the stall; the empty slot is given even if the write is done before it arrives
+every lookup accepted after ``reg_ack``    sees the new word, as before
+=========================================  ==================================================
+
+Resets in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ==================================================
+case                                       outcome
+=========================================  ==================================================
+``rst_n`` falls while a write waits        the write is dropped unless its SRAM was written before the reset reached the slice; the request stays pending and is done whole after the reset, normally at T + 1 because the slots are still empty
+``rst_n`` falls while a write stalls       the same; the stall's empty slot is lost with the other slots
+``reg_rst_n`` falls while a write waits    the write is done in the table, after a stall slot if it needs one, and is not acknowledged; the port forwards nothing until the core has decoded its acknowledge and dropped busy
+first cycle with ``req_ready`` high        a request accepted then is looked up normally and gates a waiting write like any other
+first cycle after ``reg_rst_n`` rises      as before; a ``reg_req`` that is high then is served once, after the acknowledge of any write still waiting
+=========================================  ==================================================
+
+The ``wr_ack`` pin
+~~~~~~~~~~~~~~~~~~
+
+Between each slice and the top's west strip ``wr_ack`` now carries a run of
+high cycles for each write that names the slice:
+
+=============================  =======================  ============
+write                          ``wr_ack`` high after    meaning
+=============================  =======================  ============
+root, level or absent code     edge T + 18              acknowledge
+vector or result, not stalled  edge W                   acknowledge
+vector or result, stalled      edges T + 8 to W         stall request while high, acknowledge at the fall
+=============================  =======================  ============
+
+A one-cycle run is an acknowledge. A run of two cycles or more is a stall
+request, and its fall is the acknowledge. The top decodes the fall and the
+second high cycle from its two registers on the wire, and only once the core
+reset has been seen to end at column 3 of both rows. The pin keeps its
+timing budget.

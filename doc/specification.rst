@@ -431,6 +431,8 @@ Lookups accepted before the empty slot see the old table and lookups accepted
 after it see the new one, for every memory of the slice, because each memory
 is written in the empty slot's own cycle at its stage.
 
+The ECO revision writes vector and result SRAMs without a slot (see ECO revision).
+
 Register map
 ~~~~~~~~~~~~
 
@@ -789,3 +791,295 @@ The trie's one-cycle path has 1000 - 30 (uncertainty) - 55 (SRAM setup with
 derate) - 50 (5% OCV) = 865 ps for the sum of the partial counts, the base
 add and the mux, before clock skew. The vector stage has 1000 - 30 - 240 (SRAM output with derate) -
 50 = 680 ps for the AND and the wires from both pin edges to its register.
+
+ECO revision
+------------
+
+The ECO revision is the base revision with one change, applied as an ECO to
+the routed slice and top. A write to a vector or result SRAM no longer takes a
+lookup slot. It waits in the slice's write register for a cycle in which that
+SRAM is not read, and is written in that cycle. A write that has waited eight
+cycles requests a stall on ``wr_ack``, and the top answers with one empty
+slot. Root and level writes take a slot as before. The pins of both levels are
+frozen, so ``wr_ack`` carries both the stall request and the acknowledge.
+Everything that this section does not restate is as in the base revision.
+
+Writes that wait
+~~~~~~~~~~~~~~~~
+
+The dispatch unit and the slice both classify a write by its memory code.
+
+=========  ==========================  =====  ==============================
+code       memory                      stage  ECO revision
+=========  ==========================  =====  ==============================
+0, 1       roots                       0      empty slot, as before
+2-12       levels                      2n     empty slot, as before
+13-15      absent                      none   empty slot, as before
+16-19      group vector 0 to 3         14     waits for a cycle with no read
+20-23      source vector 0 to 3        14     waits for a cycle with no read
+24         result                      17     waits for a cycle with no read
+25-30      absent                      none   empty slot, as before
+=========  ==========================  =====  ==============================
+
+At R = 512 nine SRAMs of a slice take waiting writes, seven at R = 384 and
+five at R = 256. The top does not know R, so a vector code of k >= V waits
+too. The slice treats that absent pair's read enable as always low, so such a
+write is done at T + 1 and changes nothing.
+
+The wait
+~~~~~~~~
+
+A waiting write is issued with the slot of edge e as before, but
+``req_ready`` stays high. The addressed slice loads its write register at
+edge T as before and sets its waiting flag. From the cycle that ends at
+edge T + 1 on, it looks in every cycle at the read enable of the write's own
+SRAM, which is the base revision's read gating:
+
+========================  =====================  ==============================================
+SRAM                      read enable            low when the slot at the SRAM's stage
+========================  =====================  ==============================================
+group or source vector k  ``vector_read[k]``     is empty, has no marked word in either trie,
+                                                 or has ``both[4k+3:4k]`` zero
+result                    ``read`` in            read no vector SRAM, or found no set bit
+                          ``mrl_result``         (the slice misses)
+========================  =====================  ==============================================
+
+The group and source SRAMs of pair k share one read enable. We call a cycle
+gated off for an SRAM when that SRAM's read enable is low in it.
+
+* If the cycle that ends at edge t is gated off, the SRAM's write enable is
+  high in the same cycle and the SRAM is written from the write register at
+  edge t. The waiting flag clears at that edge. We call it W.
+* Otherwise the lookup keeps the SRAM and the cycle is a waiting cycle. The
+  wait ends at the first gated-off cycle, so waiting cycles are consecutive
+  and a write still waiting after edge T + k has waited k cycles.
+* If the cycles that end at edges T + 1 to T + 8 are all waiting cycles, the
+  slice raises its stall request at edge T + 8. It goes on testing every
+  cycle after that.
+
+A write done without a stall thus has T + 1 <= W <= T + 8. The stall's empty
+slot reaches stage 14 of column c at edge T + 27 + c and stage 17 at
+T + 30 + c, and that cycle is gated off, so a stalled write has
+T + 9 <= W <= T + 27 + c (vectors) or T + 30 + c (result).
+
+With a 1RW SRAM a write and a read cannot share a cycle. The write is
+therefore done only in a cycle with no read, and when a lookup needs the SRAM
+in the cycle that the write could take, the lookup wins and the write waits.
+
+Stall request and acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice drives ``wr_ack`` from its existing flop. Every write that names
+the slice gives exactly one run of high cycles on it, and the run ends in the
+cycle after the write's SRAM edge.
+
+=============================  ===========================  ===================
+write                          ``wr_ack`` high after edges  run
+=============================  ===========================  ===================
+root, level or absent code     T + 18                       one cycle
+waiting, done at W <= T + 8    W                            one cycle
+waiting, stalled               T + 8 to W                   W - T - 7 cycles
+=============================  ===========================  ===================
+
+A stalled run is two cycles or longer. So on the wire a fall is always the
+acknowledge, and two high cycles in a row are always a stall request. The top
+decodes this from the two registers that it already has on each slice's wire
+in the west strip (``write_ack_return``, then ``write_ack``), for the
+addressed slice s = ``wr_addr[15:13]``:
+
+================  ===========================================================
+signal            in the dispatch unit
+================  ===========================================================
+``ack_older``     ``write_ack[s]``, the wire two cycles earlier
+``ack_newer``     ``write_ack_return[s]``, the wire one cycle earlier
+``wires_live``    ``reset_arrived && !rows_in_reset``
+``write_done``    ``write_pending && ack_older && !ack_newer && wires_live``
+``stall``         ``write_pending && ack_older && ack_newer && !stall_taken && wires_live``
+================  ===========================================================
+
+The two cannot be confused in any order of events. Only the addressed slice
+drives a run, one write is in flight at a time, and the next write is issued
+at least 20 cycles after a run ends, so every run that the top decodes belongs
+to the pending write. A fall comes only after the SRAM edge, so a write that
+still waits is never acknowledged, and a one-cycle acknowledge never has the
+two high samples of a stall. For root and level writes ``write_done`` rises
+in the same cycle as in the base revision.
+
+``wires_live`` is the condition under which ``req_ready`` may rise. It is
+needed after an ``rst_n`` pulse shorter than one ``clk`` cycle. The
+synchronous reset then lasts two cycles, and the top's registers sample the
+wires again two cycles before the reset clears the write unit of column 3. A
+stall request or acknowledge still on the wire of slice 3 or 7 then falls as
+that unit is cleared, and the fall reaches ``ack_older`` in the cycle after
+the core has issued the interrupted write again. Without ``wires_live`` it would
+acknowledge that write before it is written. ``wires_live`` is low from the
+top's reset until column 3 of both rows has been seen out of it, which covers
+this for every reset length. The base revision has the same window for an
+acknowledge pulse of slice 3 or 7. That write is then in the table already,
+but its repeat is still in flight when ``reg_ack`` rises.
+
+The waveforms below give ``wr_ack`` after each edge, and ``ack_newer`` and
+``ack_older`` of the addressed slice. The stall of a vector write that is
+written by its own empty slot:
+
+==========  ========================================  ======  ======  ======  ===============================
+edge        slice                                     wr_ack  newer   older   top, in the cycle after the edge
+==========  ========================================  ======  ======  ======  ===============================
+e           command in the dispatch register          0       0       0       ``req_ready`` stays high
+T = e+1+c   write register loaded, waiting            0       0       0
+T+1 to T+7  SRAM read, waiting cycles 1 to 7          0       0       0
+T+8         SRAM read, waiting cycle 8, stall raised  1       0       0
+T+9         waiting                                   1       1       0
+T+10        waiting                                   1       1       1       ``stall``
+T+11        waiting                                   1       1       1       ``req_ready`` low, ``stall_taken``
+T+12        waiting                                   1       1       1       empty slot in the dispatch register
+T+13+c      empty slot at stage 0                     1       1       1
+W = T+27+c  SRAM written (T+30+c for the result)      1       1       1
+W+1         idle                                      0       1       1
+W+2                                                   0       0       1       ``write_done``
+W+3                                                   0       0       0       ``done`` in ``mrl_regcore``
+==========  ========================================  ======  ======  ======  ===============================
+
+A write done without a stall:
+
+==========  ========================================  ======  ======  ======  ===============================
+edge        slice                                     wr_ack  newer   older   top, in the cycle after the edge
+==========  ========================================  ======  ======  ======  ===============================
+W           SRAM written, T+1 <= W <= T+8             1       0       0
+W+1         idle                                      0       1       0
+W+2                                                   0       0       1       ``write_done``
+W+3                                                   0       0       0       ``done`` in ``mrl_regcore``
+==========  ========================================  ======  ======  ======  ===============================
+
+Slots
+~~~~~
+
+* A root, level or absent-code write leaves the slot of edge e + 1 empty, as
+  before.
+* A waiting write takes no slot when it is issued.
+* A ``stall`` decoded in the cycle after edge x holds ``req_ready`` low in
+  the cycle after edge x + 1, as a write does when it is issued, so the slot
+  of edge x + 2 is empty. For a stall raised at T + 8 that is the slot of
+  edge T + 12.
+* The top gives at most one empty slot for each write. ``stall_taken`` is set
+  with it and cleared when the next write is issued and by the core reset.
+* The slot is given even if the write is done before the slot arrives, for
+  example when the cycle after the stall request is gated off. That run is
+  then two cycles long.
+* The core raises ``done`` at edge W + 3, and the register port acknowledges
+  the write from there as before.
+
+With ``req_valid`` held high the engine accepts a lookup in every cycle but
+the empty slots of root, level and absent-code writes and of stalls, so the
+lookups in a window are its cycles less those slots.
+
+Old and new words
+~~~~~~~~~~~~~~~~~
+
+A lookup accepted in cycle a reads an SRAM of stage s in column c at edge
+a + 2 + c + s. No lookup reads a waiting write's SRAM at W, so for each of
+the nine SRAMs:
+
+========================  =====  ======================  ======================
+SRAM                      stage  old word                new word
+========================  =====  ======================  ======================
+group or source vector k  14     a <= W - 17 - c         a >= W - 15 - c
+result                    17     a <= W - 20 - c         a >= W - 18 - c
+========================  =====  ======================  ======================
+
+The lookup accepted in cycle W - 2 - c - s does not read that SRAM. Root and
+level writes keep the base rule, in which the empty slot divides old from
+new.
+
+W depends on the traffic, so the first lookup to see the new word is not known
+when the write is issued. A write done at T + 1 is seen by lookups accepted
+from cycle e - 13 (vectors) or e - 16 (result), before the write was issued.
+A testbench must therefore judge the boundary from W. Every lookup accepted
+after ``reg_ack`` rises sees the new word, as before.
+
+Each memory of a slice is old or new for a lookup by its own read edge, not by
+a common slot. A lookup can thus see a new vector and an old result word, for
+example between a write that adds a rule's vector bit and the write of that
+rule's result word, as it could between the two slots in the base revision.
+Because the next write is issued at least 20 cycles after the previous one's
+SRAM edge, more than the 17 stages between any two memories, a lookup that
+sees a write also sees every earlier one. Each lookup therefore sees the
+tables as left by some prefix of the writes, and software must order its
+writes so that every prefix is a usable table, as before.
+
+Register port and busy
+~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake is unchanged. The core holds busy from the cycle in which it
+takes a request until the request has been withdrawn and its ``write_done``
+has been seen, so busy stays high while a write waits or stalls. The port
+forwards no other request, counter accesses included, while busy is high, and
+only one write is in flight. This matters more than before, because every
+slice loads its write register on every command. A second command while a
+write waits would overwrite that write's row and data.
+
+Resets
+~~~~~~
+
+A core reset alone:
+
+* clears each slice's waiting flag, count and ``wr_ack`` with the rest of its
+  write unit, when the reset reaches the slice, and clears the dispatch unit's
+  pending write and ``stall_taken``. A waiting or stalled write that has not
+  been written by then is dropped. One that was written before the reset
+  reached its slice stays in the table.
+* loses a stall's empty slot with the other slots in flight.
+* keeps the register request pending, as before. The core takes it again and
+  does it whole, and the write waits from a count of zero. Its command reaches
+  the slices while ``req_ready`` is still low, so the slots at its SRAM's
+  stage are empty and it is normally written at T + 1.
+
+A register-port reset alone:
+
+* leaves a waiting or stalled write to be done in the table, after a stall
+  slot if it needs one. The core sees its ``write_done`` and drops busy, as
+  before, and the write is not acknowledged.
+* makes the port, once out of reset, wait for busy low before it forwards a
+  request. A new request is thus forwarded only after the waiting write is in
+  its SRAM. This is case C2 of the design review for this revision. It holds
+  because busy follows the decoded acknowledge, which follows the SRAM edge,
+  and not by a margin of cycles.
+
+In the first cycle with ``req_ready`` high after a core reset, a lookup is
+accepted and looked up normally, and it gates a waiting write like any other
+lookup. In the first ``reg_clk`` cycle after ``reg_rst_n`` rises, a held
+``reg_req`` is served once as a new request when busy and done are low, that
+is, after the acknowledge of any write still waiting.
+
+Cost
+~~~~
+
+==============================  =====  =====  ==============================================
+place                           flops  gates  logic
+==============================  =====  =====  ==============================================
+write register, ``mrl_write``   4      45     waiting flag and a three-bit count, class
+                                              decode, nine SRAM selects, read enable
+                                              select, ``wr_ack`` next state
+beside the nine SRAM wrappers   0      30     a write enable each (select, waiting and
+                                              read enable low), buffers on the address
+                                              select
+dispatch unit                   1      25     class decode of the command, ``stall_taken``,
+                                              8:1 select of ``write_ack_return``, ``stall``,
+                                              ``write_done``, ``wires_live``
+==============================  =====  =====  ==============================================
+
+The gate counts are estimates in two-input gate equivalents, not synthesis
+results. A slice thus gets four flops and about 75 gates, and the top one flop
+and about 25 gates. The count saturates at seven, and the stall is held in
+the ``wr_ack`` flop itself, which is why four flops are enough. The nine
+registered write enables of the vector and result SRAMs are no longer loaded
+and can be taken by the ECO. The new flops are scan flops on the existing
+chains.
+
+The write enable of a waiting write now depends on the read enable of the
+same cycle, where the base revision registered it a stage ahead. The path runs
+from the stage 13 summary registers through ``mrl_gate`` to the vector SRAMs
+in the south band, and from the find-first registers to the result SRAM, and
+now also drives each wrapper's ``we_in`` and its address select. It must be
+timed on the routed slice with the ECO in place. The whitespace kept beside
+the vector and result SRAMs is for these gates.

@@ -1,3 +1,4 @@
+import bisect
 import dataclasses
 from collections import defaultdict
 
@@ -587,22 +588,28 @@ class SliceMemory:
             level += 1
             word = self.read(shape.level_code(level), row, path.reads)
 
-    def lookup(self, src, grp):
+    # Both walks and the vector read enables, before any vector SRAM is read
+    def gate(self, src, grp):
         group = self.walk(GROUP_TRIE, GROUP_TRIE.key(src, grp))
         source = self.walk(SOURCE_TRIE, SOURCE_TRIE.key(src, grp))
         answer = SliceAnswer(group, source, [])
         answer.reads = group.reads + source.reads
         if group.kept is None or source.kept is None:
             return answer
-        group_pointer, group_summary = group.kept
-        source_pointer, source_summary = source.kept
-        both = group_summary & source_summary
-        for index in range(self.vectors):
-            if (both >> (4 * index)) & 0xF:
-                answer.vectors_read.append(index)
-                group_part = self.read(GROUP_TRIE.vector_code(index), group_pointer, answer.reads)
-                source_part = self.read(SOURCE_TRIE.vector_code(index), source_pointer, answer.reads)
-                answer.words[index] = group_part & source_part
+        both = group.kept[1] & source.kept[1]
+        answer.vectors_read = [index for index in range(self.vectors) if (both >> (4 * index)) & 0xF]
+        return answer
+
+    def lookup(self, src, grp):
+        answer = self.gate(src, grp)
+        if not answer.vectors_read:
+            return answer
+        group_pointer = answer.group.kept[0]
+        source_pointer = answer.source.kept[0]
+        for index in answer.vectors_read:
+            group_part = self.read(GROUP_TRIE.vector_code(index), group_pointer, answer.reads)
+            source_part = self.read(SOURCE_TRIE.vector_code(index), source_pointer, answer.reads)
+            answer.words[index] = group_part & source_part
         for index in answer.vectors_read:
             first = self.first_set(index, answer.words[index])
             if first is not None:
@@ -672,3 +679,354 @@ class HardwareModel:
             if event:
                 self.counters[index] = (self.counters[index] + 1) & COUNTER_MASK
         return outcome.data
+
+
+# CYCLE MODEL
+
+REVISIONS = ("base", "eco")
+COLUMNS = 4
+LATENCY = 25
+VECTOR_STAGE = 14
+RESULT_STAGE = 17
+ACK_STAGE = 18
+WAITING_CODES = range(16, RESULT_CODE + 1)
+STALL_WAIT = 8
+PRELOAD_EDGE = -(1 << 30)
+# Cycles from one write's done to the next write's issue when the caller
+# gives none; the register-port round trip takes about this long at 250 MHz.
+WRITE_GAP = 20
+
+
+class SramCollision(RuntimeError):
+    pass
+
+
+def memory_stage(code):
+    if code in (0, 1):
+        return 0
+    if 2 <= code <= 6:
+        return 2 * (code - 1)
+    if 7 <= code <= 12:
+        return 2 * (code - 6)
+    if 16 <= code <= 23:
+        return VECTOR_STAGE
+    if code == RESULT_CODE:
+        return RESULT_STAGE
+    return None
+
+
+def column_of(slice_id):
+    return slice_id % COLUMNS
+
+
+class TimedSliceMemory(SliceMemory):
+    def __init__(self, rules_per_slice, strict=True, fill=0):
+        super().__init__(rules_per_slice, strict, fill)
+        self.history = defaultdict(list)
+        self.write_edges = defaultdict(set)
+        self.origin = None
+
+    def write_at(self, edge, code, row, data):
+        if not self.present(code, row):
+            return False
+        entries = self.history[(code, row)]
+        if any(entry_edge == edge for entry_edge, _ in entries):
+            raise SramCollision(f"{memory_name(code)} row {row} is written twice at edge {edge}")
+        bisect.insort(entries, (edge, data & ((1 << memory_width(code)) - 1)), key=lambda entry: entry[0])
+        self.write_edges[code].add(edge)
+        self.words[(code, row)] = entries[-1][1]
+        return True
+
+    # A read happens at the edge of its memory's stage and sees the writes of earlier edges
+    def read(self, code, row, reads):
+        edge = self.origin + memory_stage(code)
+        if edge in self.write_edges[code]:
+            raise SramCollision(f"{memory_name(code)} is read and written at edge {edge}")
+        reads.append((code, row))
+        entries = self.history.get((code, row), [])
+        index = bisect.bisect_left(entries, edge, key=lambda entry: entry[0])
+        if index == 0:
+            if self.strict:
+                raise UnwrittenReadError(f"{memory_name(code)} row {row} is read at edge {edge} before any write")
+            return self.fill & ((1 << memory_width(code)) - 1)
+        return entries[index - 1][1]
+
+    def gate_at(self, origin, src, grp):
+        self.origin = origin
+        return self.gate(src, grp)
+
+    def lookup_at(self, origin, src, grp):
+        self.origin = origin
+        return self.lookup(src, grp)
+
+
+@dataclasses.dataclass
+class WriteRecord:
+    address: int
+    data: int
+    waits: bool                 # written without a slot, in a cycle with no read
+    issued: int                 # edge at which the dispatch register takes the command
+    command: int                # edge T at which the command is on the slice's pins
+    written: int = None         # edge of the SRAM write; None for an absent memory or row
+    waited: int = 0             # cycles in which the SRAM was read instead
+    stall: bool = False
+    stall_slot: int = None      # edge whose slot the top leaves empty for the stall
+    acknowledged: int = None    # edge after which wr_ack is high for its last cycle
+    done: int = None            # edge at which the core raises done
+
+    @property
+    def slice_id(self):
+        return decode_address(self.address)[0]
+
+    @property
+    def code(self):
+        return decode_address(self.address)[1]
+
+    @property
+    def row(self):
+        return decode_address(self.address)[2]
+
+
+@dataclasses.dataclass
+class LookupRecord:
+    src: int
+    grp: int
+    iif: int
+    tag: int
+    accepted: int               # cycle with req_valid and req_ready high
+    data: int = None
+    slice_id: int = None
+    rule_number: int = None
+
+    @property
+    def output(self):
+        return self.accepted + LATENCY
+
+
+@dataclasses.dataclass
+class CycleRecord:
+    cycle: int
+    ready: bool
+    accepted: bool = False
+    issued: bool = False
+    write_slot: bool = False    # req_ready low for a write's empty slot
+    stall_slot: bool = False    # req_ready low for a stall request
+    wr_ack: tuple = ()
+    result: int = None
+
+
+class WriteUnit:
+    def __init__(self):
+        self.record = None
+        self.waiting = False
+        self.count = 0
+        self.flop = False
+
+
+class Engine:
+    def __init__(self, rules_per_slice, revision="base", strict=True, fill=0):
+        check_rules_per_slice(rules_per_slice)
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {REVISIONS}, not {revision}")
+        self.rules_per_slice = rules_per_slice
+        self.revision = revision
+        self.slices = [TimedSliceMemory(rules_per_slice, strict, fill) for _ in range(SLICES)]
+        self.units = [WriteUnit() for _ in range(SLICES)]
+        self.counters = [0] * COUNTER_ROWS
+        self.now = 0
+        self.cycles = []
+        self.lookups = {}
+        self.writes = []
+
+        # top state after the edge that starts the cycle
+        self.ready_q = True
+        self.ready_reason = None
+        self.write_pending = False
+        self.stall_taken = False
+        self.ack_return = [False] * SLICES
+        self.ack_registered = [False] * SLICES
+
+    # LOADING
+    def preload(self, address, data):
+        slice_id, code, row = decode_address(address)
+        return self.slices[slice_id].write_at(PRELOAD_EDGE, code, row, data)
+
+    def load(self, tables, keys=None):
+        for slice_id, table in enumerate(tables):
+            for address, data in table_writes(slice_id, table, keys):
+                self.preload(address, data)
+
+    # READ ENABLES
+    def read_enable(self, slice_id, code, edge):
+        stage = memory_stage(code)
+        if stage is None or (16 <= code <= 23 and (code & 3) >= vector_count(self.rules_per_slice)):
+            return False
+        origin = edge - stage
+        lookup = self.lookups.get(origin - 2 - column_of(slice_id))
+        if lookup is None:
+            return False
+        memory = self.slices[slice_id]
+        if code == RESULT_CODE:
+            return memory.lookup_at(origin, lookup.src, lookup.grp).hit
+        return (code & 3) in memory.gate_at(origin, lookup.src, lookup.grp).vectors_read
+
+    # WRITE ISSUE
+    def waits(self, code):
+        return self.revision == "eco" and code in WAITING_CODES
+
+    def issue(self, address, data):
+        slice_id, code, row = decode_address(address)
+        if code == TOP_CODE:
+            raise ValueError("the top registers take no table write")
+        if self.write_pending:
+            raise RuntimeError(f"write to {address:04x} issued in cycle {self.now} while another is in flight")
+        issued = self.now + 1
+        command = issued + 1 + column_of(slice_id)
+        record = WriteRecord(address, data & ((1 << 128) - 1), self.waits(code), issued, command)
+        unit = self.units[slice_id]
+        unit.record = record
+        unit.waiting = record.waits
+        unit.count = 0
+        stage = memory_stage(code)
+        if not record.waits and stage is not None:
+            if self.slices[slice_id].write_at(command + 1 + stage, code, row, data):
+                record.written = command + 1 + stage
+        self.writes.append(record)
+        return record
+
+    # ONE CYCLE
+    # The inputs are those of cycle now, and the state moves to the edge that ends it.
+    def step(self, request=None, write=None):
+        cycle = self.now
+        edge = cycle + 1
+        record = CycleRecord(cycle, self.ready_q, write_slot=self.ready_reason == "write",
+                             stall_slot=self.ready_reason == "stall",
+                             wr_ack=tuple(unit.flop for unit in self.units))
+
+        # wr_ack decode
+        current = self.writes[-1] if self.write_pending else None
+        older = newer = False
+        if current is not None:
+            older = self.ack_registered[current.slice_id]
+            newer = self.ack_return[current.slice_id]
+        if self.revision == "eco":
+            done_now = older and not newer
+            stall_now = older and newer and not self.stall_taken
+        else:
+            done_now = older
+            stall_now = False
+        if done_now:
+            current.done = edge
+        if stall_now:
+            current.stall_slot = edge + 1
+
+        # request slot
+        if request is not None and self.ready_q:
+            src, grp, iif, tag = request
+            self.lookups[cycle] = LookupRecord(src, grp, iif, tag, cycle)
+            record.accepted = True
+
+        # write command
+        takes_slot = False
+        if write is not None:
+            takes_slot = not self.issue(*write).waits
+            record.issued = True
+        self.write_pending = write is not None or (self.write_pending and not done_now)
+        self.stall_taken = write is None and (self.stall_taken or stall_now)
+        self.ready_reason = "write" if takes_slot else "stall" if stall_now else None
+        self.ready_q = self.ready_reason is None
+        self.ack_registered = self.ack_return
+        self.ack_return = list(record.wr_ack)
+
+        # slices
+        for slice_id, unit in enumerate(self.units):
+            unit.flop = self.unit_edge(slice_id, unit, edge)
+
+        # result
+        leaving = self.lookups.get(cycle - LATENCY)
+        if leaving is not None:
+            record.result = self.finish(leaving)
+
+        self.cycles.append(record)
+        self.now = edge
+        return record
+
+    def unit_edge(self, slice_id, unit, edge):
+        record = unit.record
+        if record is None or edge <= record.command:
+            return False
+        if not record.waits:
+            if edge == record.command + ACK_STAGE:
+                record.acknowledged = edge
+                return True
+            return False
+        if not unit.waiting:
+            return False
+
+        # written in a cycle with no read
+        if not self.read_enable(slice_id, record.code, edge):
+            unit.waiting = False
+            record.acknowledged = edge
+            if self.slices[slice_id].write_at(edge, record.code, record.row, record.data):
+                record.written = edge
+            return True
+
+        # a waiting cycle; wr_ack rises after the eighth and holds the stall
+        record.waited += 1
+        raised = unit.flop or unit.count == STALL_WAIT - 1
+        record.stall = record.stall or raised
+        unit.count = min(unit.count + 1, STALL_WAIT - 1)
+        return raised
+
+    def finish(self, lookup):
+        word = 0
+        for slice_id, memory in enumerate(self.slices):
+            answer = memory.lookup_at(lookup.accepted + 2 + column_of(slice_id), lookup.src, lookup.grp)
+            if answer.hit:
+                lookup.slice_id = slice_id
+                lookup.rule_number = slice_id * self.rules_per_slice + answer.local_index
+                word = answer.word
+                break
+        lookup.data = result_data(lookup.tag, lookup.iif, lookup.rule_number, word)
+        fields = unpack_result(lookup.data)
+        for index, event in enumerate((fields["hit"], not fields["hit"], fields["failed"])):
+            if event:
+                self.counters[index] = (self.counters[index] + 1) & COUNTER_MASK
+        return lookup.data
+
+    # RUNS
+    # Each request is held on req_valid until it is accepted, and None is one
+    # cycle with req_valid low. A write is issued once the previous one is
+    # done and gap cycles have passed, and not before its own earliest cycle
+    # when it has one.
+    def run(self, requests, writes=(), gap=WRITE_GAP):
+        requests = list(requests)
+        queue = [tuple(write) + (0,) * (3 - len(write)) for write in writes]
+        free_from = self.now
+        records = []
+        while requests or queue or self.write_pending or self.in_flight():
+            request = requests[0] if requests else None
+            write = None
+            if queue and not self.write_pending and self.now >= max(free_from, queue[0][2]):
+                write = queue.pop(0)[:2]
+            record = self.step(request, write)
+            if requests and (request is None or record.accepted):
+                requests.pop(0)
+            if self.writes and self.writes[-1].done == self.now:
+                free_from = self.now + gap
+            records.append(record)
+        return records
+
+    def in_flight(self):
+        return bool(self.lookups) and max(self.lookups) + LATENCY >= self.now
+
+    def window(self, first, last):
+        cycles = self.cycles[first:last]
+        return {
+            "cycles": len(cycles),
+            "lookups": sum(record.accepted for record in cycles),
+            "results": sum(record.result is not None for record in cycles),
+            "writes": sum(record.issued for record in cycles),
+            "write_slots": sum(record.write_slot for record in cycles),
+            "stall_slots": sum(record.stall_slot for record in cycles),
+        }

@@ -457,3 +457,277 @@ def test_header_read_with_the_child_test_stuck_at_one():
         assert memory.level_row(model.GROUP_TRIE, 1, root, nibble) == header
         assert gen_cases.faulty_row(None, True, root, nibble) == header
         assert tuple(gen_cases.faulty_row(fault, True, root, nibble) for fault in gen_cases.HEADER_CHILD_FAULTS) == faulty
+
+
+# CYCLE MODEL AND THE ECO REVISION
+
+ECO_SLICE = 2
+ECO_COLUMN = ECO_SLICE % 4
+ECO_GROUP = host(239, 1, 1, 1)
+NEAR = (host(10, 0, 0, 1), ECO_GROUP)      # rule 5 of the slice: vector pairs 0 and 2, result SRAM
+FAR = (host(10, 0, 0, 2), ECO_GROUP)       # rule 300: vector pair 2, result SRAM
+MISS = (host(11, 0, 0, 1), ECO_GROUP)      # no vector or result SRAM of the slice
+
+
+def eco_setup(rules_per_slice=512):
+    base = ECO_SLICE * rules_per_slice
+    rules = [rule(base + 5, NEAR[0], 32, ECO_GROUP, 32, iif=5),
+             rule(base + 300, host(10, 0, 0, 0), 24, ECO_GROUP, 32, iif=6)]
+    rule_set, tables, hardware = loaded(rules, rules_per_slice)
+    return rules, tables, hardware
+
+
+def offered(pairs):
+    return [None if pair is None else (pair[0], pair[1], 5, index & 0xFF) for index, pair in enumerate(pairs)]
+
+
+def engine_for(tables, revision, rules_per_slice=512):
+    engine = model.Engine(rules_per_slice, revision)
+    engine.load(tables)
+    return engine
+
+
+def near_vector_write(tables, hardware):
+    pointer = hardware.examine(*NEAR).slices[ECO_SLICE].group.kept[0]
+    return model.encode_write(ECO_SLICE, 16, pointer, tables[ECO_SLICE].word(16, pointer) & ~(1 << 5))
+
+
+def ready_low(engine, first, last):
+    return [record.cycle for record in engine.cycles[first:last] if not record.ready]
+
+
+def wr_ack_high(engine, first, last):
+    return [record.cycle for record in engine.cycles[first:last] if record.wr_ack[ECO_SLICE]]
+
+
+def test_engine_matches_the_functional_model():
+    rng = random.Random(41)
+    rules, sources, groups = random_rules(rng, 512, 48)
+    rule_set, tables, hardware = loaded(rules, 512)
+    requests = requests_for(rng, rules, sources, groups, 600)
+    expected = [hardware.examine(src, grp, iif, tag).data for src, grp, iif, tag in requests]
+    for revision in model.REVISIONS:
+        engine = engine_for(tables, revision)
+        engine.run(requests)
+        assert [engine.lookups[cycle].data for cycle in sorted(engine.lookups)] == expected
+        assert all(engine.lookups[cycle].output == cycle + 25 for cycle in engine.lookups)
+    with pytest.raises(ValueError, match="revision must be one of"):
+        model.Engine(512, "late")
+
+
+@pytest.mark.parametrize("revision", model.REVISIONS)
+def test_rewrites_keep_every_answer_and_the_slot_count(revision):
+    rng = random.Random(43)
+    rules, sources, groups = random_rules(rng, 512, 48)
+    rule_set, tables, _ = loaded(rules, 512)
+    requests = requests_for(rng, rules, sources, groups, 1500)
+    writes = []
+    for slice_id in range(model.SLICES):
+        for code in (0, 1, 4, 12, 16, 19, 21, 24, 14):
+            keys = [key for key in tables[slice_id].words if key[0] == code] or [(code, 0)]
+            key = rng.choice(keys)
+            writes.append(model.encode_write(slice_id, *key, tables[slice_id].words.get(key, 0)))
+    engine = engine_for(tables, revision)
+    engine.run(requests, writes, gap=2)
+    assert all(write.done is not None for write in engine.writes)
+    assert [engine.lookups[cycle].data for cycle in sorted(engine.lookups)] == \
+        [rule_set.result(src, grp, iif, tag) for src, grp, iif, tag in requests]
+
+    # with req_valid held high every cycle is a lookup, a write's slot or a stall's slot
+    last = max(engine.lookups) + 1
+    window = engine.window(0, last)
+    assert window["cycles"] == window["lookups"] + window["write_slots"] + window["stall_slots"]
+    waiting = [write for write in engine.writes if write.waits]
+    assert window["write_slots"] == sum(not write.waits and write.issued < last for write in engine.writes)
+    assert window["stall_slots"] == sum(write.stall and write.stall_slot <= last for write in engine.writes)
+    if revision == "base":
+        assert not waiting
+    else:
+        assert len(waiting) == 4 * model.SLICES
+        assert any(write.stall for write in waiting) and any(not write.stall for write in waiting)
+
+
+def test_eco_write_to_a_busy_sram_stalls_after_eight_waiting_cycles():
+    _, tables, hardware = eco_setup()
+    address, data = near_vector_write(tables, hardware)
+    engine = engine_for(tables, "eco")
+    issue = 40
+    engine.run(offered([NEAR] * 160), [(address, data, issue)])
+    write = engine.writes[0]
+    command = write.command
+    assert write.waits and write.issued == issue + 1 and command == issue + 2 + ECO_COLUMN
+
+    # eight read cycles raise wr_ack; the top leaves one slot empty, which writes the SRAM at stage 14
+    assert write.stall and write.stall_slot == command + 12
+    assert ready_low(engine, 0, 160) == [command + 11]
+    assert engine.cycles[command + 11].stall_slot
+    assert write.written == write.acknowledged == command + 13 + ECO_COLUMN + 14
+    assert write.waited == write.written - command - 1
+    assert wr_ack_high(engine, 0, 160) == list(range(command + 8, write.written + 1))
+    assert write.done == write.written + 3
+
+    # the write's own lookups: old word before the SRAM write, new word after it
+    old_rule, new_rule = ECO_SLICE * 512 + 5, ECO_SLICE * 512 + 300
+    for cycle, lookup in engine.lookups.items():
+        vector_edge = cycle + 2 + ECO_COLUMN + 14
+        assert vector_edge != write.written
+        assert lookup.rule_number == (old_rule if vector_edge < write.written else new_rule), cycle
+    window = engine.window(issue, write.done + 1)
+    assert window["lookups"] == window["cycles"] - 1 and window["stall_slots"] == 1
+
+
+@pytest.mark.parametrize("free_edge, stall", [(8, False), (9, True)])
+def test_eco_stall_counts_exactly_eight_waiting_cycles(free_edge, stall):
+    _, tables, hardware = eco_setup()
+    address, data = near_vector_write(tables, hardware)
+    issue = 40
+    command = issue + 2 + ECO_COLUMN
+    pairs = [NEAR] * 160
+    pairs[command + free_edge - 16 - ECO_COLUMN] = None
+    engine = engine_for(tables, "eco")
+    engine.run(offered(pairs), [(address, data, issue)])
+    write = engine.writes[0]
+    assert write.written == command + free_edge and write.waited == free_edge - 1
+    assert write.stall == stall
+    if stall:
+        # raised at the eighth waiting cycle and written in the next: two cycles high, and the slot is still given
+        assert wr_ack_high(engine, 0, 160) == [command + 8, command + 9]
+        assert ready_low(engine, 0, 160) == [command + 11]
+    else:
+        assert wr_ack_high(engine, 0, 160) == [command + 8]
+        assert ready_low(engine, 0, 160) == []
+    assert write.done == write.written + 3
+
+
+def test_eco_write_to_an_unread_sram_is_done_at_once_without_a_slot():
+    _, tables, _ = eco_setup()
+    cases = [
+        ([NEAR] * 120, model.encode_write(ECO_SLICE, 17, 0, 1 << 127)),
+        ([NEAR] * 120, model.encode_write(ECO_SLICE, 21, 3, 1 << 64)),
+        ([MISS] * 120, model.encode_write(ECO_SLICE, model.RESULT_CODE, 2, 0x1234 << 32)),
+    ]
+    for pairs, (address, data) in cases:
+        engine = engine_for(tables, "eco")
+        engine.run(offered(pairs), [(address, data, 30)])
+        write = engine.writes[0]
+        assert write.waits and not write.stall and write.waited == 0
+        assert write.written == write.acknowledged == write.command + 1
+        assert write.done == write.issued + 5 + ECO_COLUMN
+        assert ready_low(engine, 0, 120) == []
+        assert wr_ack_high(engine, 0, 120) == [write.command + 1]
+        slice_id, code, row = model.decode_address(address)
+        assert engine.slices[slice_id].words[(code, row)] == data
+
+
+def test_eco_write_to_an_absent_vector_pair_is_acknowledged_at_once():
+    _, tables, _ = eco_setup(384)
+    engine = engine_for(tables, "eco", 384)
+    before = dict(engine.slices[ECO_SLICE].words)
+    engine.run(offered([NEAR] * 80), [(*model.encode_write(ECO_SLICE, 19, 0, 1), 20)])
+    write = engine.writes[0]
+    assert write.written is None and write.acknowledged == write.command + 1 and write.done == write.command + 4
+    assert ready_low(engine, 0, 80) == []
+    assert engine.slices[ECO_SLICE].words == before
+
+
+@pytest.mark.parametrize("revision", model.REVISIONS)
+def test_root_and_level_writes_take_a_slot_in_both_revisions(revision):
+    _, tables, hardware = eco_setup()
+    code, row = hardware.examine(*NEAR).slices[ECO_SLICE].source.reads[-1]
+    assert code == 12
+    level_address, level_data = model.encode_write(ECO_SLICE, 12, row, tables[ECO_SLICE].word(12, row) & ~(1 << 23))
+    root_address, root_data = model.encode_write(ECO_SLICE, 1, 10, tables[ECO_SLICE].word(1, 10))
+    issue = 30
+    engine = engine_for(tables, revision)
+    engine.run(offered([NEAR] * 200), [(level_address, level_data, issue), (root_address, root_data, 100)], gap=0)
+    level, root = engine.writes
+    for write, stage in ((level, 12), (root, 0)):
+        assert not write.waits and not write.stall
+        assert engine.cycles[write.issued].write_slot and not engine.cycles[write.issued].ready
+        assert write.written == write.command + 1 + stage
+        assert write.acknowledged == write.command + 18 and write.done == write.issued + 22 + ECO_COLUMN
+    assert ready_low(engine, 0, 200) == [level.issued, root.issued]
+
+    # lookups accepted before the empty slot see the old level word, those after it the new one
+    for cycle, lookup in engine.lookups.items():
+        assert cycle != level.issued
+        expected = ECO_SLICE * 512 + (5 if cycle < level.issued else 300)
+        assert lookup.rule_number == expected, cycle
+
+
+@pytest.mark.parametrize("revision", model.REVISIONS)
+def test_vector_write_old_and_new_words(revision):
+    _, tables, hardware = eco_setup()
+    address, data = near_vector_write(tables, hardware)
+    issue = 60
+    pairs = ([NEAR] * 5 + [FAR]) * 30
+    engine = engine_for(tables, revision)
+    engine.run(offered(pairs), [(address, data, issue)])
+    write = engine.writes[0]
+    if revision == "base":
+        assert write.written == write.command + 15 and not write.waits
+    else:
+        assert write.command < write.written <= write.command + 6 and not write.stall
+
+    near = {cycle: lookup for cycle, lookup in engine.lookups.items() if lookup.src == NEAR[0]}
+    seen_old = seen_new = 0
+    for cycle, lookup in near.items():
+        vector_edge = cycle + 2 + ECO_COLUMN + 14
+        assert vector_edge != write.written
+        new = vector_edge > write.written
+        assert lookup.rule_number == ECO_SLICE * 512 + (300 if new else 5), cycle
+        seen_old += not new
+        seen_new += new
+        if revision == "base":
+            assert new == (cycle > write.issued - 1)
+    assert seen_old and seen_new
+
+    # without a slot the word reaches lookups that were accepted before the write was issued
+    early = [cycle for cycle in near if cycle < issue and near[cycle].rule_number == ECO_SLICE * 512 + 300]
+    assert bool(early) == (revision == "eco")
+
+
+def test_eco_result_write_old_and_new_words():
+    rules, tables, _ = eco_setup()
+    row = 5 >> 1
+    word = tables[ECO_SLICE].word(model.RESULT_CODE, row)
+    new_word = (word & model.WORD_MASK) | (rules[0].word ^ 0xFFF) << 32
+    address, data = model.encode_write(ECO_SLICE, model.RESULT_CODE, row, new_word)
+    issue = 50
+    command = issue + 2 + ECO_COLUMN
+    pairs = [NEAR] * 120
+    pairs[command + 10 - 19 - ECO_COLUMN] = MISS
+    engine = engine_for(tables, "eco")
+    engine.run(offered(pairs), [(address, data, issue)])
+    write = engine.writes[0]
+    assert write.waits and write.stall and write.written == command + 10
+    assert wr_ack_high(engine, 0, 120) == [command + 8, command + 9, command + 10]
+    assert ready_low(engine, 0, 120) == [command + 11]
+    old = new = 0
+    for cycle, lookup in engine.lookups.items():
+        if lookup.src != NEAR[0]:
+            continue
+        result_edge = cycle + 2 + ECO_COLUMN + 17
+        assert result_edge != write.written
+        expected = rules[0].word ^ 0xFFF if result_edge > write.written else rules[0].word
+        assert lookup.data & model.WORD_MASK == expected, cycle
+        old += result_edge < write.written
+        new += result_edge > write.written
+    assert old and new
+
+
+def test_collision_check_fails_on_a_write_beside_a_read():
+    _, tables, hardware = eco_setup()
+    address, data = near_vector_write(tables, hardware)
+    engine = engine_for(tables, "eco")
+    engine.read_enable = lambda slice_id, code, edge: False
+    with pytest.raises(model.SramCollision, match="group vector 0 is read and written"):
+        engine.run(offered([NEAR] * 80), [(address, data, 30)])
+
+
+def test_one_write_in_flight():
+    _, tables, _ = eco_setup()
+    engine = engine_for(tables, "eco")
+    engine.step(None, model.encode_write(0, 0, 0, 0))
+    with pytest.raises(RuntimeError, match="while another is in flight"):
+        engine.step(None, model.encode_write(0, 1, 0, 0))
