@@ -25,3 +25,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at 52% utilization (cells, taps and SRAMs over the core), near-square
+[[goal]]
+figure = "die_area_um2"
+min = 35300
+max = 38100
