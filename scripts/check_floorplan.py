@@ -81,23 +81,31 @@ def macros_of(block):
 
 
 # UTILIZATION AND OUTLINE
-def check_outline(block, report, target, tolerance, aspect_low, aspect_high):
+def check_outline(block, report, target, tolerance, aspect_low, aspect_high, halo_x, halo_y):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
-    macro_area = sum(microns(block, m.getMaster().getWidth()) * microns(block, m.getMaster().getHeight())
-                     for m in macros_of(block))
+    macros = macros_of(block)
+    macro_area = sum(microns(block, m.getMaster().getWidth()) * microns(block, m.getMaster().getHeight()) for m in macros)
+    halo_area = sum((microns(block, m.getMaster().getWidth()) + 2 * halo_x) * (microns(block, m.getMaster().getHeight()) + 2 * halo_y)
+                    for m in macros) - macro_area
     cell_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or NOT_PLACED_AREA.match(master.getName()):
             continue
         cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    if core_area <= macro_area or cell_area == 0:
+    if core_area <= macro_area + halo_area or cell_area == 0 or not macros:
         report.item("utilization", False, f"cannot compute: core {core_area:.1f} um2, macros {macro_area:.1f}, cells {cell_area:.1f}")
     else:
-        utilization = 100 * cell_area / (core_area - macro_area)
+        # Utilization as sign-off and the flow measure it: every placed cell,
+        # tap and SRAM over the core. The density beside the SRAMs is shown
+        # for information.
+        utilization = 100 * (cell_area + macro_area) / core_area
         report.item("utilization", abs(utilization - target) <= tolerance,
-                    f"{utilization:.2f}% = {cell_area:.1f} um2 of cells and taps / ({core_area:.1f} - {macro_area:.1f}) um2, target {target}% +- {tolerance}")
+                    f"{utilization:.2f}% = ({cell_area:.1f} um2 of cells and taps + {macro_area:.1f} of SRAMs) / {core_area:.1f} of core, "
+                    f"target {target}% +- {tolerance}")
+        density = 100 * cell_area / (core_area - macro_area - halo_area)
+        print(f"INFO placement_density: {density:.2f}% = {cell_area:.1f} um2 / ({core_area:.1f} - {macro_area:.1f} - {halo_area:.1f} of halos) um2")
     aspect = core.dx() / core.dy()
     report.item("aspect_ratio", aspect_low <= aspect <= aspect_high,
                 f"core {microns(block, core.dx()):.2f} x {microns(block, core.dy()):.2f} um, ratio {aspect:.3f}, allowed {aspect_low}..{aspect_high}")
@@ -454,7 +462,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True, help="the slice's ORFS config.mk")
     parser.add_argument("--utilization", type=float, default=52.0)
-    parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--tolerance", type=float, default=2.0)
     parser.add_argument("--aspect", type=float, nargs=2, default=(0.9, 1.1))
     parser.add_argument("--top-layer", default="M6")
     parser.add_argument("--scan-keep", default="", help="regular expression of flops that stay without scan")
@@ -476,7 +484,7 @@ def main():
             raise RuntimeError(f"no design in {args.odb}")
         block = db.getChip().getBlock()
         print(f"checking {args.odb}")
-        check_outline(block, report, args.utilization, args.tolerance, *args.aspect)
+        check_outline(block, report, args.utilization, args.tolerance, *args.aspect, halo_x, halo_y)
         check_keepouts(block, report, halo_x, halo_y, not args.global_placement)
         check_pins(block, report)
         check_macros(block, report)

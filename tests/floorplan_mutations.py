@@ -55,6 +55,18 @@ elif case == "scan_unbalanced":
     first_input.connect(second_net)
     second_input.disconnect()
     second_input.connect(moved.findITerm("QN").getNet())
+elif case == "outline_grown":
+    # One more row 40 um above the core makes the outline taller and emptier.
+    row = block.getRows()[-1]
+    box = row.getBBox()
+    site = row.getSite()
+    top = max(r.getBBox().yMax() for r in block.getRows())
+    rise = 40 * block.getDbUnitsPerMicron()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax() + rise))
+    odb.dbRow_create(block, "outline_grown_row", site, box.xMin(), top + rise - site.getHeight(),
+                     row.getOrient(), "HORIZONTAL", row.getSiteCount(), site.getWidth())
+    core = block.getCoreArea()
+    block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax(), core.yMax() + rise))
 else:
     sys.exit(f"floorplan_mutations: unknown case {case}")
 

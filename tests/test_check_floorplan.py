@@ -13,6 +13,7 @@ CASES = {
     "plain_flop": "scan_flops",
     "scan_looped": "scan_chains",
     "scan_unbalanced": "scan_chains",
+    "outline_grown": "utilization",
 }
 
 

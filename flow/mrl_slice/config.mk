@@ -48,12 +48,13 @@ export ADDITIONAL_LIBS += $(LVT_INVBUF_$(CORNER))
 endif
 
 # FLOORPLAN
-# The macros bind the outline (outline.py --cell-area 1543 --band-gap 22,
-# run 009). 52% would need a core of 140 um square, narrower than the eight
-# columns with 4.7 um pin channels. The 22 um gap between the bands keeps the
-# aspect ratio under 1.1 with a little to spare.
-export CORE_AREA = 1.08 1.08 163.08 150.39
-export DIE_AREA = 0 0 164.16 151.47
+# Utilization counts every placed cell, tap and SRAM over the core. The
+# first full pass placed 1,920 um2 of cells and taps beside 16,613 um2 of
+# SRAMs, so outline.py --cell-area 1920 gives a core of 180 x 198 um for 52%.
+# It is as narrow as the aspect limit of 1.1 allows, since each micron of
+# width costs the clock path about three times what a micron of height does.
+export CORE_AREA = 1.08 1.08 181.116 198.99
+export DIE_AREA = 0 0 182.196 200.07
 export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macro_place.tcl
@@ -76,17 +77,16 @@ export SCAN_CHAINS = 4
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
 
 # CLOCK TREE
-# LVT buffers keep the tree near its 230 ps of insertion. Leaf clusters stay
-# within 20 um: one leaf of the find-first gate's tree spanned 100 um and
-# gave its clock pins 157 ps of slew at TT (run 017).
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_DIAMETER = 20
-export SLICE_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# clock_tree.tcl builds the whole tree (register_tree.mk), so the tree
+# builder is given only the port net, which has the root buffer as its one
+# sink and is skipped.
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -clk_nets clk
+include $(MRL_ROOT)/flow/register_tree.mk
 # Sign-off's extraction read hold 14 ps worse than the flow's global-route
 # estimate (run 017), and the top's flat timing costs a block a few more.
 export HOLD_SLACK_MARGIN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
 export MRL_SDC = $(SDC_FILE)
 

@@ -46,11 +46,31 @@ report_worst_slack -min
 # between early and late, which the top's tree balances against.
 set insertion [mean_clock_arrival clk]
 if {$insertion <= 0} { error "views: no propagated clock arrival at the slice's registers" }
+
+# The spread of the tree: every register and SRAM clock pin, late arrivals.
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+foreach instance [get_cells *] {
+    if {[string match fakeram* [get_property $instance ref_name]]} {
+        lappend arrivals [get_property [get_pins -of_objects $instance -filter "name == clk"] arrival_max_rise]
+    }
+}
+set arrivals [lsort -real $arrivals]
+set sink_mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
+
 set insertion_file [open $::env(VIEWS_DIR)/mrl_slice_clock_$::env(CORNER).txt w]
 puts $insertion_file "# Written by flow/mrl_slice/views.tcl from [file tail $::env(VIEWS_ODB)] and its SPEF."
 puts $insertion_file [format "mean_register_arrival_ps %.1f" $insertion]
+puts $insertion_file [format "sinks %d" [llength $arrivals]]
+puts $insertion_file [format "earliest_sink_ps %.1f" [lindex $arrivals 0]]
+puts $insertion_file [format "mean_sink_ps %.1f" $sink_mean]
+puts $insertion_file [format "latest_sink_ps %.1f" [lindex $arrivals end]]
 close $insertion_file
-utl::info FLW 951 [format "views: mean register clock arrival %.1f ps at %s" $insertion $::env(CORNER)]
+utl::info FLW 951 [format "views: clock at %s, mean register %.1f ps, sinks %.1f / %.1f / %.1f ps (earliest, mean, latest)" \
+    $::env(CORNER) $insertion [lindex $arrivals 0] $sink_mean [lindex $arrivals end]]
 
 # VIEWS
 # The clock tree paths stay in the view: the top balances its tree against

@@ -39,17 +39,19 @@ def slice_columns(block):
 def bump_sites(width, height, pitch, pad, columns_x):
     """Bump centres on a square lattice, power and ground in a checkerboard.
 
-    Neighbouring bumps are about pitch / sqrt(2) apart, so each supply's
-    bumps lie about one pitch apart on the diagonals, and both supplies
+    Neighbouring bumps are at most pitch / sqrt(2) apart, so each supply's
+    bumps lie at most one pitch apart on the diagonals, and both supplies
     reach all four edges of the die. The lattice spacing divides the slice
     columns' stride and a lattice column runs over each slice column's
-    centre, so that every slice sits on the same pattern of bumps.
+    centre, so that every slice sits on the same pattern of bumps. The
+    spacing is the widest such division that is no wider than the pitch
+    allows, since the drop analysis, not the stride, sets the pitch.
     """
     spacing = pitch / math.sqrt(2.0)
     x0 = None
     if len(columns_x) > 1:
         stride = (columns_x[-1] - columns_x[0]) / (len(columns_x) - 1)
-        spacing = stride / max(1, round(stride / spacing))
+        spacing = stride / max(1, math.ceil(stride / spacing - 1e-9))
         x0 = columns_x[0] - math.floor((columns_x[0] - pad / 2.0) / spacing) * spacing
         columns = int(math.floor((width - pad / 2.0 - x0) / spacing)) + 1
     else:
@@ -68,7 +70,9 @@ def main():
     parser = argparse.ArgumentParser(description="Bump sites of mrl_top and their feed points on the M9 mesh.")
     parser.add_argument("--odb", required=True, help="a database of the top with its power grid")
     parser.add_argument("--out", required=True, help="TOML file with the [power] sources")
-    parser.add_argument("--pitch", type=float, default=50.0, help="distance between bumps of one supply, um")
+    # Run 025 held the top's drop at 1.99% with bumps 33.84 um apart, 47.86 um
+    # apart on each supply.
+    parser.add_argument("--pitch", type=float, default=47.86, help="largest distance between bumps of one supply, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad side, um")
     parser.add_argument("--step", type=float, default=2.0, help="distance between feed points along a strap under a pad, um")
     parser.add_argument("--layer", default="M9")

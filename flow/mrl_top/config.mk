@@ -98,12 +98,14 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LVT_INVBUF_WC) $(SLICE_ABSTRACT)/mr
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LVT_INVBUF_BC) $(SLICE_ABSTRACT)/mrl_slice_BC.lib $(SRAM_LIBS)
 
 # CLOCK TREE
-# The tree builder builds the top's register tree from the clk port with the
-# slices taken off; cts_post.tcl then builds the trunk and the H-tree to the
-# slices from LVT BUFx12f and moves the register tree onto the H-tree's root
-# behind a delay chain that matches the slices' insertion delay at SS.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_DIAMETER = 20
+# cts_pre.tcl takes the slices off clk and builds a tree of the slice tree's
+# form for each group of the top's registers (register_tree.mk). The tree
+# builder then joins the group roots to the clk port, and cts_post.tcl
+# replaces that with the trunk and the H-tree to the slices from LVT BUFx12f,
+# each group root fed from its nearest node behind a delay chain that
+# matches the slices' mean register arrival at SS.
+export CTS_ARGS = -clk_nets clk
+include $(MRL_ROOT)/flow/register_tree.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl

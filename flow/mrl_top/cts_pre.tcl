@@ -24,12 +24,15 @@ utl::info FLW 960 "cts_pre: $taken slice clock pins taken off clk for the H-tree
 # The top's registers lie in the west strip, with the dispatch unit, the
 # register port and the held stages of the delay line, in the east strip with
 # the merge, and along the row channel, where the delay line's last stages
-# cross to the merge. One tree across the die took about 400 ps from its
-# root, and a tree for the east strip that also reached the channel's stages
-# was balanced by the tree builder to its farthest gated branch, 150 ps after
-# the slices' registers. So each group gets a tree of its own: its root
-# buffer is placed at the middle of its sinks and later fed from the nearest
-# node of the trunk or the H-tree (cts_post.tcl).
+# cross to the merge. Each group gets a tree of the slice tree's form, cells
+# and depth (register_tree.tcl): a root buffer, the centre buffer, taps,
+# gates or free buffers, and leaves. Its root is later fed from the nearest
+# node of the trunk or the H-tree behind a short delay chain (cts_post.tcl).
+# Tapped at matched wire length instead, the west group came 87 ps after the
+# slices' mean with no delay buffer at all (run 019), and a group with more
+# cell delay and less wire than a slice sink would drift against the slices
+# from SS to FF.
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts register_tree.tcl]
 
 # A clock gate goes with the registers that it drives, wherever the placer
 # put the gate itself.
@@ -73,33 +76,17 @@ foreach iterm [$clk_net getITerms] {
     }
     dict lappend sides $nearest $iterm
 }
-set master [[ord::get_db] findMaster $::env(TOP_TREE_BUFFER)]
-if {$master eq "NULL"} { error "cts_pre: no cell $::env(TOP_TREE_BUFFER)" }
 foreach side [dict keys $sides] {
     if {[llength [dict get $sides $side]] == 0} { dict unset sides $side }
 }
 if {[dict size $sides] == 0} { error "cts_pre: no register on clk" }
-foreach side [dict keys $sides] {
-    set loads [dict get $sides $side]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set x [expr {round($sum_x / double([llength $loads]))}]
-    set y [expr {round($sum_y / double([llength $loads]))}]
-    set buffer [odb::dbInst_create $block $master clk_${side}_root]
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_$side]
-    $net setSigType CLOCK
-    foreach iterm $loads { $iterm disconnect; $iterm connect $net }
-    [$buffer findITerm A] connect $clk_net
-    [$buffer findITerm Y] connect $net
-    utl::info FLW 966 [format "cts_pre: %d %s clock sinks on clk_%s, root buffer at (%.1f, %.1f)" \
-        [llength $loads] $side $side [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+set root_master [mrl_tree_master [mrl_tree_setting ROOT_BUFFER]]
+dict for {side loads} $sides {
+    foreach iterm $loads { $iterm disconnect }
+    set centre [mrl_register_tree clk_$side $loads]
+    set root [mrl_tree_buffer $root_master clk_${side}_root [list [[$centre getBBox] xMin] [[$centre getBBox] yMax]] [list [$centre findITerm A]]]
+    [$root findITerm A] connect $clk_net
+    utl::info FLW 966 "cts_pre: [llength $loads] $side clock sinks below clk_${side}_root"
 }
 detailed_placement
 
