@@ -2,7 +2,8 @@ Cashel-MRL design review
 ========================
 
 These are the findings of the plan's design review, each a failing case
-that the plan allowed, and the two cases of its second reading at the end.
+that the plan allowed, the two cases of its second reading, and the
+findings on the revised slice outline and clock budget at the end.
 The last column names the test or run that covers each finding and says
 whether it has run.
 
@@ -167,3 +168,66 @@ Second reading
        operation has finished, that is, after ``wr_ack`` has returned.
      - bench run ``test=reg_reset``; passes. The late change is not built
        yet, and its revision will need the same case with a waiting write
+
+Slice outline and clock budget
+------------------------------
+
+After the first full pass the plan's utilization figure gave no outline, and
+the floorplan and the clock budget were revised and read again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R12
+     - Utilization as standard-cell area over the core less the SRAMs. At
+       512 rules 1,915 um2 of cells and taps need a core 140 um square for
+       52%, narrower than the eight SRAM columns with their pin channels
+       (152 um), so no outline exists. The first full pass reads 25% by it
+       and 76% by the flow's own figure.
+     - high
+     - Utilization is every placed cell, tap and SRAM over the core, the
+       figure of sign-off's placement check and of OpenROAD, held at 52%
+       within two points. The slice grows to a 180 x 198 um core.
+     - the own floorplan check (``check_floorplan.py``, seen failing on a
+       grown outline) and sign-off's die area goal on the routed slice
+   * - R13
+     - The top's registers tapped at matched wire length. The west group
+       came 87 ps after the slices' mean with no delay buffer (run 019), and
+       a group with more cell delay and less wire than a slice sink moves
+       about 20 ps against the slices from SS to FF.
+     - high
+     - Each group of the top's registers gets a tree of the slice tree's
+       form, cells and depth (``register_tree.tcl``), fed from the nearest
+       node of the trunk or H-tree behind a short delay chain.
+     - the own flat clock check at SS, TT and FF, and sign-off's port skew
+       at every corner
+   * - R14
+     - The top's 340 ps share has no margin and the only slice tree built
+       reached its mean sink in 290 ps: 339 + 290 = 629 ps against 600.
+     - high
+     - The slice tree is a designed structure, built and measured on a
+       trial placement of the new outline before the full run; spare room
+       goes into height.
+     - trial runs 026 and 027 (earliest, mean and latest sink at SS and
+       FF), then the own flat clock check
+   * - R15
+     - The plan's bands described the 384-rule slice, while at 512 rules the
+       vectors fill columns A to H, the result sits in the north band and
+       the late change touches nine SRAMs in both bands.
+     - medium
+     - The plan states the bands at 512 rules, and the late change's
+       whitespace is kept beside all nine SRAMs.
+     - the own floorplan check's ``eco_whitespace`` item (nine blockages
+       for nine SRAMs), and the late change's moved-instance count
+   * - R16
+     - The die area band first drafted, 35,500 to 38,500 um2, ran from 53.7%
+       to 49.5%, so a slice at 53.8% met the plan and failed the limit.
+     - low
+     - The band is 35,300 to 38,100 um2 (54% to 50%).
+     - sign-off's die area goal

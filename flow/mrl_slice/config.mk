@@ -31,20 +31,21 @@ export ADDITIONAL_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLD
 
 # CORNERS
 # Repair sees setup at SS and hold at FF in one session. The SRAMs have one
-# view, which both corners read. LVT buffers and inverters are added for the
-# clock tree. Views are written one corner a session, so the targets that
-# write them (ABSTRACT_ODB, VIEWS_ODB) load CORNER alone.
-LVT_INVBUF_WC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
-LVT_INVBUF_BC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz
-LVT_INVBUF_TC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
-export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+# view, which both corners read. LVT and SLVT buffers and inverters are added
+# for the clock tree, which is built from SLVT (register_tree.mk). Views are
+# written one corner a session, so the targets that write them (ABSTRACT_ODB,
+# VIEWS_ODB) load CORNER alone.
+TREE_INVBUF_WC = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
+TREE_INVBUF_BC = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz)
+TREE_INVBUF_TC = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz)
+export ADDITIONAL_LEFS += $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ifeq ($(strip $(ABSTRACT_ODB)$(VIEWS_ODB)),)
 export CORNERS = WC BC
-export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LVT_INVBUF_WC) $(ADDITIONAL_LIBS)
-export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LVT_INVBUF_BC) $(ADDITIONAL_LIBS)
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TREE_INVBUF_WC) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TREE_INVBUF_BC) $(ADDITIONAL_LIBS)
 else
-export ADDITIONAL_LIBS += $(LVT_INVBUF_$(CORNER))
+export ADDITIONAL_LIBS += $(TREE_INVBUF_$(CORNER))
 endif
 
 # FLOORPLAN
@@ -97,9 +98,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_layers.tcl
 
 # FINISH
 # Rows are filled after routing with plain fillers of both threshold
-# voltages (the clock buffers are LVT) and no decap cells, since decap cells
+# voltages (clock and repair buffers are LVT or SLVT) and no decap cells, since decap cells
 # placed then can break spacing to the wires.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # CLOSURE ECO
 # The ECO upsizes every driver whose net has a pin within 10% of its slew

@@ -11,7 +11,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M6 pairs are centred on the core's height, so that the rows at both
+# edges lie within 1.5 um of a strap. With the first pair 0.5 um from the
+# bottom, the top rows of the 198 um core were 2.9 um from the last pair, and
+# an SRAM's clock buffer at the top of a pin channel dropped 0.99% on VSS
+# (run 026).
+set core [[ord::get_db_block] getCoreArea]
+set core_height [expr {[$core dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set pair [expr {2 * 0.288 + 0.096}]
+set m6_offset [expr {round(($core_height - $pair - floor(($core_height - $pair) / 5.4) * 5.4) / 2.0 / 0.004) * 0.004}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

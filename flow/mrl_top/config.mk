@@ -87,30 +87,34 @@ export ENABLE_RESISTANCE_AWARE = 1
 
 # CORNERS
 # Repair sees setup at SS and hold at FF in one session, each with the
-# slice's view of that corner. LVT buffers are added for the clock tree.
-LVT_INVBUF_WC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
-LVT_INVBUF_BC = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz
+# slice's view of that corner. LVT and SLVT buffers are added for the clock
+# tree, which is built from SLVT.
+TREE_INVBUF_WC = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
+TREE_INVBUF_BC = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz)
 SRAM_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(wildcard $(SLICE_ABSTRACT)/mrl_slice.gds)
+export ADDITIONAL_LEFS += $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard $(SLICE_ABSTRACT)/mrl_slice.gds)
 export CORNERS = WC BC
-export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LVT_INVBUF_WC) $(SLICE_ABSTRACT)/mrl_slice_WC.lib $(SRAM_LIBS)
-export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LVT_INVBUF_BC) $(SLICE_ABSTRACT)/mrl_slice_BC.lib $(SRAM_LIBS)
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TREE_INVBUF_WC) $(SLICE_ABSTRACT)/mrl_slice_WC.lib $(SRAM_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TREE_INVBUF_BC) $(SLICE_ABSTRACT)/mrl_slice_BC.lib $(SRAM_LIBS)
 
 # CLOCK TREE
 # cts_pre.tcl takes the slices off clk and builds a tree of the slice tree's
 # form for each group of the top's registers (register_tree.mk). The tree
 # builder then joins the group roots to the clk port, and cts_post.tcl
-# replaces that with the trunk and the H-tree to the slices from LVT BUFx12f,
+# replaces that with the trunk and the H-tree to the slices from SLVT BUFx12f,
 # each group root fed from its nearest node behind a delay chain that
 # matches the slices' mean register arrival at SS.
-export CTS_ARGS = -clk_nets clk
+# The tree builder also builds reg_clk's tree, from its stock settings, which
+# CTS_ARGS replaces and so repeats.
+export CTS_ARGS = -clk_nets {clk reg_clk} -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20 \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 include $(MRL_ROOT)/flow/register_tree.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export MRL_SDC = $(SDC_FILE)
-export TOP_TREE_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
 export TOP_CHAIN_BUFFER = BUFx2_ASAP7_75t_R
 export TOP_CHAIN_START = 8
 export TOP_TREE_STEP = 150
@@ -126,5 +130,5 @@ export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export TOP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # FINISH
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl

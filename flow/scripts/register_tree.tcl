@@ -120,12 +120,11 @@ proc mrl_tree_buffer {master name centre loads} {
     return $buffer
 }
 
-# A leaf buffer is sized to its registers. BUFx8 takes about TREE_LEAF_SINKS.
+# A leaf buffer is sized to its registers: the large one above twice
+# TREE_LEAF_SINKS.
 proc mrl_tree_leaf_master {sinks} {
-    set leaf_sinks [mrl_tree_setting LEAF_SINKS]
-    if {$sinks <= $leaf_sinks + 2} { return [mrl_tree_master [mrl_tree_setting LEAF_BUFFER]] }
-    if {$sinks <= 2 * $leaf_sinks} { return [mrl_tree_master BUFx12f_ASAP7_75t_L] }
-    return [mrl_tree_master BUFx16f_ASAP7_75t_L]
+    if {$sinks <= 2 * [mrl_tree_setting LEAF_SINKS]} { return [mrl_tree_master [mrl_tree_setting LEAF_BUFFER]] }
+    return [mrl_tree_master [mrl_tree_setting LARGE_LEAF_BUFFER]]
 }
 
 # The tree below a centre buffer for the given clock pins: register and
