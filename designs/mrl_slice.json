@@ -60,7 +60,8 @@
       "+test=counters",
       "+test=reg_rate",
       "+test=workload",
-      "+test=dense"
+      "+test=dense",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/specification.rst",

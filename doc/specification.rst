@@ -427,6 +427,15 @@ that names it, including writes to a memory code or row that it does not
 have, which change nothing. Each slice returns ``wr_ack`` on its own wire to
 the top's west strip. Only one write is in flight at a time.
 
+The top takes a registered ``wr_ack`` as the pending write's acknowledge
+only once the core reset has reached column 3 of both rows and left it
+again (``wires_live``). After an ``rst_n`` pulse shorter than one ``clk``
+cycle the top's registers sample the wires two cycles before the reset
+clears the write unit of column 3, and an acknowledge still on the wire of
+slice 3 or 7 would otherwise complete the write that the core issues again
+after the reset, one cycle after it leaves dispatch (bench run
+``test=short_reset``).
+
 Lookups accepted before the empty slot see the old table and lookups accepted
 after it see the new one, for every memory of the slice, because each memory
 is written in the empty slot's own cycle at its stage.
@@ -914,9 +923,8 @@ that unit is cleared, and the fall reaches ``ack_older`` in the cycle after
 the core has issued the interrupted write again. Without ``wires_live`` it would
 acknowledge that write before it is written. ``wires_live`` is low from the
 top's reset until column 3 of both rows has been seen out of it, which covers
-this for every reset length. The base revision has the same window for an
-acknowledge pulse of slice 3 or 7. That write is then in the table already,
-but its repeat is still in flight when ``reg_ack`` rises.
+this for every reset length. The base revision takes an acknowledge under
+the same condition (see Table writes).
 
 The waveforms below give ``wr_ack`` after each edge, and ``ack_newer`` and
 ``ack_older`` of the addressed slice. The stall of a vector write that is

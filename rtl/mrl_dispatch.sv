@@ -28,6 +28,7 @@ module mrl_dispatch (
 
     logic ready_q;
     logic reset_arrived;    // the reset has reached column 3 of both rows
+    logic wires_live;       // and has left it again
     logic accept;
     logic write_pending;
     logic request_clk;
@@ -102,6 +103,10 @@ module mrl_dispatch (
     end
 
     // WRITE COMPLETION
-    assign write_done = write_pending && write_ack[wr_addr[15:13]];
+    // The top's wr_ack registers leave a short reset before slices 3 and 7
+    // are cleared, so a level still on their wires is not an acknowledge
+    // until column 3 of both rows has been seen out of reset.
+    assign wires_live = reset_arrived && !rows_in_reset;
+    assign write_done = write_pending && write_ack[wr_addr[15:13]] && wires_live;
 
 endmodule

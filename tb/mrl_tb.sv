@@ -29,6 +29,13 @@ module mrl_tb;
   localparam logic [3:0] OP_RESET_WRITE = 4'd8;
 
   localparam logic [4:0] CODE_TOP = 5'd31;
+  localparam logic [4:0] CODE_RESULT = 5'd24;
+  localparam int RULES_PER_SLICE = 512;     // the size that the cases are written for
+  // Cycles from a write's issue to the core's done are 22 plus the slice's column.
+  localparam int DONE_EDGES = 22;
+  localparam int SHORT_RESET_FIRST = 8;
+  localparam int SHORT_RESET_LAST = 20;
+  localparam logic [55:0] FLAG_BITS = 56'he000_0000;
 
   // PORTS
   logic clk = 1'b0;
@@ -115,12 +122,16 @@ module mrl_tb;
     bit ack_seen;
     int slots;
     longint first_slot;
+    realtime first_slot_ns;
     longint last_slot;
     realtime last_slot_ns;
     bit core_reset_seen;
     bit port_reset_seen;
     realtime disturb_start_ns;
     realtime disturb_end_ns;
+    realtime core_fall_ns;
+    realtime core_rise_ns;
+    bit slot_before_reset;
   } access_t;
 
   typedef enum {
@@ -153,6 +164,11 @@ module mrl_tb;
   bit stream_cyclic = 1'b0;
   bit toggle_valid = 1'b0;
   logic [31:0] toggle_state = 32'h1d87_2b41;
+
+  // a result word whose flag bits the bench's own writes invert
+  int altered_rule = -1;
+  bit altered_before = 1'b0;
+  bit altered_after = 1'b0;
 
   access_t accesses [0:MAX_ACCESSES-1];
   int access_count = 0;
@@ -297,6 +313,10 @@ module mrl_tb;
     entry.request = records[index][139:56];
     entry.expect_new = records[index][55:0];
     entry.expect_old = (op_of(index) == OP_LOOKUP2) ? records[index][251:196] : records[index][55:0];
+    if (op_of(index) == OP_LOOKUP && records[index][47] && int'(records[index][43:32]) == altered_rule) begin
+      entry.expect_old ^= altered_before ? FLAG_BITS : '0;
+      entry.expect_new ^= altered_after ? FLAG_BITS : '0;
+    end
     entry.access = access;
     entry.cycle = 0;
     entry.accepted_ns = 0.0;
@@ -327,12 +347,16 @@ module mrl_tb;
     accesses[id].ack_seen = 1'b0;
     accesses[id].slots = 0;
     accesses[id].first_slot = 0;
+    accesses[id].first_slot_ns = 0.0;
     accesses[id].last_slot = 0;
     accesses[id].last_slot_ns = 0.0;
     accesses[id].core_reset_seen = 1'b0;
     accesses[id].port_reset_seen = 1'b0;
     accesses[id].disturb_start_ns = 0.0;
     accesses[id].disturb_end_ns = 0.0;
+    accesses[id].core_fall_ns = 0.0;
+    accesses[id].core_rise_ns = 0.0;
+    accesses[id].slot_before_reset = 1'b0;
     return id;
   endfunction
 
@@ -347,6 +371,34 @@ module mrl_tb;
         fail($sformatf("%s took %0d empty slots across a reset, expected none", name, access.slots));
     end else if (access.slots > 2 || (!access.core_reset_seen && access.slots == 0)) begin
       fail($sformatf("%s took %0d empty slots across a reset", name, access.slots));
+    end
+    if (access.expected_slots != 0 && access.ack_seen)
+      check_ack_time(id, name);
+  endfunction
+
+  // A table write is acknowledged only after the core's done, which comes DONE_EDGES plus
+  // the column after the edge that issues it. The slot is in the cycle after that edge.
+  // A write that a core reset caught before its done is issued again once rst_n has risen.
+  function automatic void check_ack_time(int id, string name);
+    access_t access = accesses[id];
+    int done_edges = DONE_EDGES + int'(access.address[14:13]);
+    realtime issue_ns = access.first_slot_ns - period_ns;
+    realtime earliest_ns;
+    bit redone;
+
+    if (!access.core_reset_seen && !access.port_reset_seen && access.slots != 0) begin
+      earliest_ns = issue_ns + done_edges * period_ns;
+      if (access.ack_ns <= earliest_ns)
+        fail($sformatf("%s acknowledged at %0.3f ns, before its done at %0.3f ns (slot in cycle %0d)",
+                       name, access.ack_ns, earliest_ns, access.first_slot));
+    end
+    redone = !access.slot_before_reset
+             || access.core_fall_ns + 4 * period_ns < issue_ns + done_edges * period_ns;
+    if (access.core_reset_seen && !access.port_reset_seen && redone) begin
+      earliest_ns = access.core_rise_ns + done_edges * period_ns;
+      if (access.ack_ns <= earliest_ns)
+        fail($sformatf("%s acknowledged at %0.3f ns, before its repeat can be done at %0.3f ns (rst_n rose at %0.3f ns)",
+                       name, access.ack_ns, earliest_ns, access.core_rise_ns));
     end
   endfunction
 
@@ -538,6 +590,13 @@ module mrl_tb;
     end
   endfunction
 
+  // Entries not yet on the pins move to the next write, with its expectations.
+  function automatic void retag_feed(int access);
+    for (int index = 1; index < feed.size(); index++)
+      feed[index] = make_lookup(feed[index].record, access);
+    stream_access = access;
+  endfunction
+
   function automatic void tally_result(logic [55:0] data);
     event_ns.push_back($realtime);
     event_bits.push_back({data[47], data[45]});
@@ -650,8 +709,10 @@ module mrl_tb;
         slot = 1'b1;
         ready_low_cycles++;
         if (access_active) begin
-          if (accesses[current_access].slots == 0)
+          if (accesses[current_access].slots == 0) begin
             accesses[current_access].first_slot = cycle;
+            accesses[current_access].first_slot_ns = $realtime;
+          end
           accesses[current_access].slots++;
           accesses[current_access].last_slot = cycle;
           accesses[current_access].last_slot_ns = $realtime;
@@ -747,12 +808,18 @@ module mrl_tb;
         accesses[current_access].core_reset_seen = 1'b1;
         accesses[current_access].disturb_start_ns = $realtime;
         accesses[current_access].disturb_end_ns = 1.0e12;
+        accesses[current_access].core_fall_ns = $realtime;
+        accesses[current_access].slot_before_reset = accesses[current_access].slots != 0;
       end
       #(CHECK_NS);
       if (req_ready !== 1'b0)
         fail("req_ready did not fall at once with rst_n");
     end
   end
+
+  always @(posedge rst_n)
+    if (monitor_on && access_active)
+      accesses[current_access].core_rise_ns = $realtime;
 
   // WAITS
   task automatic clk_cycles(int count);
@@ -1157,6 +1224,126 @@ module mrl_tb;
     replay_lookups("core_reset: after quiet reset");
   endtask
 
+  task automatic short_pulse_after_slot(int id, int offset);
+    while (accesses[id].slots == 0 && !accesses[id].ack_seen)
+      @(posedge clk);
+    if (accesses[id].ack_seen) begin
+      fail($sformatf("write %0d acknowledged before its empty slot", id));
+    end else begin
+      // The slot was seen at the edge that ends the issue cycle.
+      do begin
+        @(posedge clk);
+        #(period_ns * 0.35);
+      end while (cycle < accesses[id].first_slot + longint'(offset));
+      first_accept_required = 1'b1;
+      rst_n = 1'b0;
+      #(period_ns * 0.4);
+      rst_n = 1'b1;
+    end
+    disturbance_running = 1'b0;
+  endtask
+
+  // Inverts the flags of one result word of the slice and puts them back at once. A core
+  // reset shorter than one cycle lands a given number of cycles after the first write's slot.
+  task automatic short_reset_pair(int row_record, int rule, int lookups [$], int offset);
+    int first_id;
+    int second_id;
+    logic [47:0] unused;
+    logic [127:0] inverted = data_of(row_record) ^ (128'(FLAG_BITS) << (32 * (rule & 1)));
+
+    wait_feed_empty();
+    altered_rule = rule;
+    altered_before = 1'b0;
+    altered_after = 1'b1;
+    first_id = new_access(1'b1, address_of(row_record));
+    start_stream(lookups, 1'b1, first_id);
+    clk_cycles(30);
+    disturbance_running = 1'b1;
+    fork
+      short_pulse_after_slot(first_id, offset);
+    join_none
+    register_access(first_id, inverted, unused);
+    while (disturbance_running)
+      @(posedge clk);
+
+    // the second write follows the first's handshake at once
+    altered_before = 1'b1;
+    altered_after = 1'b0;
+    second_id = new_access(1'b1, address_of(row_record));
+    retag_feed(second_id);
+    register_access(second_id, data_of(row_record), unused);
+    stream_on = 1'b0;
+    wait_feed_empty();
+    altered_before = 1'b0;
+    start_stream(lookups, 1'b0, -1);
+    wait_quiet();
+    altered_rule = -1;
+
+    while (judged.size() != 0)
+      judge(judged.pop_front());
+    $display("short_reset: rule %0d, rst_n pulse %0d cycles after the slot, rst_n rose at %0.3f ns, reg_ack at %0.3f ns, next write's reg_ack %0.3f ns after its slot",
+             rule, offset, accesses[first_id].core_rise_ns, accesses[first_id].ack_ns,
+             accesses[second_id].ack_ns - accesses[second_id].first_slot_ns);
+  endtask
+
+  task automatic test_short_reset();
+    int lookups [$];
+    int hitting [$];
+    int others [$];
+    int row_record;
+    int rule;
+    int best;
+
+    load_case("reset");
+    set_watchdog(40000, count_ops(OP_WRITE), count_ops(OP_LOOKUP));
+    write_table();
+    collect_ops(OP_LOOKUP, lookups);
+
+    // the rule of column 3 in each row that the most lookups hit
+    for (int slice = 3; slice < 8; slice += 4) begin
+      best = 0;
+      rule = -1;
+      for (int candidate = 0; candidate < lookups.size(); candidate++) begin
+        logic [55:0] result = records[lookups[candidate]][55:0];
+        int count = 0;
+        if (!result[47] || int'(result[43:32]) / RULES_PER_SLICE != slice)
+          continue;
+        foreach (lookups[other])
+          if (records[lookups[other]][47] && records[lookups[other]][43:32] == result[43:32])
+            count++;
+        if (count > best) begin
+          best = count;
+          rule = int'(result[43:32]);
+        end
+      end
+      if (rule < 0) begin
+        fail($sformatf("case reset has no hit in slice %0d", slice));
+        continue;
+      end
+
+      row_record = -1;
+      for (int index = 0; index < record_count; index++)
+        if (op_of(index) == OP_WRITE && address_of(index) == {3'(slice), CODE_RESULT, 8'((rule % RULES_PER_SLICE) >> 1)})
+          row_record = index;
+      if (row_record < 0) begin
+        fail($sformatf("case reset does not load the result row of rule %0d", rule));
+        continue;
+      end
+
+      hitting.delete();
+      others.delete();
+      foreach (lookups[index])
+        if (records[lookups[index]][47] && int'(records[lookups[index]][43:32]) == rule)
+          hitting.push_back(lookups[index]);
+        else if (others.size() < 4)
+          others.push_back(lookups[index]);
+      hitting = {hitting, others};
+      for (int offset = SHORT_RESET_FIRST; offset <= SHORT_RESET_LAST; offset++)
+        short_reset_pair(row_record, rule, hitting, offset);
+    end
+    replay_lookups("short_reset: after the pulses");
+  endtask
+
   task automatic test_reg_reset();
     int groups [$];
     int stopped;
@@ -1402,6 +1589,7 @@ module mrl_tb;
       "reg_rate": test_reg_rate();
       "workload": test_workload();
       "dense": test_dense();
+      "short_reset": test_short_reset();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 
