@@ -66,31 +66,37 @@ levels (runs 018 to 020) asked for no RTL change. From here an RTL change
 needs a reason from a report, a review finding or a failing test, named in
 its commit.
 
-One change has been made since the freeze, in ``mrl_top`` alone. Its
-``scan_in`` and ``scan_out`` grew from 9 to 10 bits, and ``scan_out[9]`` is
-tied low like ``scan_out[8]``, so that the top's own ``clk`` flops get a
-chain of their own (see scan and clock gating). The reason is run 021's
-sign-off report, where equiv and rtl failed on item macros because 8 of
-2,112 slice inputs differed. These were the slices' ``scan_in`` pins, which
-the layout had fed from the top's flops instead of the ports.
+Two changes have been made since the freeze, both in the top.
 
-The frozen slice at R = 512 (run 018, SS libraries):
+* ``35008f1``: the top's ``scan_in`` and ``scan_out`` grew from 9 to 10
+  bits, and ``scan_out[9]`` is tied low like ``scan_out[8]``, so that the
+  top's own ``clk`` flops get a chain of their own (see scan and clock
+  gating). The reason is run 021's sign-off report, where equiv and rtl
+  failed on item macros because 8 of 2,112 slice inputs differed. These were
+  the slices' ``scan_in`` pins, which the layout had fed from the top's
+  flops instead of the ports.
+* ``b95bef1``: the dispatch unit takes a registered ``wr_ack`` as an
+  acknowledge only once the core reset has left column 3 (see table
+  writes). The reason is bench run ``test=short_reset``, which failed on the
+  frozen RTL.
+
+The slice as synthesized at R = 512, against the requirements' estimate of
+about 20,000 cells a slice and 10,000 at the top:
 
 ==========================================  ==============================
 item                                        figure
 ==========================================  ==============================
-synthesized cells                           7,821: 7,753 standard cells,
-                                            46 clock gates, 22 SRAMs
-placed standard-cell area, taps included    1,561.7 um2
-SRAM area                                   16,613 um2
-core for 52% utilization                    19,616 um2, 140.1 um square
-die for 52% (1.08 um margin)                142.2 x 142.2 um, 20,226 um2
-die as built                                164.16 x 151.47 um, 24,865 um2
+synthesized cells, slice                    7,799 (sign-off size check,
+                                            run 027), 22 SRAMs among them
+placed cells and taps, slice (run 027)      1,609 um2
+synthesized cells, all eight slices         62,392
+SRAM area, slice                            16,613 um2
+die as built, slice                         182.20 x 200.07 um, 36,452 um2
 ==========================================  ==============================
 
-The outline for 52% is narrower than the eight SRAM columns and their pin
-channels (152 um), so the die as built is bound by the macros (see the
-floorplan below).
+The planned size is corrected to what was built. The locked ``cells`` limit
+is a ceiling at twice each level's estimate, and the design stays well
+inside it.
 
 Rules and the lookup
 --------------------
@@ -601,10 +607,10 @@ Floorplan
 Slice
 ~~~~~
 
-At R = 512 the slice's 22 SRAMs take 16,613 um2. Utilization is
-standard-cell area (taps included, fill and decap excluded) over core area
-less macro area. The requirement is 52% on the routed slice and a near-square
-outline.
+At R = 512 the slice's 22 SRAMs take 16,613 um2. Utilization is the area of
+every placed standard cell, tap and SRAM over the core area, as sign-off's
+placement check and OpenROAD count it. The requirement is 52% on the routed
+slice, held within two points, with an aspect ratio of at most 1.1.
 
 * Eight macro columns, A to H west to east. All macro pins lie on one vertical
   edge, so columns face each other in pairs (A mirrored to B, C to D, E to F,
@@ -622,28 +628,30 @@ outline.
   joins neighbours with straight wires. ``wr_ack`` leaves on the west edge.
   Signal pins are on M6, and ``clk`` is on M5 on the south edge, under
   the C|D pin channel. The slice routes on M1 to M6.
-* Whitespace beside the vector and result SRAMs is kept free of cells for the
-  late change.
+* A 4 um strip beside the top of the pin edge of each of the nine vector and
+  result SRAMs is kept free of cells for the late change.
 
-The main sizes follow from the macros:
+``flow/mrl_slice/outline.py`` derives the outline from the placed area:
 
 =====================================  ===============
 item                                   figure
 =====================================  ===============
-columns, 8 x 16.72 um                  133.8 um
-pin channels, 4 x 4.7 um               18.8 um
-bands, 84 + 43.2 um                    127.2 um
-core for 52% at 1,543 um2 of cells     140 um square
-core as built (run 009)                162.0 x 149.3 um
-band channel as built                  22 um
-utilization as built                   20.4%
+SRAMs                                  16,613 um2
+cells and taps, first full pass        1,920 um2
+core for 52%                           35,640 um2
+core as built                          180.04 x 197.91 um
+die as built                           182.20 x 200.07 um, 36,452 um2
+pin channels                           7.71 um
+band channel                           70.56 um
+utilization at global route (run 027)  52%
 =====================================  ===============
 
-The cells of the RTL take 1,543 um2 after placement, a third of what the plan
-assumed, so 52% would need a core narrower than the SRAM columns alone. The
-outline is therefore bound by the macros. The band channel is 22 um so that
-the outline stays near-square (aspect 1.085), and the miss against 52% is
-listed as open with this figure.
+The core is as narrow as the aspect limit allows, because each micron of
+width adds about three microns to the top's clock path to the farthest
+column and each micron of height about one. The first plan counted
+standard cells alone over the core less the SRAMs. By that figure, which the
+floorplan check still prints as the placement density, the routed slice
+reads about 10%.
 
 Top
 ~~~

@@ -58,9 +58,29 @@ branch sit 2.9 um above the last M6 pair: the pairs started 0.5 um from the
 core's bottom edge. Only 38 points of the whole VSS map exceed 0.8%, all in
 that spot. record fails because the outline changed.
 
-The top built on these views (LVT trunk and H-tree, groups in the new form)
-put the slice pins at 330 to 334 ps at SS after its clock tree, so the
-slices' latest sinks came near 626 ps, and global routing needed 118 extra
-iterations and dropped the double-spacing rule on the four column nets. The
-next run moves the slice and top trees to SLVT buffers, BUFx12f leaves in
-place of BUFx8 (faster at every load), and centres the M6 pairs on the core.
+The top was built on these views (LVT trunk and H-tree, its register groups
+in the new form, 8 threads, 45 minutes) and judged with ``signoff run
+--only parasitics,slack,clocks`` and the own flat clock check:
+
+===========================  ==========================================
+item                         run 026
+===========================  ==========================================
+slice pins after the tree    330 to 334 ps at SS (estimate)
+flat insertion, SS           663.2 ps at ``u_dispatch.wr_addr[15]``
+flat skew, SS                81.5 ps (passes)
+flat insertion, FF           432.9 ps (passes)
+flat skew, FF                90.9 ps (passes)
+top setup at SS              +35.7 ps
+top hold                     -34.8 ps at FF, on ``reg_clk`` registers
+===========================  ==========================================
+
+Global routing needed 118 extra iterations and dropped the double-spacing
+rule on the four column nets. The tree builder was given only ``clk``
+(``CTS_ARGS``), so ``reg_clk`` drove its 203 registers with no tree (1.2 ns
+of slew) and missed hold. The latest sink of the whole design is a west
+strip register, which the group balance on estimated wires put 17 to 86 ps
+after the slices' mean at extraction.
+
+The next run moves the slice and top trees to SLVT buffers and BUFx12f
+leaves in place of BUFx8 (faster at every load), centres the M6 pairs on the
+core, and gives the tree builder ``reg_clk`` again.

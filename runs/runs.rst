@@ -6,7 +6,7 @@ and TNS are setup slack, hold is the worst hold slack, overflow is the trial
 global route's, and area is standard cells and taps. The commit is the first
 that holds the run's scripts and sources. From run 015 on the clock is
 propagated and hold is read at FF, and the figures of runs 017, 018, 020,
-021 to 025 are sign-off's (020 and 023 the slice, 021, 022, 024 and 025
+021 to 027 are sign-off's (020, 023, 026 and 027 the slice, 021, 022, 024 and 025
 the top).
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
@@ -37,4 +37,6 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 023  023_slice_closure_eco.rst   16a9e51      sign-off        +13.3     0         +7.4       0         0        1,915
 024  024_top_balance_grid.rst    15ead68      sign-off        +36.0     0         -1.0 (SS)  0         0        937
 025  025_top_balance_rc.rst      fc309cb      sign-off        +59.8     0         +10.4      0         0        942
+026  026_slice_outline_tree.rst  a34c65d      sign-off        +21.0     0         +9.4       0         0        1,610
+027  027_slvt_trees.rst          7a1ae5e      sign-off        +35.7     0         +6.3       0         0        1,609
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

@@ -109,3 +109,5 @@ export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_7
 # need not cover estimated wires as repair's 20% does. It covers the wires
 # that the ECO routes again and the load that a larger cell adds upstream.
 export ECO_SLEW_MARGIN = 10
+# The same rounds repair hold on the extracted wires with a 5 ps margin.
+export ECO_HOLD_MARGIN = 5

@@ -1,5 +1,5 @@
 # ROUTED SLICE
-foreach name {ECO_ODB ECO_SPEF ECO_SDC MRL_SDC ECO_SLEW_MARGIN CORNERS DONT_USE_CELLS FILL_CELLS RCX_RULES} {
+foreach name {ECO_ODB ECO_SPEF ECO_SDC MRL_SDC ECO_SLEW_MARGIN ECO_HOLD_MARGIN CORNERS DONT_USE_CELLS FILL_CELLS RCX_RULES} {
     if {![info exists ::env($name)] || $::env($name) eq {}} { error "eco_closure: $name is not set" }
 }
 foreach name {ECO_ODB ECO_SPEF ECO_SDC MRL_SDC} {
@@ -157,14 +157,26 @@ proc scan_modes {label} {
     return $found
 }
 
+# HOLD
+# The worst hold slack over both modes, in ps.
+proc worst_hold {} {
+    set worst Inf
+    foreach mode $::modes {
+        load_mode $mode
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+    }
+    return $worst
+}
+
 # FIRST LOOK
 report_slack "as read"
 set found [scan_modes "as read"]
+set hold_margin $::env(ECO_HOLD_MARGIN)
 
-if {[llength $found] == 0} {
+if {[llength $found] == 0 && [worst_hold] >= $hold_margin} {
     file copy $::env(ECO_ODB) $result_odb
     file copy $::env(ECO_SDC) $result_sdc
-    utl::info FLW 960 "eco_closure: no pin over its slew margin of $slew_margin%, nothing changed; [file tail $result_odb] is a copy of $::env(ECO_ODB)"
+    utl::info FLW 960 "eco_closure: no pin over its slew margin of $slew_margin% and hold met by $hold_margin ps, nothing changed; [file tail $result_odb] is a copy of $::env(ECO_ODB)"
     exit
 }
 
@@ -232,6 +244,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     if {$changes > 0} { error "eco_closure: pins still over their slew margin after three passes of upsizing" }
     report_slack "round $round, upsized"
+
+    # HOLD REPAIR
+    # The flow repairs hold on estimated wires, and the extraction can leave
+    # a few paths short (run 028: -6.7 ps at FF). Hold buffers go in on the
+    # extracted wires, in each mode, and are routed with the resized cells.
+    if {[worst_hold] < $hold_margin} {
+        set before [dict create]
+        foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+        foreach mode $modes {
+            load_mode $mode
+            repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+        }
+        set added 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getName]]} continue
+            dict set changed [$inst getName] 1
+            incr added
+        }
+        utl::info FLW 970 "eco_closure: round $round, $added hold buffers added"
+        report_slack "round $round, hold repaired"
+    }
 
     # LEGALISATION
     # Only the resized cells may move: every other placed cell is locked
@@ -308,7 +341,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     read_spef $spef
     report_slack "round $round, extracted"
     set remaining [scan_modes "round $round, extracted"]
-    if {[llength $remaining] == 0} break
+    if {[llength $remaining] == 0 && [worst_hold] >= 0} break
 }
 
 # RESULT
@@ -331,6 +364,11 @@ foreach row $remaining {
 if {[llength $over_limit] > 0} {
     file delete $result_odb
     error "eco_closure: over the slew limit after $rounds rounds: [join $over_limit {, }]"
+}
+set final_hold [worst_hold]
+if {$final_hold < 0} {
+    file delete $result_odb
+    error "eco_closure: hold misses by [format %.1f [expr {-$final_hold}]] ps after $rounds_run rounds"
 }
 if {[llength $remaining] > 0} {
     utl::warn FLW 966 "eco_closure: [llength $remaining] pins within their limits but over the margin after $rounds rounds"

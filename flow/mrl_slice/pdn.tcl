@@ -10,7 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um. At 5.4 um the rows of the pin channel between
+# columns E and F reached their only pair through up to 5 um of M1 and M2
+# rail, and the clock and hold buffers there dropped 1.04% on VSS against
+# 0.05% elsewhere (run 027).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 # The M6 pairs are centred on the core's height, so that the rows at both
 # edges lie within 1.5 um of a strap. With the first pair 0.5 um from the
 # bottom, the top rows of the 198 um core were 2.9 um from the last pair, and

@@ -115,7 +115,10 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export MRL_SDC = $(SDC_FILE)
 export TOP_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
-export TOP_CHAIN_BUFFER = BUFx2_ASAP7_75t_R
+# The delay chains are SLVT like the trees that they stand beside. With RVT
+# chains balanced at SS, the merge's registers came 58 ps after the port
+# registers' mean at FF (run 027).
+export TOP_CHAIN_BUFFER = BUFx2_ASAP7_75t_SL
 export TOP_CHAIN_START = 8
 export TOP_TREE_STEP = 150
 export TOP_BALANCE_CORNER = WC
