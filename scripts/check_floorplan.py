@@ -342,7 +342,8 @@ def check_scan(block, report, keep_pattern, chain_count):
 
 
 def is_buffer(inst):
-    return inst.getMaster().getName().startswith("BUF")
+    # BUF cells and the kit's hold buffers (HB), which hold repair inserts.
+    return inst.getMaster().getName().startswith(("BUF", "HB"))
 
 
 def scan_source(net):

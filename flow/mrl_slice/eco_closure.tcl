@@ -21,6 +21,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Hold repair keeps to the flow's cells. Without this it chose the kit's
+# HB4xp67 hold buffers, which the flow does not use (run 028).
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # The SPEF is read ahead of the constraints: the port budgets count from the
