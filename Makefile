@@ -174,6 +174,7 @@ include flow/mrl_top/top.mk
 
 # OWN CHECKS
 include flow/checks.mk
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # Function at both levels of both revisions (bench, coverage and mutants),

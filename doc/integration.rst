@@ -1,0 +1,336 @@
+Cashel-MRL integration
+======================
+
+``mrl_top`` is a hardened block of 777.978 x 412.560 um for ASAP7. It holds
+eight hardened ``mrl_slice`` blocks of 182.196 x 200.07 um in a 2x4 array,
+with the request, register and test ports on the west edge and the result on
+the east edge. It runs the core at 1.0 GHz on ``clk`` and the register port
+at 250 MHz on ``reg_clk``, which is asynchronous to ``clk``. The behaviour
+at the pins is in the interface document, and the reasons behind the
+numbers are in the specification.
+
+The design is still closing. Figures that come from a build name their run,
+and run 028 is the build now in ``build/``. The hand-off files are made by
+``make handoff`` from whichever build is there, and their SDC carry that
+build's own latencies.
+
+Pins
+----
+
+The west edge holds, north to south, the register port group, the request
+group (centred on the row channel, where the dispatch register feeds both
+rows) and the reset and test group. Its pins alternate between M4 and M6 at
+a pitch of 0.576 um. The result and ``scan_out`` pins are centred on the
+east edge in the same way. ``clk`` enters on M5 at the south edge, at
+x = 11.1 um, in the middle of the west strip. Every pin is on the die edge.
+
+=============  ===  =====  =====  ===========  =============================================
+port           dir  width  edge   clock        function
+=============  ===  =====  =====  ===========  =============================================
+``clk``        in   1      south  (clock)      core clock, 1.0 GHz
+``rst_n``      in   1      west   ``clk``      core reset, asynchronous, active low
+``req_valid``  in   1      west   ``clk``      request valid
+``req_ready``  out  1      west   ``clk``      request accepted
+``req_src``    in   32     west   ``clk``      IPv4 source
+``req_grp``    in   32     west   ``clk``      IPv4 group, bits 31:28 unused
+``req_iif``    in   12     west   ``clk``      ingress interface
+``req_tag``    in   8      west   ``clk``      returned with the result
+``res_valid``  out  1      east   ``clk``      result valid, one cycle
+``res_data``   out  56     east   ``clk``      result
+``reg_clk``    in   1      west   (clock)      register-port clock, 250 MHz
+``reg_rst_n``  in   1      west   ``reg_clk``  register-port reset, asynchronous, active low
+``reg_req``    in   1      west   ``reg_clk``  request, four-phase
+``reg_write``  in   1      west   ``reg_clk``  write or read
+``reg_addr``   in   16     west   ``reg_clk``  slice, memory, row
+``reg_wdata``  in   128    west   ``reg_clk``  write data
+``reg_ack``    out  1      west   ``reg_clk``  acknowledge, four-phase
+``reg_rdata``  out  48     west   ``reg_clk``  read data
+``scan_en``    in   1      west   static       scan shift enable
+``test_mode``  in   1      west   static       reset bypass, clock gates on
+``scan_in``    in   10     west   by chain     chain inputs
+``scan_out``   out  10     east   by chain     chain outputs
+``VDD``                    M9                  supply, see power
+``VSS``                    M9                  ground, see power
+=============  ===  =====  =====  ===========  =============================================
+
+A slice's pins are for the top alone. Its west inputs and their registered
+east outputs sit in pairs at the same height on M6, 0.384 um apart, so that
+neighbours join with straight wires. ``wr_ack``, ``slice_id``, ``scan_en``
+and ``test_mode`` are on the west edge only and ``res_valid_out`` on the east
+edge only. ``clk`` is on M5 on the south edge, below the pin channel between
+the two facing vector SRAMs nearest the middle. The slices of the south row
+are mirrored about the x axis, so that every slice's clock pin faces the row
+channel.
+
+Clocks
+------
+
+Both clocks are propagated through built trees. The latencies below are the
+mean arrival at the registers from the clock pin, midway between the early
+and late arrival with the 5% derates, and with the edge at the pin (no
+driving cell). For the slice that mean is over all of its registers. For the
+top it is over its port registers, those with a data pin in the fanout of a
+request or register-port input or an output in the fanin of an output,
+because the top's register groups are balanced so that their port registers
+arrive with the slices' registers.
+
+=======  ===========  ============  ===========  ====================================  ====================
+clock    level        period (ps)   uncertainty  latency SS / TT / FF (ps)             run
+=======  ===========  ============  ===========  ====================================  ====================
+clk      ``mrl_top``  1000          30 / 8       512.8 / 394.2 / 329.8                 run 028, top views
+reg_clk  ``mrl_top``  4000          120 / 8      101.7 / 76.6 / 62.2                   run 028, top views
+clk      slice        1000          30 / 8       234.3 / 193.2 / 172.1 (estimates)     run 028, slice views
+=======  ===========  ============  ===========  ====================================  ====================
+
+The uncertainty is for setup and hold. In shift both clocks run at 10 ns
+with 300 ps of setup uncertainty.
+
+At SS the top's 141 port registers on ``clk`` arrive from 492.1 to
+523.3 ps and its 197 on ``reg_clk`` from 98.7 to 105.2 ps, and the mean of
+all of its ``clk`` registers is 522.6 ps (run 028). The slice's tree also
+drives the SRAM clock pins, whose capacitance comes from the SRAMs'
+typical-only views at every corner, so the slice's latencies are estimates.
+At SS its sinks, SRAMs included, arrive from 223.9 to 281.6 ps (run 028).
+
+``clk`` and ``reg_clk`` have no phase relation. Every path between them
+passes a synchronizer or is qualified by a synchronized level, and the
+constraints bound each crossing by one ``clk`` period
+(``set_max_delay -ignore_clock_latency 1000``) with no hold check. The chip's
+constraints must treat the two clocks as asynchronous.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
+asynchronous and active low, and either may be asserted alone.
+
+* Each reset clears a two-flop synchronizer in its own domain at once, and
+  its release is taken on a clock edge. Two more flops follow, whose output
+  is the domain's synchronous reset.
+* At power-up each reset must be held low for at least 8 cycles of its own
+  clock with that clock running, so that the core reset has passed every
+  slice before it is released. Later pulses may be of any length.
+* ``req_ready`` falls at once with ``rst_n`` and is high again no later than
+  the 16th rising edge of ``clk`` after ``rst_n`` rises, once the reset has
+  travelled down both rows (one register a slice, ``rst_in`` to
+  ``rst_out``).
+* The register port neither forwards nor acknowledges while its own reset or
+  the core's is active. A request held through a reset is served once
+  afterwards.
+* ``test_mode`` bypasses both synchronizers.
+
+Each reset has a budget from its clock pin, 400 ps for ``rst_n`` and 1.8 ns
+for ``reg_rst_n``, and its paths are bounded by one period of its clock with
+no hold check, because the synchronizer retimes the release.
+
+Port budgets
+------------
+
+Budgets count from the mean arrival of their clock at the port registers
+(the latency above), so that the common insertion delay cancels. The resets
+and test controls count from the clock pin. Every minimum delay is 0, and in
+shift only the scan budgets change.
+
+==============================================  =========  ===========  ===========  ====================  ======
+ports                                           clock      in (ps)      out (ps)     driver                load
+==============================================  =========  ===========  ===========  ====================  ======
+``req_valid req_src req_grp req_iif req_tag``   clk        400                       BUFx4_ASAP7_75t_R
+``req_ready``                                   clk                     400                                4 fF
+``res_valid res_data``                          clk                     500                                10 fF
+``reg_req reg_write reg_addr reg_wdata``        reg_clk    1800                      BUFx2_ASAP7_75t_R
+``reg_ack reg_rdata``                           reg_clk                 1800                               4 fF
+``scan_in`` and ``scan_out`` 0 to 7 and 9       clk        400, 4000    400, 4000    BUFx4_ASAP7_75t_R     4 fF
+``scan_in[8]``, ``scan_out[8]``                 reg_clk    1600, 4000   1600, 4000   BUFx2_ASAP7_75t_R     4 fF
+``rst_n``                                       clk pin    400                       BUFx4_ASAP7_75t_R
+``reg_rst_n``                                   reg_clk    1800                      BUFx2_ASAP7_75t_R
+                                                pin
+``scan_en test_mode``                           clk pin    400                       BUFx4_ASAP7_75t_R
+==============================================  =========  ===========  ===========  ====================  ======
+
+The scan budgets are given for func, then shift. ``scan_en`` and
+``test_mode`` are held by case analysis in both modes, so their budget is
+never timed. Sign-off also places a BUFx4_ASAP7_75t_R on ``clk`` and a
+BUFx2_ASAP7_75t_R on ``reg_clk``.
+
+Inside the top a slice's west inputs and east outputs each take half the
+period (500 ps, 5 ns in shift) from the slice registers' mean arrival, with
+BUFx2_ASAP7_75t_R drivers and 4 fF loads, and ``wr_ack`` takes 700 ps
+(7 ns in shift) into 10 fF, since it is registered in the west strip up to
+about 500 um away.
+
+The hand-off SDC states the latency of each clock as a number on a virtual
+copy (``clk_mean``, ``reg_clk_mean``), from which the port budgets count,
+and names the copy beside its clock in every crossing exception. The clock
+ports are left undriven there, because the latencies count from the pin.
+Sign-off instead counts the budgets from the clock pin of the register
+nearest the mean of all of a level's registers, and that pin's early and
+late arrivals carry the 5% derates.
+
+On run 028's slice in func, with the flow's extraction, the hand-off SDC
+reads the same slack as sign-off's constraints on every internal path. On
+the ports it reads about 23 ps more at SS (15 ps at FF) on inputs and about
+21 ps less (14 ps at FF) on outputs, for setup and hold alike. On run 028's
+top at SS it reads 48 ps (setup) and 28 ps (hold) more on the ``clk``
+inputs, 45 and 26 ps less on the ``clk`` outputs, and 13 ps more on the
+``reg_clk`` inputs and 8 ps less on its outputs. The differences are larger
+there because sign-off's reference lies with the mean of all of the top's
+``clk`` registers, 10 ps after the port registers' mean, and its arrival
+carries 5% of a longer tree. Every port has positive slack under both sets
+of constraints in func at SS and FF.
+
+Power
+-----
+
+The top is fed from bumps on M9 and has one supply, VDD, and ground, VSS, at
+0.63, 0.70 and 0.77 V at SS, TT and FF. The grid that the drop analysis
+assumed:
+
+==========  ==========  =============================================================
+layer       width (um)  placement
+==========  ==========  =============================================================
+M1, M2      0.018       rails on the rows, in the strips and channels
+M5          0.12        straps each supply every 5.4 um, in the strips and channels
+M6          0.288       straps each supply every 5.4 um, in the strips and channels
+M7          0.544       ground and power pairs 0.3 um apart every 11.011 um (the slice
+                        column stride of 187.18 um over 17), a pair over the centre
+                        line of each slice column, over the whole core
+M8, M9      1.8         each supply every 6.0 um, over the whole core
+==========  ==========  =============================================================
+
+The slices are joined from the M7 pairs to their M6 supply straps, which are
+their supply pins. The bumps are 16 um pads on a checkerboard of 31.197 um
+(a sixth of the column stride), power and ground alternating, so that bumps
+of one supply are 44.12 um apart and both supplies reach every edge. The
+lattice has 13 rows and 25 columns, 163 VDD and 162 VSS sites, with a column
+over the centre of each slice column. The drop analysis feeds each bump's M9
+straps every 2 um along the length that its pad covers. The sites and feed
+points are listed in the sign-off configuration's bump file, which
+``flow/mrl_top/bumps.py`` writes from the floorplan. The drop figures hold
+only with a bump at every site.
+
+The limit of 3% static drop is shared as 0.8% inside a slice and 2.2% at the
+top. The latest sign-off figures are estimates, because the SRAMs' power
+comes from their typical-only views. The top read 1.99% on VDD and 1.96% on
+VSS with 749 mW (run 025), and the slice 0.51% on its worst rail (run 028).
+
+Keep-outs
+---------
+
+* The top's abstract blocks M1 to M9 over the whole die. No chip signal may
+  cross it, and M8 and M9 carry its mesh everywhere.
+* The bump pads take the lattice sites above.
+* Inside the top, signals route on M2 to M7 and only M7 crosses a slice,
+  which routes on M1 to M6. The top's grid keeps 0.5 um from the slices and
+  its rows keep a 1 um halo. The channels between slices are 5 um between
+  columns and 10 um between the rows, and the west and east strips are 20
+  and 12 um wide.
+* Inside each slice a 4 um strip beside the top of the pin edge of each
+  vector and result SRAM is kept free of cells for the ECO revision.
+
+Scan and test
+-------------
+
+Every flop but the eight reset synchronizer stages is a scan flop. A scan
+flop's input takes the previous flop's inverted output, so a bit is inverted
+once at every flop it passes. Chains never mix the two clocks.
+
+=====  =========  ===================================================  =======  ===========
+chain  clock      path                                                 flops    out
+=====  =========  ===================================================  =======  ===========
+0, 2   clk        north row, slices 0 to 3, slice chain 0 or 2         2,020    true
+1, 3   clk        north row, slices 0 to 3, slice chain 1 or 3         2,024    true
+4, 6   clk        south row, slices 4 to 7, slice chain 0 or 2         2,020    true
+5, 7   clk        south row, slices 4 to 7, slice chain 1 or 3         2,024    true
+8      reg_clk    the top's ``reg_clk`` flops, west strip              199      inverted
+9      clk        the top's ``clk`` flops, west then east strip        1,140    true
+=====  =========  ===================================================  =======  ===========
+
+The counts are run 028's: a slice's chains hold 505, 506, 505 and 506 flops,
+and the top's chain 9 holds 1,058 flops in the west strip and 82 in the east.
+
+=====  ===========  ===============  ====================================
+mode   ``scan_en``  ``test_mode``    clocks
+=====  ===========  ===============  ====================================
+func   0            0                ``clk`` 1.0 GHz, ``reg_clk`` 250 MHz
+shift  1            1                both at 10 ns
+=====  ===========  ===============  ====================================
+
+``test_mode`` bypasses both reset synchronizers and holds every clock gate
+open. Func holds ``test_mode`` low and shift holds ``scan_en`` high, so no
+mode times a capture cycle with ``test_mode`` high.
+
+Timing views
+------------
+
+============  ===========  =========  ===========  ================================
+hand-off      ORFS corner  voltage    temperature  Liberty library name
+============  ===========  =========  ===========  ================================
+SS            WC           0.63 V     100 C        ``mrl_top_WC``, ``mrl_slice_WC``
+TT            TC           0.70 V     0 C          ``mrl_top_TC``, ``mrl_slice_TC``
+FF            BC           0.77 V     25 C         ``mrl_top_BC``, ``mrl_slice_BC``
+============  ===========  =========  ===========  ================================
+
+Each Liberty is an extracted timing model written with one corner loaded,
+because with several corners loaded the fast view took the slow
+clock-to-output. It keeps the clock tree's insertion as clock tree paths,
+and it was written with the functional constraints less the driving cells
+and the case analysis, so that one view serves both modes. The top's views
+read the slice's view of the same corner. The SRAMs have only typical
+views, which the constraints derate by 10%, so every slice path through an
+SRAM is an estimate at SS and FF. The flow extracts one RC corner (OpenRCX
+with the platform's single rule set), and its SPEF serves every timing
+corner.
+
+Hand-off files
+--------------
+
+``make handoff`` (``handoff-slice``, ``handoff-top``) writes the views below
+into ``build/handoff/mrl_slice/`` and ``build/handoff/mrl_top/``, and lists
+every file with its size and sha1 in ``build/handoff/MANIFEST.txt``. A
+design's files are made again when the content of any input changes.
+
+===================================  =====================================================
+file                                 content and source
+===================================  =====================================================
+``<design>.gds``                     layout of the finished database (the slice's from
+                                     its views, the same file)
+``<design>.lef``                     abstract, occupied layers blocked
+``<design>_<corner>.lib``            timing model at SS, TT and FF, see timing views
+``<design>.v``                       netlist of the finished database, no physical cells
+``<design>.spef``                    the flow's extraction of the finished database
+``<design>_<mode>_<corner>.sdc``     constraints for func and shift at each corner,
+                                     flattened from the design's SDC with the latencies
+                                     as numbers
+===================================  =====================================================
+
+The slice's files come from its closure database and views, the top's from
+its finished database, and the top's Liberty and abstract are written by
+the target. An SDC sources nothing, propagates the real clocks, holds the
+mode's case analysis and keeps the source's comments on its exceptions.
+
+ECO revision
+------------
+
+The ECO revision keeps every pin and the register map of both levels, and
+is applied as an ECO to the routed slice and top. The hand-off files above
+are of the base revision. At the pins it differs as follows.
+
+* A write to a vector or result SRAM waits in the slice for a cycle in which
+  that SRAM is not read, and takes no lookup slot. Root, level and
+  absent-code writes take a slot as before.
+* A write that has waited eight cycles requests a stall on the slice's
+  ``wr_ack``. A run of two or more high cycles on that wire is a stall
+  request, and its fall is the acknowledge. The top answers with one empty
+  slot, so ``req_ready`` is low for one cycle, 3 cycles after ``wr_ack``
+  rises for the stall. ``wr_ack`` keeps its budget.
+* A table write takes 33 to 41 ns from request to ``reg_ack`` in the base
+  revision and for root, level and absent-code writes, and 16 to 56 ns
+  (5 to 14 ``reg_clk`` cycles) for vector and result writes, or one cycle
+  more where a synchronizer resolves late.
+* A lookup accepted up to 13 cycles (vectors) or 16 (result) before a
+  write is issued may see the new word, and each memory is old or new by its
+  own read edge. Every lookup accepted after ``reg_ack`` rises sees the new
+  word, as before.
+* A core reset drops a waiting write that has not reached its SRAM, and the
+  write is done whole after the reset. A register-port reset leaves it to
+  complete without an acknowledge.
