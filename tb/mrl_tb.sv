@@ -35,6 +35,8 @@ module mrl_tb;
   localparam int DONE_EDGES = 22;
   localparam int SHORT_RESET_FIRST = 8;
   localparam int SHORT_RESET_LAST = 20;
+  localparam int HELD_ACK_EDGES = 10;       // reg_clk edges after reg_rst_n rises, see read_through_port_reset
+  localparam int HELD_ACK_LIMIT = 40;
   localparam logic [55:0] FLAG_BITS = 56'he000_0000;
 
   // PORTS
@@ -879,18 +881,19 @@ module mrl_tb;
     return total;
   endfunction
 
+  // Results near the read may fall on either side of the snapshot.
+  function automatic void judge_counter(int counter, logic [47:0] value, int id);
+    longint low = count_events(counter, counted_from_ns[counter], accesses[id].request_ns - 3 * period_ns);
+    longint high = count_events(counter, maybe_from_ns[counter], accesses[id].ack_ns);
+    if (longint'(value) < low || longint'(value) > high)
+      fail($sformatf("%s counter read %0d, expected %0d to %0d", counter_names[counter], value, low, high));
+  endfunction
+
   task automatic check_counter(int counter);
     logic [47:0] value;
     int id;
-    longint low;
-    longint high;
     register_read({3'd0, CODE_TOP, 8'(counter)}, value, id);
-
-    // results near the read may fall on either side of the snapshot
-    low = count_events(counter, counted_from_ns[counter], accesses[id].request_ns - 3 * period_ns);
-    high = count_events(counter, maybe_from_ns[counter], accesses[id].ack_ns);
-    if (longint'(value) < low || longint'(value) > high)
-      fail($sformatf("%s counter read %0d, expected %0d to %0d", counter_names[counter], value, low, high));
+    judge_counter(counter, value, id);
   endtask
 
   task automatic check_counters(string label);
@@ -1344,6 +1347,57 @@ module mrl_tb;
     replay_lookups("short_reset: after the pulses");
   endtask
 
+  // A counter read raised while the port is in reset and held through it, with the core idle.
+  // The port's synchronous reset ends at the fourth reg_clk edge after reg_rst_n rises, and
+  // the busy synchronizer gives its reset value for two edges more, so the read is forwarded
+  // at the seventh edge at the earliest. Its done then takes three edges to come back.
+  task automatic read_through_port_reset(int counter);
+    logic [47:0] value;
+    int id = new_access(1'b0, {3'd0, CODE_TOP, 8'(counter)});
+    int edges = 0;
+
+    align_reg_clk();
+    #(DRIVE_NS);
+    reg_rst_n = 1'b0;
+    // raised once the port's synchronous reset holds it
+    repeat (3) @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_write = 1'b0;
+    reg_addr = accesses[id].address;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    accesses[id].request_ns = $realtime;
+    current_access = id;
+    access_active = 1'b1;
+    @(posedge reg_clk);
+    #(REG_PERIOD_NS * 0.4);
+    reg_rst_n = 1'b1;
+
+    do begin
+      @(posedge reg_clk);
+      #(CHECK_NS);
+      edges++;
+    end while (!reg_ack && edges < HELD_ACK_LIMIT);
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for a read held through a port reset, access %0d", id));
+      finish_run();
+    end
+    if (edges < HELD_ACK_EDGES)
+      fail($sformatf("read held through a port reset acknowledged at reg_clk edge %0d after reg_rst_n rose, expected %0d or later",
+                     edges, HELD_ACK_EDGES));
+    value = reg_rdata;
+    accesses[id].ack_seen = 1'b1;
+    reg_req = 1'b0;
+    do begin
+      @(posedge reg_clk);
+      reg_edge_ns = $realtime;
+    end while (reg_ack);
+    access_active = 1'b0;
+    close_access(id);
+    judge_counter(counter, value, id);
+    $display("reg_reset: read held through a port reset acknowledged at reg_clk edge %0d after reg_rst_n rose", edges);
+  endtask
+
   task automatic test_reg_reset();
     int groups [$];
     int stopped;
@@ -1365,6 +1419,9 @@ module mrl_tb;
     for (int group = 3; group < groups.size(); group++)
       run_live_group(groups[group], UNDISTURBED, next);
     check_counters("reg_reset: after writes");
+
+    $display("reg_reset: reg_rst_n with the core idle, a counter read held through it");
+    read_through_port_reset(0);
   endtask
 
   task automatic test_counters();
