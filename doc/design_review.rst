@@ -166,8 +166,10 @@ Second reading
      - medium
      - Busy drops only when the request has been withdrawn and the
        operation has finished, that is, after ``wr_ack`` has returned.
-     - bench run ``test=reg_reset``; passes. The late change is not built
-       yet, and its revision will need the same case with a waiting write
+     - bench run ``test=reg_reset``; passes. In the ECO revision, bench run
+       ``test=eco_wait`` resets the register port while a write waits and
+       raises another write to the same slice in the first cycle after;
+       passes on the revision's RTL
 
 Slice outline and clock budget
 ------------------------------
@@ -195,7 +197,8 @@ the floorplan and the clock budget were revised and read again.
        figure of sign-off's placement check and of OpenROAD, held at 52%
        within two points. The slice grows to a 180 x 198 um core.
      - the own floorplan check (``check_floorplan.py``, seen failing on a
-       grown outline) and sign-off's die area goal on the routed slice
+       grown outline): 51.81% on the routed slice, passes; sign-off's die
+       area goal: 36,452 um2, passes (run 028)
    * - R13
      - The top's registers tapped at matched wire length. The west group
        came 87 ps after the slices' mean with no delay buffer (run 019), and
@@ -205,8 +208,9 @@ the floorplan and the clock budget were revised and read again.
      - Each group of the top's registers gets a tree of the slice tree's
        form, cells and depth (``register_tree.tcl``), fed from the nearest
        node of the trunk or H-tree behind a short delay chain.
-     - the own flat clock check at SS, TT and FF, and sign-off's port skew
-       at every corner
+     - the own flat clock check at SS, TT and FF (skew 62.2, 63.5 and
+       84.5 ps) and sign-off's port skew at every corner; both pass in run
+       028, after RVT delay chains put the merge 58 ps late at FF in run 027
    * - R14
      - The top's 340 ps share has no margin and the only slice tree built
        reached its mean sink in 290 ps: 339 + 290 = 629 ps against 600.
@@ -214,8 +218,9 @@ the floorplan and the clock budget were revised and read again.
      - The slice tree is a designed structure, built and measured on a
        trial placement of the new outline before the full run; spare room
        goes into height.
-     - trial runs 026 and 027 (earliest, mean and latest sink at SS and
-       FF), then the own flat clock check
+     - run 026 (three trees on the trial placement, earliest, mean and
+       latest sink at SS and FF) and the own flat clock check: insertion
+       581.8 ps at SS, passes (run 028)
    * - R15
      - The plan's bands described the 384-rule slice, while at 512 rules the
        vectors fill columns A to H, the result sits in the north band and
@@ -224,10 +229,11 @@ the floorplan and the clock budget were revised and read again.
      - The plan states the bands at 512 rules, and the late change's
        whitespace is kept beside all nine SRAMs.
      - the own floorplan check's ``eco_whitespace`` item (nine blockages
-       for nine SRAMs), and the late change's moved-instance count
+       for nine SRAMs), passes (run 028); the late change's moved-instance
+       count is not yet measured, since its ECO is not yet applied
    * - R16
      - The die area band first drafted, 35,500 to 38,500 um2, ran from 53.7%
        to 49.5%, so a slice at 53.8% met the plan and failed the limit.
      - low
      - The band is 35,300 to 38,100 um2 (54% to 50%).
-     - sign-off's die area goal
+     - sign-off's die area goal, passes (run 028)

@@ -669,66 +669,78 @@ Clock distribution
 
 ``clk`` enters at the southwest corner and runs along the west strip and the
 central channel to an H-tree whose root is at the centre of the central
-channel. The tree and trunk use LVT or SLVT buffers on M6 and M7 under a
-double-width, double-spacing rule. The top's own registers are tapped off the
-tree at matched wire length.
+channel. Every register and SRAM clock pin of the slices and of the top's
+own register groups sits below a register tree of one form, cells and depth
+(``flow/scripts/register_tree.tcl``, settings in ``flow/register_tree.mk``),
+so that the groups track the slices from SS to FF. The tree builder builds
+only ``reg_clk``'s tree.
 
-As built (``flow/mrl_top/cts_pre.tcl`` and ``cts_post.tcl``):
+The register tree, from its root down:
 
-* The trunk is a run of LVT BUFx12f buffers at most 150 um apart, north
+=============  ====================  ============================================
+level          cell                  placement
+=============  ====================  ============================================
+root           BUFx24 SLVT           at the slice's clock pin, or at a top
+                                     group's centre behind its delay chain
+centre         BUFx24 SLVT           midway between the farthest taps
+tap            BUFx12f SLVT          at the centre of about 7 gates or free
+                                     buffers (k-means by place)
+gate or free   ICGx2 RVT, or         a clock gate is moved to the centre of
+buffer         BUFx4 SLVT            its leaves; free registers get a BUFx4
+                                     in its place
+branch         BUFx16f SLVT          beside the gate, or at the centre of about
+                                     6 free leaves within 40 um
+leaf           BUFx12f SLVT          at the centre of about 12 registers, or
+                                     1.5 um beside an SRAM's clock pin
+=============  ====================  ============================================
+
+A gate drives only its branch buffer. Loaded with its leaves, a gate took 74
+to 82 ps at SS, varying with the load, against about 30 ps with one buffer
+input (run 026). SLVT buffers are about 16% faster than LVT at SS, and the
+tree's cells take most of the insertion delay. The clock buffers make up
+2.6% of the cells (the SLVT share).
+
+At the top (``flow/mrl_top/cts_pre.tcl`` and ``cts_post.tcl``):
+
+* The trunk is a run of SLVT BUFx12f buffers at most 150 um apart, north
   along the west strip from the pin to the row channel and east along the
   channel to the root at the midpoint of the four column pins.
 * The root drives two branch buffers, one at the middle of each half of the
   array, and each branch drives two column buffers, one under each column's
-  pair of slice clock pins. Every edge is a straight run along the channel
-  with repeaters at most 150 um apart, so that all eight slice pins see the
-  same stages and the same wire.
-* The trunk and H-tree nets take a double-spacing rule on M6 and M7
-  (0.072 um) at the minimum width, and every clock net above the leaves is
-  routed on M6 and M7. Double width is 0.064 um, an even multiple of the
-  minimum width, which the deck forbids (M6.W.3, M7.W.3), and a rule at
-  three times the minimum stopped global routing on the trunk (GRT-0228).
-* The top's own registers and clock gates are split into groups by place,
-  a clock gate going by the middle of the registers that it drives. Each
-  sink joins the nearest of the core's west edge (the west strip), the four
-  column clock pins (the row channel, where the delay line's last three
-  stages sit at 177, 353 and 529 um) and the core's east edge (the merge).
-  Each group gets a tree from the tree builder below a root buffer at the
-  middle of its sinks, built with the slices taken off ``clk``.
-* Each group's root is fed from the nearest node of the trunk or the H-tree,
-  behind a chain of delay buffers: the west root from the trunk in the west
-  strip, the east root from the node that feeds column 3's buffer, and each
-  channel group from the H-tree node along the channel. The chains' lengths
-  are set at SS so that each group's registers (its port registers where it
-  has any) arrive at the mean arrival of the slices' own registers, which is
-  the slice pins' arrival plus the slice's mean insertion delay from its
-  views.
-* ``reg_clk`` has a tree of its own from the tree builder.
+  pair of slice clock pins, so that all eight slice pins see the same stages
+  and the same wire. The trunk and H-tree take a double-spacing rule on M6
+  and M7 at the minimum width. Global routing drops it on the four column
+  nets to clear congestion at the slice pins (runs 026 to 028).
+* The top's registers are split into groups by place: the west strip, the
+  row channel by the nearest column, and the east strip (the merge). Each
+  group gets a register tree and is fed from the nearest node of the trunk
+  or the H-tree behind a chain of SLVT BUFx2 delay buffers. The chains are
+  set at SS, on global routes with M6 and M7 at their extracted values, so
+  that each group's port registers (all its registers where it has none)
+  arrive at the slices' mean register arrival: the slice pins' arrival plus
+  the slice's mean insertion delay from its views. With RVT chains the
+  merge came 58 ps after the port registers' mean at FF (run 027).
 
-The top's registers are therefore not tapped at a wire length matched to the
-slice pins, as the plan has it. Fed from column 0's node, the H-tree's
-nearest node to the west strip, the west registers arrived 87 ps after the
-slices' with no delay buffer at all (run 019). With one tree for the whole
-east half, the tree builder balanced the merge's registers to a delay line
-clock gate 160 um away along the channel, and they came 150 ps after the
-slices' (run 021). With a tree for each group, every group came within
-12 ps of the slices' 653.1 ps at SS after the clock tree of run 022.
-The balance is set on estimated wires, and the extracted layout differs by
-group. In run 022 the slice pins came 73 ps earlier than estimated (290 ps
-at SS) and the merge's result registers 125 ps earlier, so the merge came
-58 ps before the slices' registers and the port registers spread over
-103 ps at SS against 50. Balancing on global-route parasitics (run 024)
-changed nothing, since both estimates take the platform's M6 capacitance
-(0.176 fF/um) for the trunk and H-tree, where the extraction gives about
-0.105 fF/um on their double-spaced wires. The balance is therefore to be
-set on the routed database with its extracted parasitics.
+As built in run 028 (the slice's views from its pin; the flat check from
+the top's ``clk`` pin over all 17,496 register and SRAM clock pins, with
+the 5% late derate):
+
+=========================================  ========  ========  ========
+item                                       SS        TT        FF
+=========================================  ========  ========  ========
+slice, earliest sink from its pin (ps)     223.9     184.8     165.1
+slice, mean sink                           252.7     208.0     185.0
+slice, latest sink                         281.6     232.9     207.2
+flat insertion (limit 600 ps)              581.8     478.6     425.5
+flat skew (limit 100 ps)                   62.2      63.5      84.5
+=========================================  ========  ========  ========
 
 ==================================  =========
 budget at SS                        ps
 ==================================  =========
-southwest pin to slice clock pins   300
-slice clock pin to sinks            230
-margin                              70
+southwest pin to slice clock pins   340
+slice clock pin to latest sink      220
+margin                              40
 insertion limit                     600
 skew between slice pins             30
 skew inside a slice                 50
@@ -736,17 +748,24 @@ margin                              20
 skew limit                          100
 ==================================  =========
 
-Port timing counts from the mean clock arrival at the port registers, so the
-common insertion delay cancels. Those registers must arrive within 5% of the
-period of their mean. Inside a slice the SRAM clock pins hang on the register
-tree.
+The slice's tree takes 282 ps to its latest sink at SS against the budget's
+220, and the top takes about 285 ps to the slice pins (the flow's estimate)
+against 340, so the insertion limit is met with 18 ps to spare. Port timing
+counts from the mean clock arrival at the port registers, so the common
+insertion delay cancels. Those registers must arrive within 5% of the
+period of their mean.
 
 Power grid
 ----------
 
-The slice's grid has M1 and M2 rails on the rows, M5 straps 0.12 um wide and
-M6 straps 0.288 um wide, each supply every 5.4 um. The M6 straps are the
-slice's supply pins. The SRAMs join the M5 straps from their M4 pins.
+The slice's grid has M1 and M2 rails on the rows, vertical M5 straps 0.12 um
+wide with each supply every 2.7 um, and horizontal M6 straps 0.288 um wide
+with each supply every 5.4 um, centred on the core's height. The M6 straps
+are the slice's supply pins. The SRAMs join the M5 straps from their M4
+pins. With M5 every 5.4 um, the rows of the pin channel between columns E
+and F reached their one M5 pair through up to 5 um of rail, and the clock
+and hold buffers there dropped 1.04% (run 027) against the slice's share of
+0.8%. Run 028 reads 0.51%.
 
 The top repeats the slice's rails and M5 and M6 straps in its strips and
 channels, keeping 0.5 um from the slices, and a mesh on M7 to M9 covers the
@@ -759,7 +778,7 @@ buffer in run 022).
 layer     width (um)  placement
 ========  ==========  ========================================================
 M7        0.544       ground and power pairs 0.3 um apart, one pair every
-                      10.572 um (the column stride divided by 16), a pair
+                      11.7 um (the column stride divided by 16), a pair
                       over the centre line of each slice column
 M8        1.8         each supply every 6.0 um
 M9        1.8         each supply every 6.0 um
@@ -771,10 +790,12 @@ that current crossed up to 4 um of M6 pin to reach an M7 strap, so the M7
 pairs are aligned to the slice columns.
 
 The mesh is fed from bumps on M9. The bumps sit on a checkerboard of
-16 um pads, power and ground alternating, 33.8 um apart (a fifth of the
-column stride), so that bumps of one supply are 47.8 um apart and both
-supplies reach every edge of the die. A lattice column runs over each slice
-column. Each pad feeds the M9 straps of its supply that it covers, at points
+16 um pads, power and ground alternating, 31.2 um apart (a sixth of the
+column stride of 187.2 um), so that bumps of one supply are 44.1 um apart
+and both supplies reach every edge of the die. A lattice column runs over
+each slice column. The spacing is the widest division of the stride that is
+no wider than the 33.8 um that held the top at 1.99% in run 025, since the
+drop analysis, not the stride, sets the pitch. Each pad feeds the M9 straps of its supply that it covers, at points
 2 um apart along them. ``flow/mrl_top/bumps.py`` writes these feed points
 into the sign-off configuration.
 
@@ -784,8 +805,9 @@ that left one supply 45 um short of an edge and M7 straps every 10.8 um, the
 top read 5.25% on VDD and 5.99% on VSS. OpenROAD's drop analysis of the
 placed top (not a sign-off figure) read 5.1% and 5.7% at TT for that grid
 and about 1.9% for this one. Sign-off read 1.99% on VDD and 1.96% on VSS
-in run 024, at the slices, with 749 mW (an estimate, since the SRAMs'
-power comes from their typical-only views and the requirements' figures).
+in run 024, and 1.45% and 1.39% in run 028 on the 31.2 um lattice, at the
+slices, with 751 mW (an estimate, since the SRAMs' power comes from their
+typical-only views and the requirements' figures).
 
 Timing budgets
 --------------

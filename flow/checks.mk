@@ -52,6 +52,8 @@ flat-netlists:
 # fails at the end if any of them failed.
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
+# Insertion and skew are judged at TT as well.
+FLAT_CLOCK_CORNERS ?= SS TT FF
 
 .PHONY: flat-timing flat-clock
 flat-timing:
@@ -66,7 +68,7 @@ flat-timing:
 
 flat-clock:
 	mkdir -p $(FLAT_WORK)
-	status=0; for corner in $(FLAT_CORNERS); do \
+	status=0; for corner in $(FLAT_CLOCK_CORNERS); do \
 		log=$(FLAT_WORK)/clock_$$corner.log; \
 		$(FLAT_ENV) CORNER=$$corner FLAT_REPORT=$(FLAT_WORK)/clock_$$corner.rpt \
 			timeout $(CHECK_TIMEOUT) sta -no_init -exit $(CURDIR)/scripts/flat_clock.tcl > $$log 2>&1; \

@@ -6,8 +6,8 @@ and TNS are setup slack, hold is the worst hold slack, overflow is the trial
 global route's, and area is standard cells and taps. The commit is the first
 that holds the run's scripts and sources. From run 015 on the clock is
 propagated and hold is read at FF, and the figures of runs 017, 018, 020,
-021 to 027 are sign-off's (020, 023, 026 and 027 the slice, 021, 022, 024 and 025
-the top).
+021 to 028 are sign-off's (020, 023, 026 and 027 the slice, 021, 022, 024 and 025
+the top, 028 the slice; its top reached +108.6 ps and +12.0 ps).
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -39,4 +39,5 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 025  025_top_balance_rc.rst      fc309cb      sign-off        +59.8     0         +10.4      0         0        942
 026  026_slice_outline_tree.rst  a34c65d      sign-off        +21.0     0         +9.4       0         0        1,610
 027  027_slvt_trees.rst          7a1ae5e      sign-off        +35.7     0         +6.3       0         0        1,609
+028  028_closure_pass.rst        23ca603      sign-off        +34.2     0         +7.6       0         0        1,640
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

@@ -3,15 +3,33 @@ mrl_slice,bench_latency_cycles,25
 mrl_slice,bench_lookups,1993
 mrl_slice,bench_table_writes,39
 mrl_slice,bench_window_cycles,2032
-mrl_slice,cell_area_um2,1737.21
-mrl_slice,core_area_um2,24188.2
-mrl_slice,die_area_um2,24865.3
+mrl_slice,cell_area_um2,1640.15
+mrl_slice,core_area_um2,35630.9
+mrl_slice,die_area_um2,36452
 mrl_slice,excepted_endpoints,0
 mrl_slice,exceptions,4
-mrl_slice,hold_slack_ns,0.007332
+mrl_slice,hold_slack_ns,0.007565
 mrl_slice,period_ns,1
-mrl_slice,power_mw,93.4193
-mrl_slice,setup_slack_ns,0.006213
+mrl_slice,power_mw,93.6314
+mrl_slice,setup_slack_ns,0.034224
 mrl_slice,synth_cells,7799
 mrl_slice,timed_endpoints,12826
-mrl_slice,wire_length_um,177887
+mrl_slice,wire_length_um,160939
+mrl_top,bench_latency_cycles,25
+mrl_top,bench_lookups,1993
+mrl_top,bench_table_writes,39
+mrl_top,bench_window_cycles,2032
+mrl_top,cell_area_um2,928.017
+mrl_top,core_area_um2,318396
+mrl_top,die_area_um2,320963
+mrl_top,excepted_endpoints,812
+mrl_top,exceptions,12
+mrl_top,hold_slack_ns,0.011979
+mrl_top,lookup_slot_use,1
+mrl_top,max_delays_ns,15
+mrl_top,period_ns,1
+mrl_top,power_mw,751.232
+mrl_top,setup_slack_ns,0.108608
+mrl_top,synth_cells,4080
+mrl_top,timed_endpoints,9580
+mrl_top,wire_length_um,124306
