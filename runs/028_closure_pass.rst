@@ -89,3 +89,9 @@ all), flat timing in both modes at SS and FF (setup +65.8 ps and hold
 shift (slice 4 chains, top 10 chains, 17,515 scan flops) and both
 floorplans (top channels 4.96 to 10.21 um). Global routing again dropped
 the double-spacing rule on the four column nets.
+
+With the rows removed, ``signoff run signoff/mrl_top.toml`` on the same
+build (50 minutes on 14 threads)::
+
+    SIGNOFF PASS mrl_top: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
