@@ -19,17 +19,17 @@ mrl_top,bench_latency_cycles,25
 mrl_top,bench_lookups,1993
 mrl_top,bench_table_writes,39
 mrl_top,bench_window_cycles,2032
-mrl_top,cell_area_um2,928.017
+mrl_top,cell_area_um2,927.58
 mrl_top,core_area_um2,318396
 mrl_top,die_area_um2,320963
 mrl_top,excepted_endpoints,812
 mrl_top,exceptions,12
-mrl_top,hold_slack_ns,0.011979
+mrl_top,hold_slack_ns,0.008528
 mrl_top,lookup_slot_use,1
 mrl_top,max_delays_ns,15
 mrl_top,period_ns,1
-mrl_top,power_mw,751.232
-mrl_top,setup_slack_ns,0.108608
+mrl_top,power_mw,751.217
+mrl_top,setup_slack_ns,0.072571
 mrl_top,synth_cells,4080
 mrl_top,timed_endpoints,9580
-mrl_top,wire_length_um,124306
+mrl_top,wire_length_um,123914
