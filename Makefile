@@ -150,14 +150,18 @@ signoff-slice:
 
 # WHOLE DESIGN
 # Every level from an empty build to GDS, each signed off whole, then the
-# project's own checks on the final netlists. Every step runs; the target
-# fails at the end if any of them failed.
+# project's own checks on the final netlists; then the late change's
+# revision, as ECOs on those routed levels, signed off and checked the same
+# way (flow/eco.mk). Every step runs; the target fails at the end if any of
+# them failed.
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 # WORST PATHS

@@ -8,6 +8,32 @@ synth = "build/eco/mrl_top/results/asap7/mrl_top/eco/1_2_yosys.v"
 odb = "build/eco/mrl_top/results/asap7/mrl_top/eco/6_final.odb"
 gds = "build/eco/mrl_top/results/asap7/mrl_top/eco/6_final.gds"
 
+# LATE CHANGE
+# The revision is the base revision's routed top, changed by the ECO
+# scripts (make eco-layout-top: flow/scripts/eco_patch.py, eco_patch.tcl,
+# eco_setup.tcl, then the closure ECO stage). Macros, pins, outline, the
+# existing cells' places and the clock tree stay as they are; the cells that
+# the change removes or adds in the dispatch unit (u_dispatch), and the dead
+# gates swept after it, are the exceptions below. The power grid is special
+# wiring that no ECO stage touches; the grid and drc checks judge it.
+[frozen]
+start = "build/mrl_top/results/asap7/mrl_top/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the late change removes registered write enables and the gates that fed them, and adds wait and stall registers on existing clock leaves"
+
+[[goal]]
+figure = "cells_moved"
+max = 300
+
+# Lookups per cycle while vector and result writes arrive at the register
+# port's full rate (bench case eco_rate); each write in the base revision
+# takes a slot, so that rate is the one the change is for.
+[[goal]]
+figure = "eco_lookup_rate"
+value = "bench_eco_lookups / bench_eco_cycles"
+min = 0.98
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"
