@@ -6,8 +6,9 @@ and TNS are setup slack, hold is the worst hold slack, overflow is the trial
 global route's, and area is standard cells and taps. The commit is the first
 that holds the run's scripts and sources. From run 015 on the clock is
 propagated and hold is read at FF, and the figures of runs 017, 018, 020,
-021 to 028 are sign-off's (020, 023, 026 and 027 the slice, 021, 022, 024 and 025
-the top, 028 the slice; its top reached +108.6 ps and +12.0 ps).
+021 to 030 are sign-off's (020, 023, 026 and 027 the slice, 021, 022, 024 and 025
+the top, 028 to 030 the slice; the top reached +108.6 ps and +12.0 ps in
+028, +72.6 ps and +8.5 ps in 029 and 030).
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -40,4 +41,6 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 026  026_slice_outline_tree.rst  a34c65d      sign-off        +21.0     0         +9.4       0         0        1,610
 027  027_slvt_trees.rst          7a1ae5e      sign-off        +35.7     0         +6.3       0         0        1,609
 028  028_closure_pass.rst        23ca603      sign-off        +34.2     0         +7.6       0         0        1,640
+029  029_clean_signoff.rst       5ef9693      sign-off        +34.2     0         +7.8       0         0        1,640
+030  029_clean_signoff.rst       be0525c      sign-off        +34.2     0         +7.8       0         0        1,640
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

@@ -11,9 +11,9 @@ It is built for ASAP7 at 1.0 GHz as eight hardened `mrl_slice` blocks and the
 512 the design holds 4,096 rules in 176 SRAMs. A second revision, the
 customer's late change (the ECO revision), lets a vector or result write
 wait for a cycle in which its SRAM is not read, so that it takes no slot;
-it is to be applied as an ECO on the routed base.
+it is applied as an ECO on the routed base.
 
-![The routed top with its eight slices, run 028: M2 to M7](runs/img/mrl_top_route.png)
+![The routed top with its eight slices, run 030: M2 to M7](runs/img/mrl_top_route.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
@@ -21,41 +21,43 @@ review findings in `doc/design_review.rst`. Run records are in `runs/`.
 
 ## Status
 
-Closure (issue 8) is under way, and the late change's RTL, bench and
-sign-off configurations (issue 9) are written; its ECO on the routed
-databases is not yet applied. The RTL is frozen at commit `b46ceb4` with
-two changes since, both in the top, each with its reason (see the
-specification's RTL freeze).
+Closure is done: run 030, one uninterrupted `make signoff` from a clean
+checkout of commit `be0525c` with an empty `build/`, gave SIGNOFF PASS at
+`mrl_slice` and `mrl_top`, and every own check passed (exit status 0, 2
+hours 7 minutes). The RTL is frozen at commit `b46ceb4` with two changes
+since, both in the top, each with its reason (see the specification's RTL
+freeze).
 
-Run 028 built the slice from its synthesis on its new 52% outline and the
-top on the slice's views, both at commit `23ca603` (the closure ECO's
-don't-use list was added in `c9422d2`, after it ran), each judged by a
-whole `signoff run`, with the own checks on the final netlists. It is
-not yet the one uninterrupted `make signoff` from a clean checkout that
-closure asks for: the slice and the top were built and signed off in turn
-from the same build folder. The figures below are run 028's unless a row
-says otherwise; the records are in `runs/`.
+The late change (the ECO revision) is open. Its specification, model,
+RTL patch, bench and sign-off configurations are written, and the ECO
+scripts (`make eco-layout-slice`, `make eco-layout-top`; see below) have
+patched, repaired and routed run 030's slice; the revision's sign-off,
+the top's ECO, its hand-off views and release 1.0 are not done.
+
+The base revision's figures are run 030's (commit `be0525c`); the ECO
+revision's are named in their cells.
 
 | target | required | base revision | ECO revision | run, commit |
 |---|---|---|---|---|
-| slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (28 checks) | not built | 028, 23ca603 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (30 checks), on the run after its stale pending rows were removed | not built | 028, 23ca603 |
-| setup at SS / hold at FF, routed | slack at least 0 | slice +34.2 / +7.6 ps; top +108.6 / +12.0 ps | not built | 028 |
-| flat timing, both modes, SS and FF | slack at least 0 | setup +65.8 ps, hold +38.3 ps at SS; hold +7.6 ps at FF | not built | 028, own check |
-| clock insertion from `clk` (flat) | at most 600 ps | 581.8 ps SS, 478.6 ps TT, 425.5 ps FF | not built | 028, own check |
-| clock skew (flat) | at most 100 ps | 62.2 ps SS, 63.5 ps TT, 84.5 ps FF | not built | 028, own check |
-| port skew at the port registers | within 50 ps | passes at SS, TT and FF, both levels | not built | 028, sign-off |
-| slice utilization | 52% (50 to 54%) | 51.81% routed | not built | 028, own check and sign-off |
-| slice outline | near-square | 182.20 x 200.07 um die (36,452 um2), core aspect 1.099 | frozen | 028 |
-| top channels | at most 12 um | 4.96 to 10.21 um | frozen | 028, own check |
-| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.51%; top 1.45% VDD, 1.39% VSS (estimates: SRAM power from typical-only views) | not built | 028 |
-| SLVT share | at most 32% | 2.49% slice, 4.77% top, 2.62% in all | not built | 028, own check |
-| latency | at most 26 cycles | 25 cycles | 25 cycles | bench, 028 |
-| lookup rate under sustained writes | one lookup a cycle, less one slot per write | 1,993 lookups in 2,032 cycles with 39 writes | 991 lookups per 1,000 cycles with 66 writes (10 stalls) | bench, 028; ECO bench `eco_rate`, f2d2a48 |
-| bench on RTL | every run passes | 16 of 16 at the top | 16 of 16 at the top | sign-off bench, 028; CI |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | pass at both levels (top: 28 of 30, 19 of 20); survivors listed below | sign-off, 028; CI |
-| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains, top 10 chains (17,515 scan flops) | not built | 028, own checks |
-| cells | about 20,000 a slice, 10,000 at the top (estimate) | slice 7,799 synthesized, 12,107 placed; top 4,080 and 6,182; all 66,472 and 103,038 | not built | 028, sign-off size and placement |
+| slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (28 checks) | not signed off | 030, be0525c |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (29 checks) | not built | 030, be0525c |
+| setup at SS / hold at FF, routed | slack at least 0 | slice +34.2 / +7.8 ps; top +72.6 / +8.5 ps | slice +7.2 / +5.2 ps (ECO stage's own timing, not sign-off's) | 030; ECO: this commit's scripts on 030's slice |
+| flat timing, both modes, SS and FF | slack at least 0 | setup +46.7 ps, hold +32.9 ps at SS; hold +7.7 ps at FF | not built | 030, own check |
+| clock insertion from `clk` (flat) | at most 600 ps | 584.3 ps SS, 482.2 ps TT, 429.0 ps FF | not built | 030, own check |
+| clock skew (flat) | at most 100 ps | 62.2 ps SS, 77.2 ps TT, 95.9 ps FF | not built | 030, own check |
+| port skew at the port registers | within 50 ps | slice 24.3 / 20.6 / 17.9 ps, top 20.5 / 16.6 / 26.4 ps at SS / TT / FF | not built | 030, sign-off |
+| slice utilization | 52% (50 to 54%) | 51.81% routed | frozen outline | 030, own check and sign-off |
+| slice outline | near-square | 182.20 x 200.07 um die (36,452 um2), core aspect 1.099 | frozen | 030 |
+| top channels | at most 12 um | 4.96 to 10.21 um | frozen | 030, own check |
+| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.40% VDD, 0.51% VSS; top 1.45% VDD, 1.39% VSS (estimates: SRAM power from typical-only views) | not built | 030, sign-off |
+| SLVT share | at most 32% | 2.49% slice, 4.72% top, 2.62% in all | not built | 030, own check |
+| moved instances (ECO) | at most 300 | n/a | slice 0 by construction: every existing cell is locked while new ones are legalised; sign-off's `cells_moved` not yet run | ECO scripts, this commit |
+| latency | at most 26 cycles | 25 cycles | 25 cycles | 030 bench; ECO bench in CI |
+| lookup rate under sustained writes | one lookup a cycle, less one slot per write | 1,993 lookups in 2,032 cycles with 39 writes | 991 lookups per 1,000 cycles with 66 writes (10 stalls) | 030 bench; ECO bench `eco_rate`, f2d2a48 |
+| bench on RTL | every run passes | 16 of 16 at the top | 16 of 16 at the top | 030 sign-off bench; CI |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | pass at both levels (top: 28 of 30, 19 of 20); survivors listed below | 030 sign-off; CI |
+| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains, top 10 chains (17,515 scan flops) | not built | 030, own checks |
+| cells | about 20,000 a slice, 10,000 at the top (estimate) | slice 7,799 synthesized, 12,109 placed; top 4,080 and 6,167; all 66,472 and 103,039 | slice 7,872 synthesized | 030, sign-off size and placement |
 
 The planned size is corrected to what was built: at `RULES_PER_SLICE` = 512
 the slice synthesizes to 7,799 cells, well under the requirements' estimate
@@ -64,11 +66,13 @@ estimate, which the design keeps.
 
 Open:
 
-- One uninterrupted `make signoff` from a clean checkout at the closure
-  commit, with its time per level recorded.
-- The late change as an ECO on run 028's routed slice and top, its
-  equivalence proof and moved-instance count, both revisions' sign-off,
-  and release 1.0.
+- The late change as an ECO on run 030's routed top, sign-off of both
+  levels of the revision (its equivalence proof is sign-off's `equiv` on
+  the patched layout against the revision's synthesis), the own checks on
+  it, its hand-off views, and release 1.0.
+- The flat clock skew at FF is 95.9 ps against 100 ps (run 030): the
+  design's smallest clock margin, between a top west-strip register and a
+  slice vector register.
 - Surviving mutants, each argued equivalent at the top's pins: the
   slice's `req_valid_out` stuck at 1 (empty slots are looked up, the tables
   are untouched), and in the ECO revision the dispatch unit's
@@ -77,7 +81,7 @@ Open:
   on 5 of the 8 vector SRAMs of a slice, so a write-in-a-read-cycle mutant
   on the other three would survive.
 - The trunk's and H-tree's double-spacing rule is dropped by global routing
-  on the four column nets (runs 026 to 028).
+  on the four column nets (runs 026 to 030).
 
 ## Required tools
 
@@ -104,9 +108,12 @@ machine at `e29181f`.
 `make signoff` rebuilds both levels from an empty `build/` to GDS (the
 slice, its closure ECO, its views, then the top on those views), runs
 `signoff run` whole on each, and runs the project's own checks on the final
-netlists. In run 028 its parts took 17 minutes for the slice's flow, 12 for
-its closure ECO and views, 15 for its sign-off, 41 for the top's flow and
-53 for its sign-off, on 6 to 12 threads. `make handoff` writes the
+netlists; then it builds the ECO revision on those routed levels
+(`make signoff-eco`) and runs the own checks on it (`make own-checks-eco`).
+In run 030 (base revision only, commit `be0525c`) its parts took 14
+minutes for the slice's flow, 8 for its closure ECO and views, 8 for its
+sign-off, 30 for the top's flow, 55 for its sign-off and 12 for the own
+checks, at 8 threads: 2 hours 7 minutes in all. `make handoff` writes the
 hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, and a stand-alone SDC per mode and corner) into
 `build/handoff`. `make signoff-slice`, `make signoff-top` and
@@ -124,6 +131,39 @@ writes the `closure` variant, whose layout the views, the sign-off and the
 own checks read, and its log lists each resized cell with its slews before
 and after. A slice with nothing to repair gives an unchanged copy. On run
 028's routed slice it added 21 hold buffers in one round.
+
+The late change is applied to the routed base levels by scripts, in
+`build/eco` (targets in `flow/eco.mk`):
+
+- `make synth-eco-slice` and `make synth-eco-top` synthesize the revised
+  RTL with the base flow's settings (`flow/*/eco_config.mk`).
+- `make eco-plan-slice` (or `-top`) runs `flow/scripts/eco_patch.py`. It
+  reads the routed database's connectivity (`eco_dump.tcl`), the base and
+  revised synthesis netlists and the cells' Liberty functions, and
+  simulates every net of the layout and of the revised netlist on the same
+  random words, with registers, ports and SRAM outputs matched by name.
+  Registers, SRAM pins and outputs whose input differs are the endpoints to
+  patch. A dropped register whose output can be replaced by a revised signal
+  (the slice's nine registered write enables) keeps the logic behind it, and
+  only the new signal is built; the rest is copied from the revised netlist
+  gate by gate down to nets that the layout already carries, without the
+  synthesis buffers. New registers take the dropped ones' places, clock
+  leaves and scan chain positions, or join the chain beside a register of
+  their unit; gates left without a load are swept. The result is a Tcl plan
+  of odb edits. The simulation is a screen: the proof is sign-off's
+  equivalence check of the patched layout against the revised synthesis.
+- `make eco-layout-slice` (or `-top`) applies the plan
+  (`flow/scripts/eco_patch.tcl`): edits inside an incremental global
+  route, the slice's kept whitespace freed, new cells legalised with every
+  existing cell locked, the changed nets routed again. `eco_setup.tcl` then
+  resizes the cells of failing setup paths on the extracted parasitics,
+  and the closure ECO stage repairs slew and hold, as for the base.
+
+On run 030's slice the plan removed 9 registers and 23 gates and added 4
+registers (in the dropped ones' places) and 73 gates; setup at SS went
+from -49.7 ps after patching to +7.2 ps after 13 resizes, and the closure
+stage added 2 hold buffers (hold +5.2 ps), all by the ECO stages' own
+timing on the flow's extraction.
 
 The project's own scripts cover what `signoff` does not measure
 (four-state simulation, scan shift, flat timing and the flat clock at SS, TT
