@@ -61,7 +61,7 @@ check-slice:
 check-floorplan-slice:
 	openroad -python -exit $(CURDIR)/scripts/check_floorplan.py \
 		--odb $(CHECK_ODB) --config $(CURDIR)/flow/mrl_slice/config.mk $(if $(filter macros,$(CHECK_PLACEMENT)),--global-placement) \
-		--pending $(CURDIR)/signoff/pending
+		$(FLOORPLAN_CHECK_ARGS) --pending $(CURDIR)/signoff/pending
 
 ci-slice:
 	$(MAKE) --no-print-directory SLICE_VARIANT=ci gp-slice
@@ -142,20 +142,32 @@ views-slice: eco-slice
 # and views, and signed off whole.
 SIGNOFF_SLICE_OUT ?= build/signoff/slice-full
 
-.PHONY: signoff-slice
+.PHONY: signoff-slice signoff-slice-build signoff-slice-run
 signoff-slice:
+	$(MAKE) --no-print-directory signoff-slice-build
+	$(MAKE) --no-print-directory signoff-slice-run
+
+signoff-slice-build:
 	rm -rf $(foreach variant,$(SLICE_VARIANT) $(SLICE_ECO_VARIANT),$(foreach folder,results logs reports objects,$(SLICE_WORK)/$(folder)/asap7/mrl_slice/$(variant))) $(VIEWS_DIR)
 	$(MAKE) --no-print-directory views-slice
+
+signoff-slice-run:
 	signoff run signoff/mrl_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_SLICE_OUT)
 
 # WHOLE DESIGN
 # Every level from an empty build to GDS, each signed off whole, then the
 # project's own checks on the final netlists; then the late change's
 # revision, as ECOs on those routed levels, signed off and checked the same
-# way (flow/eco.mk). Every step runs; the target fails at the end if any of
-# them failed.
-.PHONY: signoff
+# way (flow/eco.mk). flow/scripts/signoff_all.sh runs the parts side by side
+# where their inputs allow, each at a fixed thread count, with a log each in
+# build/logs/signoff. Every part whose inputs were made runs; the target
+# fails at the end if any part failed. signoff-serial runs the same parts one
+# after another.
+.PHONY: signoff signoff-serial
 signoff:
+	bash flow/scripts/signoff_all.sh
+
+signoff-serial:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \

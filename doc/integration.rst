@@ -284,9 +284,12 @@ corner.
 Hand-off files
 --------------
 
-``make handoff`` (``handoff-slice``, ``handoff-top``) writes the views below
-into ``build/handoff/mrl_slice/`` and ``build/handoff/mrl_top/``, and lists
-every file with its size and sha1 in ``build/handoff/MANIFEST.txt``. A
+``make handoff`` writes the views below for both revisions. The base
+revision's (``make handoff-base``: ``handoff-slice``, ``handoff-top``) go
+into ``build/handoff/mrl_slice/`` and ``build/handoff/mrl_top/``, with every
+file's size and sha1 in ``build/handoff/MANIFEST.txt``; the ECO revision's
+(``make handoff-eco``) into the same names under ``build/handoff/eco/``,
+from the revision's finished databases and views in ``build/eco``. A
 design's files are made again when the content of any input changes.
 
 ===================================  =====================================================
@@ -312,8 +315,9 @@ ECO revision
 ------------
 
 The ECO revision keeps every pin and the register map of both levels, and
-is applied as an ECO to the routed slice and top. The hand-off files above
-are of the base revision. At the pins it differs as follows.
+is applied as an ECO to the routed slice and top. Its hand-off files are
+in ``build/handoff/eco/``, in the names above. At the pins it differs as
+follows.
 
 * A write to a vector or result SRAM waits in the slice for a cycle in which
   that SRAM is not read, and takes no lookup slot. Root, level and

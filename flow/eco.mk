@@ -171,6 +171,7 @@ eco-close-top:
 # The revised slice's views as for the base (one corner a session), then
 # each level of the revision signed off whole on its own configuration.
 .PHONY: views-eco-slice signoff-eco-slice signoff-eco-top signoff-eco
+.PHONY: signoff-eco-slice-build signoff-eco-slice-run signoff-eco-top-build signoff-eco-top-run
 views-eco-slice:
 	rm -rf $(ECO_VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
@@ -183,12 +184,24 @@ SIGNOFF_ECO_SLICE_OUT ?= build/signoff/slice-eco-full
 SIGNOFF_ECO_TOP_OUT ?= build/signoff/top-eco-full
 
 signoff-eco-slice:
+	$(MAKE) --no-print-directory signoff-eco-slice-build
+	$(MAKE) --no-print-directory signoff-eco-slice-run
+
+signoff-eco-slice-build:
 	$(MAKE) --no-print-directory eco-layout-slice
 	$(MAKE) --no-print-directory views-eco-slice
+
+signoff-eco-slice-run:
 	signoff run signoff/mrl_slice_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_SLICE_OUT)
 
 signoff-eco-top:
+	$(MAKE) --no-print-directory signoff-eco-top-build
+	$(MAKE) --no-print-directory signoff-eco-top-run
+
+signoff-eco-top-build:
 	$(MAKE) --no-print-directory eco-layout-top
+
+signoff-eco-top-run:
 	signoff run signoff/mrl_top_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_TOP_OUT)
 
 signoff-eco:
@@ -202,7 +215,7 @@ signoff-eco:
 # the same targets, pointed at the revision's sign-off runs and layouts.
 ECO_CHECK_VARS = SIGNOFF_SLICE_OUT=$(SIGNOFF_ECO_SLICE_OUT) SIGNOFF_TOP_OUT=$(SIGNOFF_ECO_TOP_OUT) \
 	CHECKS_WORK=$(CURDIR)/build/checks-eco SLICE_WORK=$(ECO_SLICE_WORK) SLICE_ECO_VARIANT=eco \
-	TOP_WORK=$(ECO_TOP_WORK) TOP_VARIANT=eco
+	TOP_WORK=$(ECO_TOP_WORK) TOP_VARIANT=eco FLOORPLAN_CHECK_ARGS=--whitespace-spent
 ECO_OWN_CHECKS = fourstate-netlist slvt-share flat-timing flat-clock scan-shift-slice scan-shift-top \
 	floorplan-final-slice floorplan-final-top
 

@@ -24,10 +24,25 @@ endef
 # $(call handoff_latency,FILE,FIELDS): the latency in ps on the line of FILE that starts with FIELDS.
 handoff_latency = $$(awk '$$0 ~ /^$(2) / { print $$NF }' $(1))
 
-.PHONY: handoff handoff-slice handoff-top handoff-manifest
+.PHONY: handoff handoff-base handoff-eco handoff-slice handoff-top handoff-manifest
+# Both revisions: the base in build/handoff, the late change's in
+# build/handoff/eco, each with its own manifest.
 handoff:
+	$(MAKE) --no-print-directory handoff-base
+	$(MAKE) --no-print-directory handoff-eco
+
+handoff-base:
 	$(MAKE) --no-print-directory handoff-slice
 	$(MAKE) --no-print-directory handoff-top
+
+# The revision's views come from its own folders (flow/eco.mk): the same
+# targets, pointed at the revised slice's views and final files and the
+# revised top's final files.
+HANDOFF_ECO_VARS = SLICE_WORK=$(ECO_SLICE_WORK) SLICE_VARIANT=eco SLICE_ECO_VARIANT=eco \
+	TOP_WORK=$(ECO_TOP_WORK) TOP_VARIANT=eco HANDOFF_DIR=$(CURDIR)/build/handoff/eco
+
+handoff-eco:
+	$(MAKE) --no-print-directory $(HANDOFF_ECO_VARS) handoff-base
 
 # MRL_SLICE
 HANDOFF_SLICE = $(HANDOFF_DIR)/mrl_slice

@@ -112,7 +112,7 @@ def check_outline(block, report, target, tolerance, aspect_low, aspect_high, hal
 
 
 # KEEP-OUTS
-def check_keepouts(block, report, halo_x, halo_y, legalized):
+def check_keepouts(block, report, halo_x, halo_y, legalized, whitespace_spent=False):
     dbu = block.getDbUnitsPerMicron()
     keepouts = []
     for macro in macros_of(block):
@@ -141,9 +141,14 @@ def check_keepouts(block, report, halo_x, halo_y, legalized):
                if not any(abs(b.getBBox().yMax() - m.getBBox().yMax()) < dbu and
                           (abs(b.getBBox().xMin() - m.getBBox().xMax()) <= 2 * halo_x * dbu or
                            abs(b.getBBox().xMax() - m.getBBox().xMin()) <= 2 * halo_x * dbu) for b in partial)]
-    report.item("eco_whitespace", bool(eco_macros) and not missing,
-                f"{len(partial)} placement blockages for {len(eco_macros)} vector and result SRAMs"
-                + (f", none beside {', '.join(missing)}" if missing else ""))
+    detail = (f"{len(partial)} placement blockages for {len(eco_macros)} vector and result SRAMs"
+              + (f", none beside {', '.join(missing)}" if missing else ""))
+    if whitespace_spent:
+        # The late change's ECO frees these strips for its new cells, so the
+        # revision's database is not judged on them; its start database is.
+        print(f"INFO eco_whitespace: not judged, the late change's ECO spent it: {detail}")
+    else:
+        report.item("eco_whitespace", bool(eco_macros) and not missing, detail)
 
 
 # PINS
@@ -469,6 +474,8 @@ def main():
     parser.add_argument("--scan-keep", default="", help="regular expression of flops that stay without scan")
     parser.add_argument("--scan-chains", type=int, default=4)
     parser.add_argument("--global-placement", action="store_true", help="cells are not legalized yet")
+    parser.add_argument("--whitespace-spent", action="store_true",
+                        help="the late change's revision, whose ECO removed the whitespace blockages: the item is shown, not judged")
     parser.add_argument("--pending", help="the pending list, whose floorplan_* rows mark known misses")
     args = parser.parse_args()
 
@@ -486,7 +493,7 @@ def main():
         block = db.getChip().getBlock()
         print(f"checking {args.odb}")
         check_outline(block, report, args.utilization, args.tolerance, *args.aspect, halo_x, halo_y)
-        check_keepouts(block, report, halo_x, halo_y, not args.global_placement)
+        check_keepouts(block, report, halo_x, halo_y, not args.global_placement, args.whitespace_spent)
         check_pins(block, report)
         check_macros(block, report)
         check_scan(block, report, args.scan_keep, args.scan_chains)

@@ -18,8 +18,48 @@ gds = "build/eco/mrl_slice/results/asap7/mrl_slice/eco/6_final.gds"
 [frozen]
 start = "build/mrl_slice/results/asap7/mrl_slice/closure/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the late change removes registered write enables and the gates that fed them, and adds wait and stall registers on existing clock leaves"
+except = [
+    "u_write.group_vector_write[0]$_SDFF_PP0_",
+    "u_write.group_vector_write[1]$_SDFF_PP0_",
+    "u_write.group_vector_write[2]$_SDFF_PP0_",
+    "u_write.group_vector_write[3]$_SDFF_PP0_",
+    "u_write.result_write$_SDFF_PP0_",
+    "u_write.source_vector_write[0]$_SDFF_PP0_",
+    "u_write.source_vector_write[1]$_SDFF_PP0_",
+    "u_write.source_vector_write[2]$_SDFF_PP0_",
+    "u_write.source_vector_write[3]$_SDFF_PP0_",
+    "_11423_",
+    "_11426_",
+    "_11430_",
+    "_11431_",
+    "_11432_",
+    "_11434_",
+    "_11435_",
+    "_11436_",
+    "_11437_",
+    "_11439_",
+    "_11440_",
+    "_11470_",
+    "_11471_",
+    "_11472_",
+    "_11889_",
+    "_11890_",
+    "_11891_",
+    "_11892_",
+    "_11893_",
+    "_11894_",
+    "_11895_",
+    "_11896_",
+    "_11897_",
+    "u_write.wait_count[0]$_SDFFE_PP0P_",
+    "u_write.wait_count[1]$_SDFFE_PP0P_",
+    "u_write.wait_count[2]$_SDFFE_PP0P_",
+    "u_write.waiting$_SDFF_PP0_",
+    "hold6138",
+    "hold6152",
+    "hold6281",
+]
+reason = "the late change removes the nine registered write enables of the vector and result SRAMs and the 23 gates that fed only them (flow/scripts/eco_patch.py sweeps them), and adds the wait flag and the three-bit wait count as registers on the dropped ones' clock leaves and scan positions; the setup repair of the patched layout (flow/scripts/eco_setup.tcl) resized three hold buffers on the new write-enable paths, which legalisation then moved by one row"
 
 [[goal]]
 figure = "cells_moved"

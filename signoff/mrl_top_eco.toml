@@ -19,8 +19,23 @@ gds = "build/eco/mrl_top/results/asap7/mrl_top/eco/6_final.gds"
 [frozen]
 start = "build/mrl_top/results/asap7/mrl_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the late change removes registered write enables and the gates that fed them, and adds wait and stall registers on existing clock leaves"
+except = [
+    "_3412_",
+    "_3415_",
+    "_5557_",
+    "_5558_",
+    "_5559_",
+    "_5560_",
+    "_5561_",
+    "_5562_",
+    "_5563_",
+    "_5574_",
+    "_5575_",
+    "_5580_",
+    "place2345",
+    "u_dispatch.stall_taken$_SDFF_PP0_",
+]
+reason = "the late change rebuilds the dispatch unit's slot and acknowledge logic: flow/scripts/eco_patch.py sweeps the 13 cells that only the replaced logic loaded, and adds the stall_taken register on the leaf and scan chain of the dispatch unit's registers"
 
 [[goal]]
 figure = "cells_moved"

@@ -84,12 +84,18 @@ finish-top:
 # and signed off whole.
 SIGNOFF_TOP_OUT ?= build/signoff/top-full
 
-.PHONY: signoff-top
+.PHONY: signoff-top signoff-top-build signoff-top-run
 signoff-top:
-	@test -f $(VIEWS_DIR)/mrl_slice.gds || { echo "signoff-top: no routed slice views in $(VIEWS_DIR), run views-slice first"; exit 1; }
+	$(MAKE) --no-print-directory signoff-top-build
+	$(MAKE) --no-print-directory signoff-top-run
+
+signoff-top-build:
+	@test -f $(VIEWS_DIR)/mrl_slice.gds || { echo "$@: no routed slice views in $(VIEWS_DIR), run views-slice first"; exit 1; }
 	rm -rf $(foreach folder,results logs reports objects,$(TOP_WORK)/$(folder)/asap7/mrl_top/$(TOP_VARIANT))
 	$(MAKE) --no-print-directory TOP_SLICE=$(VIEWS_DIR) synth-top
 	$(MAKE) --no-print-directory TOP_SLICE=$(VIEWS_DIR) finish-top
+
+signoff-top-run:
 	signoff run signoff/mrl_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_TOP_OUT)
 
 .PHONY: report-top

@@ -484,12 +484,17 @@ def main():
             swaps[cell] = None
 
     def nearest(position, nets):
+        # An input port's net comes last: its input buffer's output carries
+        # the same words, and a new gate on the port itself would stand
+        # between the port and its buffer.
         def distance(net):
             source = layout.driver.get(net)
-            if source is None or source[0] is None or position is None:
-                return 0
+            if source is None or source[0] is None:
+                return (1, 0)
+            if position is None:
+                return (0, 0)
             x, y = layout.place[source[0]][:2]
-            return abs(x - position[0]) + abs(y - position[1])
+            return (0, abs(x - position[0]) + abs(y - position[1]))
         return min(nets, key=lambda n: (distance(n), n))
 
     counter = [0]
