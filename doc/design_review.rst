@@ -229,8 +229,10 @@ the floorplan and the clock budget were revised and read again.
      - The plan states the bands at 512 rules, and the late change's
        whitespace is kept beside all nine SRAMs.
      - the own floorplan check's ``eco_whitespace`` item (nine blockages
-       for nine SRAMs), passes (run 028); the late change's moved-instance
-       count is not yet measured, since its ECO is not yet applied
+       for nine SRAMs), passes (run 028); the late change's ECO placed its
+       73 new gates with every existing cell locked, and sign-off's
+       ``cells_moved`` on the revised slice is 3 against the goal of 300
+       (run 031: three hold buffers that the ECO's setup repair resized)
    * - R16
      - The die area band first drafted, 35,500 to 38,500 um2, ran from 53.7%
        to 49.5%, so a slice at 53.8% met the plan and failed the limit.

@@ -21,19 +21,19 @@ mrl_slice_eco,bench_eco_rate,991
 mrl_slice_eco,bench_eco_stalls,10
 mrl_slice_eco,bench_eco_write_slots,14
 mrl_slice_eco,bench_eco_writes,66
-mrl_slice_eco,cell_area_um2,1641.81
+mrl_slice_eco,cell_area_um2,1641.12
 mrl_slice_eco,core_area_um2,35630.9
 mrl_slice_eco,die_area_um2,36452
 mrl_slice_eco,eco_lookup_rate,0.991392
 mrl_slice_eco,excepted_endpoints,0
 mrl_slice_eco,exceptions,4
-mrl_slice_eco,hold_slack_ns,0.009736
+mrl_slice_eco,hold_slack_ns,0.01012
 mrl_slice_eco,period_ns,1
-mrl_slice_eco,power_mw,93.5546
-mrl_slice_eco,setup_slack_ns,0.00587
+mrl_slice_eco,power_mw,93.5548
+mrl_slice_eco,setup_slack_ns,0.006042
 mrl_slice_eco,synth_cells,7872
 mrl_slice_eco,timed_endpoints,12806
-mrl_slice_eco,wire_length_um,161953
+mrl_slice_eco,wire_length_um,162042
 mrl_top,bench_latency_cycles,25
 mrl_top,bench_lookups,1993
 mrl_top,bench_table_writes,39

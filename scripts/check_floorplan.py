@@ -312,7 +312,7 @@ def check_macros(block, report):
 
 
 # SCAN
-def check_scan(block, report, keep_pattern, chain_count):
+def check_scan(block, report, keep_pattern, chain_count, base_longest=None):
     keep = re.compile(keep_pattern) if keep_pattern else None
     flops = []
     plain = []
@@ -343,7 +343,7 @@ def check_scan(block, report, keep_pattern, chain_count):
     elif looped:
         report.item("scan_chains", False, f"{stitched} scan inputs chained, {looped} still looped to their own flop's QN")
     else:
-        check_chains(block, report, flops, chain_count)
+        check_chains(block, report, flops, chain_count, base_longest)
 
 
 def is_buffer(inst):
@@ -387,7 +387,27 @@ def scan_sinks(net, seen=None):
     return flops, ports
 
 
-def check_chains(block, report, flops, chain_count):
+def check_chains(block, report, flops, chain_count, base_longest=None):
+    chains, lengths, visited, problems = chain_lengths(block, len(flops))
+    if chains != chain_count:
+        problems.append(f"{chain_count} chains expected")
+    if base_longest is not None:
+        # A revision made by ECO keeps each register on its base chain, so
+        # its chains are judged by the longest one, which sets the shift
+        # time: no longer than the base revision's.
+        if lengths and max(lengths) > base_longest:
+            problems.append(f"the longest chain has {max(lengths)} flops, the base revision's {base_longest}")
+    # Balanced chains differ by one flop at most.
+    elif lengths and max(lengths) - min(lengths) > 1:
+        problems.append(f"lengths {min(lengths)} to {max(lengths)} are not balanced")
+    report.item("scan_chains", not problems and visited == len(flops),
+                f"{chains} chains of {'/'.join(str(n) for n in lengths)} flops through {visited} of {len(flops)} scan flops"
+                + (f", longest allowed {base_longest} (base revision)" if base_longest is not None else "")
+                + (f"; {'; '.join(problems)}" if problems else ""))
+
+
+def chain_lengths(block, flop_count):
+    """(chains, their lengths, flops visited, problems) from scan_in[i] to scan_out[i]."""
     visited = 0
     problems = []
     chains = 0
@@ -400,7 +420,7 @@ def check_chains(block, report, flops, chain_count):
         net = bterm.getNet()
         length = 0
         ends = []
-        while net is not None and length <= len(flops):
+        while net is not None and length <= flop_count:
             next_flops, ends = scan_sinks(net)
             if len(next_flops) > 1:
                 problems.append(f"chain {match.group(1)} forks")
@@ -413,14 +433,7 @@ def check_chains(block, report, flops, chain_count):
         lengths.append(length)
         if f"scan_out[{match.group(1)}]" not in ends:
             problems.append(f"chain {match.group(1)} does not reach scan_out[{match.group(1)}]")
-    if chains != chain_count:
-        problems.append(f"{chain_count} chains expected")
-    # Balanced chains differ by one flop at most.
-    if lengths and max(lengths) - min(lengths) > 1:
-        problems.append(f"lengths {min(lengths)} to {max(lengths)} are not balanced")
-    report.item("scan_chains", not problems and visited == len(flops),
-                f"{chains} chains of {'/'.join(str(n) for n in lengths)} flops through {visited} of {len(flops)} scan flops"
-                + (f"; {'; '.join(problems)}" if problems else ""))
+    return chains, lengths, visited, problems
 
 
 # ROUTING LAYERS
@@ -463,6 +476,15 @@ def check_layers(block, report, settings, top_layer):
                 + (f" ({', '.join(above[:5])})" if above else ""))
 
 
+def read_block(path):
+    if not os.path.isfile(path):
+        raise FileNotFoundError(path)
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, path) is None or db.getChip() is None or db.getChip().getBlock() is None:
+        raise RuntimeError(f"no design in {path}")
+    return db.getChip().getBlock()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed mrl_slice database to its floorplan and scan targets.")
     parser.add_argument("--odb", required=True)
@@ -474,8 +496,10 @@ def main():
     parser.add_argument("--scan-keep", default="", help="regular expression of flops that stay without scan")
     parser.add_argument("--scan-chains", type=int, default=4)
     parser.add_argument("--global-placement", action="store_true", help="cells are not legalized yet")
-    parser.add_argument("--whitespace-spent", action="store_true",
-                        help="the late change's revision, whose ECO removed the whitespace blockages: the item is shown, not judged")
+    parser.add_argument("--eco-base",
+                        help="the base revision's database, for the late change's revision made from it by ECO: the ECO spends "
+                             "the kept whitespace (shown, not judged) and keeps each register on its base chain (the longest "
+                             "chain may not grow)")
     parser.add_argument("--pending", help="the pending list, whose floorplan_* rows mark known misses")
     args = parser.parse_args()
 
@@ -485,18 +509,20 @@ def main():
         settings = read_config(args.config)
         halo_x = float(setting(settings, "MACRO_ROWS_HALO_X"))
         halo_y = float(setting(settings, "MACRO_ROWS_HALO_Y"))
-        if not os.path.isfile(args.odb):
-            raise FileNotFoundError(args.odb)
-        db = odb.dbDatabase.create()
-        if odb.read_db(db, args.odb) is None or db.getChip() is None or db.getChip().getBlock() is None:
-            raise RuntimeError(f"no design in {args.odb}")
-        block = db.getChip().getBlock()
+        block = read_block(args.odb)
         print(f"checking {args.odb}")
         check_outline(block, report, args.utilization, args.tolerance, *args.aspect, halo_x, halo_y)
-        check_keepouts(block, report, halo_x, halo_y, not args.global_placement, args.whitespace_spent)
+        base_longest = None
+        if args.eco_base:
+            base = read_block(args.eco_base)
+            base_chains, base_lengths, base_visited, base_problems = chain_lengths(base, len(base.getInsts()))
+            if base_problems or not base_lengths:
+                raise RuntimeError(f"the base revision's chains cannot be traced: {'; '.join(base_problems) or 'no chain'}")
+            base_longest = max(base_lengths)
+        check_keepouts(block, report, halo_x, halo_y, not args.global_placement, bool(args.eco_base))
         check_pins(block, report)
         check_macros(block, report)
-        check_scan(block, report, args.scan_keep, args.scan_chains)
+        check_scan(block, report, args.scan_keep, args.scan_chains, base_longest)
         check_layers(block, report, settings, args.top_layer)
     except Exception as error:
         report.item("checker", False, f"could not complete: {type(error).__name__}: {error}")

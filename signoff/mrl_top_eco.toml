@@ -20,6 +20,9 @@ gds = "build/eco/mrl_top/results/asap7/mrl_top/eco/6_final.gds"
 start = "build/mrl_top/results/asap7/mrl_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+    "_3405_",
+    "_3407_",
+    "_3411_",
     "_3412_",
     "_3415_",
     "_5557_",
@@ -29,13 +32,17 @@ except = [
     "_5561_",
     "_5562_",
     "_5563_",
+    "_5564_",
+    "_5565_",
+    "_5566_",
+    "_5567_",
     "_5574_",
     "_5575_",
     "_5580_",
     "place2345",
     "u_dispatch.stall_taken$_SDFF_PP0_",
 ]
-reason = "the late change rebuilds the dispatch unit's slot and acknowledge logic: flow/scripts/eco_patch.py sweeps the 13 cells that only the replaced logic loaded, and adds the stall_taken register on the leaf and scan chain of the dispatch unit's registers"
+reason = "the late change rebuilds the dispatch unit's slot and acknowledge logic and the register core's done, busy and state logic: flow/scripts/eco_patch.py sweeps the 20 cells that only the replaced logic loaded, and adds the stall_taken register on the leaf and scan chain of the dispatch unit's registers"
 
 [[goal]]
 figure = "cells_moved"

@@ -17,9 +17,9 @@ CASES = {
 }
 
 
-def run_checker(odb_path, config, pending=None):
+def run_checker(odb_path, config, pending=None, extra=()):
     command = ["openroad", "-python", "-exit", os.path.join(ROOT, "scripts", "check_floorplan.py"),
-               "--odb", odb_path, "--config", config]
+               "--odb", odb_path, "--config", config, *extra]
     if pending:
         command += ["--pending", pending]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -58,6 +58,26 @@ def main():
             print(output)
         passed += ok
         failed += not ok
+
+    # A revision made by ECO from this database: its chains may be
+    # unbalanced, but none may outgrow the base's longest. The unbalanced
+    # case lengthens one chain by a flop, so it must fail; the base judged
+    # against itself must pass.
+    code, _, case_fail, output = run_checker(args.odb, args.config, extra=["--eco-base", args.odb])
+    ok = "scan_chains" not in case_fail
+    print(f"{'PASS' if ok else 'FAIL'} eco_same_chains: scan_chains {'failed' if not ok else 'passed'}")
+    if not ok:
+        print(output)
+    passed += ok
+    failed += not ok
+    unbalanced = os.path.join(args.work, "scan_unbalanced.odb")
+    code, _, case_fail, output = run_checker(unbalanced, args.config, extra=["--eco-base", args.odb])
+    ok = code != 0 and "scan_chains" in case_fail
+    print(f"{'PASS' if ok else 'FAIL'} eco_chain_grown: checker exit {code}, scan_chains {'failed' if 'scan_chains' in case_fail else 'did not fail'}")
+    if not ok:
+        print(output)
+    passed += ok
+    failed += not ok
 
     missing = os.path.join(args.work, "missing.odb")
     code, _, case_fail, _ = run_checker(missing, args.config)

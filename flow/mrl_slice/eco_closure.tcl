@@ -138,6 +138,53 @@ proc larger_masters {master} {
     return [lmap size [lsort -real -index 0 [lsort -index 1 $sizes]] { lindex $size 1 }]
 }
 
+# REPEATERS
+# A buffer for the loads of a net that lie further from its driver than half
+# the furthest one, placed a quarter of the way from the driver to their
+# centre, so that the driver keeps the near loads and a short wire and the
+# buffer drives the long one. Returns the buffer's name.
+set repeater_cell BUFx4f_ASAP7_75t_R
+set repeaters [dict create]
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc insert_repeater {net driver} {
+    lassign [inst_centre $driver] driver_x driver_y
+    set loads {}
+    set furthest 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        lassign [inst_centre [sta::sta_to_db_inst [$pin instance]]] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set furthest [expr {max($furthest, $distance)}]
+        lappend loads [list $distance $pin $x $y]
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+        lassign $load distance pin x y
+        if {$distance <= $furthest / 2.0} continue
+        lappend far $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    if {[llength $far] == 0} { error "eco_closure: [get_full_name $net] has no far load for a repeater" }
+    set x [expr {$driver_x + 0.25 * ($sum_x / [llength $far] - $driver_x)}]
+    set y [expr {$driver_y + 0.25 * ($sum_y / [llength $far] - $driver_y)}]
+    # insert_buffer appends a number to the names it is given.
+    set stem eco_closure_repeater_[expr {[dict size $::repeaters] + 1}]
+    set made [insert_buffer -buffer_cell $::repeater_cell -load_pins $far -location [list $x $y] -buffer_name $stem -net_name ${stem}_net]
+    if {$made eq {}} { error "eco_closure: insert_buffer made no $stem" }
+    set name [[sta::sta_to_db_inst $made] getName]
+    dict set ::repeaters $name [format "%s at %.2f %.2f um takes %d of %d loads (%s), the furthest %.1f um from the driver" \
+        $::repeater_cell $x $y [llength $far] [llength $loads] [join [lmap pin $far { get_full_name $pin }] {, }] $furthest]
+    return $name
+}
+
 proc report_slack {label} {
     foreach mode $::modes {
         load_mode $mode
@@ -188,7 +235,7 @@ if {[llength $found] == 0 && [worst_hold] >= $hold_margin} {
 # push one of them past its margin. Each round therefore ends with a fresh
 # extraction, and the next round upsizes whatever that shows over its margin.
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne {}} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_closure_drc.rpt -verbose 1]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -207,6 +254,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     remove_fillers
     global_route -start_incremental
     set changed {}
+    # A net given a repeater keeps its extracted parasitics, which still
+    # hold the whole wire, until the round's extraction, so it is judged
+    # again only in the next round.
+    set repeated {}
     for {set pass 1} {$pass <= 3} {incr pass} {
         set changes 0
         foreach mode $modes {
@@ -214,6 +265,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             foreach row [design_over_margin] {
                 set net [net_of [lindex $row 0]]
                 set net_name [get_full_name $net]
+                if {[dict exists $repeated $net_name]} continue
                 set before [net_worst $net]
                 if {[lindex $before 0] <= 0} continue
                 set inst [driver_of $net]
@@ -229,8 +281,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
                     }
                 }
                 if {!$fixed} {
+                    # No size of the driver serves (a scan flop of one size,
+                    # say, whose net a top-level ECO lengthened): a repeater
+                    # takes the far loads.
                     replace_cell $inst_name [$old_master getName]
-                    error "eco_closure: no size of [$old_master getName] brings $net_name within its margin ([lindex $before 1] at [lindex $before 3] ps), it needs a repeater"
+                    set repeater [insert_repeater $net $inst]
+                    dict set changed $repeater 1
+                    dict set repeated $net_name 1
+                    utl::info FLW 971 [format "eco_closure: round %d, %s on %s: no size of %s brings it within its margin (%s at %.1f ps), %s" \
+                        $round $inst_name $net_name [$old_master getName] [lindex $before 1] [lindex $before 3] [dict get $::repeaters $repeater]]
+                    incr changes
+                    continue
                 }
                 if {![dict exists $resized $inst_name]} {
                     dict set resized $inst_name [dict create net $net_name old [$old_master getName] before [lindex $before 3]]
@@ -377,4 +438,4 @@ if {[llength $remaining] > 0} {
     utl::warn FLW 966 "eco_closure: [llength $remaining] pins within their limits but over the margin after $rounds rounds"
 }
 file copy $::env(ECO_SDC) $result_sdc
-utl::info FLW 968 "eco_closure: [dict size $resized] cells resized in $rounds_run rounds, [file tail $result_odb] written"
+utl::info FLW 968 "eco_closure: [dict size $resized] cells resized and [dict size $repeaters] repeaters added in $rounds_run rounds, [file tail $result_odb] written"

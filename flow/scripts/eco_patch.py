@@ -30,9 +30,19 @@ import sys
 
 import numpy as np
 
-WORDS = 32
+# 64-bit words of random samples a net; --words sets it.
+WORDS = 1024
 ZERO = np.zeros(WORDS, dtype=np.uint64)
 ONES = ~ZERO
+
+
+def set_words(count):
+    global WORDS, ZERO, ONES
+    if count < 32 or count % 32:
+        raise SystemExit(f"eco_patch: --words {count} is not a multiple of 32")
+    WORDS = count
+    ZERO = np.zeros(WORDS, dtype=np.uint64)
+    ONES = ~ZERO
 
 
 # LIBERTY
@@ -251,11 +261,15 @@ def leaf_words(key):
     rng = np.random.default_rng(seed)
     words = rng.integers(0, np.iinfo(np.uint64).max, size=(4, WORDS), dtype=np.uint64, endpoint=True)
     value = words[0].copy()
-    # Some words are biased, so that wide gates are seen both ways.
-    value[16:22] = words[0][16:22] & words[1][16:22]
-    value[22:28] = words[0][22:28] | words[1][22:28]
-    value[28:30] = words[0][28:30] & words[1][28:30] & words[2][28:30] & words[3][28:30]
-    value[30:32] = words[0][30:32] | words[1][30:32] | words[2][30:32] | words[3][30:32]
+    # Some words are biased, so that wide gates are seen both ways: of each
+    # 32, words 16 to 21 hold a quarter ones, 22 to 27 three quarters, 28 and
+    # 29 a sixteenth, 30 and 31 fifteen sixteenths.
+    n = WORDS // 32
+    quarter_low, quarter_high, sixteenth_low, sixteenth_high = slice(16 * n, 22 * n), slice(22 * n, 28 * n), slice(28 * n, 30 * n), slice(30 * n, 32 * n)
+    value[quarter_low] = words[0][quarter_low] & words[1][quarter_low]
+    value[quarter_high] = words[0][quarter_high] | words[1][quarter_high]
+    value[sixteenth_low] = words[0][sixteenth_low] & words[1][sixteenth_low] & words[2][sixteenth_low] & words[3][sixteenth_low]
+    value[sixteenth_high] = words[0][sixteenth_high] | words[1][sixteenth_high] | words[2][sixteenth_high] | words[3][sixteenth_high]
     return value
 
 
@@ -345,7 +359,10 @@ def main():
     parser.add_argument("--plan", required=True, help="Tcl plan to write")
     parser.add_argument("--summary", required=True, help="JSON summary to write")
     parser.add_argument("--max-new-cells", type=int, default=400)
+    parser.add_argument("--words", type=int, default=1024,
+                        help="64-bit words of random samples a net: a difference that only a rare input gives needs more")
     args = parser.parse_args()
+    set_words(args.words)
 
     liberty = read_liberty(args.liberty)
     functions = {}
@@ -508,6 +525,54 @@ def main():
     def new_cell_name():
         return f"eco_cell_{len(new_cells) + 1}"
 
+    # SUPPORTS
+    # Nets with equal words may still differ on inputs that the samples
+    # never gave (the base's decode of a counter address, run 031). A net
+    # of the layout serves for one of the revised netlist only where both
+    # depend on the same registers, ports and SRAM or block outputs, matched
+    # by name; the held ports do not count.
+    support_memo = {id(layout): {}, id(revised): {}}
+    net_support = {}   # new nets of the plan: the revised net's support
+
+    def support(netlist, net):
+        memo = support_memo[id(netlist)]
+        if net in memo:
+            return memo[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            source = netlist.driver.get(current)
+            if source is None:
+                memo[current] = frozenset()
+                stack.pop()
+                continue
+            cell, pin = source
+            if cell is None:
+                memo[current] = frozenset() if pin in held else frozenset([("port", pin)])
+                stack.pop()
+                continue
+            master, pins = netlist.cells[cell]
+            info = liberty.get(master)
+            if info is None or info["seq"]:
+                memo[current] = frozenset([(cell, pin)])
+                stack.pop()
+                continue
+            inputs = [pins[p] for p, d in info["dir"].items() if d == "in" and p in pins]
+            pending = [n for n in inputs if n not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            memo[current] = frozenset().union(*[memo[n] for n in inputs])
+            stack.pop()
+        return memo[net]
+
+    def same_support(candidates, revised_net):
+        wanted = support(revised, revised_net)
+        return [n for n in candidates if (net_support[n] if n in net_support else support(layout, n)) == wanted]
+
     flop_nets = {}
     for cell, old in swaps.items():
         if old is not None:
@@ -519,6 +584,7 @@ def main():
         flop_nets[cell] = qn_net
         words = revised_sim.value(revised.cells[cell][1]["QN"])
         index[key(words)] = [qn_net]
+        net_support[qn_net] = support(revised, revised.cells[cell][1]["QN"])
 
     building = {}
 
@@ -527,7 +593,7 @@ def main():
         if net in ("CONST0", "CONST1"):
             raise SystemExit(f"eco_patch: a patched cone needs a constant ({net}), which the plan cannot tie")
         words = revised_sim.value(net)
-        found = index.get(key(words))
+        found = same_support(index.get(key(words), []), net)
         if found:
             return nearest(position, found)
         if net in building:
@@ -545,7 +611,7 @@ def main():
             result = build(pins[inputs[0]], position)
             building[net] = result
             return result
-        complement = index.get(key(~words))
+        complement = same_support(index.get(key(~words), []), net)
         name = new_cell_name()
         output = new_net()
         building[net] = output
@@ -564,13 +630,14 @@ def main():
                     raise SystemExit(f"eco_patch: {master} has a second output, which the plan does not copy")
             # Building the inputs may have made a net with these words (an
             # inverter pair folds so); that net serves, and this gate goes.
-            found = index.get(key(words))
+            found = same_support(index.get(key(words), []), net)
             if found:
                 del new_cells[name]
                 new_nets.remove(output)
                 building[net] = found[0]
                 return found[0]
-        index[key(words)] = [output]
+        index.setdefault(key(words), []).append(output)
+        net_support[output] = support(revised, net)
         if len(new_cells) > args.max_new_cells:
             raise SystemExit(f"eco_patch: more than {args.max_new_cells} new cells; the patch is not local")
         return output
@@ -606,19 +673,26 @@ def main():
         position = layout.place[old][:2]
         words = revised_sim.value(revised_net)
         if invert:
-            found = index.get(key(~words))
+            found = same_support(index.get(key(~words), []), revised_net)
             if found:
                 net = nearest(position, found)
             else:
                 source_net = build(revised_net, position)
-                name = new_cell_name()
-                net = new_net()
-                new_cells[name] = {"master": "INVx1_ASAP7_75t_R", "pins": {"A": source_net, "Y": net}}
-                index[key(~words)] = [net]
+                # Building the signal may have made its complement (the input
+                # of an inverter at its end), which then serves unchanged.
+                found = same_support(index.get(key(~words), []), revised_net)
+                if found:
+                    net = nearest(position, found)
+                else:
+                    name = new_cell_name()
+                    net = new_net()
+                    new_cells[name] = {"master": "INVx1_ASAP7_75t_R", "pins": {"A": source_net, "Y": net}}
+                    index.setdefault(key(~words), []).append(net)
+                    net_support[net] = support(revised, revised_net)
         else:
             net = build(revised_net, position)
         qn = layout.cells[old][1]["QN"]
-        moved = [(cell, pin) for cell, pin in layout.loads.get(qn, []) if (cell, pin) not in scan_path[old]]
+        moved = functional_loads(layout, liberty, qn)
         for cell, pin in moved:
             if cell is None:
                 rewires.append(("port", pin, net))
@@ -848,6 +922,44 @@ def scan_loads(layout, liberty, flop):
             downstream = layout.loads.get(layout.cells[cell][1].get(out), [])
             if downstream and all(p == "SI" or scan_only(layout, liberty, c, p) for c, p in downstream):
                 result.append((cell, pin))
+    return result
+
+
+def buffer_output(layout, liberty, cell):
+    """The output net of a one-input, one-output cell, else None."""
+    if cell is None:
+        return None
+    info = liberty.get(layout.cells[cell][0])
+    if not (info and not info["seq"] and len(info["dir"]) == 2):
+        return None
+    out = [p for p, d in info["dir"].items() if d == "out"][0]
+    return layout.cells[cell][1].get(out)
+
+
+def reaches_scan(layout, liberty, cell, pin, depth=0):
+    """Whether a scan input lies behind this load, through buffers."""
+    if cell is None or depth > 6:
+        return False
+    if pin == "SI":
+        return True
+    out = buffer_output(layout, liberty, cell)
+    if out is None:
+        return False
+    return any(reaches_scan(layout, liberty, c, p, depth + 1) for c, p in layout.loads.get(out, []))
+
+
+def functional_loads(layout, liberty, net, depth=0):
+    """The loads behind net that no scan input lies behind. A buffer that
+    feeds both a scan input and functional loads stays, with the scan path,
+    and its functional loads are taken from behind it."""
+    result = []
+    for cell, pin in layout.loads.get(net, []):
+        if not reaches_scan(layout, liberty, cell, pin):
+            result.append((cell, pin))
+        elif pin != "SI":
+            if depth > 6:
+                raise SystemExit(f"eco_patch: the scan path behind {net} is more than six buffers deep")
+            result += functional_loads(layout, liberty, buffer_output(layout, liberty, cell), depth + 1)
     return result
 
 

@@ -105,21 +105,26 @@ floorplan and constraint checks, and `signoff run --early` on the placed
 slice and on the top's synthesized netlist. It took 29 minutes on this
 machine at `e29181f`.
 
-`make signoff` rebuilds both levels from an empty `build/` to GDS (the
-slice, its closure ECO, its views, then the top on those views), runs
-`signoff run` whole on each, and runs the project's own checks on the final
-netlists; then it builds the ECO revision on those routed levels
-(`make signoff-eco`) and runs the own checks on it (`make own-checks-eco`).
-In run 030 (base revision only, commit `be0525c`) its parts took 14
-minutes for the slice's flow, 8 for its closure ECO and views, 8 for its
-sign-off, 30 for the top's flow, 55 for its sign-off and 12 for the own
-checks, at 8 threads: 2 hours 7 minutes in all. `make handoff` writes the
-hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF, and a stand-alone SDC per mode and corner) into
-`build/handoff`. `make signoff-slice`, `make signoff-top` and
-`make own-checks` run its parts. `make place-slice`, `make grt-slice` and,
-for the top, `make abstract-slice synth-top place-top` build the placed
-databases under `build/`.
+`make signoff` rebuilds both revisions of both levels from an empty
+`build/` to GDS and signs each off whole: the slice, its closure ECO and
+views; the top on those views; the ECO revision's slice and top as ECOs on
+those routed levels (`flow/eco.mk`); and the project's own checks on the
+final netlists of each revision (`make own-checks`, `make own-checks-eco`).
+`flow/scripts/signoff_all.sh` runs these parts side by side where their
+inputs allow, each at a fixed thread count (flows 8 threads, the slice's
+ECO 6, sign-off runs 4 beside others), with a log each in
+`build/logs/signoff`; `make signoff-serial` runs them one after another.
+In run 030 (base revision only, commit `be0525c`, one part after another)
+the parts took 14 minutes for the slice's flow, 8 for its closure ECO and
+views, 8 for its sign-off, 30 for the top's flow, 55 for its sign-off and
+12 for the own checks, at 8 threads: 2 hours 7 minutes in all.
+`make handoff` writes the hand-off views of both levels of both revisions
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC
+per mode and corner): the base revision's into `build/handoff`, the ECO
+revision's into `build/handoff/eco`. `make signoff-slice`, `make
+signoff-top`, `make signoff-eco` and `make own-checks` run its parts.
+`make place-slice`, `make grt-slice` and, for the top, `make abstract-slice
+synth-top place-top` build the placed databases under `build/`.
 
 The slice's closure ECO (`make eco-slice`) reads the finished `base` variant
 with its extracted parasitics, upsizes every driver whose net has a pin
@@ -150,14 +155,21 @@ The late change is applied to the routed base levels by scripts, in
   synthesis buffers. New registers take the dropped ones' places, clock
   leaves and scan chain positions, or join the chain beside a register of
   their unit; gates left without a load are swept. The result is a Tcl plan
-  of odb edits. The simulation is a screen: the proof is sign-off's
+  of odb edits. Each net is simulated on 65,536 samples (1,024 words,
+  a quarter of them biased towards zeros or ones); with 2,048 the top's
+  patch missed two registers whose logic differs only on rare inputs
+  (run 031). An input port's net is used only where its input buffer's
+  output is not there. The simulation is a screen: the proof is sign-off's
   equivalence check of the patched layout against the revised synthesis.
 - `make eco-layout-slice` (or `-top`) applies the plan
   (`flow/scripts/eco_patch.tcl`): edits inside an incremental global
   route, the slice's kept whitespace freed, new cells legalised with every
   existing cell locked, the changed nets routed again. `eco_setup.tcl` then
   resizes the cells of failing setup paths on the extracted parasitics,
-  and the closure ECO stage repairs slew and hold, as for the base.
+  and the closure ECO stage repairs slew and hold, as for the base. Where
+  no size of a driver brings its net within the slew margin (a scan flop,
+  which has one size, driving a new gate far away), the closure stage
+  inserts a repeater for the far loads.
 
 On run 030's slice the plan removed 9 registers and 23 gates and added 4
 registers (in the dropped ones' places) and 73 gates; setup at SS went
