@@ -338,3 +338,9 @@ follows.
 * A core reset drops a waiting write that has not reached its SRAM, and the
   write is done whole after the reset. A register-port reset leaves it to
   complete without an acknowledge.
+* Scan: the revised slice has 2,017 scan flops on its four chains, of 505,
+  506, 500 and 506 flops (the ECO removed five registers from chain 2 and
+  put the four new ones in the places and chain positions of the other
+  four dropped ones). The revised top adds ``stall_taken`` to the chain of
+  the dispatch unit's free-clock registers, one flop longer. The longest
+  slice chain, and so the shift time, is unchanged.

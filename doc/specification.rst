@@ -1122,13 +1122,15 @@ now also drives each wrapper's ``we_in`` and its address select. It must be
 timed on the routed slice with the ECO in place. The whitespace kept beside
 the vector and result SRAMs is for these gates.
 
-As built, the ECO on the routed base slice (``make eco-layout-slice``;
-run 031) removes the nine registered write enables and the 23 gates that
-only they loaded, and adds the four registers in the places, clock leaves
-and scan positions of four of the dropped ones and 73 gates in the freed
-whitespace. Setup at SS is -50.6 ps after patching and +5.3 ps after the
-setup repair resizes 16 cells on the extracted wires, by the ECO stage's
-own timing; sign-off gives +5.9 ps setup and +9.7 ps hold. At the top, the
-ECO (``make eco-layout-top``) removes 13 cells and adds the
-``stall_taken`` register on the dispatch unit's leaf and scan chain and 52
-gates; see run 031 for its timing.
+As built (run 031), the ECO on the routed base slice (``make
+eco-layout-slice``) removes the nine registered write enables and the 23
+gates that only they loaded, and adds the four registers in the places,
+clock leaves and scan positions of four of the dropped ones and 55 gates in
+the freed whitespace; the two scan chains through the five other dropped
+registers are bypassed, so chain 2 has 500 flops. Setup at SS is -49.1 ps
+after patching and +5.4 ps after the setup repair resizes 16 cells on the
+extracted wires, by the ECO stage's own timing; sign-off gives +6.0 ps
+setup and +10.1 ps hold, with 3 existing cells moved. At the top, the ECO
+(``make eco-layout-top``) sweeps 20 cells and adds the ``stall_taken``
+register on a free-clock leaf and scan chain of the dispatch unit's
+registers and 56 gates; the closure stage adds two repeaters.

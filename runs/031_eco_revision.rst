@@ -47,21 +47,8 @@ failed only ``record`` (no row yet for ``mrl_slice_eco``); the run with
     SIGNOFF PASS mrl_slice_eco: 29 passed; not applicable: antenna, rebuilt,
     levels, faults, record
 
-========================================  =====================================
-item (revised slice, sign-off)            figure
-========================================  =====================================
-setup at SS / hold at FF                  +5.9 ps / +9.7 ps (worst path
-                                          ``wr_addr_in[9]`` to ``u_write.waiting``)
-equivalence with the revised synthesis    2,017 registers, 254 outputs,
-                                          2,087 SRAM inputs proved
-cells added / removed / resized / moved   77 / 32 / 15 / 3 (goal: at most 300 moved)
-nets rerouted                             200
-lookup rate under sustained writes        0.991 (2,764 lookups, 66 writes,
-                                          10 stalls in 2,788 cycles; goal 0.98)
-port skew, IR drop VDD / VSS              24.8 ps; 0.40% / 0.51%
-utilization                               51.82%
-DRC                                       0 violations
-========================================  =====================================
+The figures of that run are superseded by the final one below, after the
+scan chain and inverter pair fixes.
 
 Top
 ---
@@ -136,3 +123,131 @@ signal and then an inverter after it, even when the signal's last gate was
 itself an inverter. It now takes the inverter's input where building the
 signal has made it: 18 inverter pairs go, and the slice's patch is 4
 registers and 55 gates.
+
+Final revised slice
+-------------------
+
+With both fixes the plan is 4 registers and 55 gates; setup at SS -49.1
+ps after patching, +5.4 ps after 16 resizes; the closure stage added one
+hold buffer. The planner's support check (below) leaves this plan
+unchanged, byte for byte. ``signoff run signoff/mrl_slice_eco.toml --record``
+at commit ``17545b2``'s scripts::
+
+    SIGNOFF PASS mrl_slice_eco: 29 passed; not applicable: antenna, rebuilt,
+    levels, faults, record
+
+========================================  =====================================
+item (revised slice, sign-off)            figure
+========================================  =====================================
+setup at SS / hold at FF                  +6.0 ps (``wr_addr_in[13]`` to
+                                          ``u_write.waiting``) / +10.1 ps
+equivalence with the revised synthesis    2,017 registers, 254 outputs,
+                                          2,087 SRAM inputs proved
+cells added / removed / resized / moved   60 / 32 / 13 / 3 (goal: at most 300 moved)
+nets rerouted                             180
+lookup rate under sustained writes        0.991 (2,764 lookups, 66 writes,
+                                          10 stalls in 2,788 cycles; goal 0.98)
+port skew; IR drop VDD / VSS              24.9 ps; 0.40% / 0.51% (estimates)
+utilization                               51.82%
+DRC                                       0 violations
+own checks                                scan shift: 4 chains of 505, 506,
+                                          500 and 506 flops (the five dropped
+                                          registers that were not replaced left
+                                          chain 2); floorplan: chains no longer
+                                          than the base's 506, whitespace spent
+========================================  =====================================
+
+Top, matched nets
+-----------------
+
+The re-patched top (1,024 words) failed ``equiv`` again on the same seven
+registers. A comparison of the final netlist with the revised synthesis by
+the planner's simulator on a fresh draw agreed everywhere but
+``u_regcore.busy`` (one sample of 65,536), and the supports of the
+registers' next-state functions differed: in the layout, ``busy``,
+``done`` and ``write_pending`` depended on ``u_regcore.command_addr[0:7]``,
+in the revised synthesis they do not. The planner had reused a net of the
+base's write decode whose words equal those of the revised slot decode on
+every sample but differ on the counter addresses (the gate simulation's
+failing access was to ``1f01``, the hit counter's clear).
+
+Fix: a net of the layout serves for a net of the revised synthesis only if
+both depend on the same registers, ports and block outputs, by name, as
+well as giving the same words.
+
+Top, the new register's clock
+-----------------------------
+
+With matched supports the top's next-state functions agreed on the
+planner's simulation with fresh and biased draws, and the gate simulation
+passed; ``equiv`` and ``rtl`` still found one register differing::
+
+    FAIL  equiv        5 of 6 items passed
+          fail registers: 1 of 1348 registers' next states differ from the
+          synthesised netlist: u_dispatch.stall_taken
+
+Diagnosis: the planner hangs a new register that replaces none on the clock
+leaf and scan chain of the register of its unit with the longest common
+name, here ``u_dispatch.slot_grp[0]``, which the revised synthesis clocks
+through the dispatch unit's command clock gate (144 and 80 registers of the
+unit are behind its two gates, 8 on the free clock). ``stall_taken`` thus
+updated only on command cycles; the check compares next states with each
+register's clock enable, which the planner's comparison of data inputs
+does not see.
+
+Fix: the mate must have the new register's clock in the revised netlist;
+``stall_taken`` now joins ``clk_west_leaf_52_clk`` beside a free-clock
+register of the unit. The slice's plan is unchanged by this.
+
+Final revised top
+-----------------
+
+The plan adds ``stall_taken`` (on ``clk_west_leaf_52_clk``) and 56 gates
+and sweeps 20 cells; setup at SS +39.6 ps after patching; the closure
+stage inserted two repeaters (``write_ack_return[5]`` and
+``u_dispatch.wr_addr[14]``, one-size scan flops driving new gates far away)
+and resized three cells: setup +72.7 ps, hold +8.3 ps by its own timing.
+``signoff run signoff/mrl_top_eco.toml --record`` (scripts of this run's
+commit)::
+
+    ERROR goals        2 of 5 items passed
+          error lookup_slot_use: this run measured no figure bench_lookups; ...
+          error bench_window_cycles: this run measured no figure bench_window_cycles; ...
+          error bench_latency_cycles: this run measured no figure bench_latency_cycles; ...
+    SIGNOFF FAIL mrl_top_eco (not signed off): 29 passed; failed: goals;
+    not applicable: antenna, rebuilt, faults, record
+
+Every other check passed: ``equiv`` (1,348 of 1,348 registers), ``rtl``,
+``gatesim``, ``frozen`` (59 cells added, 20 removed, 2 resized, 0 moved,
+165 nets rerouted), ``levels`` on the revised slice, DRC, LVS, setup
++72.7 ps at SS (``u_slice_3/res_hit_out`` to ``u_merge.events[2]``), hold
++8.6 ps at FF, port skew 20.4 / 16.6 / 26.4 ps at SS / TT / FF, IR drop
+1.45% / 1.39% (estimates), and the ``eco_lookup_rate`` goal (0.991). The
+locked limits' workload goals need the ``workload`` run's figures, and the
+revision's bench list, at sign-off's limit of twelve runs, has
+``eco_rate`` and ``eco_wait`` in place of ``workload`` and ``reg_rate``.
+The figures were recorded in ``runs/signoff.csv`` by this run. Open: the
+workload figures in the revision's bench (the ``workload`` run in place of
+another, or the same figures printed by ``eco_rate``), then a whole run.
+
+Own checks on the revision (``make own-checks-eco``), all passing:
+
+- flat timing: setup +18.0 ps and hold +33.1 ps at SS, hold +8.6 ps at FF
+  (both modes);
+- flat clock: insertion 584.2 / 482.1 / 428.9 ps and skew 62.1 / 77.4 /
+  96.0 ps at SS / TT / FF;
+- four-state simulation of the final netlists; SLVT 2.54% slice, 4.69%
+  top, 2.67% in all;
+- scan shift: slice 4 chains (500 to 506 flops), top 10 chains through
+  17,476 scan flops;
+- floorplans of the revised slice (chains no longer than the base's 506)
+  and top.
+
+``make handoff-eco`` wrote the revised levels' views to
+``build/handoff/eco``.
+
+Times (8 flow threads unless said): base slice flow, closure ECO and views
+31 min; base top flow 29 min; slice ECO and views 16 to 25 min (6 to 12
+threads); top ECO 45 to 50 min (its detailed route of the patch about 30);
+slice sign-off 13 to 16 min (``-j 5`` to ``-j 6``); top sign-off 37 min
+(``-j 12``, DRC most of it); own checks 13 min.

@@ -8,7 +8,9 @@ that holds the run's scripts and sources. From run 015 on the clock is
 propagated and hold is read at FF, and the figures of runs 017, 018, 020,
 021 to 030 are sign-off's (020, 023, 026 and 027 the slice, 021, 022, 024 and 025
 the top, 028 to 030 the slice; the top reached +108.6 ps and +12.0 ps in
-028, +72.6 ps and +8.5 ps in 029 and 030).
+028, +72.6 ps and +8.5 ps in 029 and 030). Run 031 is the late change's
+ECO: its row gives the revised slice; the revised top (setup +72.7 ps,
+hold +8.6 ps, DRC clean, goals unmeasured) is in its record.
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -43,4 +45,5 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 028  028_closure_pass.rst        23ca603      sign-off        +34.2     0         +7.6       0         0        1,640
 029  029_clean_signoff.rst       5ef9693      sign-off        +34.2     0         +7.8       0         0        1,640
 030  029_clean_signoff.rst       be0525c      sign-off        +34.2     0         +7.8       0         0        1,640
+031  031_eco_revision.rst        17545b2      sign-off        +6.0      0         +10.1      0         0        1,641
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

@@ -52,3 +52,23 @@ mrl_top,setup_slack_ns,0.072571
 mrl_top,synth_cells,4080
 mrl_top,timed_endpoints,9580
 mrl_top,wire_length_um,123914
+mrl_top_eco,bench_eco_cycles,2788
+mrl_top_eco,bench_eco_lookups,2764
+mrl_top_eco,bench_eco_rate,991
+mrl_top_eco,bench_eco_stalls,10
+mrl_top_eco,bench_eco_write_slots,14
+mrl_top_eco,bench_eco_writes,66
+mrl_top_eco,cell_area_um2,931.152
+mrl_top_eco,core_area_um2,318396
+mrl_top_eco,die_area_um2,320963
+mrl_top_eco,eco_lookup_rate,0.991392
+mrl_top_eco,excepted_endpoints,812
+mrl_top_eco,exceptions,12
+mrl_top_eco,hold_slack_ns,0.008628
+mrl_top_eco,max_delays_ns,15
+mrl_top_eco,period_ns,1
+mrl_top_eco,power_mw,750.562
+mrl_top_eco,setup_slack_ns,0.072742
+mrl_top_eco,synth_cells,4050
+mrl_top_eco,timed_endpoints,9584
+mrl_top_eco,wire_length_um,125034

@@ -711,10 +711,16 @@ def main():
             flops.append({"name": cell, "master": master, "pins": pins, "replaces": old, "place": layout.place[old]})
             removals.add(old)
         else:
+            # The mate must share the new register's clock in the revised
+            # netlist: a register of the unit behind a clock gate would take
+            # the gate's enable with its leaf (run 031: stall_taken beside a
+            # command register).
             unit = cell.split(".")[0]
-            mates = [c for c in layout.cells if c.startswith(unit + ".") and layout.cells[c][0].startswith("SDFH")]
+            clock = revised.cells[cell][1].get("CLK")
+            mates = [c for c in layout.cells if c.startswith(unit + ".") and layout.cells[c][0].startswith("SDFH")
+                     and c in revised.cells and revised.cells[c][1].get("CLK") == clock]
             if not mates:
-                raise SystemExit(f"eco_patch: no scan register of {unit} to chain {cell} beside")
+                raise SystemExit(f"eco_patch: no scan register of {unit} on the clock of {cell} to chain it beside")
             mate = sorted(mates, key=lambda c: (-len(common_prefix(c, cell)), c))[0]
             si_pin = chain_successor(layout, liberty, mate)
             pins = {"CLK": layout.cells[mate][1]["CLK"], "SE": layout.cells[mate][1]["SE"],

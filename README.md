@@ -28,35 +28,44 @@ hours 7 minutes). The RTL is frozen at commit `b46ceb4` with two changes
 since, both in the top, each with its reason (see the specification's RTL
 freeze).
 
-The late change (the ECO revision) is open. Its specification, model,
-RTL patch, bench and sign-off configurations are written, and the ECO
-scripts (`make eco-layout-slice`, `make eco-layout-top`; see below) have
-patched, repaired and routed run 030's slice; the revision's sign-off,
-the top's ECO, its hand-off views and release 1.0 are not done.
+The late change (the ECO revision) is applied as ECOs on the routed base
+(run 031, on a base rebuilt from an empty `build/` that gave run 030's
+figures): the revised slice gives SIGNOFF PASS (`mrl_slice_eco`, 29
+checks) with its scan chains whole and 3 moved cells, and the revised top
+passes 29 of its 30 checks (`equiv` proves all 1,348 registers against the
+revised synthesis, DRC clean, no cell moved) and fails `goals`: the locked
+limits' workload figures (`bench_lookups`, `bench_window_cycles`,
+`bench_latency_cycles`) are not measured, because the revision's bench
+runs leave out the `workload` run to stay within sign-off's twelve runs.
+The own checks all pass on the revision. The revised levels' hand-off
+views are built (`make handoff-eco`). Release 1.0 (one `make signoff` from
+a clean checkout with both revisions, then `signoff run --release` at every
+level) is not run yet.
 
 The base revision's figures are run 030's (commit `be0525c`); the ECO
-revision's are named in their cells.
+revision's are run 031's (scripts of commit `17545b2` and later, named in
+the cells), each from `signoff` or an own check as the last column says.
 
 | target | required | base revision | ECO revision | run, commit |
 |---|---|---|---|---|
-| slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (28 checks) | not signed off | 030, be0525c |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (29 checks) | not built | 030, be0525c |
-| setup at SS / hold at FF, routed | slack at least 0 | slice +34.2 / +7.8 ps; top +72.6 / +8.5 ps | slice +7.2 / +5.2 ps (ECO stage's own timing, not sign-off's) | 030; ECO: this commit's scripts on 030's slice |
-| flat timing, both modes, SS and FF | slack at least 0 | setup +46.7 ps, hold +32.9 ps at SS; hold +7.7 ps at FF | not built | 030, own check |
-| clock insertion from `clk` (flat) | at most 600 ps | 584.3 ps SS, 482.2 ps TT, 429.0 ps FF | not built | 030, own check |
-| clock skew (flat) | at most 100 ps | 62.2 ps SS, 77.2 ps TT, 95.9 ps FF | not built | 030, own check |
-| port skew at the port registers | within 50 ps | slice 24.3 / 20.6 / 17.9 ps, top 20.5 / 16.6 / 26.4 ps at SS / TT / FF | not built | 030, sign-off |
-| slice utilization | 52% (50 to 54%) | 51.81% routed | frozen outline | 030, own check and sign-off |
+| slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) | 030, be0525c; 031, 17545b2 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF FAIL: 29 passed, `goals` unmeasured (no workload run in the revision's bench list) | 030, be0525c; 031, this commit's scripts |
+| setup at SS / hold at FF, routed | slack at least 0 | slice +34.2 / +7.8 ps; top +72.6 / +8.5 ps | slice +6.0 / +10.1 ps; top +72.7 / +8.6 ps | 030; 031, sign-off |
+| flat timing, both modes, SS and FF | slack at least 0 | setup +46.7 ps, hold +32.9 ps at SS; hold +7.7 ps at FF | setup +18.0 ps, hold +33.1 ps at SS; hold +8.6 ps at FF | 030, 031, own check |
+| clock insertion from `clk` (flat) | at most 600 ps | 584.3 ps SS, 482.2 ps TT, 429.0 ps FF | 584.2 ps SS, 482.1 ps TT, 428.9 ps FF | 030, 031, own check |
+| clock skew (flat) | at most 100 ps | 62.2 ps SS, 77.2 ps TT, 95.9 ps FF | 62.1 ps SS, 77.4 ps TT, 96.0 ps FF | 030, 031, own check |
+| port skew at the port registers | within 50 ps | slice 24.3 / 20.6 / 17.9 ps, top 20.5 / 16.6 / 26.4 ps at SS / TT / FF | slice 24.9 ps (worst corner); top 20.4 / 16.6 / 26.4 ps | 030, 031, sign-off |
+| slice utilization | 52% (50 to 54%) | 51.81% routed | 51.82% | 030, 031, own check and sign-off |
 | slice outline | near-square | 182.20 x 200.07 um die (36,452 um2), core aspect 1.099 | frozen | 030 |
 | top channels | at most 12 um | 4.96 to 10.21 um | frozen | 030, own check |
-| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.40% VDD, 0.51% VSS; top 1.45% VDD, 1.39% VSS (estimates: SRAM power from typical-only views) | not built | 030, sign-off |
-| SLVT share | at most 32% | 2.49% slice, 4.72% top, 2.62% in all | not built | 030, own check |
-| moved instances (ECO) | at most 300 | n/a | slice 0 by construction: every existing cell is locked while new ones are legalised; sign-off's `cells_moved` not yet run | ECO scripts, this commit |
+| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.40% VDD, 0.51% VSS; top 1.45% VDD, 1.39% VSS (estimates: SRAM power from typical-only views) | slice 0.40% / 0.51%; top 1.45% / 1.39% (estimates) | 030, 031, sign-off |
+| SLVT share | at most 32% | 2.49% slice, 4.72% top, 2.62% in all | 2.54% slice, 4.69% top, 2.67% in all | 030, 031, own check |
+| moved instances (ECO) | at most 300 | n/a | slice 3 (hold buffers resized by the ECO's setup repair); top 0 | 031, sign-off `cells_moved` |
 | latency | at most 26 cycles | 25 cycles | 25 cycles | 030 bench; ECO bench in CI |
-| lookup rate under sustained writes | one lookup a cycle, less one slot per write | 1,993 lookups in 2,032 cycles with 39 writes | 991 lookups per 1,000 cycles with 66 writes (10 stalls) | 030 bench; ECO bench `eco_rate`, f2d2a48 |
+| lookup rate under sustained writes | one lookup a cycle, less one slot per write | 1,993 lookups in 2,032 cycles with 39 writes | 0.991: 2,764 lookups in 2,788 cycles with 66 writes (10 stalls); goal 0.98 | 030 bench; 031 sign-off bench `eco_rate` and goal |
 | bench on RTL | every run passes | 16 of 16 at the top | 16 of 16 at the top | 030 sign-off bench; CI |
 | coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | pass at both levels (top: 28 of 30, 19 of 20); survivors listed below | 030 sign-off; CI |
-| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains, top 10 chains (17,515 scan flops) | not built | 030, own checks |
+| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains, top 10 chains (17,515 scan flops) | final netlists pass; slice 4 chains (505/506/500/506), top 10 chains (17,476 scan flops) | 030, 031, own checks |
 | cells | about 20,000 a slice, 10,000 at the top (estimate) | slice 7,799 synthesized, 12,109 placed; top 4,080 and 6,167; all 66,472 and 103,039 | slice 7,872 synthesized | 030, sign-off size and placement |
 
 The planned size is corrected to what was built: at `RULES_PER_SLICE` = 512
@@ -66,11 +75,19 @@ estimate, which the design keeps.
 
 Open:
 
-- The late change as an ECO on run 030's routed top, sign-off of both
-  levels of the revision (its equivalence proof is sign-off's `equiv` on
-  the patched layout against the revision's synthesis), the own checks on
-  it, its hand-off views, and release 1.0.
-- The flat clock skew at FF is 95.9 ps against 100 ps (run 030): the
+- The revised top's `goals` check: the revision's bench list (twelve runs,
+  sign-off's most) swaps the base's `workload` and `reg_rate` runs for
+  `eco_rate` and `eco_wait`, so the locked workload goals are not measured
+  and the check fails (run 031). The next step is to measure them in the
+  revision, by the `workload` run in place of one of the base runs, or by
+  the `eco_rate` run printing the same figures for its window; then one
+  whole run of `mrl_top_eco`.
+- Release 1.0: one `make signoff` from a clean checkout with both
+  revisions, `signoff run --release` at the four configurations, and the
+  README's release section. Run 031 built the revision step by step in one
+  build folder, on a base rebuilt from empty.
+- The flat clock skew at FF is 95.9 ps against 100 ps (run 030; 96.0 ps in
+  the revision, run 031): the
   design's smallest clock margin, between a top west-strip register and a
   slice vector register.
 - Surviving mutants, each argued equivalent at the top's pins: the
@@ -171,11 +188,15 @@ The late change is applied to the routed base levels by scripts, in
   which has one size, driving a new gate far away), the closure stage
   inserts a repeater for the far loads.
 
-On run 030's slice the plan removed 9 registers and 23 gates and added 4
-registers (in the dropped ones' places) and 73 gates; setup at SS went
-from -49.7 ps after patching to +7.2 ps after 13 resizes, and the closure
-stage added 2 hold buffers (hold +5.2 ps), all by the ECO stages' own
-timing on the flow's extraction.
+In run 031 the slice's plan removed the 9 registered write enables and 23
+gates and added 4 registers (in dropped ones' places, clock leaves and scan
+positions) and 55 gates; setup at SS went from -49.1 ps after patching to
++5.4 ps after 16 resizes, and the closure stage added one hold buffer. The
+top's plan added the `stall_taken` register and 56 gates and swept 20
+cells; the closure stage added two repeaters and three resizes. Run 031's
+record (`runs/031_eco_revision.rst`) gives the failures found on the way
+(a port net read beside its buffer, scan chains cut at shared hold
+buffers, nets matched on samples but not in function) and their fixes.
 
 The project's own scripts cover what `signoff` does not measure
 (four-state simulation, scan shift, flat timing and the flat clock at SS, TT
