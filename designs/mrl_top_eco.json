@@ -61,7 +61,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=lookup",
+      "+test=workload",
       "+test=fallback",
       "+test=gating",
       "+test=root_write",

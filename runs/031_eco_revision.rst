@@ -251,3 +251,23 @@ Times (8 flow threads unless said): base slice flow, closure ECO and views
 threads); top ECO 45 to 50 min (its detailed route of the patch about 30);
 slice sign-off 13 to 16 min (``-j 5`` to ``-j 6``); top sign-off 37 min
 (``-j 12``, DRC most of it); own checks 13 min.
+
+Top, the workload figures
+-------------------------
+
+Diagnosis of the ``goals`` failure above: the locked limits take the
+lookup slot use, window and latency from the ``workload`` run, which the
+revision's top-level list did not have. The list now runs ``workload`` in
+place of ``lookup`` (twelve runs, sign-off's most). With it, on the same
+layout: 1,974 lookups and 44 writes in a 2,000-cycle window (slot use
+1.009, since vector and result writes take no slot), latency 25 cycles;
+coverage 100% of lines and 98.3% of branches, mutants 96.7% killed.
+``signoff run signoff/mrl_top_eco.toml --record``::
+
+    SIGNOFF PASS mrl_top_eco: 30 passed; not applicable: antenna, rebuilt,
+    faults, record
+
+with the figures of the run before (setup +72.7 ps, hold +8.6 ps, DRC clean,
+0 cells moved), recorded in ``runs/signoff.csv``. Both levels of the
+revision thus sign off in run 031, built step by step in one build folder;
+release 1.0 (one ``make signoff`` from a clean checkout) is not run.

@@ -58,6 +58,10 @@ mrl_top_eco,bench_eco_rate,991
 mrl_top_eco,bench_eco_stalls,10
 mrl_top_eco,bench_eco_write_slots,14
 mrl_top_eco,bench_eco_writes,66
+mrl_top_eco,bench_latency_cycles,25
+mrl_top_eco,bench_lookups,1974
+mrl_top_eco,bench_table_writes,44
+mrl_top_eco,bench_window_cycles,2000
 mrl_top_eco,cell_area_um2,931.152
 mrl_top_eco,core_area_um2,318396
 mrl_top_eco,die_area_um2,320963
@@ -65,9 +69,10 @@ mrl_top_eco,eco_lookup_rate,0.991392
 mrl_top_eco,excepted_endpoints,812
 mrl_top_eco,exceptions,12
 mrl_top_eco,hold_slack_ns,0.008628
+mrl_top_eco,lookup_slot_use,1.009
 mrl_top_eco,max_delays_ns,15
 mrl_top_eco,period_ns,1
-mrl_top_eco,power_mw,750.562
+mrl_top_eco,power_mw,750.624
 mrl_top_eco,setup_slack_ns,0.072742
 mrl_top_eco,synth_cells,4050
 mrl_top_eco,timed_endpoints,9584
