@@ -9,10 +9,11 @@ at 250 MHz on ``reg_clk``, which is asynchronous to ``clk``. The behaviour
 at the pins is in the interface document, and the reasons behind the
 numbers are in the specification.
 
-The design is still closing. Figures that come from a build name their run,
-and run 028 is the build now in ``build/``. The hand-off files are made by
-``make handoff`` from whichever build is there, and their SDC carry that
-build's own latencies.
+Release 1.0 is commit ``9bccaee`` (run 032), signed off at both levels of
+both revisions. Figures that come from a build name their run. The hand-off
+files are made by ``make handoff`` from whichever build is in ``build/``,
+and their SDC carry that build's own latencies; those of run 032's build
+are given below.
 
 Pins
 ----
@@ -77,20 +78,21 @@ arrive with the slices' registers.
 =======  ===========  ============  ===========  ====================================  ====================
 clock    level        period (ps)   uncertainty  latency SS / TT / FF (ps)             run
 =======  ===========  ============  ===========  ====================================  ====================
-clk      ``mrl_top``  1000          30 / 8       512.8 / 394.2 / 329.8                 run 028, top views
-reg_clk  ``mrl_top``  4000          120 / 8      101.7 / 76.6 / 62.2                   run 028, top views
-clk      slice        1000          30 / 8       234.3 / 193.2 / 172.1 (estimates)     run 028, slice views
+clk      ``mrl_top``  1000          30 / 8       506.7 / 389.7 / 326.3                 run 032, top views
+reg_clk  ``mrl_top``  4000          120 / 8      103.7 / 78.3 / 63.7                   run 032, top views
+clk      slice        1000          30 / 8       234.3 / 193.2 / 172.1 (estimates)     run 032, slice views
 =======  ===========  ============  ===========  ====================================  ====================
 
 The uncertainty is for setup and hold. In shift both clocks run at 10 ns
 with 300 ps of setup uncertainty.
 
-At SS the top's 141 port registers on ``clk`` arrive from 492.1 to
-523.3 ps and its 197 on ``reg_clk`` from 98.7 to 105.2 ps, and the mean of
-all of its ``clk`` registers is 522.6 ps (run 028). The slice's tree also
+At SS the top's 141 port registers on ``clk`` arrive from 491.2 to
+513.3 ps and its 197 on ``reg_clk`` from 100.7 to 107.3 ps, and the mean of
+all of its ``clk`` registers is 511.7 ps (run 032, base revision; every latency
+of the ECO revision's views is within 0.2 ps of the base's). The slice's tree also
 drives the SRAM clock pins, whose capacitance comes from the SRAMs'
 typical-only views at every corner, so the slice's latencies are estimates.
-At SS its sinks, SRAMs included, arrive from 223.9 to 281.6 ps (run 028).
+At SS its sinks, SRAMs included, arrive from 223.9 to 281.6 ps (run 032).
 
 ``clk`` and ``reg_clk`` have no phase relation. Every path between them
 passes a synchronizer or is qualified by a synchronized level, and the
@@ -210,8 +212,9 @@ only with a bump at every site.
 
 The limit of 3% static drop is shared as 0.8% inside a slice and 2.2% at the
 top. The latest sign-off figures are estimates, because the SRAMs' power
-comes from their typical-only views. The top read 1.99% on VDD and 1.96% on
-VSS with 749 mW (run 025), and the slice 0.51% on its worst rail (run 028).
+comes from their typical-only views. The top read 1.45% on VDD and 1.39% on
+VSS with 751 mW, and the slice 0.40% and 0.51% with 93.6 mW (run 032, base
+revision; the ECO revision within 0.01 point of these).
 
 Keep-outs
 ---------
@@ -245,8 +248,9 @@ chain  clock      path                                                 flops    
 9      clk        the top's ``clk`` flops, west then east strip        1,140    true
 =====  =========  ===================================================  =======  ===========
 
-The counts are run 028's: a slice's chains hold 505, 506, 505 and 506 flops,
-and the top's chain 9 holds 1,058 flops in the west strip and 82 in the east.
+The counts are the base revision's (run 032): a slice's chains hold 505,
+506, 505 and 506 flops, and the top's chain 9 holds 1,058 flops in the west
+strip and 82 in the east.
 
 =====  ===========  ===============  ====================================
 mode   ``scan_en``  ``test_mode``    clocks

@@ -1134,3 +1134,7 @@ setup and +10.1 ps hold, with 3 existing cells moved. At the top, the ECO
 (``make eco-layout-top``) sweeps 20 cells and adds the ``stall_taken``
 register on a free-clock leaf and scan chain of the dispatch unit's
 registers and 56 gates; the closure stage adds two repeaters.
+
+Run 032, release 1.0 at commit ``9bccaee``, rebuilt both revisions from a
+clean checkout with ``make signoff`` and gave the same figures, with
+SIGNOFF PASS at both levels of both revisions, also at ``--release``.

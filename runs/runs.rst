@@ -10,7 +10,10 @@ propagated and hold is read at FF, and the figures of runs 017, 018, 020,
 the top, 028 to 030 the slice; the top reached +108.6 ps and +12.0 ps in
 028, +72.6 ps and +8.5 ps in 029 and 030). Run 031 is the late change's
 ECO: its row gives the revised slice; the revised top (SIGNOFF PASS,
-setup +72.7 ps, hold +8.6 ps, DRC clean) is in its record.
+setup +72.7 ps, hold +8.6 ps, DRC clean) is in its record. Run 032 is
+release 1.0: one ``make signoff`` from a clean checkout of both revisions,
+then ``signoff run --release`` at all four configurations; its row gives
+the base slice, and its record gives the other three levels.
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -46,4 +49,5 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 029  029_clean_signoff.rst       5ef9693      sign-off        +34.2     0         +7.8       0         0        1,640
 030  029_clean_signoff.rst       be0525c      sign-off        +34.2     0         +7.8       0         0        1,640
 031  031_eco_revision.rst        17545b2      sign-off        +6.0      0         +10.1      0         0        1,641
+032  032_release.rst            9bccaee      release         +34.2     0         +7.8       0         0        1,640
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

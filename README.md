@@ -21,69 +21,62 @@ review findings in `doc/design_review.rst`. Run records are in `runs/`.
 
 ## Status
 
-Closure is done: run 030, one uninterrupted `make signoff` from a clean
-checkout of commit `be0525c` with an empty `build/`, gave SIGNOFF PASS at
-`mrl_slice` and `mrl_top`, and every own check passed (exit status 0, 2
-hours 7 minutes). The RTL is frozen at commit `b46ceb4` with two changes
-since, both in the top, each with its reason (see the specification's RTL
-freeze).
+Release 1.0 is run 032 at commit `9bccaee`: one uninterrupted `make
+signoff` in a fresh clone with an empty `build/` built both revisions of
+both levels to GDS and gave SIGNOFF PASS at `mrl_slice`, `mrl_top`,
+`mrl_slice_eco` and `mrl_top_eco`, with every own check passing on both
+revisions (exit status 0, 2 hours 48 minutes); `signoff run --release` then
+gave SIGNOFF PASS at all four configurations (see Release below). The RTL
+is frozen at commit `b46ceb4` with two changes since, both in the top, each
+with its reason (see the specification's RTL freeze).
 
 The late change (the ECO revision) is applied as ECOs on the routed base
-(run 031, on a base rebuilt from an empty `build/` that gave run 030's
-figures): the revised slice gives SIGNOFF PASS (`mrl_slice_eco`, 29
-checks) with its scan chains whole and 3 moved cells, and the revised top
-gives SIGNOFF PASS (`mrl_top_eco`, 30 checks; `equiv` proves all 1,348
-registers against the revised synthesis, no existing cell moved).
-The own checks all pass on the revision. The revised levels' hand-off
-views are built (`make handoff-eco`). Release 1.0 (one `make signoff` from
-a clean checkout with both revisions, then `signoff run --release` at every
-level) is not run yet.
+by the scripts of `flow/eco.mk`: the revised slice keeps its scan chains
+whole and moves 3 cells, the revised top moves none, and sign-off's
+`equiv` proves each level against the revised RTL's synthesis. The
+hand-off views of both revisions build with `make handoff`.
 
-The base revision's figures are run 030's (commit `be0525c`); the ECO
-revision's are run 031's (scripts of commit `17545b2` and later, named in
-the cells), each from `signoff` or an own check as the last column says.
+Every figure below is run 032's (commit `9bccaee`), from `signoff` or an
+own check as the last column says; each equals run 030's (base) or run
+031's (revision) to the printed digit.
 
-| target | required | base revision | ECO revision | run, commit |
+| target | required | base revision | ECO revision | run 032, measured by |
 |---|---|---|---|---|
-| slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) | 030, be0525c; 031, 17545b2 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | 030, be0525c; 031, this commit |
-| setup at SS / hold at FF, routed | slack at least 0 | slice +34.2 / +7.8 ps; top +72.6 / +8.5 ps | slice +6.0 / +10.1 ps; top +72.7 / +8.6 ps | 030; 031, sign-off |
-| flat timing, both modes, SS and FF | slack at least 0 | setup +46.7 ps, hold +32.9 ps at SS; hold +7.7 ps at FF | setup +18.0 ps, hold +33.1 ps at SS; hold +8.6 ps at FF | 030, 031, own check |
-| clock insertion from `clk` (flat) | at most 600 ps | 584.3 ps SS, 482.2 ps TT, 429.0 ps FF | 584.2 ps SS, 482.1 ps TT, 428.9 ps FF | 030, 031, own check |
-| clock skew (flat) | at most 100 ps | 62.2 ps SS, 77.2 ps TT, 95.9 ps FF | 62.1 ps SS, 77.4 ps TT, 96.0 ps FF | 030, 031, own check |
-| port skew at the port registers | within 50 ps | slice 24.3 / 20.6 / 17.9 ps, top 20.5 / 16.6 / 26.4 ps at SS / TT / FF | slice 24.9 ps (worst corner); top 20.4 / 16.6 / 26.4 ps | 030, 031, sign-off |
-| slice utilization | 52% (50 to 54%) | 51.81% routed | 51.82% | 030, 031, own check and sign-off |
-| slice outline | near-square | 182.20 x 200.07 um die (36,452 um2), core aspect 1.099 | frozen | 030 |
-| top channels | at most 12 um | 4.96 to 10.21 um | frozen | 030, own check |
-| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.40% VDD, 0.51% VSS; top 1.45% VDD, 1.39% VSS (estimates: SRAM power from typical-only views) | slice 0.40% / 0.51%; top 1.45% / 1.39% (estimates) | 030, 031, sign-off |
-| SLVT share | at most 32% | 2.49% slice, 4.72% top, 2.62% in all | 2.54% slice, 4.69% top, 2.67% in all | 030, 031, own check |
-| moved instances (ECO) | at most 300 | n/a | slice 3 (hold buffers resized by the ECO's setup repair); top 0 | 031, sign-off `cells_moved` |
-| latency | at most 26 cycles | 25 cycles | 25 cycles | 030 bench; 031 sign-off bench |
-| lookup rate under sustained writes | one lookup a cycle, less one slot per write | 1,993 lookups in 2,032 cycles with 39 writes | 0.991: 2,764 lookups in 2,788 cycles with 66 writes (10 stalls), goal 0.98; workload 1,974 lookups and 44 writes in 2,000 cycles | 030 bench; 031 sign-off bench (`eco_rate`, `workload`) |
-| bench on RTL | every run passes | 16 of 16 at the top | 16 of 16 at the top | 030, 031 sign-off bench |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | pass at both levels (top: lines 100%, branches 98.3%, mutants 96.7%); survivors listed below | 030 sign-off; 031 sign-off |
-| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains, top 10 chains (17,515 scan flops) | final netlists pass; slice 4 chains (505/506/500/506), top 10 chains (17,476 scan flops) | 030, 031, own checks |
-| cells | about 20,000 a slice, 10,000 at the top (estimate) | slice 7,799 synthesized, 12,109 placed; top 4,080 and 6,167; all 66,472 and 103,039 | slice 7,872 synthesized | 030, sign-off size and placement |
+| slice sign-off, whole run at `--release` | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | sign-off |
+| top sign-off, whole run at `--release` | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | sign-off |
+| setup at SS / hold at FF, routed | slack at least 0 | slice +34.2 / +7.8 ps; top +72.6 / +8.5 ps | slice +6.0 / +10.1 ps; top +72.7 / +8.6 ps | sign-off |
+| flat timing, both modes, SS and FF | slack at least 0 | setup +46.7 ps, hold +32.9 ps at SS; hold +7.7 ps at FF | setup +18.0 ps, hold +33.1 ps at SS; hold +8.6 ps at FF | own check |
+| clock insertion from `clk` (flat) | at most 600 ps | 584.3 ps SS, 482.2 ps TT, 429.0 ps FF | 584.2 ps SS, 482.1 ps TT, 428.9 ps FF | own check |
+| clock skew (flat) | at most 100 ps | 62.2 ps SS, 77.2 ps TT, 95.9 ps FF | 62.1 ps SS, 77.4 ps TT, 96.0 ps FF | own check |
+| port skew at the port registers | within 50 ps | slice 24.3 / 20.6 / 17.9 ps, top 20.5 / 16.6 / 26.4 ps at SS / TT / FF | slice 24.9 / 20.5 / 17.9 ps, top 20.4 / 16.6 / 26.4 ps | sign-off |
+| slice utilization | 52% (50 to 54%) | 51.81% routed | 51.82% | own check and sign-off |
+| slice outline | near-square | 182.20 x 200.07 um die (36,452 um2), core aspect 1.099 | frozen | sign-off |
+| top channels | at most 12 um | 4.96 to 10.21 um | frozen | own check |
+| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.40% VDD, 0.51% VSS; top 1.45% VDD, 1.39% VSS (estimates: SRAM power from typical-only views) | slice 0.40% / 0.51%; top 1.45% / 1.39% (estimates) | sign-off |
+| SLVT share | at most 32% | 2.49% slice, 4.72% top, 2.62% in all | 2.54% slice, 4.69% top, 2.67% in all | own check |
+| moved instances (ECO) | at most 300 | n/a | slice 3 (hold buffers resized by the ECO's setup repair); top 0 | sign-off `cells_moved` |
+| latency | at most 26 cycles | 25 cycles | 25 cycles | sign-off bench |
+| lookup rate under sustained writes | one lookup a cycle, less one slot per write | 1,993 lookups in 2,032 cycles with 39 writes | 0.991: 2,764 lookups in 2,788 cycles with 66 writes (10 stalls), goal 0.98; workload 1,974 lookups and 44 writes in 2,000 cycles | sign-off bench (`eco_rate`, `workload`) |
+| bench on RTL | every run passes | 16 of 16 at the top | 16 of 16 at the top | sign-off bench |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | pass at both levels (top: lines 100%, branches 98.3%, mutants 96.7%); survivors listed below | sign-off |
+| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains, top 10 chains (17,515 scan flops) | final netlists pass; slice 4 chains (505/506/500/506), top 10 chains (17,476 scan flops) | own checks |
+| cells | about 20,000 a slice, 10,000 at the top (estimate) | slice 7,799 synthesized, 12,109 placed; top 4,080 and 6,167; all 66,472 and 103,039 | slice 7,872 synthesized, 12,137 placed; top 4,050 and 6,206 | sign-off size and placement |
 
 The planned size is corrected to what was built: at `RULES_PER_SLICE` = 512
 the slice synthesizes to 7,799 cells, well under the requirements' estimate
 of 20,000. The locked `cells` limit is a ceiling at twice each level's
 estimate, which the design keeps.
 
+The revision's top-level bench list (twelve runs, sign-off's most) has
+`workload`, `eco_rate` and `eco_wait` in place of the base's `lookup` and
+`reg_rate` runs; with that list the top's coverage is 100% of lines and
+98.3% of branches, and 96.7% of mutants are killed (run 032).
+
 Open:
 
-- The revision's top-level bench list (twelve runs, sign-off's most) has
-  `workload`, `eco_rate` and `eco_wait` in place of the base's `lookup`
-  and `reg_rate` runs; with that list the top's coverage is 100% of lines
-  and 98.3% of branches and 96.7% of mutants are killed (run 031).
-- Release 1.0: one `make signoff` from a clean checkout with both
-  revisions, `signoff run --release` at the four configurations, and the
-  README's release section. Run 031 built the revision step by step in one
-  build folder, on a base rebuilt from empty.
-- The flat clock skew at FF is 95.9 ps against 100 ps (run 030; 96.0 ps in
-  the revision, run 031): the
-  design's smallest clock margin, between a top west-strip register and a
-  slice vector register.
+- The flat clock skew at FF is 95.9 ps against 100 ps (96.0 ps in the
+  revision, run 032): the design's smallest clock margin, between a top
+  west-strip register and a slice vector register.
 - Surviving mutants, each argued equivalent at the top's pins: the
   slice's `req_valid_out` stuck at 1 (empty slots are looked up, the tables
   are untouched), and in the ECO revision the dispatch unit's
@@ -92,7 +85,33 @@ Open:
   on 5 of the 8 vector SRAMs of a slice, so a write-in-a-read-cycle mutant
   on the other three would survive.
 - The trunk's and H-tree's double-spacing rule is dropped by global routing
-  on the four column nets (runs 026 to 030).
+  on the four column nets (runs 026 to 032).
+
+## Release 1.0
+
+Release 1.0 is commit `9bccaee`, run 032 (`runs/032_release.rst`). In a
+fresh clone with an empty `build/`, `make signoff` built both revisions of
+both levels and gave SIGNOFF PASS in all four whole runs and a pass in
+every own check, exit status 0. Then, in the same build folder, each
+configuration was run with `signoff run signoff/NAME.toml --release`,
+and `make handoff` wrote the hand-off views of both revisions (2 minutes):
+
+| configuration | verdict at `--release` |
+|---|---|
+| `mrl_slice` | SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) |
+| `mrl_slice_eco` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) |
+| `mrl_top` | SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, faults) |
+| `mrl_top_eco` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) |
+
+Sign-off's `drc` runs the kit's deck on a sample of windows (656 of the
+top's 3,276 and 80 of the slice's 399, at the default seed), and
+does not judge the markers of the rules that stock blocks break too; the
+rest of each die is not checked by these runs.
+
+Open at the release: the items in the list above (the FF clock margin of
+4 ps, the surviving mutants, the dropped double-spacing rule on the H-tree
+column nets); power and IR figures are estimates on the SRAMs'
+typical-only views. `signoff/pending` is empty.
 
 ## Required tools
 
@@ -123,12 +142,14 @@ those routed levels (`flow/eco.mk`); and the project's own checks on the
 final netlists of each revision (`make own-checks`, `make own-checks-eco`).
 `flow/scripts/signoff_all.sh` runs these parts side by side where their
 inputs allow, each at a fixed thread count (flows 8 threads, the slice's
-ECO 6, sign-off runs 4 beside others), with a log each in
-`build/logs/signoff`; `make signoff-serial` runs them one after another.
-In run 030 (base revision only, commit `be0525c`, one part after another)
-the parts took 14 minutes for the slice's flow, 8 for its closure ECO and
-views, 8 for its sign-off, 30 for the top's flow, 55 for its sign-off and
-12 for the own checks, at 8 threads: 2 hours 7 minutes in all.
+ECO 6, sign-off runs 4 beside others, the revised top's sign-off 8), with
+a log each in `build/logs/signoff`; `make signoff-serial` runs them one
+after another. In run 032 (commit `9bccaee`, on this 15-core machine) it
+took 2 hours 48 minutes: the base slice's flow, closure ECO and views 21
+minutes, then side by side its sign-off (20), the base top's flow (35) and
+the slice's ECO (27); the revised slice's sign-off 19, the base top's
+sign-off 89 (at 4 threads, most of it DRC), the top's ECO 51 and the
+revised top's sign-off 47; the own checks 12 and 11 minutes.
 `make handoff` writes the hand-off views of both levels of both revisions
 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC
 per mode and corner): the base revision's into `build/handoff`, the ECO
