@@ -131,7 +131,11 @@ revision's at 10).
 run; here 656 of the top's 3,276 windows and 80 of the slice's 399, at the
 default seed. The markers of the rules that stock blocks break too
 (546,450 at the base top in 18 rules, 29,151 at the slice in 14) are not
-judged. The rest of the die was not checked by these runs.
+judged. A second draw on the base revision (``signoff run ... --only drc
+--seed 2``, no sign-off) also passed: 656 top windows (56 minutes at 5
+threads; 557,886 unjudged markers in the same 18 rules) and 80 slice
+windows (12 minutes at 2 threads). The two draws may overlap; the rest of
+each die was not checked.
 
 Not applicable, with sign-off's reasons: ``antenna`` (the kit has no
 antenna rules), ``rebuilt`` (no committed view is listed), ``faults`` (no

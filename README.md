@@ -105,8 +105,10 @@ and `make handoff` wrote the hand-off views of both revisions (2 minutes):
 
 Sign-off's `drc` runs the kit's deck on a sample of windows (656 of the
 top's 3,276 and 80 of the slice's 399, at the default seed), and
-does not judge the markers of the rules that stock blocks break too; the
-rest of each die is not checked by these runs.
+does not judge the markers of the rules that stock blocks break too. A
+second draw (`--seed 2`, `--only drc`) on the base revision's top and slice
+also passed; the two draws may overlap, and the rest of each die is not
+checked.
 
 Open at the release: the items in the list above (the FF clock margin of
 4 ps, the surviving mutants, the dropped double-spacing rule on the H-tree
@@ -132,8 +134,8 @@ of both revisions through `signoff` (the ECO revision's sources are made in
 `build/eco` by `make eco-sources` from `eco/rtl.patch` and
 `eco/bench.patch`), the slice's flow through global placement with its
 floorplan and constraint checks, and `signoff run --early` on the placed
-slice and on the top's synthesized netlist. It took 29 minutes on this
-machine at `e29181f`.
+slice and on the top's synthesized netlist. It took 17 minutes on this
+machine in a fresh clone of `9bccaee` with an empty `HOME` (exit status 0).
 
 `make signoff` rebuilds both revisions of both levels from an empty
 `build/` to GDS and signs each off whole: the slice, its closure ECO and
