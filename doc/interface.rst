@@ -294,3 +294,26 @@ request, and its fall is the acknowledge. The top decodes the fall and the
 second high cycle from its two registers on the wire, and only once the core
 reset has been seen to end at column 3 of both rows. The pin keeps its
 timing budget.
+
+Drop flag revision
+------------------
+
+The drop flag revision has the ports, register map and timing of the base
+revision. Bit 29 of the result word is a drop flag. A hit whose result word
+has bit 29 set returns RPF checked, RPF failed and forward all low, and the
+RPF-failure counter does not count it. The hit counter counts it, and bits
+43:0 of the result are as in the base revision, bit 29 included.
+
+====================================================  ===  =======  ======  =======  ===========
+lookup                                                hit  checked  failed  forward  counted as
+====================================================  ===  =======  ======  =======  ===========
+miss                                                  0    0        0       0        miss
+hit, bit 29 clear, bit 28 set                         1    0        0       1        hit
+hit, bit 29 clear, bit 28 clear, interface matches    1    1        0       1        hit
+hit, bit 29 clear, bit 28 clear, interface differs    1    1        1       0        hit, RPF failure
+hit, bit 29 set (dropped), any bit 28 and interface   1    0        0       0        hit
+====================================================  ===  =======  ======  =======  ===========
+
+A dropped hit's code (hit 1, checked 0, failed 0, forward 0) is never
+returned by the base revision. Bits 31:30 are returned unchanged and have no
+effect.

@@ -1138,3 +1138,35 @@ registers and 56 gates; the closure stage adds two repeaters.
 Run 032, release 1.0 at commit ``9bccaee``, rebuilt both revisions from a
 clean checkout with ``make signoff`` and gave the same figures, with
 SIGNOFF PASS at both levels of both revisions, also at ``--release``.
+
+Drop flag revision
+------------------
+
+The drop flag revision (``mrl_top_metal``) is the base revision with bit 29
+of the result word made a drop flag. It changes only the top's merge, and it
+is made on the routed base top from its spare cells, with no cell added,
+removed or moved. The slices are unchanged, and the ECO revision does not
+take the flag.
+
+A hit whose result word has bit 29 set is a dropped hit. It is returned with
+RPF checked, RPF failed and forward all low, whatever bit 28 and the ingress
+interface say, and the RPF-failure counter does not count it. It still
+counts as a hit, and its rule number and result word are returned unchanged,
+bit 29 included. Bits 31:30 stay flags that are returned unchanged, and a
+hit with bit 29 clear is returned as in the base revision.
+
+In the merge, with ``drop`` = hit and word bit 29:
+
+=========  ==========================================  ==================
+result     base revision                               drop flag revision
+=========  ==========================================  ==================
+checked    hit and not bit 28                          and not ``drop``
+failed     checked and ``req_iif`` differs from 11:0   and not ``drop``
+forward    hit and not failed                          and not ``drop``
+events     RPF failure = valid and failed              and not ``drop``
+=========  ==========================================  ==================
+
+The change is a patch of the merge (``eco/metal_rtl.patch``), applied to a
+copy of the RTL. Its logic is one NAND of hit and bit 29 and an AND on each
+of the four register inputs, or what the spare cells beside the merge can
+build of it. The RTL stays frozen.
