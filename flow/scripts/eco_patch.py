@@ -30,6 +30,8 @@ import sys
 
 import numpy as np
 
+import spare_map
+
 # 64-bit words of random samples a net; --words sets it.
 WORDS = 1024
 ZERO = np.zeros(WORDS, dtype=np.uint64)
@@ -88,8 +90,9 @@ def read_liberty(paths):
     return cells
 
 
-def compile_function(text):
-    """Liberty function to a Python expression over numpy words."""
+def function_expression(text):
+    """Liberty function to a Python expression over numpy words, with
+    v['PIN'] for each input, ZERO and ONES."""
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()]", text)
     if "".join(tokens) != re.sub(r"\s+", "", text):
         raise ValueError(f"unread function '{text}'")
@@ -150,7 +153,11 @@ def compile_function(text):
     expression = disjunction()
     if position != len(tokens):
         raise ValueError(f"unread function '{text}'")
-    return compile(expression, text, "eval")
+    return expression
+
+
+def compile_function(text):
+    return compile(function_expression(text), text, "eval")
 
 
 # NETLISTS
@@ -359,6 +366,11 @@ def main():
     parser.add_argument("--plan", required=True, help="Tcl plan to write")
     parser.add_argument("--summary", required=True, help="JSON summary to write")
     parser.add_argument("--max-new-cells", type=int, default=400)
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="metal-only change: map the patch onto the free spare cells named PREFIX*, add and remove no cell")
+    parser.add_argument("--keep", nargs="*", default=["spare_*"],
+                        help="cells that the sweep never removes: the spares have no load by design")
+    parser.add_argument("--work", default=".", help="folder for the spare mapping's files")
     parser.add_argument("--words", type=int, default=1024,
                         help="64-bit words of random samples a net: a difference that only a rare input gives needs more")
     args = parser.parse_args()
@@ -398,6 +410,9 @@ def main():
     for cell in removed:
         if cell not in layout.cells:
             raise SystemExit(f"eco_patch: dropped register {cell} is not in the layout")
+    if args.spares and (added or removed):
+        raise SystemExit(f"eco_patch: a metal-only change can neither add nor drop a register "
+                         f"({len(added)} added, {len(removed)} dropped)")
 
     # ENDPOINTS
     endpoints = []
@@ -760,6 +775,8 @@ def main():
         for cell, (master, pins) in layout.cells.items():
             if cell in dead or cell in removals:
                 continue
+            if any(fnmatch.fnmatchcase(cell, pattern) for pattern in args.keep):
+                continue
             info = liberty.get(master)
             if info is None or info["seq"]:
                 continue
@@ -807,6 +824,29 @@ def main():
         for name in unused:
             new_nets.remove(new_cells[name]["pins"]["Y"])
             del new_cells[name]
+
+    # METAL-ONLY CHANGE
+    # The new gates are mapped onto spares, and the gates that the change
+    # leaves without a load stay where they are.
+    if args.spares:
+        lines, spare_summary = spare_map.map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires,
+                                                   args.spares, args.work, None)
+        with open(args.plan, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        summary = {
+            "endpoints": [f"{c}/{p}" if c else p for c, p in endpoints],
+            "unloaded_left_in_place": sorted(dead),
+            "undriven_layout_nets": len(layout_sim.undriven),
+            "undriven_revised_nets": len(revised_sim.undriven),
+            **spare_summary,
+        }
+        with open(args.summary, "w") as handle:
+            json.dump(summary, handle, indent=1)
+        print(f"eco_patch: {len(endpoints)} endpoints patched, {len(new_cells)} gates derived, "
+              f"{spare_summary['mapped_gates']} spares used, {len(dead)} gates left without a load")
+        for entry in summary["endpoints"]:
+            print(f"eco_patch: endpoint {entry}")
+        return
 
     # PLACEMENT HINTS
     # Each new gate starts at the mean of the cells it connects to; gates

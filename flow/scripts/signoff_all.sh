@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
-# make signoff: both revisions of both levels from an empty build to GDS,
-# each signed off whole, and the own checks on each revision, with the parts
-# side by side where their inputs allow.
+# make signoff: the three revisions from an empty build to GDS, each level
+# signed off whole, and the own checks on each revision, with the parts side
+# by side where their inputs allow.
 #
 #   slice flow, closure ECO and views (base)
 #     -> slice sign-off (base)
 #     -> top flow (base) -> top sign-off (base)
 #     -> slice ECO and its views -> slice sign-off (ECO)
 #   top flow (base) and slice ECO -> top ECO -> top sign-off (ECO)
+#   top flow (base) -> top metal-only change -> top sign-off (drop flag)
 #   both base sign-off runs -> own checks (base)
 #   both ECO sign-off runs -> own checks (ECO)
+#   base slice and drop flag top sign-off runs -> own checks (drop flag)
 #
 # Each part is a make target with a fixed thread count, so that a part gives
 # the same layout whatever else runs beside it; its output goes to
@@ -25,6 +27,7 @@ LOGS=build/logs/signoff
 FLOW_CORES=${FLOW_CORES:-8}
 ECO_CORES=${ECO_CORES:-6}
 RUN_CORES=${RUN_CORES:-4}
+METAL_CORES=${METAL_CORES:-4}
 
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.log "$LOGS"/*.status
@@ -86,6 +89,17 @@ if ok slice_build; then
     else
         skip top_signoff "the base top was not built"
     fi
+    if ok top_build; then
+        (
+            part metal_top_build signoff-metal-top-build NUM_CORES="$METAL_CORES" &&
+                part metal_top_signoff signoff-metal-top-run SIGNOFF_CORES="$METAL_CORES" ||
+                { ok metal_top_build || skip metal_top_signoff "the drop flag top was not built"; }
+        ) &
+        metal_top=$!
+    else
+        skip metal_top_build "the base top was not built"
+        skip metal_top_signoff "the drop flag top was not built"
+    fi
     if ok top_build eco_slice_build; then
         part eco_top_build signoff-eco-top-build NUM_CORES="$FLOW_CORES"
         if ok eco_top_build; then
@@ -110,6 +124,14 @@ if ok slice_build; then
         skip own_checks "the base top was not built"
     fi
 
+    [ -n "${metal_top:-}" ] && wait "$metal_top"
+    if ok slice_build metal_top_build; then
+        part own_checks_metal own-checks-metal &
+        own_checks_metal=$!
+    else
+        skip own_checks_metal "the drop flag top was not built"
+    fi
+
     [ -n "${eco_slice_signoff:-}" ] && wait "$eco_slice_signoff"
     [ -n "${eco_top_signoff:-}" ] && wait "$eco_top_signoff"
     if ok eco_slice_build eco_top_build; then
@@ -118,9 +140,10 @@ if ok slice_build; then
         skip own_checks_eco "the revision was not built at both levels"
     fi
     [ -n "${own_checks:-}" ] && wait "$own_checks"
+    [ -n "${own_checks_metal:-}" ] && wait "$own_checks_metal"
 else
     for name in slice_signoff top_build top_signoff eco_slice_build eco_slice_signoff eco_top_build eco_top_signoff \
-        own_checks own_checks_eco; do
+        metal_top_build metal_top_signoff own_checks own_checks_eco own_checks_metal; do
         skip "$name" "the base slice was not built"
     done
 fi

@@ -1,0 +1,80 @@
+# METAL-ONLY CHANGE ON THE ROUTED TOP
+# Applies the plan that eco_patch.py --spares derived: spare inputs moved
+# from their tie nets to the patch's nets, spare outputs onto new nets, and
+# the changed endpoints onto those. No cell is added, removed, resized or
+# moved, and fill stays, so the base layers are those of the start
+# database. Only the touched nets are routed again.
+foreach name {ECO_ODB ECO_SDC ECO_PLAN} {
+    if {![info exists ::env($name)] || $::env($name) eq {}} { error "metal_patch: $name is not set" }
+    if {![file exists $::env($name)]} { error "metal_patch: no file $::env($name)" }
+}
+set result_odb $::env(RESULTS_DIR)/6_1_fill.odb
+set result_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file delete $result_odb $result_sdc
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/eco_edit.tcl
+read_db $::env(ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# BASE LAYERS BEFORE
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+set before [cell_places]
+
+# EDITS
+source $::env(FASTROUTE_TCL)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne {}} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
+global_route -start_incremental
+
+set touched [dict create]
+set rewired 0
+set spares_used 0
+
+# metal_use_spare name master {pin net ...}: every listed pin of the spare
+# leaves its tie net (or, for the output, no net) for the patch's net.
+proc metal_use_spare {inst_name master_name connections} {
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} { error "metal_patch: no spare $inst_name" }
+    if {[[$inst getMaster] getName] ne $master_name} { error "metal_patch: $inst_name is [[$inst getMaster] getName], not $master_name" }
+    # odb refuses to move the pins of a dont_touch cell (ODB-0370), and a
+    # used spare is ordinary logic from here on.
+    $inst setDoNotTouch 0
+    foreach {pin net_name} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "metal_patch: no pin $inst_name/$pin" }
+        touch [$iterm getNet]
+        $iterm disconnect
+        set net [eco_find_net $net_name]
+        $iterm connect $net
+        touch $net
+    }
+    incr ::spares_used
+}
+
+source $::env(ECO_PLAN)
+utl::info FLW 1001 "metal_patch: $spares_used spares used, $rewired endpoint pins moved"
+
+# BASE LAYERS AFTER
+set after [cell_places]
+if {[dict size $after] != [dict size $before]} {
+    error "metal_patch: [dict size $before] cells before the edits and [dict size $after] after"
+}
+dict for {name place} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $place} { error "metal_patch: $name changed: $place" }
+}
+
+# ROUTING
+eco_route metal_patch $touched
+global_connect
+write_db $result_odb
+file copy $::env(ECO_SDC) $result_sdc
+utl::info FLW 1002 "metal_patch: [file tail $result_odb] written, [dict size $touched] nets routed again"

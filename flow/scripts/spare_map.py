@@ -1,0 +1,252 @@
+"""Maps a functional patch onto the spare cells of a routed block.
+
+eco_patch.py derives the new gates from the revised synthesis. For a
+metal-only change no cell may be added, so their logic is mapped again by
+ABC onto a library of the functions that the spare clusters hold, and each
+mapped gate takes the nearest free spare of its cell. The plan then only
+moves pins: spare inputs from their tie nets to the patch's nets, spare
+outputs to new nets, and the changed endpoints to those nets.
+"""
+
+import itertools
+import json
+import os
+import re
+import subprocess
+
+
+def spare_cells(layout, liberty, prefix):
+    """Free spare gates {name: master}: combinational, every input on a tie
+    cell's net and the output open."""
+    free = {}
+    for cell, (master, pins) in layout.cells.items():
+        if not cell.startswith(prefix):
+            continue
+        info = liberty.get(master)
+        if info is None or info["seq"] or master.startswith(("TIEHI", "TIELO")):
+            continue
+        outputs = [p for p, d in info["dir"].items() if d == "out"]
+        inputs = [p for p, d in info["dir"].items() if d == "in"]
+        if any(p in pins for p in outputs):
+            continue
+        tied = True
+        for pin in inputs:
+            source = layout.driver.get(pins.get(pin))
+            if source is None or source[0] is None or not layout.cells[source[0]][0].startswith(("TIEHI", "TIELO")):
+                tied = False
+        if tied:
+            free[cell] = master
+    return free
+
+
+def truth_table(expression, inputs):
+    table = []
+    for values in itertools.product((0, 1), repeat=len(inputs)):
+        v = dict(zip(inputs, values))
+        table.append((values, eval(expression.replace("ZERO", "0").replace("ONES", "1"), {}, {"v": v}) & 1))
+    return table
+
+
+def write_genlib(path, masters, liberty, function_expression):
+    """One gate a spare cell, its function as a sum of minterms, each of unit
+    area so that ABC spends as few spares as it can."""
+    lines = []
+    for master in sorted(masters):
+        info = liberty[master]
+        inputs = sorted(p for p, d in info["dir"].items() if d == "in")
+        outputs = [p for p, d in info["dir"].items() if d == "out"]
+        if len(outputs) != 1 or outputs[0] not in info["func"]:
+            raise SystemExit(f"spare_map: spare cell {master} has no single output function")
+        expression = function_expression(info["func"][outputs[0]])
+        terms = []
+        for values, result in truth_table(expression, inputs):
+            if result:
+                terms.append("*".join(pin if value else f"!{pin}" for pin, value in zip(inputs, values)))
+        if not terms or len(terms) == 2 ** len(inputs):
+            raise SystemExit(f"spare_map: spare cell {master} is a constant")
+        lines.append(f"GATE {master} 1 {outputs[0]}=" + "+".join(f"({term})" for term in terms) + ";")
+        lines.append("PIN * UNKNOWN 1 999 1 0 1 0")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires, prefix, work, position_of):
+    """Returns (plan lines, summary) for the metal-only patch."""
+    os.makedirs(work, exist_ok=True)
+    free = spare_cells(layout, liberty, prefix)
+    if not free:
+        raise SystemExit(f"spare_map: no free spare cell named {prefix}* in the layout")
+
+    # PATCH AS VERILOG
+    # Nets get plain identifiers; inputs are the layout's nets that the new
+    # gates read, outputs the new nets that an endpoint is moved to.
+    identifiers = {}
+
+    def ident(net):
+        if net not in identifiers:
+            identifiers[net] = f"n{len(identifiers)}"
+        return identifiers[net]
+
+    created = set(new_nets)
+    used_inputs = set()
+    for spec in new_cells.values():
+        info = liberty[spec["master"]]
+        for pin, net in spec["pins"].items():
+            if info["dir"].get(pin) == "in" and net not in created:
+                used_inputs.add(net)
+    outputs = sorted({net for _, _, net in rewires if net in created})
+    body = []
+    for name, spec in sorted(new_cells.items()):
+        info = liberty[spec["master"]]
+        out_pin = [p for p, d in info["dir"].items() if d == "out"][0]
+        expression = function_expression(info["func"][out_pin])
+        expression = re.sub(r"v\['(\w+)'\]", lambda m: ident(spec["pins"][m.group(1)]), expression)
+        expression = expression.replace("ZERO", "1'b0").replace("ONES", "1'b1")
+        body.append(f"  assign {ident(spec['pins'][out_pin])} = {expression};")
+    inputs = sorted(used_inputs)
+    ports = [f"input {ident(net)}" for net in inputs] + [f"output {ident(net)}" for net in outputs]
+    internal = sorted(created - set(outputs))
+    verilog = ["module metal_patch(" + ", ".join(ports) + ");"]
+    verilog += [f"  wire {ident(net)};" for net in internal]
+    verilog += body + ["endmodule"]
+    with open(os.path.join(work, "patch.v"), "w") as handle:
+        handle.write("\n".join(verilog) + "\n")
+
+    # MAPPING
+    masters = sorted(set(free.values()))
+    genlib = os.path.join(work, "spares.genlib")
+    write_genlib(genlib, masters, liberty, function_expression)
+    mapped_json = os.path.join(work, "mapped.json")
+    script = (f"read_verilog {os.path.join(work, 'patch.v')}; hierarchy -top metal_patch; proc; flatten; "
+              f"synth -top metal_patch -noabc; abc -genlib {genlib}; opt_clean -purge; stat; write_json {mapped_json}")
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "yosys.log"), "-p", script],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"spare_map: yosys failed: {result.stderr.strip()}")
+    with open(mapped_json) as handle:
+        module = json.load(handle)["modules"]["metal_patch"]
+    by_ident = {value: net for net, value in identifiers.items()}
+    bit_net = {}
+    for port, entry in module["ports"].items():
+        for bit in entry["bits"]:
+            if isinstance(bit, str):
+                raise SystemExit(f"spare_map: port {port} of the mapped patch is the constant {bit}")
+            bit_net[bit] = by_ident[port]
+    gates = []
+    for name, cell in module["cells"].items():
+        if cell["type"] not in masters:
+            raise SystemExit(f"spare_map: the mapped patch holds {cell['type']}, which no spare is")
+        gates.append((name, cell["type"], {pin: bits[0] for pin, bits in cell["connections"].items()}))
+    internal_count = 0
+    for _, master, pins in gates:
+        for pin, bit in pins.items():
+            if isinstance(bit, str):
+                raise SystemExit(f"spare_map: a mapped {master} has the constant {bit} on {pin}")
+            if bit not in bit_net:
+                internal_count += 1
+                bit_net[bit] = f"metal_net_{internal_count}"
+
+    # OUTPUT NETS
+    # A patch output that the mapping left as a plain copy of an input is
+    # that input's net.
+    output_bits = {module["ports"][identifiers[net]]["bits"][0]: net for net in outputs}
+    driven = {pins[pin]: (name, pin) for name, master, pins in gates for pin in pins
+              if liberty[master]["dir"].get(pin) == "out"}
+    final_net = {}
+    for bit, net in output_bits.items():
+        if bit in driven:
+            final_net[net] = f"metal_{net}"
+        else:
+            final_net[net] = bit_net[bit]
+    for bit, net in list(bit_net.items()):
+        if bit in output_bits and bit in driven:
+            bit_net[bit] = final_net[net]
+
+    # SPARE ASSIGNMENT
+    # Mapped gates take spares in order from the endpoints back, each the
+    # free spare of its cell nearest to the mean of what it connects to.
+    rewired_at = {}
+    for cell, pin, net in rewires:
+        rewired_at.setdefault(final_net.get(net, net), []).append(cell)
+    assigned = {}
+    placed_at = {}
+    remaining = dict(free)
+    order = sorted(gates, key=lambda gate: gate[0])
+    for round_ in range(3):
+        for name, master, pins in order:
+            points = []
+            for pin, bit in pins.items():
+                net = bit_net[bit]
+                if liberty[master]["dir"].get(pin) == "in":
+                    source = layout.driver.get(net)
+                    if source and source[0] in layout.place:
+                        points.append(layout.place[source[0]][:2])
+                    for other, (_, other_master, other_pins) in ((g[0], g) for g in gates):
+                        if other in placed_at and any(bit_net[b] == net and liberty[other_master]["dir"].get(p) == "out"
+                                                      for p, b in other_pins.items()):
+                            points.append(placed_at[other])
+                else:
+                    for load in rewired_at.get(net, []):
+                        if load != "port" and load in layout.place:
+                            points.append(layout.place[load][:2])
+                    for other, other_master, other_pins in gates:
+                        if other in placed_at and any(bit_net[b] == net and liberty[other_master]["dir"].get(p) == "in"
+                                                      for p, b in other_pins.items()):
+                            points.append(placed_at[other])
+            if points:
+                placed_at[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    for name, master, pins in order:
+        if name not in placed_at:
+            raise SystemExit(f"spare_map: mapped gate {name} connects to nothing placed")
+        x, y = placed_at[name]
+        candidates = [cell for cell, cell_master in remaining.items() if cell_master == master]
+        if not candidates:
+            raise SystemExit(f"spare_map: no free spare {master} left for the patch")
+        spare = min(candidates, key=lambda cell: (abs(layout.place[cell][0] - x) + abs(layout.place[cell][1] - y), cell))
+        del remaining[spare]
+        assigned[name] = spare
+        placed_at[name] = layout.place[spare][:2]
+
+    # PLAN
+    def tcl(text):
+        return "{" + text + "}"
+
+    lines = ["# Written by flow/scripts/eco_patch.py (spare_map.py); applied by metal_patch.tcl."]
+    new_names = sorted({bit_net[bit] for _, _, pins in gates for bit in pins.values()} - set(layout.driver) - set(layout.loads))
+    for net in new_names:
+        lines.append(f"odb::dbNet_create $block {tcl(net)}")
+    uses = []
+    for name, master, pins in order:
+        spare = assigned[name]
+        connections = " ".join(f"{pin} {tcl(bit_net[bit])}" for pin, bit in sorted(pins.items()))
+        lines.append(f"metal_use_spare {tcl(layout.raw.get(spare, spare))} {master} {{{connections}}}")
+        x, y = layout.place[spare][:2]
+        uses.append({"spare": spare, "master": master, "x_um": x / 1000, "y_um": y / 1000,
+                     "pins": {pin: bit_net[bit] for pin, bit in pins.items()}})
+    for cell, pin, net in rewires:
+        net = final_net.get(net, net)
+        if cell == "port":
+            lines.append(f"eco_rewire_port {tcl(pin)} {tcl(net)}")
+        else:
+            lines.append(f"eco_rewire {tcl(layout.raw.get(cell, cell))} {pin} {tcl(net)}")
+
+    # REACH
+    # The farthest pin of a used spare from the cells it connects to.
+    reach = 0.0
+    for use in uses:
+        for pin, net in use["pins"].items():
+            ends = [layout.driver.get(net)] + layout.loads.get(net, [])
+            for end in ends:
+                if end and end[0] in layout.place:
+                    x, y = layout.place[end[0]][:2]
+                    reach = max(reach, (abs(x / 1000 - use["x_um"]) + abs(y / 1000 - use["y_um"])))
+    summary = {
+        "copied_gates": len(new_cells),
+        "mapped_gates": len(gates),
+        "spares_used": uses,
+        "spares_free_before": len(free),
+        "spares_free_after": len(remaining),
+        "spare_cells_by_master": {master: sum(1 for m in free.values() if m == master) for master in masters},
+        "largest_manhattan_um_to_existing_cell": round(reach, 2),
+    }
+    return lines, summary
