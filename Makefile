@@ -87,6 +87,13 @@ image-slice:
 	klayout -zz -r $(CURDIR)/flow/scripts/layout_image.py -rd design=$(SLICE_RESULTS)/$(IMAGE_STAGE).odb.def \
 		-rd lefs="$(SLICE_LEFS)" -rd out=$(IMAGE) $(if $(MARKERS),-rd markers=$(MARKERS))
 
+SLICE_COLUMNS_ODB ?= $(SLICE_RESULTS)/3_place.odb
+SLICE_COLUMNS_IMAGE ?= $(CURDIR)/runs/img/mrl_slice_columns.png
+
+.PHONY: image-slice-columns
+image-slice-columns:
+	openroad -python -exit $(CURDIR)/flow/scripts/column_image.py --odb $(SLICE_COLUMNS_ODB) --out $(SLICE_COLUMNS_IMAGE)
+
 # ROUTING AND FINISH
 .PHONY: route-slice finish-slice
 route-slice:

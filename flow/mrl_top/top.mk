@@ -140,3 +140,10 @@ TOP_ROUTE_IMAGE ?= $(CURDIR)/runs/img/mrl_top_route.png
 .PHONY: image-route-top
 image-route-top:
 	klayout -zz -r $(CURDIR)/flow/scripts/route_image.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd out=$(TOP_ROUTE_IMAGE)
+
+TOP_FLOORPLAN_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_FLOORPLAN_IMAGE ?= $(CURDIR)/runs/img/mrl_top_floorplan.png
+
+.PHONY: image-top-floorplan
+image-top-floorplan:
+	openroad -python -exit $(CURDIR)/flow/mrl_top/floorplan_image.py --odb $(TOP_FLOORPLAN_ODB) --out $(TOP_FLOORPLAN_IMAGE)
