@@ -657,6 +657,60 @@ def main():
             raise SystemExit(f"eco_patch: more than {args.max_new_cells} new cells; the patch is not local")
         return output
 
+    # RECTIFICATION
+    # For a metal-only change every gate costs a spare, so an endpoint whose
+    # new function lies inside its old one (or contains it) keeps its old
+    # net and gains one AND (or OR) with a signal of the revised netlist
+    # that agrees with the new function wherever the old net leaves it
+    # open. Of such signals the one with the fewest leaves is built. The
+    # drop flag is so an AND with "hit and not bit 29" at each of its four
+    # endpoints, where copying the revised cones would rebuild the RPF
+    # compare that synthesis merged differently.
+    revised_nets = sorted(set(revised.driver) - {"CONST0", "CONST1"})
+
+    def rectified(cell, pin, target, position):
+        old_net = layout.cells[cell][1][pin]
+        old = layout_sim.value(old_net)
+        want = revised_sim.value(target)
+        wanted = support(revised, target)
+        forms = []
+        if not (want & ~old).any():
+            forms.append(("and", "AND2x2_ASAP7_75t_R"))
+        if not (old & ~want).any():
+            forms.append(("or", "OR2x2_ASAP7_75t_R"))
+        for form, master in forms:
+            best = None
+            for net in revised_nets:
+                words = revised_sim.value(net)
+                for invert in (False, True):
+                    signal = ~words if invert else words
+                    joined = old & signal if form == "and" else old | signal
+                    if (joined ^ want).any():
+                        continue
+                    leaves = support(revised, net)
+                    if not leaves <= wanted:
+                        continue
+                    rank = (len(leaves), invert, net)
+                    if best is None or rank < best:
+                        best = rank
+            if best is None:
+                continue
+            _, invert, net = best
+            signal_net = build(net, position)
+            if invert:
+                name = new_cell_name()
+                inverted = new_net()
+                new_cells[name] = {"master": "INVx1_ASAP7_75t_R", "pins": {"A": signal_net, "Y": inverted}}
+                signal_net = inverted
+            name = new_cell_name()
+            output = new_net()
+            new_cells[name] = {"master": master, "pins": {"A": old_net, "B": signal_net, "Y": output}}
+            index.setdefault(key(want), []).append(output)
+            net_support[output] = wanted
+            print(f"eco_patch: {cell}/{pin} = {form} of its old net and {'not ' if invert else ''}{net}")
+            return output
+        return build(target, position)
+
     patched = []
     for cell, pin in endpoints:
         if cell is None:
@@ -672,7 +726,10 @@ def main():
             position = layout.place[old][:2] if old else None
         else:
             position = layout.place[cell][:2]
-        net = build(target, position)
+        if args.spares and cell not in swaps:
+            net = rectified(cell, pin, target, position)
+        else:
+            net = build(target, position)
         patched.append({"endpoint": f"{cell}/{pin}", "net": net})
         if cell not in swaps:
             rewires.append((cell, pin, net))

@@ -49,8 +49,9 @@ def truth_table(expression, inputs):
 
 def write_genlib(path, masters, liberty, function_expression):
     """One gate a spare cell, its function as a sum of minterms, each of unit
-    area so that ABC spends as few spares as it can."""
-    lines = []
+    area so that ABC spends as few spares as it can. ABC's mapper needs the
+    two constants too, and a mapped constant is refused below."""
+    lines = ["GATE ZERO 1 Y=CONST0;", "GATE ONE 1 Y=CONST1;"]
     for master in sorted(masters):
         info = liberty[master]
         inputs = sorted(p for p, d in info["dir"].items() if d == "in")
@@ -231,15 +232,23 @@ def map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires
             lines.append(f"eco_rewire {tcl(layout.raw.get(cell, cell))} {pin} {tcl(net)}")
 
     # REACH
-    # The farthest pin of a used spare from the cells it connects to.
+    # For each pin of a used spare, the distance to the nearest cell that
+    # its net already reaches (an endpoint register for an output), so the
+    # largest is the longest new wire the patch needs.
+    endpoints_of = {}
+    for cell, pin, net in rewires:
+        if cell != "port":
+            endpoints_of.setdefault(final_net.get(net, net), []).append(cell)
     reach = 0.0
     for use in uses:
         for pin, net in use["pins"].items():
-            ends = [layout.driver.get(net)] + layout.loads.get(net, [])
-            for end in ends:
-                if end and end[0] in layout.place:
-                    x, y = layout.place[end[0]][:2]
-                    reach = max(reach, (abs(x / 1000 - use["x_um"]) + abs(y / 1000 - use["y_um"])))
+            ends = [end[0] for end in [layout.driver.get(net)] + layout.loads.get(net, []) if end]
+            ends += endpoints_of.get(net, [])
+            places = [layout.place[cell][:2] for cell in ends if cell in layout.place and not cell.startswith(prefix)]
+            places += [(other["x_um"] * 1000, other["y_um"] * 1000) for other in uses
+                       if other is not use and net in other["pins"].values()]
+            if places:
+                reach = max(reach, min(abs(x / 1000 - use["x_um"]) + abs(y / 1000 - use["y_um"]) for x, y in places))
     summary = {
         "copied_gates": len(new_cells),
         "mapped_gates": len(gates),
@@ -247,6 +256,6 @@ def map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires
         "spares_free_before": len(free),
         "spares_free_after": len(remaining),
         "spare_cells_by_master": {master: sum(1 for m in free.values() if m == master) for master in masters},
-        "largest_manhattan_um_to_existing_cell": round(reach, 2),
+        "longest_new_wire_um": round(reach, 2),
     }
     return lines, summary
