@@ -476,6 +476,197 @@ def check_layers(block, report, settings, top_layer):
                 + (f" ({', '.join(above[:5])})" if above else ""))
 
 
+# SPARE CELLS
+SPARE_NAME = re.compile(r"^spare_(\d+)_")
+NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def spare_settings(settings):
+    def value(name):
+        if name not in settings:
+            raise KeyError(f"{name} is not set in the flow configuration")
+        return settings[name]
+    return {"reach": float(value("SPARE_REACH_UM")), "gates": value("SPARE_GATES").split(),
+            "flop": value("SPARE_FLOP"), "tie": value("SPARE_TIE"),
+            "min_gates": int(value("SPARE_MIN_GATES")), "min_flops": int(value("SPARE_MIN_FLOPS")),
+            "clock": settings.get("SPARE_CLOCK_NET", "clk"), "skip": settings.get("SPARE_SKIP_CELLS")}
+
+
+def function_of(master_name):
+    match = re.match(r"^([A-Z]+[0-9]*)x", master_name)
+    return match.group(1).lower() if match else master_name
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def spare_clusters(block):
+    clusters = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append(inst)
+    return clusters
+
+
+def logic_cells(block, skip=None):
+    """Standard cells that a late change could rewire: not macros, taps, fillers, clock tree cells, spares or the
+    cells named by the skip pattern."""
+    skip = re.compile(skip) if skip else None
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE" or NOT_LOGIC.match(master.getName()) or SPARE_NAME.match(inst.getName()):
+            continue
+        if skip and skip.search(inst.getName()):
+            continue
+        if any(iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK"
+               for iterm in inst.getITerms()):
+            continue
+        cells.append(inst)
+    return cells
+
+
+def is_tie_net(net):
+    return net is not None and any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("TIE")
+                                   for iterm in net.getITerms())
+
+
+def in_use(inst):
+    """A spare is in use when a tie drives a cell other than a spare, or a gate or flop drives anything or has an input
+    that is not tied off. A flop's scan and clock pins are left out."""
+    if inst.getMaster().getName().startswith("TIE"):
+        return any(not SPARE_NAME.match(iterm.getInst().getName())
+                   for out in inst.getITerms() if out.isOutputSignal() and out.getNet() is not None
+                   for iterm in out.getNet().getITerms() if iterm.isInputSignal())
+    return any(iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getMTerm().getName() != "QN"
+               for iterm in inst.getITerms()) or \
+        any(iterm.isInputSignal() and iterm.getMTerm().getName() not in ("SI", "SE", "CLK") and not is_tie_net(iterm.getNet())
+            for iterm in inst.getITerms())
+
+
+def clock_path(net):
+    """(port, cells on the way) from a clock pin's net back through buffers and inverters; a clock gate ends the walk."""
+    cells = []
+    while net is not None and len(cells) < 100:
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName(), cells
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return None, cells
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        cells.append(f"{inst.getName()} ({master})")
+        if not master.startswith(("BUF", "HB", "INV")):
+            return None, cells
+        net = next(iterm for iterm in inst.getITerms() if iterm.isInputSignal()).getNet()
+    return None, cells
+
+
+def check_spares(block, report, spares, base_block=None):
+    dbu = block.getDbUnitsPerMicron()
+    clusters = spare_clusters(block)
+    logic = logic_cells(block, spares["skip"])
+    if not clusters or not logic:
+        for name in ("spare_clusters", "spare_reach", "spare_count", "spare_clock"):
+            report.item(name, False, f"{len(clusters)} spare clusters beside {len(logic)} logic cells")
+    else:
+        wanted = {function_of(name) for name in spares["gates"] + [spares["flop"], spares["tie"]]}
+        problems = []
+        for index, members in sorted(clusters.items()):
+            missing = wanted - {function_of(inst.getMaster().getName()) for inst in members}
+            if missing:
+                problems.append(f"cluster {index} lacks {', '.join(sorted(missing))}")
+        flops = [inst for members in clusters.values() for inst in members if inst.getMaster().getName().startswith("SDF")]
+        others = [inst for members in clusters.values() for inst in members if not inst.getMaster().getName().startswith("SDF")]
+        loose = [inst.getName() for members in clusters.values() for inst in members if inst.getPlacementStatus() not in ("FIRM", "LOCKED")]
+        touchable = [inst.getName() for inst in others if not inst.isDoNotTouch()]
+        untouchable = [inst.getName() for inst in flops if inst.isDoNotTouch()]
+        if loose:
+            problems.append(f"{len(loose)} not fixed ({', '.join(loose[:3])})")
+        if touchable:
+            problems.append(f"{len(touchable)} gates or ties not dont_touch ({', '.join(touchable[:3])})")
+        if untouchable:
+            problems.append(f"{len(untouchable)} flops dont_touch ({', '.join(untouchable[:3])})")
+        used = [inst.getName() for inst in flops + others if in_use(inst)]
+        if used and base_block is None:
+            problems.append(f"{len(used)} spares not tied off ({', '.join(used[:3])})")
+        sizes = [len(members) for members in clusters.values()]
+        counts = {}
+        for inst in flops + others:
+            function = function_of(inst.getMaster().getName())
+            counts[function] = counts.get(function, 0) + 1
+        report.item("spare_clusters", not problems,
+                    f"{len(clusters)} clusters of {min(sizes)} to {max(sizes)} cells, {sum(sizes)} cells: "
+                    + ", ".join(f"{count} {function}" for function, count in sorted(counts.items()))
+                    + (f"; {len(used)} in use" if used else "") + (f"; {'; '.join(problems)}" if problems else ""))
+
+        # A cluster's centre is its gates' and tie's: the flop may stand
+        # beside the nearest register on the clock instead.
+        centres = {}
+        for index, members in clusters.items():
+            points = [centre(inst) for inst in members if not inst.getMaster().getName().startswith("SDF")] or [centre(members[0])]
+            centres[index] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        farthest, farthest_cell, nearest_cluster = 0.0, None, None
+        for inst in logic:
+            x, y = centre(inst)
+            distance, index = min((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5, index) for index, (cx, cy) in centres.items())
+            if distance > farthest:
+                farthest, farthest_cell, nearest_cluster = distance, inst.getName(), index
+        report.item("spare_reach", farthest <= spares["reach"] * dbu,
+                    f"{len(logic)} logic cells within {farthest / dbu:.1f} um of a cluster centre, reach {spares['reach']:g} um"
+                    + (f" (farthest {farthest_cell}, from cluster {nearest_cluster})" if farthest_cell else ""))
+
+        # A spare counts where a logic cell lies within reach of it.
+        reach = spares["reach"] * dbu
+        bins = {}
+        for inst in logic:
+            x, y = centre(inst)
+            bins.setdefault((int(x // reach), int(y // reach)), []).append((x, y))
+
+        def within_reach(inst):
+            x, y = centre(inst)
+            column, row = int(x // reach), int(y // reach)
+            return any((x - lx) ** 2 + (y - ly) ** 2 <= reach ** 2
+                       for dx in (-1, 0, 1) for dy in (-1, 0, 1) for lx, ly in bins.get((column + dx, row + dy), []))
+
+        candidates = [inst for members in clusters.values() for inst in members
+                      if not inst.getMaster().getName().startswith("TIE") and not in_use(inst)]
+        free = [inst for inst in candidates if within_reach(inst)]
+        free_flops = sum(1 for inst in free if inst.getMaster().getName().startswith("SDF"))
+        free_gates = len(free) - free_flops
+        by_function = {}
+        for inst in free:
+            function = function_of(inst.getMaster().getName())
+            by_function[function] = by_function.get(function, 0) + 1
+        report.item("spare_count", free_gates >= spares["min_gates"] and free_flops >= spares["min_flops"],
+                    f"{free_gates} free gates and {free_flops} free flops within reach of the logic ({len(candidates) - len(free)} beyond), "
+                    f"at least {spares['min_gates']} and {spares['min_flops']} required ("
+                    + ", ".join(f"{count} {function}" for function, count in sorted(by_function.items())) + ")")
+
+        gated = []
+        for inst in flops:
+            port, path = clock_path(inst.findITerm("CLK").getNet())
+            if port != spares["clock"]:
+                gated.append(f"{inst.getName()} reaches {port or 'no port'} through {', '.join(path[-2:]) or 'nothing'}")
+        depths = [len(clock_path(inst.findITerm("CLK").getNet())[1]) for inst in flops]
+        report.item("spare_clock", bool(flops) and not gated,
+                    f"{len(flops)} spare flops on {spares['clock']} through buffers alone"
+                    + (f", {min(depths)} to {max(depths)} cells deep" if depths else "")
+                    + (f"; {len(gated)} not: {'; '.join(gated[:3])}" if gated else ""))
+
+    if base_block is not None:
+        base_names = {inst.getName() for members in spare_clusters(base_block).values() for inst in members}
+        names = {inst.getName() for members in clusters.values() for inst in members}
+        removed = sorted(base_names - names)
+        report.item("spare_revision", bool(base_names) and len(names) == len(base_names) and not removed,
+                    f"{len(names)} spares, {len(base_names)} in the base revision"
+                    + (f"; removed: {', '.join(removed[:5])}" if removed else ""))
+
+
 def read_block(path):
     if not os.path.isfile(path):
         raise FileNotFoundError(path)
@@ -499,7 +690,7 @@ def main():
     parser.add_argument("--eco-base",
                         help="the base revision's database, for the late change's revision made from it by ECO: the ECO spends "
                              "the kept whitespace (shown, not judged) and keeps each register on its base chain (the longest "
-                             "chain may not grow)")
+                             "chain may not grow), and its spares must all remain")
     parser.add_argument("--pending", help="the pending list, whose floorplan_* rows mark known misses")
     args = parser.parse_args()
 
@@ -513,6 +704,7 @@ def main():
         print(f"checking {args.odb}")
         check_outline(block, report, args.utilization, args.tolerance, *args.aspect, halo_x, halo_y)
         base_longest = None
+        base = None
         if args.eco_base:
             base = read_block(args.eco_base)
             base_chains, base_lengths, base_visited, base_problems = chain_lengths(base, len(base.getInsts()))
@@ -524,6 +716,7 @@ def main():
         check_macros(block, report)
         check_scan(block, report, args.scan_keep, args.scan_chains, base_longest)
         check_layers(block, report, settings, args.top_layer)
+        check_spares(block, report, spare_settings(settings), base)
     except Exception as error:
         report.item("checker", False, f"could not complete: {type(error).__name__}: {error}")
     for key in sorted(set(report.pending) - report.seen):

@@ -1,6 +1,18 @@
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+from check_floorplan import centre, logic_cells, spare_clusters  # noqa: E402
+
+
+# Spare gates, ties and their tie nets are dont_touch, which odb enforces.
+def release(inst):
+    inst.setDoNotTouch(False)
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None:
+            iterm.getNet().setDoNotTouch(False)
 
 source, case, target = sys.argv[1:4]
 db = odb.dbDatabase.create()
@@ -67,6 +79,35 @@ elif case == "outline_grown":
                      row.getOrient(), "HORIZONTAL", row.getSiteCount(), site.getWidth())
     core = block.getCoreArea()
     block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax(), core.yMax() + rise))
+elif case == "spare_cluster_removed":
+    # The cluster whose loss leaves a logic cell farthest from the rest.
+    clusters = spare_clusters(block)
+    centres = {}
+    for index, members in clusters.items():
+        points = [centre(inst) for inst in members if not inst.getMaster().getName().startswith("SDF")]
+        centres[index] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    loss = {}
+    for inst in logic_cells(block):
+        x, y = centre(inst)
+        nearest = sorted((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5, index) for index, (cx, cy) in centres.items())
+        loss[nearest[0][1]] = max(loss.get(nearest[0][1], 0), nearest[1][0])
+    removed = max(loss, key=loss.get)
+    for inst in clusters[removed]:
+        release(inst)
+        odb.dbInst_destroy(inst)
+    print(f"floorplan_mutations: cluster {removed} removed, {loss[removed] / block.getDbUnitsPerMicron():.1f} um to the next")
+elif case == "spare_flop_gated":
+    flop = next(i for i in block.getInsts() if i.getName().startswith("spare_") and i.getName().endswith("_flop"))
+    gate = next(i for i in block.getInsts() if i.getMaster().getName().startswith("ICG"))
+    clock = flop.findITerm("CLK")
+    clock.disconnect()
+    clock.connect(gate.findITerm("GCLK").getNet())
+elif case == "spare_removed":
+    # A NAND gate from a cluster that has no second one.
+    gate = next(i for i in block.getInsts() if i.getName().startswith("spare_") and i.getName().endswith("_nand2")
+                and block.findInst(i.getName() + "_2") is None)
+    release(gate)
+    odb.dbInst_destroy(gate)
 else:
     sys.exit(f"floorplan_mutations: unknown case {case}")
 

@@ -14,6 +14,9 @@ CASES = {
     "scan_looped": "scan_chains",
     "scan_unbalanced": "scan_chains",
     "outline_grown": "utilization",
+    "spare_cluster_removed": "spare_reach",
+    "spare_flop_gated": "spare_clock",
+    "spare_removed": "spare_clusters",
 }
 
 
@@ -64,8 +67,8 @@ def main():
     # case lengthens one chain by a flop, so it must fail; the base judged
     # against itself must pass.
     code, _, case_fail, output = run_checker(args.odb, args.config, extra=["--eco-base", args.odb])
-    ok = "scan_chains" not in case_fail
-    print(f"{'PASS' if ok else 'FAIL'} eco_same_chains: scan_chains {'failed' if not ok else 'passed'}")
+    ok = "scan_chains" not in case_fail and "spare_revision" not in case_fail
+    print(f"{'PASS' if ok else 'FAIL'} eco_same_chains: scan_chains and spare_revision {'failed' if not ok else 'passed'}")
     if not ok:
         print(output)
     passed += ok
@@ -74,6 +77,16 @@ def main():
     code, _, case_fail, output = run_checker(unbalanced, args.config, extra=["--eco-base", args.odb])
     ok = code != 0 and "scan_chains" in case_fail
     print(f"{'PASS' if ok else 'FAIL'} eco_chain_grown: checker exit {code}, scan_chains {'failed' if 'scan_chains' in case_fail else 'did not fail'}")
+    if not ok:
+        print(output)
+    passed += ok
+    failed += not ok
+
+    # A revision that lost a spare must fail against its base.
+    removed = os.path.join(args.work, "spare_removed.odb")
+    code, _, case_fail, output = run_checker(removed, args.config, extra=["--eco-base", args.odb])
+    ok = code != 0 and "spare_revision" in case_fail
+    print(f"{'PASS' if ok else 'FAIL'} eco_spare_removed: checker exit {code}, spare_revision {'failed' if 'spare_revision' in case_fail else 'did not fail'}")
     if not ok:
         print(output)
     passed += ok

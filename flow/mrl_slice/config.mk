@@ -73,8 +73,37 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # cross the slice on one BUFx2 each, and sign-off's extraction put two of
 # them at 337 and 354 ps against 320 (run 017).
 export SLEW_MARGIN = 20
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/global_place_post.tcl
 export SCAN_CHAINS = 4
+
+# SPARE CELLS
+# spare_cells.tcl covers the placed logic with clusters of one gate set, a
+# scan flop and a tie cell, placed and fixed after global placement and
+# before the scan stitch. Clusters are planned 4 um inside the reach, which
+# leaves room for the cluster's spread and for legalisation. The nine vector
+# and result SRAMs' write enables get clusters of two gate sets of their own.
+# The late change's patch had 73 gates and 4 registers, and the minimums are
+# half as many again.
+export SPARE_REACH_UM = 25
+export SPARE_MARGIN_UM = 7
+export SPARE_GATES = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_RICH_PINS = fakeram_256x128/we_in fakeram_256x64/we_in
+export SPARE_RICH_REACH_UM = 10
+export SPARE_RICH_SETS = 2
+# A spare flop more than 10 um from a register on clk itself is placed
+# beside the nearest such register instead, so that the clock tree keeps
+# its extent.
+export SPARE_FLOP_REACH_UM = 10
+export SPARE_MIN_GATES = 110
+export SPARE_MIN_FLOPS = 6
+# Cells added after the spares are not counted as logic where a late change
+# has no use for them: the scan stitch's port buffers and test_mode buffer
+# at the core's edges, and the hold buffers of the clock tree stage, which
+# repair strings along port wires far from any logic (up to 29.6 um from a
+# cluster in the trial placement of base 1.1).
+export SPARE_SKIP_CELLS = ^(scan_(in|out)_buffer_[0-9]|test_mode_buffer|hold[0-9])
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
 
 # CLOCK TREE
