@@ -20,6 +20,7 @@ COUNTER_ROWS = 3
 COUNTER_MASK = (1 << 48) - 1
 WORD_MASK = 0xFFFFFFFF
 GROUP_KEY_MASK = 0x0FFFFFFF
+REVISIONS = ("base", "eco", "metal")
 
 
 class CapacityError(ValueError):
@@ -33,6 +34,11 @@ class UnwrittenReadError(RuntimeError):
 def check_rules_per_slice(rules_per_slice):
     if rules_per_slice not in RULES_PER_SLICE_CHOICES:
         raise ValueError(f"RULES_PER_SLICE must be one of {RULES_PER_SLICE_CHOICES}, not {rules_per_slice}")
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision must be one of {REVISIONS}, not {revision}")
 
 
 def vector_count(rules_per_slice):
@@ -179,11 +185,12 @@ def prefix_mask(length):
 
 # RESULT PACKING
 
-def result_data(tag, iif, rule_number=None, word=0):
+def result_data(tag, iif, rule_number=None, word=0, revision="base"):
     hit = rule_number is not None
-    checked = hit and not (word >> 28) & 1
+    drop = hit and revision == "metal" and bool((word >> 29) & 1)
+    checked = hit and not (word >> 28) & 1 and not drop
     failed = checked and (word & 0xFFF) != iif
-    forward = hit and not failed
+    forward = hit and not failed and not drop
     data = (tag & 0xFF) << 48
     data |= int(hit) << 47 | int(checked) << 46 | int(failed) << 45 | int(forward) << 44
     if hit:
@@ -254,11 +261,11 @@ class RuleSet:
                 return rule
         return None
 
-    def result(self, src, grp, iif, tag):
+    def result(self, src, grp, iif, tag, revision="base"):
         rule = self.lookup(src, grp)
         if rule is None:
             return result_data(tag, iif)
-        return result_data(tag, iif, rule.number, rule.word)
+        return result_data(tag, iif, rule.number, rule.word, revision)
 
 
 # TABLE BUILDER
@@ -623,9 +630,11 @@ class SliceMemory:
 
 
 class HardwareModel:
-    def __init__(self, rules_per_slice, strict=True, fill=0):
+    def __init__(self, rules_per_slice, strict=True, fill=0, revision="base"):
         check_rules_per_slice(rules_per_slice)
+        check_revision(revision)
         self.rules_per_slice = rules_per_slice
+        self.revision = revision
         self.slices = [SliceMemory(rules_per_slice, strict, fill) for _ in range(SLICES)]
         self.counters = [0] * COUNTER_ROWS
 
@@ -668,7 +677,7 @@ class HardwareModel:
                 outcome.rule_number = slice_id * self.rules_per_slice + answer.local_index
                 outcome.word = answer.word
                 break
-        outcome.data = result_data(tag, iif, outcome.rule_number, outcome.word)
+        outcome.data = result_data(tag, iif, outcome.rule_number, outcome.word, self.revision)
         return outcome
 
     def lookup(self, src, grp, iif, tag):
@@ -683,7 +692,6 @@ class HardwareModel:
 
 # CYCLE MODEL
 
-REVISIONS = ("base", "eco")
 COLUMNS = 4
 LATENCY = 25
 VECTOR_STAGE = 14
@@ -826,8 +834,7 @@ class WriteUnit:
 class Engine:
     def __init__(self, rules_per_slice, revision="base", strict=True, fill=0):
         check_rules_per_slice(rules_per_slice)
-        if revision not in REVISIONS:
-            raise ValueError(f"revision must be one of {REVISIONS}, not {revision}")
+        check_revision(revision)
         self.rules_per_slice = rules_per_slice
         self.revision = revision
         self.slices = [TimedSliceMemory(rules_per_slice, strict, fill) for _ in range(SLICES)]
@@ -987,7 +994,7 @@ class Engine:
                 lookup.rule_number = slice_id * self.rules_per_slice + answer.local_index
                 word = answer.word
                 break
-        lookup.data = result_data(lookup.tag, lookup.iif, lookup.rule_number, word)
+        lookup.data = result_data(lookup.tag, lookup.iif, lookup.rule_number, word, self.revision)
         fields = unpack_result(lookup.data)
         for index, event in enumerate((fields["hit"], not fields["hit"], fields["failed"])):
             if event:

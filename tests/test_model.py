@@ -138,6 +138,84 @@ def test_result_fields_and_counters():
     assert hardware.register_read(model.register_address(0, 31, 2)) == 1
 
 
+# DROP FLAG REVISION
+
+DROP_GROUP = host(239, 0, 0, 9)
+
+
+def drop_rules():
+    rules = []
+    for index, (flags, skip, iif) in enumerate(
+            [(flags, skip, iif) for flags in range(8) for skip in (False, True) for iif in (7, 8)]):
+        rules.append(model.Rule(index * 60, host(10, 0, 0, index), 32, DROP_GROUP, 32,
+                                iif=iif, replication=0xA500 | index, skip_rpf=skip, flags=flags))
+    return rules
+
+
+def drop_lookups(hardware, rules):
+    return [hardware.lookup(item.src, DROP_GROUP, 7, index) for index, item in enumerate(rules)]
+
+
+def test_dropped_hit_code_and_counters():
+    rules = drop_rules()
+    rule_set = model.RuleSet(rules, 384)
+    tables = model.build_tables(rule_set, 384)
+    results = {}
+    failures = {}
+    for revision in ("base", "metal"):
+        hardware = model.HardwareModel(384, revision=revision)
+        hardware.load(tables)
+        results[revision] = drop_lookups(hardware, rules)
+        assert (hardware.hits, hardware.misses) == (len(rules), 0)
+        failures[revision] = hardware.rpf_failures
+
+    # eight rules fail the check, four of them with bit 29 set
+    assert failures == {"base": 8, "metal": 4}
+    for index, item in enumerate(rules):
+        base, metal = results["base"][index], results["metal"][index]
+        fields = model.unpack_result(metal)
+        assert (fields["tag"], fields["rule"], fields["word"]) == (index, item.number, item.word)
+        assert fields["word"] >> 29 == item.flags
+        if item.flags & 1:
+            assert metal == index << 48 | 0b1000 << 44 | item.number << 32 | item.word, item
+            assert base >> 44 & 0xF != 0b1000
+        else:
+            assert metal == base, item
+
+
+def test_dropped_hit_codes_by_interface_and_bit_28():
+    codes = {}
+    for flags in range(8):
+        for skip in (False, True):
+            word = model.Rule(3, 0, 0, DROP_GROUP, 32, iif=7, skip_rpf=skip, flags=flags).word
+            for iif in (7, 8):
+                codes[flags, skip, iif] = model.result_data(0, iif, 3, word, "metal") >> 44 & 0xF
+    for flags in range(8):
+        expected = [0b1000] * 4 if flags & 1 else [0b1101, 0b1110, 0b1001, 0b1001]
+        assert [codes[flags, skip, iif] for skip in (False, True) for iif in (7, 8)] == expected, flags
+    assert model.result_data(0, 8, None, 1 << 29, "metal") == 0
+    for revision in ("base", "eco"):
+        assert model.result_data(0, 8, 3, 1 << 29 | 7, revision) >> 44 & 0xF == 0b1110
+
+
+@pytest.mark.parametrize("revision", model.REVISIONS)
+def test_cycle_model_drops_only_in_the_drop_flag_revision(revision):
+    rules = drop_rules()
+    rule_set = model.RuleSet(rules, 512)
+    tables = model.build_tables(rule_set, 512)
+    requests = [(item.src, DROP_GROUP, iif, index) for index, item in enumerate(rules) for iif in (7, 8)]
+    requests.append((host(11, 0, 0, 1), DROP_GROUP, 7, 0xFF))
+    engine = engine_for(tables, revision)
+    engine.run(requests)
+    results = [engine.lookups[cycle].data for cycle in sorted(engine.lookups)]
+    assert results == [rule_set.result(*request, revision) for request in requests]
+    dropped = [result for result in results if result >> 44 & 0xF == 0b1000]
+    failures = [result for result in results if result >> 45 & 1]
+    assert len(dropped) == (2 * sum(item.flags & 1 for item in rules) if revision == "metal" else 0)
+    assert engine.counters == [len(requests) - 1, 1, len(failures)]
+    assert len(failures) == (8 if revision == "metal" else 16)
+
+
 def test_register_write_encoding():
     assert model.encode_write(5, 21, 200, (1 << 130) - 1) == (5 << 13 | 21 << 8 | 200, (1 << 128) - 1)
     assert model.encode_write(7, 1, 255, (1 << 40) - 1) == (7 << 13 | 1 << 8 | 255, (1 << 32) - 1)
@@ -503,10 +581,12 @@ def wr_ack_high(engine, first, last):
 def test_engine_matches_the_functional_model():
     rng = random.Random(41)
     rules, sources, groups = random_rules(rng, 512, 48)
-    rule_set, tables, hardware = loaded(rules, 512)
+    _, tables, _ = loaded(rules, 512)
     requests = requests_for(rng, rules, sources, groups, 600)
-    expected = [hardware.examine(src, grp, iif, tag).data for src, grp, iif, tag in requests]
     for revision in model.REVISIONS:
+        hardware = model.HardwareModel(512, revision=revision)
+        hardware.load(tables)
+        expected = [hardware.examine(src, grp, iif, tag).data for src, grp, iif, tag in requests]
         engine = engine_for(tables, revision)
         engine.run(requests)
         assert [engine.lookups[cycle].data for cycle in sorted(engine.lookups)] == expected
@@ -531,7 +611,7 @@ def test_rewrites_keep_every_answer_and_the_slot_count(revision):
     engine.run(requests, writes, gap=2)
     assert all(write.done is not None for write in engine.writes)
     assert [engine.lookups[cycle].data for cycle in sorted(engine.lookups)] == \
-        [rule_set.result(src, grp, iif, tag) for src, grp, iif, tag in requests]
+        [rule_set.result(src, grp, iif, tag, revision) for src, grp, iif, tag in requests]
 
     # with req_valid held high every cycle is a lookup, a write's slot or a stall's slot
     last = max(engine.lookups) + 1
@@ -540,7 +620,7 @@ def test_rewrites_keep_every_answer_and_the_slot_count(revision):
     waiting = [write for write in engine.writes if write.waits]
     assert window["write_slots"] == sum(not write.waits and write.issued < last for write in engine.writes)
     assert window["stall_slots"] == sum(write.stall and write.stall_slot <= last for write in engine.writes)
-    if revision == "base":
+    if revision != "eco":
         assert not waiting
     else:
         assert len(waiting) == 4 * model.SLICES
@@ -664,7 +744,7 @@ def test_vector_write_old_and_new_words(revision):
     engine = engine_for(tables, revision)
     engine.run(offered(pairs), [(address, data, issue)])
     write = engine.writes[0]
-    if revision == "base":
+    if revision != "eco":
         assert write.written == write.command + 15 and not write.waits
     else:
         assert write.command < write.written <= write.command + 6 and not write.stall
@@ -678,7 +758,7 @@ def test_vector_write_old_and_new_words(revision):
         assert lookup.rule_number == ECO_SLICE * 512 + (300 if new else 5), cycle
         seen_old += not new
         seen_new += new
-        if revision == "base":
+        if revision != "eco":
             assert new == (cycle > write.issued - 1)
     assert seen_old and seen_new
 
