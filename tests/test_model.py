@@ -501,6 +501,33 @@ def test_case_file_replays(name):
     assert checked >= 80
 
 
+def dropped_code(result):
+    if result >> 47 & 1 and result >> 29 & 1:
+        return result & ~(0xF << 44) | 0b1000 << 44
+    return result
+
+
+@pytest.mark.parametrize("name", ["lookup", "root_write"])
+def test_drop_flag_cases_differ_only_in_dropped_codes(name):
+    import gen_cases
+    case = next(build for build in gen_cases.CASES if build.__name__ == "case_" + name)(CASE_RULES_PER_SLICE)
+    base, _, _ = gen_cases.emit(case, CASE_RULES_PER_SLICE)
+    case = next(build for build in gen_cases.CASES if build.__name__ == "case_" + name)(CASE_RULES_PER_SLICE)
+    metal, tally, _ = gen_cases.emit(case, CASE_RULES_PER_SLICE, "metal")
+    result_mask = (1 << 56) - 1
+    assert len(base) == len(metal) and tally.counts["dropped"] > 20
+    for old, new in zip(base, metal):
+        op = old >> 252
+        if op in (2, 4, 7):
+            expected = old & ~result_mask | dropped_code(old & result_mask)
+            if op == 4:
+                before = old >> 196 & result_mask
+                expected = expected & ~(result_mask << 196) | dropped_code(before) << 196
+            assert new == expected
+        else:
+            assert new == old
+
+
 # FAULT MODELS OF THE CASE GENERATOR
 
 def test_fault_free_address_and_first_set_bit_match_the_model():
