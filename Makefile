@@ -4,6 +4,7 @@ SLICE_VARIANT ?= base
 SLICE_WORK ?= $(CURDIR)/build/mrl_slice
 PYTHON ?= python3
 include flow/eco.mk
+include flow/metal.mk
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 is banned so that every flop maps to DFFHQN, which has a scan twin.
@@ -200,7 +201,7 @@ SIGNOFF_CORES ?= 8
 CI_ODB = $(SLICE_WORK)/results/asap7/mrl_slice/ci/3_3_place_gp.odb
 
 .PHONY: ci test-model function-slice function-top early-slice early-top
-ci: test-model function-top function-slice function-eco-top function-eco-slice ci-slice early-slice early-top
+ci: test-model function-top function-slice function-eco-top function-eco-slice function-metal-top ci-slice early-slice early-top
 	$(MAKE) --no-print-directory SLICE_VARIANT=ci CHECK_STAGE=3_3_place_gp test-slice-checks
 
 test-model:
