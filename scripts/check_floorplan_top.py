@@ -5,6 +5,8 @@ import sys
 
 import odb
 
+from check_floorplan import check_spares, spare_settings
+
 SIDES = {
     "west": re.compile(r"^(rst_n|req_\w+|reg_\w+|scan_en|test_mode|scan_in)(\[\d+\])?$"),
     "east": re.compile(r"^(res_valid|res_data|scan_out)(\[\d+\])?$"),
@@ -206,6 +208,15 @@ def check_pins(block, report, corner_reach):
                 f"allowed within {corner_reach:g} um of the southwest corner")
 
 
+def read_block(path):
+    if not os.path.isfile(path):
+        raise FileNotFoundError(path)
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, path) is None or db.getChip() is None or db.getChip().getBlock() is None:
+        raise RuntimeError(f"no design in {path}")
+    return db.getChip().getBlock()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds an mrl_top database to its floorplan: slice array, channels and pins.")
     parser.add_argument("--odb", required=True)
@@ -213,17 +224,14 @@ def main():
     parser.add_argument("--max-channel", type=float, default=12.0)
     parser.add_argument("--corner-reach", type=float, default=20.0,
                         help="largest distance of clk from the southwest corner, um")
+    parser.add_argument("--eco-base", help="the base revision's database, for a revision made from it by ECO: its spares must all remain")
     args = parser.parse_args()
 
     report = Report()
     try:
         settings = read_config(args.config)
-        if not os.path.isfile(args.odb):
-            raise FileNotFoundError(args.odb)
-        db = odb.dbDatabase.create()
-        if odb.read_db(db, args.odb) is None or db.getChip() is None or db.getChip().getBlock() is None:
-            raise RuntimeError(f"no design in {args.odb}")
-        block = db.getChip().getBlock()
+        block = read_block(args.odb)
+        base = read_block(args.eco_base) if args.eco_base else None
         print(f"checking {args.odb}")
         slices = find_slices(block, report)
         if slices is None:
@@ -233,6 +241,7 @@ def main():
             check_array(block, slices, report, args.max_channel, settings)
             check_joins(block, slices, report)
         check_pins(block, report, args.corner_reach)
+        check_spares(block, report, spare_settings(settings), base)
     except Exception as error:
         report.item("checker", False, f"could not complete: {type(error).__name__}: {error}")
     print(f"check_floorplan_top: {report.failures} failures")

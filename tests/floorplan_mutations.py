@@ -108,6 +108,13 @@ elif case == "spare_removed":
                 and block.findInst(i.getName() + "_2") is None)
     release(gate)
     odb.dbInst_destroy(gate)
+elif case == "spares_used":
+    # Every spare gate drives a net, so none is free.
+    used = odb.dbNet_create(block, "spares_used_case")
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") and not inst.getMaster().getName().startswith(("SDF", "TIE")):
+            release(inst)
+            next(iterm for iterm in inst.getITerms() if iterm.isOutputSignal()).connect(used)
 else:
     sys.exit(f"floorplan_mutations: unknown case {case}")
 

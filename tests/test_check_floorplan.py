@@ -17,6 +17,7 @@ CASES = {
     "spare_cluster_removed": "spare_reach",
     "spare_flop_gated": "spare_clock",
     "spare_removed": "spare_clusters",
+    "spares_used": "spare_count",
 }
 
 

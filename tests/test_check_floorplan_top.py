@@ -16,12 +16,16 @@ CASES = {
     "slice_off_track": ("pin_tracks", "u_slice_0:"),
     "pin_moved": ("pin_sides", None),
     "clock_moved": ("clock_pin", None),
+    "spare_cluster_removed": ("spare_reach", None),
+    "spare_flop_gated": ("spare_clock", None),
+    "spare_removed": ("spare_clusters", None),
+    "spares_used": ("spare_count", None),
 }
 
 
-def run_checker(odb_path, config):
+def run_checker(odb_path, config, extra=()):
     result = subprocess.run(["openroad", "-python", "-exit", os.path.join(ROOT, "scripts", "check_floorplan_top.py"),
-                             "--odb", odb_path, "--config", config], capture_output=True, text=True)
+                             "--odb", odb_path, "--config", config, *extra], capture_output=True, text=True)
     lines = dict(re.findall(r"^((?:PASS|FAIL) \w+):(.*)$", result.stdout, re.M))
     failed = {key.split()[1]: text for key, text in lines.items() if key.startswith("FAIL")}
     passed = {key.split()[1] for key in lines if key.startswith("PASS")}
@@ -61,6 +65,24 @@ def main():
             print(output)
         passed += ok
         failed += not ok
+
+    # A revision keeps every spare of its base: the base against itself
+    # passes, and a revision that lost a spare fails.
+    code, _, case_fail, output = run_checker(args.odb, args.config, ["--eco-base", args.odb])
+    ok = "spare_revision" not in case_fail
+    print(f"{'PASS' if ok else 'FAIL'} eco_same_spares: spare_revision {'failed' if not ok else 'passed'}")
+    if not ok:
+        print(output)
+    passed += ok
+    failed += not ok
+    removed = os.path.join(args.work, "spare_removed.odb")
+    code, _, case_fail, output = run_checker(removed, args.config, ["--eco-base", args.odb])
+    ok = code != 0 and "spare_revision" in case_fail
+    print(f"{'PASS' if ok else 'FAIL'} eco_spare_removed: checker exit {code}, spare_revision {'failed' if 'spare_revision' in case_fail else 'did not fail'}")
+    if not ok:
+        print(output)
+    passed += ok
+    failed += not ok
 
     missing = os.path.join(args.work, "missing.odb")
     code, _, case_fail, _ = run_checker(missing, args.config)

@@ -79,7 +79,7 @@ export SCAN_CHAINS = 4
 # SPARE CELLS
 # spare_cells.tcl covers the placed logic with clusters of one gate set, a
 # scan flop and a tie cell, placed and fixed after global placement and
-# before the scan stitch. Clusters are planned 4 um inside the reach, which
+# before the scan stitch. Clusters are planned 7 um inside the reach, which
 # leaves room for the cluster's spread and for legalisation. The nine vector
 # and result SRAMs' write enables get clusters of two gate sets of their own.
 # The late change's patch had 73 gates and 4 registers, and the minimums are
@@ -98,12 +98,12 @@ export SPARE_RICH_SETS = 2
 export SPARE_FLOP_REACH_UM = 10
 export SPARE_MIN_GATES = 110
 export SPARE_MIN_FLOPS = 6
-# Cells added after the spares are not counted as logic where a late change
-# has no use for them: the scan stitch's port buffers and test_mode buffer
-# at the core's edges, and the hold buffers of the clock tree stage, which
-# repair strings along port wires far from any logic (up to 29.6 um from a
-# cluster in the trial placement of base 1.1).
-export SPARE_SKIP_CELLS = ^(scan_(in|out)_buffer_[0-9]|test_mode_buffer|hold[0-9])
+# Buffers added after the spares are not counted as logic: the scan
+# stitch's port buffers and test_mode buffer at the core's edges, and the
+# repeaters and hold buffers of repair, which it strings along long wires
+# far from any logic (hold buffers up to 29.6 um from a cluster in the trial
+# placement of base 1.1). A late change rewires at their drivers and loads.
+export SPARE_SKIP_CELLS = ^(scan_(in|out)_buffer_[0-9]|test_mode_buffer|hold[0-9]|wire[0-9])
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/supply_connect.tcl
 
 # CLOCK TREE

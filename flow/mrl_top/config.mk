@@ -61,13 +61,34 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/delay_line_place.tcl
 export TOP_DELAY_LINE_FREE_STAGES = 3
 # The scan stitch also connects the supplies of the port buffers.
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place_post.tcl
 # Timing-driven global placement leaves a few registers between the west
 # strip and the slices' wr_ack pins over slice 0, up to 25 um from a free row,
 # and the detailed placer's default window of 500 sites and 100 rows then
 # finds no site for one of them (DPL-0036, write_ack_return[1]).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+
+# SPARE CELLS
+# Clusters as in the slice (spare_cells.tcl), planned 7 um inside the reach.
+# The merge's result registers and the dispatch unit get clusters of two
+# gate sets of their own. The late change's top patch had 58 gates and a
+# register, and the minimums are half as many again.
+export SPARE_REACH_UM = 25
+export SPARE_MARGIN_UM = 7
+export SPARE_GATES = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_RICH_CELLS = ^u_(merge\.res_|dispatch\.)
+export SPARE_RICH_REACH_UM = 10
+export SPARE_RICH_SETS = 2
+export SPARE_FLOP_REACH_UM = 10
+export SPARE_MIN_GATES = 87
+export SPARE_MIN_FLOPS = 2
+# Buffers added after the spares are not counted as logic, as in the
+# slice. Repair's repeaters in the column channels beside the north row
+# came up to 67.6 um from a cluster in the trial placement of base 1.1.
+export SPARE_SKIP_CELLS = ^(scan_(in|out)_buffer_[0-9]|hold[0-9]|wire[0-9])
 
 # REPAIR
 # Repair keeps slews 35% inside Liberty's limit. At the limit itself,

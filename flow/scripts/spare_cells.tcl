@@ -40,6 +40,41 @@ set flop_reach [expr {[spare_setting FLOP_REACH_UM] * $dbu}]
 set clock_net [$block findNet [spare_setting CLOCK_NET clk]]
 if {$clock_net eq "NULL"} { error "spare_cells: no net [spare_setting CLOCK_NET clk]" }
 
+# ROWS
+# Row segments by height. A logic cell is taken at the nearest point on a
+# row: timing-driven global placement leaves repair buffers and a few
+# registers over the top's slices, which legalisation moves to the channels.
+set rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing] [lindex [$row getOrigin] 0]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_heights [lsort -integer [dict keys $rows]]
+set row_base [lindex $row_heights 0]
+
+proc spare_on_row {x y} {
+    upvar 1 rows rows row_base row_base row_height row_height
+    set best [list $x $y]
+    set best_cost Inf
+    set middle [expr {$row_base + int(floor(($y - $row_base) / double($row_height))) * $row_height}]
+    for {set step 0} {$step * $row_height < $best_cost && $step < 4000} {incr step} {
+        foreach row_y [list [expr {$middle - $step * $row_height}] [expr {$middle + $step * $row_height}]] {
+            if {![dict exists $rows $row_y]} continue
+            set row_middle [expr {$row_y + $row_height / 2}]
+            foreach segment [dict get $rows $row_y] {
+                set row_x [expr {min(max($x, [lindex $segment 0]), [lindex $segment 1])}]
+                set cost [expr {abs($row_x - $x) + abs($row_middle - $y)}]
+                if {$cost < $best_cost} {
+                    set best [list $row_x $row_middle]
+                    set best_cost $cost
+                }
+            }
+        }
+    }
+    return $best
+}
+
 # LOGIC
 # Standard cells other than taps, fillers, clock tree cells, earlier spares
 # and SPARE_SKIP_CELLS, at their centres.
@@ -62,7 +97,7 @@ set skip_pattern [spare_setting SKIP_CELLS {}]
 foreach inst [$block getInsts] {
     if {![spare_is_logic $inst $skip_pattern]} continue
     set box [$inst getBBox]
-    set point [list [llength $logic] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set point [list [llength $logic] {*}[spare_on_row [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
     lappend logic $point
     if {$rich_pattern ne {} && [regexp $rich_pattern [$inst getName]]} { lappend rich [lreplace $point 0 0 [llength $rich]] }
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops [list $inst {*}[lrange $point 1 2]] }
@@ -89,7 +124,7 @@ foreach inst [$block getInsts] {
         set iterm [$inst findITerm $pin_name]
         if {$iterm eq "NULL"} { error "spare_cells: [$inst getName] has no pin $pin_name" }
         lassign [$iterm getAvgXY] found x y
-        lappend rich [list [llength $rich] $x $y]
+        lappend rich [list [llength $rich] {*}[spare_on_row $x $y]]
     }
 }
 
@@ -185,17 +220,11 @@ if {[llength $left]} {
 }
 
 # FREE SITES
-# Rows by height, each with its segments and the spans taken by fixed cells
-# (taps, endcaps, placed macros), blockages and the spares placed so far.
-# Movable cells are ignored: the detailed placer moves them aside.
-set rows [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing] [lindex [$row getOrigin] 0]]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_heights [lsort -integer [dict keys $rows]]
-set row_base [lindex $row_heights 0]
+# The spans of each row taken by fixed cells (taps, macros), hard blockages
+# and the spares placed so far. Movable cells are ignored, since the
+# detailed placer moves them aside. Soft blockages are free: the top's
+# channels are soft blockages that keep global placement out, and the delay
+# line's last stages in the row channel need spares beside them.
 set taken [dict create]
 foreach y $row_heights { dict set taken $y {} }
 
@@ -208,13 +237,12 @@ proc spare_take {box_x_min box_y_min box_x_max box_y_max} {
 }
 
 foreach inst [$block getInsts] {
-    set type [[$inst getMaster] getType]
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} && ![string match CORE_* $type] && ![[$inst getMaster] isBlock]} continue
-    if {![$inst isPlaced]} continue
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     spare_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
     spare_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -331,7 +359,6 @@ while {[llength $plan]} {
         set tie [spare_new $tie_master ${prefix}_[spare_function $tie_master]]
         set low [odb::dbNet_create $block ${prefix}_low]
         [$tie findITerm [spare_output $tie_master]] connect $low
-        set cells [list $tie]
 
         set flop [spare_new $flop_master ${prefix}_flop]
         set output [odb::dbNet_create $block ${prefix}_flop_qn]
