@@ -664,6 +664,112 @@ synchronizers, the counters and the delay line. The east strip holds the merge
 and the output registers. The request and register ports are on the west
 edge, the result on the east edge and ``clk`` at the southwest corner.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes. They are placed in
+clusters right after global placement, beside the logic as placed, and
+fixed there, so that detailed placement, repair, the clock tree and the
+fillers work around them. A spare cluster holds one set of gates, a tie cell
+and a scan flop:
+
+========  =======================  ==========
+function  cell                     width (um)
+========  =======================  ==========
+NAND2     ``NAND2x1_ASAP7_75t_R``  0.324
+NOR2      ``NOR2x1_ASAP7_75t_R``   0.324
+AND2      ``AND2x2_ASAP7_75t_R``   0.324
+OR2       ``OR2x2_ASAP7_75t_R``    0.324
+AOI22     ``AOI22x1_ASAP7_75t_R``  0.540
+OAI22     ``OAI22x1_ASAP7_75t_R``  0.540
+XOR2      ``XOR2x1_ASAP7_75t_R``   0.648
+INV       ``INVx2_ASAP7_75t_R``    0.216
+BUF       ``BUFx4_ASAP7_75t_R``    0.378
+tie       ``TIELOx1_ASAP7_75t_R``  0.162
+flop      ``SDFHx1_ASAP7_75t_R``   1.350
+========  =======================  ==========
+
+The gates are the smallest RVT sizes outside the don't-use list, and the
+flop is the scan flop that the flow puts in for every register. Every gate
+input and the flop's D input are tied low by the cluster's tie cell, and
+the outputs are left open. The gates, the tie and its net are dont_touch, so
+a change must clear that mark before it rewires a spare. The flop is not
+dont_touch, because the clock tree could not connect it. Its clock pin is on
+``clk`` ahead of every clock gate, so the register tree takes it as a free
+register at the depth of every other sink, and the scan stitch puts it on a
+chain like any other flop. Spares are named ``spare_<cluster>_<function>``,
+with ``_2`` for a cluster's second gate set.
+
+Reach and cluster count
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every logic cell must lie within 25 um of a cluster's centre, which is the
+mean position of its gates and tie. Logic here means every standard cell
+except taps, fillers, clock tree cells and the buffers that are added after
+the spares (the scan stitch's port buffers, and repair's repeaters and hold
+buffers, which are strung along long wires away from any logic). The clusters
+are chosen by a greedy cover of the logic as placed, with a radius of 18 um,
+which leaves 7 um for the spread of a cluster and for legalisation. Cells
+that global placement leaves over a slice or a macro halo are taken at the
+nearest row. The number of clusters is whatever the cover needs:
+
+* The sites that a late change is most likely to touch get clusters of two
+  gate sets first: the write enables of the nine vector and result SRAMs in
+  the slice, and the dispatch unit and the merge's result registers at the
+  top, each grouped within 10 um.
+* The cover then takes the candidate centre (on a 4 um grid) that brings the
+  most remaining logic within 18 um, until none is left.
+* Each cluster's cells go to the free sites nearest its centre. After
+  placement the cover is repeated for any logic beyond 18 um of the placed
+  centres.
+
+The late change's patch had 73 gates and 4 registers in the slice, and 58
+gates and a register at the top. Half as many again gives the least number
+of spares within reach: 110 gates and 6 flops in the slice, and 87 gates
+and 2 flops at the top. Nine gates a cluster would meet that with 13
+clusters in the slice, so the reach sets the count at both levels.
+
+A spare flop placed far from every register on ``clk`` itself would get a
+leaf, a branch and a tap of its own. The tree's centre lies midway between
+its farthest taps, and such flops at the slice's edges moved it by 28 um. A
+cluster's flop therefore stands with its gates only where a register on
+``clk`` is within 10 um, and is otherwise placed beside the nearest such
+register.
+
+The trial placement of base 1.1 (``make place-slice cts-slice`` in the
+slice, and ``make place-top cts-top`` on release 1.0's slice views) gave:
+
+=====================================  ====================  ====================
+item                                   slice                 top
+=====================================  ====================  ====================
+logic cells at global placement        8,982                 4,673
+sites for two gate sets                9 SRAM write enables  288 cells
+clusters (with two gate sets)          41 (5)                47 (17)
+spare cells                            496                   670
+gates, flops, ties                     414, 41, 41           576, 47, 47
+farthest logic cell, clock tree stage  18.0 um               18.2 um
+flops beside their gates               14 of 41              14 of 47
+utilization, clock tree stage          51.84%                not judged
+scan chains                            515/516/516/516       chain 9: 1,187
+=====================================  ====================  ====================
+
+The spares take about 62 um2 of the slice, 0.17 points of utilization. In
+the slice the register tree then had 205 free registers (164 before), its
+centre at (73.6, 116.0) um against (80.7, 122.7) um in release 1.0, and
+at the clock tree stage's placement estimate a spread of 109.9 to 224.7 ps
+(release 1.0: 112.5 to 238.9 ps). At the top the spare flops joined the
+west group (423 sinks) and the three row channel groups (9, 13 and 17
+sinks), and every group came within 7 ps of the slices' mean register
+arrival after repair at SS. The east strip has no register on ``clk``
+itself, so its clusters' flops stand in the row channel, and the merge's
+result registers are up to 137 um from the nearest spare flop.
+
+The floorplan checks report the clusters, the farthest logic cell, the free
+spares within reach by function against the numbers above and, for every
+spare flop, that its clock pin reaches ``clk`` through buffers alone. Given
+the base's database, they also fail a revision that has fewer spares than
+its base.
+
 Clock distribution
 ------------------
 
