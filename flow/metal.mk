@@ -46,6 +46,63 @@ synth-metal-top: metal-sources
 	@test -f $(METAL_VIEWS_DIR)/mrl_slice.lef || { echo "$@: no base slice views in $(METAL_VIEWS_DIR), run make views-slice"; exit 1; }
 	$(METAL_TOP_ORFS) synth
 
+# METAL-ONLY CHANGE
+# eco_patch.py --spares derives the patch from the routed base top and the
+# patched synthesis as for the late change, then maps it onto the top's
+# free spare cells (spare_map.py). metal_patch.tcl moves only pins and
+# routes only the touched nets; the stock finish stages then write the
+# revision's 6_final files.
+METAL_TOP_PATCH = $(METAL_TOP_WORK)/patch
+METAL_TOP_RESULTS = $(METAL_TOP_WORK)/results/asap7/mrl_top/metal
+SPARE_PREFIX = spare_
+
+.PHONY: metal-plan-top metal-layout-top
+metal-plan-top: synth-metal-top
+	@test -f $(TOP_RESULTS)/6_final.odb || { echo "$@: no routed base top in $(TOP_RESULTS), run make signoff-top-build"; exit 1; }
+	rm -rf $(METAL_TOP_PATCH)
+	mkdir -p $(METAL_TOP_PATCH)
+	$(call eco_json,$(TOP_RESULTS)/1_2_yosys.v,$(METAL_TOP_PATCH)/base.json,$(METAL_VIEWS_DIR)/mrl_slice_WC.lib)
+	$(call eco_json,$(METAL_TOP_SYNTH),$(METAL_TOP_PATCH)/revised.json,$(METAL_VIEWS_DIR)/mrl_slice_WC.lib)
+	$(TOP_ORFS) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_dump.tcl RUN_LOG_NAME_STEM=metal_dump \
+		ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_DUMP=$(METAL_TOP_PATCH)/layout.txt
+	$(PYTHON) flow/scripts/eco_patch.py --dump $(METAL_TOP_PATCH)/layout.txt --base $(METAL_TOP_PATCH)/base.json \
+		--revised $(METAL_TOP_PATCH)/revised.json --top mrl_top --liberty $(ECO_CELL_LIBS) \
+		--spares $(SPARE_PREFIX) --work $(METAL_TOP_PATCH)/map \
+		--plan $(METAL_TOP_PATCH)/plan.tcl --summary $(METAL_TOP_PATCH)/summary.json
+
+metal-layout-top: metal-plan-top
+	rm -f $(foreach file,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.spef 6_final.gds 6_final.v 6_final.def 6_1_merged.gds,$(METAL_TOP_RESULTS)/$(file))
+	$(METAL_TOP_ORFS) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_patch.tcl RUN_LOG_NAME_STEM=6_0_metal_patch \
+		ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_PLAN=$(METAL_TOP_PATCH)/plan.tcl
+	$(METAL_TOP_ORFS) do-6_report
+	cp $(METAL_TOP_RESULTS)/6_1_fill.sdc $(METAL_TOP_RESULTS)/6_final.sdc
+	$(METAL_TOP_ORFS) do-gds
+
+# SIGN-OFF
+SIGNOFF_METAL_TOP_OUT ?= build/signoff/top-metal-full
+
+.PHONY: signoff-metal-top signoff-metal-top-build signoff-metal-top-run
+signoff-metal-top:
+	$(MAKE) --no-print-directory signoff-metal-top-build
+	$(MAKE) --no-print-directory signoff-metal-top-run
+
+signoff-metal-top-build:
+	$(MAKE) --no-print-directory metal-layout-top
+
+signoff-metal-top-run:
+	signoff run signoff/mrl_top_metal.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_METAL_TOP_OUT)
+
+# OWN CHECKS
+# The base slice with the revision's top.
+METAL_CHECK_VARS = SIGNOFF_TOP_OUT=$(SIGNOFF_METAL_TOP_OUT) CHECKS_WORK=$(CURDIR)/build/checks-metal \
+	TOP_WORK=$(METAL_TOP_WORK) TOP_VARIANT=metal
+METAL_OWN_CHECKS = fourstate-netlist slvt-share flat-timing flat-clock scan-shift-top floorplan-final-top
+
+.PHONY: own-checks-metal
+own-checks-metal:
+	status=0; for check in $(METAL_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $(METAL_CHECK_VARS) $$check || status=1; done; exit $$status
+
 # FUNCTION
 .PHONY: function-metal-top
 function-metal-top: metal-sources

@@ -51,8 +51,14 @@ proc metal_use_spare {inst_name master_name connections} {
     foreach {pin net_name} $connections {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} { error "metal_patch: no pin $inst_name/$pin" }
-        touch [$iterm getNet]
+        set tie_net [$iterm getNet]
+        touch $tie_net
+        # The tie nets are dont_touch as well, which also stops a disconnect
+        # (ODB-0372); the rule goes back on while other spares hang there.
+        set held [expr {$tie_net ne "NULL" && [$tie_net isDoNotTouch]}]
+        if {$held} { $tie_net setDoNotTouch 0 }
         $iterm disconnect
+        if {$held && [llength [$tie_net getITerms]] > 1} { $tie_net setDoNotTouch 1 }
         set net [eco_find_net $net_name]
         $iterm connect $net
         touch $net
