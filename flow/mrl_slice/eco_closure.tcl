@@ -358,6 +358,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     utl::info FLW 964 "eco_closure: round $round, [dict size $changed_nets] nets routed again: [lsort [dict keys $changed_nets]]"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_closure.rpt
+    if {[info exists ::env(POST_GLOBAL_ROUTE_TCL)] && $::env(POST_GLOBAL_ROUTE_TCL) ne {}} { source $::env(POST_GLOBAL_ROUTE_TCL) }
 
     # The router can stop with DRT-1231 on a pin that has lost its access
     # point, on a net that was not touched. That net's wires are destroyed and

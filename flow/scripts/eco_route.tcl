@@ -14,6 +14,7 @@ proc eco_route {stage nets} {
     }
     utl::info FLW 990 "$stage: [dict size $nets] nets routed again"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stage.rpt
+    eco_post_global_route
     set route_args [list -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1]
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     append_env_var route_args OR_SEED -or_seed 1
@@ -45,6 +46,14 @@ proc eco_route {stage nets} {
     set markers [drt::detailed_route_num_drvs]
     if {$markers > 0} { error "$stage: $markers routing violations remain, see $::env(REPORTS_DIR)/${stage}_drc.rpt" }
     if {![design_is_routed]} { error "$stage: unrouted nets remain" }
+}
+
+# The level's own hook after global routing, which at the top takes back the
+# layer that its PRE hook lent to the global router.
+proc eco_post_global_route {} {
+    if {[info exists ::env(POST_GLOBAL_ROUTE_TCL)] && $::env(POST_GLOBAL_ROUTE_TCL) ne {}} {
+        source $::env(POST_GLOBAL_ROUTE_TCL)
+    }
 }
 
 # Legalises the cells in the list, with every other placed cell locked.
