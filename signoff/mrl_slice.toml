@@ -7,6 +7,15 @@ synth = "build/mrl_slice/results/asap7/mrl_slice/base/1_2_yosys.v"
 odb = "build/mrl_slice/results/asap7/mrl_slice/closure/6_final.odb"
 gds = "build/mrl_slice/results/asap7/mrl_slice/closure/6_final.gds"
 
+# SLICE BENCH
+# The top's bench sees the slice only through the top's pins, where a lookup
+# of an empty slot leaves no trace. This bench drives the slice's own pins
+# and judges them by the slice interface.
+[[extra_bench]]
+top = "mrl_slice_tb"
+files = ["tb/mrl_slice_tb.sv"]
+plusargs = ["+test=slice_ports"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"
