@@ -111,15 +111,37 @@ floorplan-final-slice:
 floorplan-final-top:
 	$(MAKE) --no-print-directory TOP_CHECK_STAGE=6_final check-floorplan-top
 
+# CLOCK RULE
+# The trunk's and H-tree's double-spacing rule on the finished top, and in the
+# base top's global route log, which is the only record of a rule that the
+# router dropped. The revision's top keeps the base's clock wires, so its
+# check reads the base's log.
+CLOCK_RULE_ODB ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_RULE_LOG ?= $(TOP_WORK)/logs/asap7/mrl_top/$(TOP_VARIANT)/5_1_grt.log
+ECO_OWN_CHECKS += clock-rule
+ECO_CHECK_VARS += CLOCK_RULE_LOG=$(CLOCK_RULE_LOG)
+
+.PHONY: clock-rule test-clock-rule
+clock-rule:
+	timeout $(CHECK_TIMEOUT) openroad -python -exit $(CURDIR)/scripts/check_clock_rule.py \
+		--odb $(CLOCK_RULE_ODB) --route-log $(CLOCK_RULE_LOG)
+
+test-clock-rule:
+	timeout $(CHECK_TIMEOUT) $(PYTHON) tests/test_check_clock_rule.py --odb $(CLOCK_RULE_ODB) \
+		--route-log $(CLOCK_RULE_LOG) --work $(CHECKS_WORK)/cases/clock_rule
+
 # OWN CHECKS
 .PHONY: own-checks test-own-checks
 own-checks:
 	status=0; for check in fourstate fourstate-netlist slvt-share flat-timing flat-clock scan-shift-slice scan-shift-top \
-		floorplan-final-slice floorplan-final-top; do \
+		floorplan-final-slice floorplan-final-top clock-rule; do \
 		$(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Each check is shown failing on a bad input built under build/checks/cases.
 test-own-checks:
+	status=0; \
 	timeout $(CHECK_TIMEOUT) $(PYTHON) tests/test_own_checks.py --work $(CHECKS_WORK)/cases \
 		--slice-netlist $(FLAT_SLICE_NETLIST) --top-netlist $(FLAT_TOP_NETLIST) \
-		--slice-spef $(subst $$corner,SS,$(FLAT_SLICE_SPEF)) --top-spef $(subst $$corner,SS,$(FLAT_TOP_SPEF))
+		--slice-spef $(subst $$corner,SS,$(FLAT_SLICE_SPEF)) --top-spef $(subst $$corner,SS,$(FLAT_TOP_SPEF)) || status=1; \
+	$(MAKE) --no-print-directory test-clock-rule || status=1; \
+	exit $$status
