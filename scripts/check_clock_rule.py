@@ -33,12 +33,14 @@ def find_tree(block, port):
     if bterm is None or bterm.getNet() is None:
         raise RuntimeError(f"no net on the {port} port")
     nets = []
+    seen = set()
     slice_pins = []
     pending = [bterm.getNet()]
     while pending:
         net = pending.pop(0)
-        if net in nets:
+        if net.getId() in seen:
             continue
+        seen.add(net.getId())
         nets.append(net)
         for iterm in net.getITerms():
             if not iterm.isInputSignal():

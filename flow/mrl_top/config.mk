@@ -80,6 +80,10 @@ export SLEW_MARGIN = 35
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Global routing alone sees M8, at no capacity, so that it keeps the H-tree's
+# double-spacing rule at the north slices' clock pins (grt_pre.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 # The top's single-cycle paths cross up to 600 um of die (wr_ack from column
 # 3, the reset to the merge), and only resistance-aware layer assignment
 # takes them up to M6 and M7.

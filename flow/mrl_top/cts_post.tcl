@@ -469,6 +469,7 @@ if {!$settled} { error "cts_post: the delay chains did not settle ([dict values 
 # width. Double width (0.064 um) is an even multiple of the minimum, which
 # the deck forbids (M6.W.3, M7.W.3), and three times the minimum stopped
 # global routing on the trunk (GRT-0228, edge usage over its limit).
+# Global routing needs grt_pre.tcl to keep the rule on the column nets.
 create_ndr -name MRL_CLK_2S -spacing {M6 0.072 M7 0.072}
 foreach net $tree_nets { assign_ndr -ndr MRL_CLK_2S -net [$net getName] }
 
