@@ -55,11 +55,9 @@ except = [
     "u_write.wait_count[1]$_SDFFE_PP0P_",
     "u_write.wait_count[2]$_SDFFE_PP0P_",
     "u_write.waiting$_SDFF_PP0_",
-    "hold6138",
-    "hold6152",
-    "hold6281",
+    "_11453_",
 ]
-reason = "the late change removes the nine registered write enables of the vector and result SRAMs and the 23 gates that fed only them (flow/scripts/eco_patch.py sweeps them), and adds the wait flag and the three-bit wait count as registers on the dropped ones' clock leaves and scan positions; the setup repair of the patched layout (flow/scripts/eco_setup.tcl) resized three hold buffers on the new write-enable paths, which legalisation then moved by one row"
+reason = "the late change removes the nine registered write enables of the vector and result SRAMs and the 23 gates that fed only them (flow/scripts/eco_patch.py sweeps them), and adds the wait flag and the three-bit wait count as registers on the dropped ones' clock leaves and scan positions; the setup repair of the patched layout (flow/scripts/eco_setup.tcl) resized one gate on a new write-enable path, which legalisation then moved by one row"
 
 [[goal]]
 figure = "cells_moved"

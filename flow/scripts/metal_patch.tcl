@@ -30,6 +30,19 @@ proc cell_places {} {
 }
 set before [cell_places]
 
+# FILL
+# The detailed router reads the 700,000 fillers of the top as instances and
+# then takes a quarter of an hour an iteration. They are taken out for the
+# routing and put back with their names, cells, places and orientations, so
+# that the base layers stay those of the start database.
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+}
+utl::info FLW 1003 "metal_patch: [llength $fillers] fillers taken out for routing"
+
 # EDITS
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne {}} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
@@ -69,6 +82,19 @@ proc metal_use_spare {inst_name master_name connections} {
 source $::env(ECO_PLAN)
 utl::info FLW 1001 "metal_patch: $spares_used spares used, $rewired endpoint pins moved"
 
+# ROUTING
+eco_route metal_patch $touched
+
+set db [ord::get_db]
+foreach filler $fillers {
+    lassign $filler name master_name x y orient status
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+}
+global_connect
+
 # BASE LAYERS AFTER
 set after [cell_places]
 if {[dict size $after] != [dict size $before]} {
@@ -78,9 +104,6 @@ dict for {name place} $before {
     if {![dict exists $after $name] || [dict get $after $name] ne $place} { error "metal_patch: $name changed: $place" }
 }
 
-# ROUTING
-eco_route metal_patch $touched
-global_connect
 write_db $result_odb
 file copy $::env(ECO_SDC) $result_sdc
 utl::info FLW 1002 "metal_patch: [file tail $result_odb] written, [dict size $touched] nets routed again"

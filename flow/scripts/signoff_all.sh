@@ -25,7 +25,8 @@ MAKE_CMD=${MAKE:-make}
 LOGS=build/logs/signoff
 # Threads of each kind of part: a flow, and a sign-off run beside others.
 FLOW_CORES=${FLOW_CORES:-8}
-ECO_CORES=${ECO_CORES:-6}
+ECO_CORES=${ECO_CORES:-4}
+ECO_TOP_CORES=${ECO_TOP_CORES:-6}
 RUN_CORES=${RUN_CORES:-4}
 METAL_CORES=${METAL_CORES:-4}
 
@@ -101,7 +102,7 @@ if ok slice_build; then
         skip metal_top_signoff "the drop flag top was not built"
     fi
     if ok top_build eco_slice_build; then
-        part eco_top_build signoff-eco-top-build NUM_CORES="$FLOW_CORES"
+        part eco_top_build signoff-eco-top-build NUM_CORES="$ECO_TOP_CORES"
         if ok eco_top_build; then
             part eco_top_signoff signoff-eco-top-run SIGNOFF_CORES="$FLOW_CORES" &
             eco_top_signoff=$!
