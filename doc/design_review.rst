@@ -2,8 +2,9 @@ Cashel-MRL design review
 ========================
 
 These are the findings of the plan's design review, each a failing case
-that the plan allowed, the two cases of its second reading, and the
-findings on the revised slice outline and clock budget at the end.
+that the plan allowed, the two cases of its second reading, the findings on
+the revised slice outline and clock budget, and those on the spare cells and
+the metal-only change of release 1.1 at the end.
 The last column names the test or run that covers each finding and says
 whether it has run.
 
@@ -239,3 +240,82 @@ the floorplan and the clock budget were revised and read again.
      - low
      - The band is 35,300 to 38,100 um2 (54% to 50%).
      - sign-off's die area goal, passes (run 028)
+
+Spare cells and the metal-only change
+-------------------------------------
+
+Release 1.1 adds spare cells to both levels and makes the drop flag as a
+metal-only change on the routed top. The plan's section on it was read
+again with the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R17
+     - Every spare cell marked dont_touch, the scan flop included, with its
+       clock pin on ``clk`` before the tree is built. The tree builder stops
+       on a dont_touch flop (ODB-0370), so no level reaches routing. Hung on
+       leaves after the tree instead, the flops are not balanced against a
+       4.1 ps skew margin at FF.
+     - high
+     - Gates, tie cells and tie nets are dont_touch, the spare flops are
+       not. Each spare flop is created with its clock pin on ``clk`` before
+       the tree, so the register tree balances it as a free sink.
+     - run 033: both levels of base 1.1 through the tree and to GDS
+       (slice 41 spare flops, top 47); the own flat clock check at SS, TT
+       and FF with the spare flops among the sinks (see the run record)
+   * - R18
+     - A spare flop at the vector AND clocked from the nearest leaf, which
+       is behind the AND register's clock gate. Used as a stall request it
+       sets while eight lookups read the SRAM, the top stalls, only empty
+       slots follow, the gate never opens and the flag never clears.
+     - high
+     - Every spare flop is clocked from the ungated ``clk`` net, ahead of
+       every clock gate.
+     - the own floorplan check's ``spare_clock`` item (slice: 41 spare flops
+       on ``clk`` through buffers alone, 6 cells deep; passes in run 033),
+       seen failing on a spare flop hung behind a clock gate
+       (``tests/test_check_floorplan.py``, ``tests/test_check_floorplan_top.py``)
+   * - R19
+     - The drop flag forcing only forward and RPF checked low. A dropped hit
+       with bit 28 clear and a mismatching interface returns hit 1,
+       checked 0, failed 1, a code the base never gives, and the
+       RPF-failure counter counts it.
+     - medium
+     - Checked, failed and forward are all low for a dropped hit, and the
+       counter does not count it. The interface document gives the dropped
+       hit's code.
+     - bench runs ``test=drop_codes`` and ``test=drop_counters`` of the drop
+       flag revision (dropped hits with matching and differing interfaces,
+       with and without bit 28, at full traffic, counters read back against
+       the model); pass on the revision's RTL and fail on the base RTL and
+       on a merge that counts dropped hits as RPF failures
+   * - R20
+     - Decap placed before detailed routing and the late change rebuilt on
+       it. An ECO round that frees sites removes ASAP7 decap with the
+       fillers, and locked decap would fill the rows kept for the late
+       change. The same holds for spares, which the late change's planner
+       would sweep as gates without a load.
+     - medium
+     - No decap in release 1.1 (R21). The planner never sweeps a spare
+       (``eco_patch.py --keep``, default ``spare_*``).
+     - the revised slice's sign-off ``[frozen]`` placement check, with no
+       spare among its removed cells (run 033: passes), and the own
+       floorplan check's spare count on the revision against the base
+   * - R21
+     - Decap sized from the switched charge per cycle: 93.6 mW at 0.7 V is
+       134 pC a cycle, 2.6 nF for a 35 mV droop, about 210,000 um2 of decap
+       against a 35,600 um2 core. No installed Liberty file has a decap
+       cell, so neither its capacitance nor its leakage is known, and no
+       dynamic drop analysis is installed.
+     - low
+     - No decap in release 1.1. The integration notes say so and give the
+       free rows where decap could go.
+     - none by run; an open item in the README and the integration notes
+

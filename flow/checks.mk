@@ -120,6 +120,8 @@ CLOCK_RULE_ODB ?= $(TOP_RESULTS)/6_final.odb
 CLOCK_RULE_LOG ?= $(TOP_WORK)/logs/asap7/mrl_top/$(TOP_VARIANT)/5_1_grt.log
 ECO_OWN_CHECKS += clock-rule
 ECO_CHECK_VARS += CLOCK_RULE_LOG=$(CLOCK_RULE_LOG)
+METAL_OWN_CHECKS += clock-rule
+METAL_CHECK_VARS += CLOCK_RULE_LOG=$(CLOCK_RULE_LOG)
 
 .PHONY: clock-rule test-clock-rule
 clock-rule:

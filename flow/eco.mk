@@ -215,7 +215,8 @@ signoff-eco:
 # the same targets, pointed at the revision's sign-off runs and layouts.
 ECO_CHECK_VARS = SIGNOFF_SLICE_OUT=$(SIGNOFF_ECO_SLICE_OUT) SIGNOFF_TOP_OUT=$(SIGNOFF_ECO_TOP_OUT) \
 	CHECKS_WORK=$(CURDIR)/build/checks-eco SLICE_WORK=$(ECO_SLICE_WORK) SLICE_ECO_VARIANT=eco \
-	TOP_WORK=$(ECO_TOP_WORK) TOP_VARIANT=eco FLOORPLAN_CHECK_ARGS=--eco-base=$(SLICE_FINAL)/6_final.odb
+	TOP_WORK=$(ECO_TOP_WORK) TOP_VARIANT=eco FLOORPLAN_CHECK_ARGS=--eco-base=$(SLICE_FINAL)/6_final.odb \
+	TOP_FLOORPLAN_CHECK_ARGS=--eco-base=$(TOP_RESULTS)/6_final.odb
 ECO_OWN_CHECKS = fourstate-netlist slvt-share flat-timing flat-clock scan-shift-slice scan-shift-top \
 	floorplan-final-slice floorplan-final-top
 

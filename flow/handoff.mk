@@ -25,11 +25,13 @@ endef
 handoff_latency = $$(awk '$$0 ~ /^$(2) / { print $$NF }' $(1))
 
 .PHONY: handoff handoff-base handoff-eco handoff-slice handoff-top handoff-manifest
-# Both revisions: the base in build/handoff, the late change's in
-# build/handoff/eco, each with its own manifest.
+# The three revisions: the base in build/handoff, the late change's in
+# build/handoff/eco and the drop flag's top in build/handoff/metal, each with
+# its own manifest.
 handoff:
 	$(MAKE) --no-print-directory handoff-base
 	$(MAKE) --no-print-directory handoff-eco
+	$(MAKE) --no-print-directory handoff-metal
 
 handoff-base:
 	$(MAKE) --no-print-directory handoff-slice
@@ -43,6 +45,14 @@ HANDOFF_ECO_VARS = SLICE_WORK=$(ECO_SLICE_WORK) SLICE_VARIANT=eco SLICE_ECO_VARI
 
 handoff-eco:
 	$(MAKE) --no-print-directory $(HANDOFF_ECO_VARS) handoff-base
+
+# The drop flag revision changes the top alone, so only its top's views are
+# written, beside the base slice's, in build/handoff/metal.
+HANDOFF_METAL_VARS = TOP_WORK=$(METAL_TOP_WORK) TOP_VARIANT=metal HANDOFF_DIR=$(CURDIR)/build/handoff/metal
+
+.PHONY: handoff-metal
+handoff-metal:
+	$(MAKE) --no-print-directory $(HANDOFF_METAL_VARS) handoff-top
 
 # MRL_SLICE
 HANDOFF_SLICE = $(HANDOFF_DIR)/mrl_slice

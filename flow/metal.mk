@@ -95,7 +95,7 @@ signoff-metal-top-run:
 # OWN CHECKS
 # The base slice with the revision's top.
 METAL_CHECK_VARS = SIGNOFF_TOP_OUT=$(SIGNOFF_METAL_TOP_OUT) CHECKS_WORK=$(CURDIR)/build/checks-metal \
-	TOP_WORK=$(METAL_TOP_WORK) TOP_VARIANT=metal
+	TOP_WORK=$(METAL_TOP_WORK) TOP_VARIANT=metal TOP_FLOORPLAN_CHECK_ARGS=--eco-base=$(TOP_RESULTS)/6_final.odb
 METAL_OWN_CHECKS = fourstate-netlist slvt-share flat-timing flat-clock scan-shift-top floorplan-final-top
 
 .PHONY: own-checks-metal

@@ -116,7 +116,7 @@ TOP_CHECK_STAGE ?= 3_place
 .PHONY: check-floorplan-top test-check-floorplan-top
 check-floorplan-top:
 	openroad -python -exit $(CURDIR)/scripts/check_floorplan_top.py \
-		--odb $(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb --config $(CURDIR)/flow/mrl_top/config.mk
+		--odb $(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb --config $(CURDIR)/flow/mrl_top/config.mk $(TOP_FLOORPLAN_CHECK_ARGS)
 
 test-check-floorplan-top:
 	$(PYTHON) tests/test_check_floorplan_top.py --odb $(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb \
