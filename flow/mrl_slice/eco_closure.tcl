@@ -19,6 +19,7 @@ file delete $result_odb $result_sdc
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts eco_route.tcl]
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 # Hold repair keeps to the flow's cells. Without this it chose the kit's
@@ -235,7 +236,7 @@ if {[llength $found] == 0 && [worst_hold] >= $hold_margin} {
 # push one of them past its margin. Each round therefore ends with a fresh
 # extraction, and the next round upsizes whatever that shows over its margin.
 source $::env(FASTROUTE_TCL)
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne {}} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
+eco_global_route_hook PRE
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_closure_drc.rpt -verbose 1]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -358,7 +359,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     utl::info FLW 964 "eco_closure: round $round, [dict size $changed_nets] nets routed again: [lsort [dict keys $changed_nets]]"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_closure.rpt
-    if {[info exists ::env(POST_GLOBAL_ROUTE_TCL)] && $::env(POST_GLOBAL_ROUTE_TCL) ne {}} { source $::env(POST_GLOBAL_ROUTE_TCL) }
+    eco_post_global_route
 
     # The router can stop with DRT-1231 on a pin that has lost its access
     # point, on a net that was not touched. That net's wires are destroyed and

@@ -105,6 +105,10 @@ export MAX_ROUTING_LAYER = M7
 # double-spacing rule at the north slices' clock pins (grt_pre.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
+# An ECO's incremental global route runs without them, as in release 1.0,
+# since no ECO stage touches the tree's nets.
+export ECO_PRE_GLOBAL_ROUTE_TCL =
+export ECO_POST_GLOBAL_ROUTE_TCL =
 # The top's single-cycle paths cross up to 600 um of die (wr_ack from column
 # 3, the reset to the merge), and only resistance-aware layer assignment
 # takes them up to M6 and M7.

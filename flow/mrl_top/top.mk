@@ -94,6 +94,24 @@ signoff-top-build:
 	rm -rf $(foreach folder,results logs reports objects,$(TOP_WORK)/$(folder)/asap7/mrl_top/$(TOP_VARIANT))
 	$(MAKE) --no-print-directory TOP_SLICE=$(VIEWS_DIR) synth-top
 	$(MAKE) --no-print-directory TOP_SLICE=$(VIEWS_DIR) finish-top
+	$(MAKE) --no-print-directory TOP_SLICE=$(VIEWS_DIR) closure-top
+
+# CLOSURE
+# The slice's closure ECO stage on the routed top's own extraction, in place:
+# drivers within 10% of their slew limit at SS are upsized and hold is
+# repaired to 5 ps, then the stock finish stages write 6_final again. Repair
+# with a 35% margin on estimated wires left one repeater 4.3 ps over its
+# limit in run 033 (place2043, 324.3 ps against 320).
+TOP_CLOSURE = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=5
+
+.PHONY: closure-top
+closure-top:
+	$(foreach file,odb spef sdc,cp $(TOP_RESULTS)/6_final.$(file) $(TOP_RESULTS)/6_routed.$(file) &&) true
+	$(TOP_RUN) $(TOP_CLOSURE) RUN_SCRIPT=$(CURDIR)/flow/mrl_slice/eco_closure.tcl RUN_LOG_NAME_STEM=6_0_closure \
+		ECO_ODB=$(TOP_RESULTS)/6_routed.odb ECO_SPEF=$(TOP_RESULTS)/6_routed.spef ECO_SDC=$(TOP_RESULTS)/6_routed.sdc
+	$(TOP_ORFS) do-6_report
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
+	$(TOP_ORFS) do-gds
 
 signoff-top-run:
 	signoff run signoff/mrl_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_TOP_OUT)

@@ -29,7 +29,7 @@ set db [ord::get_db]
 # The incremental global router starts before the first edit, so that it
 # sees every changed net.
 source $::env(FASTROUTE_TCL)
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne {}} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
+eco_global_route_hook PRE
 remove_fillers
 global_route -start_incremental
 

@@ -48,12 +48,22 @@ proc eco_route {stage nets} {
     if {![design_is_routed]} { error "$stage: unrouted nets remain" }
 }
 
-# The level's own hook after global routing, which at the top takes back the
-# layer that its PRE hook lent to the global router.
-proc eco_post_global_route {} {
-    if {[info exists ::env(POST_GLOBAL_ROUTE_TCL)] && $::env(POST_GLOBAL_ROUTE_TCL) ne {}} {
-        source $::env(POST_GLOBAL_ROUTE_TCL)
+# The level's own hooks around an ECO's incremental global route:
+# ECO_PRE_GLOBAL_ROUTE_TCL and ECO_POST_GLOBAL_ROUTE_TCL where the level sets
+# them, even empty, and its flow's PRE and POST hooks otherwise.
+proc eco_global_route_hook {when} {
+    if {[info exists ::env(ECO_${when}_GLOBAL_ROUTE_TCL)]} {
+        set hook $::env(ECO_${when}_GLOBAL_ROUTE_TCL)
+    } elseif {[info exists ::env(${when}_GLOBAL_ROUTE_TCL)]} {
+        set hook $::env(${when}_GLOBAL_ROUTE_TCL)
+    } else {
+        set hook {}
     }
+    if {$hook ne {}} { uplevel #0 [list source $hook] }
+}
+
+proc eco_post_global_route {} {
+    eco_global_route_hook POST
 }
 
 # Legalises the cells in the list, with every other placed cell locked.

@@ -67,7 +67,7 @@ if {[worst_setup] >= $margin} {
 # it raises the worst slack of both modes. Upsizing moves no cell but the
 # resized ones, whose neighbours the legaliser leaves where they are.
 if {[info exists ::env(FASTROUTE_TCL)]} { source $::env(FASTROUTE_TCL) }
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne {}} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
+eco_global_route_hook PRE
 remove_fillers
 global_route -start_incremental
 

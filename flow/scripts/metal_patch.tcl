@@ -45,7 +45,7 @@ utl::info FLW 1003 "metal_patch: [llength $fillers] fillers taken out for routin
 
 # EDITS
 source $::env(FASTROUTE_TCL)
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne {}} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
+eco_global_route_hook PRE
 global_route -start_incremental
 
 set touched [dict create]
