@@ -138,6 +138,39 @@ def map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires
         if cell["type"] not in masters:
             raise SystemExit(f"spare_map: the mapped patch holds {cell['type']}, which no spare is")
         gates.append((name, cell["type"], {pin: bits[0] for pin, bits in cell["connections"].items()}))
+    # CLONES
+    # A small spare that drives several loads far apart is slow: one NOR2
+    # for the four drop flag endpoints drove 20 fF at 314 ps of slew. A
+    # mapped gate whose inputs are all nets of the layout is therefore
+    # repeated for each further load, so that each copy can stand beside its
+    # load.
+    def output_of(master, pins):
+        return [pins[pin] for pin in pins if liberty[master]["dir"].get(pin) == "out"][0]
+
+    port_bits = {bit for entry in module["ports"].values() for bit in entry["bits"]}
+    input_bits = {bit for port, entry in module["ports"].items() if entry["direction"] == "input" for bit in entry["bits"]}
+    clones = []
+    next_bit = 1 + max(bit for _, _, pins in gates for bit in pins.values() if isinstance(bit, int))
+    for name, master, pins in list(gates):
+        driven = output_of(master, pins)
+        if driven in port_bits:
+            continue
+        if not all(bit in input_bits for pin, bit in pins.items() if liberty[master]["dir"].get(pin) == "in"):
+            continue
+        loads = [(other, pin) for other, other_master, other_pins in gates for pin, bit in other_pins.items()
+                 if bit == driven and liberty[other_master]["dir"].get(pin) == "in"]
+        for index, (other, pin) in enumerate(loads[1:], start=1):
+            copy_bit = next_bit
+            next_bit += 1
+            copy_pins = dict(pins)
+            out_pin = [p for p in pins if liberty[master]["dir"].get(p) == "out"][0]
+            copy_pins[out_pin] = copy_bit
+            clones.append((f"{name}_copy{index}", master, copy_pins))
+            for gate in gates:
+                if gate[0] == other:
+                    gate[2][pin] = copy_bit
+    gates += clones
+
     internal_count = 0
     for _, master, pins in gates:
         for pin, bit in pins.items():
@@ -172,34 +205,53 @@ def map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires
     assigned = {}
     placed_at = {}
     remaining = dict(free)
-    order = sorted(gates, key=lambda gate: gate[0])
+    # Gates nearest the endpoints go first, so that each gate is placed
+    # towards loads that already have their spares.
+    depth = {}
+    for _ in range(len(gates) + 1):
+        for name, master, pins in gates:
+            driven = output_of(master, pins)
+            if driven in port_bits:
+                depth[name] = 0
+                continue
+            below = [depth[other] for other, other_master, other_pins in gates if other in depth
+                     and any(bit == driven and liberty[other_master]["dir"].get(pin) == "in" for pin, bit in other_pins.items())]
+            if below:
+                depth[name] = min(below) + 1
+    order = sorted(gates, key=lambda gate: (depth.get(gate[0], len(gates)), gate[0]))
+    def hint(name, master, pins):
+        points = []
+        for pin, bit in pins.items():
+            net = bit_net[bit]
+            if liberty[master]["dir"].get(pin) == "in":
+                source = layout.driver.get(net)
+                if source and source[0] in layout.place:
+                    points.append(layout.place[source[0]][:2])
+                for other, other_master, other_pins in gates:
+                    if other in placed_at and output_of(other_master, other_pins) == bit:
+                        points.append(placed_at[other])
+            else:
+                for load in rewired_at.get(net, []):
+                    if load != "port" and load in layout.place:
+                        points.append(layout.place[load][:2])
+                for other, other_master, other_pins in gates:
+                    if other in placed_at and any(b == bit and liberty[other_master]["dir"].get(p) == "in"
+                                                  for p, b in other_pins.items()):
+                        points.append(placed_at[other])
+        if not points:
+            return None
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
     for round_ in range(3):
         for name, master, pins in order:
-            points = []
-            for pin, bit in pins.items():
-                net = bit_net[bit]
-                if liberty[master]["dir"].get(pin) == "in":
-                    source = layout.driver.get(net)
-                    if source and source[0] in layout.place:
-                        points.append(layout.place[source[0]][:2])
-                    for other, (_, other_master, other_pins) in ((g[0], g) for g in gates):
-                        if other in placed_at and any(bit_net[b] == net and liberty[other_master]["dir"].get(p) == "out"
-                                                      for p, b in other_pins.items()):
-                            points.append(placed_at[other])
-                else:
-                    for load in rewired_at.get(net, []):
-                        if load != "port" and load in layout.place:
-                            points.append(layout.place[load][:2])
-                    for other, other_master, other_pins in gates:
-                        if other in placed_at and any(bit_net[b] == net and liberty[other_master]["dir"].get(p) == "in"
-                                                      for p, b in other_pins.items()):
-                            points.append(placed_at[other])
-            if points:
-                placed_at[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            point = hint(name, master, pins)
+            if point:
+                placed_at[name] = point
     for name, master, pins in order:
-        if name not in placed_at:
+        point = hint(name, master, pins)
+        if point is None:
             raise SystemExit(f"spare_map: mapped gate {name} connects to nothing placed")
-        x, y = placed_at[name]
+        x, y = point
         candidates = [cell for cell, cell_master in remaining.items() if cell_master == master]
         if not candidates:
             raise SystemExit(f"spare_map: no free spare {master} left for the patch")
