@@ -216,6 +216,20 @@ comes from their typical-only views. The top read 1.45% on VDD and 1.39% on
 VSS with 751 mW, and the slice 0.40% and 0.51% with 93.6 mW (run 032, base
 revision; the ECO revision within 0.01 point of these).
 
+Decap and free rows
+~~~~~~~~~~~~~~~~~~~
+
+Neither level holds decap cells. The kit's Liberty files have no decap
+cell, so its capacitance and leakage are not known, and no dynamic drop
+analysis is installed, so no amount could be derived or checked. The rows
+are mostly free: fillers take 15,366 um2 of the slice's 17,339 um2 of rows
+(88.6%) and 20,433 um2 of the top's 21,904 um2 (93.3%) in run 033. The
+slice's free rows lie in the band channel and beside the SRAM columns, and
+the top's along the strips and channels (see the slice's column picture,
+``runs/img/mrl_slice_columns.png``, where cells are drawn to scale and the
+free rows are blank). Decap placed there would have to go in before
+detailed routing and stay out of the rows kept for the late change.
+
 Keep-outs
 ---------
 
@@ -348,3 +362,28 @@ follows.
   four dropped ones). The revised top adds ``stall_taken`` to the chain of
   the dispatch unit's free-clock registers, one flop longer. The longest
   slice chain, and so the shift time, is unchanged.
+
+Drop flag revision
+------------------
+
+The drop flag revision (``mrl_top_metal``) changes the top alone and keeps
+every pin, the register map and the port budgets of the base revision. A
+hit whose result word has bit 29 set is returned with RPF checked, RPF
+failed and forward all low, and the RPF-failure counter does not count it.
+It is made on the routed base top from its spare cells, with no cell
+added, removed or moved, so the top's base layers are those of the base
+revision and only metal changes. Its top views are in
+``build/handoff/metal/`` (``make handoff-metal``), and it uses the base
+revision's slice views.
+
+Spare cells
+-----------
+
+Both levels of base 1.1 carry clusters of spare gates, a tie cell and a
+scan flop, named ``spare_<cluster>_<function>``: 41 clusters and 496 cells
+a slice, 47 clusters and 661 cells at the top (run 033). Every logic cell
+is within 25 um of a cluster. The gates and ties are dont_touch, the spare
+flops are clocked from ``clk`` ahead of every clock gate and are on the
+scan chains, so the chains are longer by one flop for each cluster that
+they pass.
+

@@ -736,25 +736,24 @@ cluster's flop therefore stands with its gates only where a register on
 ``clk`` is within 10 um, and is otherwise placed beside the nearest such
 register.
 
-The trial placement of base 1.1 (``make place-slice cts-slice`` in the
-slice, and ``make place-top cts-top`` on release 1.0's slice views) gave:
+Run 033, base 1.1 built to GDS, gave on the finished databases (own
+floorplan checks):
 
 =====================================  ====================  ====================
 item                                   slice                 top
 =====================================  ====================  ====================
-logic cells at global placement        8,982                 4,673
-sites for two gate sets                9 SRAM write enables  288 cells
-clusters (with two gate sets)          41 (5)                47 (17)
-spare cells                            496                   670
-gates, flops, ties                     414, 41, 41           576, 47, 47
-farthest logic cell, clock tree stage  18.0 um               18.2 um
-flops beside their gates               14 of 41              14 of 47
-utilization, clock tree stage          51.84%                not judged
-scan chains                            515/516/516/516       chain 9: 1,187
+logic cells                            8,985                 4,599
+clusters                               41                    47
+spare cells                            496                   661
+gates, flops, ties                     414, 41, 41           567, 47, 47
+farthest logic cell from a cluster     18.0 um               17.6 um
+spare flops' depth below ``clk``       6 cells               21 to 26 cells
+utilization                            51.90%                not judged
+scan chains                            515/516/516/516       see scan
 =====================================  ====================  ====================
 
 The spares take about 62 um2 of the slice, 0.17 points of utilization. In
-the slice the register tree then had 205 free registers (164 before), its
+a trial placement before run 033 the slice's register tree had 205 free registers (164 before), its
 centre at (73.6, 116.0) um against (80.7, 122.7) um in release 1.0, and
 at the clock tree stage's placement estimate a spread of 109.9 to 224.7 ps
 (release 1.0: 112.5 to 238.9 ps). At the top the spare flops joined the

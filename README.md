@@ -8,84 +8,41 @@ word (expected interface, replication list, flags) and the RPF check. Tables
 are written through an asynchronous register port, one lookup slot per write.
 It is built for ASAP7 at 1.0 GHz as eight hardened `mrl_slice` blocks and the
 `mrl_top` level that places them in a 2x4 array. With `RULES_PER_SLICE` at
-512 the design holds 4,096 rules in 176 SRAMs. A second revision, the
-customer's late change (the ECO revision), lets a vector or result write
-wait for a cycle in which its SRAM is not read, so that it takes no slot;
-it is applied as an ECO on the routed base.
+512 the design holds 4,096 rules in 176 SRAMs. Three revisions are built
+from one base:
 
-![The routed top with its eight slices, run 030: M2 to M7](runs/img/mrl_top_route.png)
+- the base revision, which from release 1.1 carries spare cells in both
+  levels for metal-only changes;
+- the ECO revision (the customer's late change), in which a vector or
+  result write waits for a cycle in which its SRAM is not read, so that it
+  takes no slot, applied as an ECO on the routed base slice and top;
+- the drop flag revision (`mrl_top_metal`), in which bit 29 of the result
+  word drops a hit, made on the routed base top from its spare cells in
+  metal alone.
+
+![The routed base 1.1 top, run 033: slices, strips, channels and the clock trunk and H-tree](runs/img/mrl_top_floorplan.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
-review findings in `doc/design_review.rst`. Run records are in `runs/`.
+review findings in `doc/design_review.rst`. Run records are in `runs/`;
+the slice's SRAM columns are drawn in `runs/img/mrl_slice_columns.png`.
 
 ## Status
 
-Release 1.0 is run 032 at commit `9bccaee`: one uninterrupted `make
-signoff` in a fresh clone with an empty `build/` built both revisions of
-both levels to GDS and gave SIGNOFF PASS at `mrl_slice`, `mrl_top`,
-`mrl_slice_eco` and `mrl_top_eco`, with every own check passing on both
-revisions (exit status 0, 2 hours 48 minutes); `signoff run --release` then
-gave SIGNOFF PASS at all four configurations (see Release below). The RTL
-is frozen at commit `b46ceb4` with two changes since, both in the top, each
-with its reason (see the specification's RTL freeze).
+Release 1.0 (run 032, commit `9bccaee`) is the last release and stays
+buildable. Release 1.1 is in progress. Run 033 built base 1.1 with spare
+cells and the kept clock rule, and the ECO and drop flag revisions on it,
+in one build folder in parts (see `runs/033_base_spares.rst`); it is not
+the release run, which must be one uninterrupted `make signoff` from a
+clean checkout. The RTL is frozen at commit `b46ceb4` with two changes
+since, both in the top (see the specification's RTL freeze); the drop flag
+is a patch of its own (`eco/metal_rtl.patch`).
 
-The late change (the ECO revision) is applied as ECOs on the routed base
-by the scripts of `flow/eco.mk`: the revised slice keeps its scan chains
-whole and moves 3 cells, the revised top moves none, and sign-off's
-`equiv` proves each level against the revised RTL's synthesis. The
-hand-off views of both revisions build with `make handoff`.
-
-Every figure below is run 032's (commit `9bccaee`), from `signoff` or an
-own check as the last column says; each equals run 030's (base) or run
-031's (revision) to the printed digit.
-
-| target | required | base revision | ECO revision | run 032, measured by |
-|---|---|---|---|---|
-| slice sign-off, whole run at `--release` | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | sign-off |
-| top sign-off, whole run at `--release` | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | sign-off |
-| setup at SS / hold at FF, routed | slack at least 0 | slice +34.2 / +7.8 ps; top +72.6 / +8.5 ps | slice +6.0 / +10.1 ps; top +72.7 / +8.6 ps | sign-off |
-| flat timing, both modes, SS and FF | slack at least 0 | setup +46.7 ps, hold +32.9 ps at SS; hold +7.7 ps at FF | setup +18.0 ps, hold +33.1 ps at SS; hold +8.6 ps at FF | own check |
-| clock insertion from `clk` (flat) | at most 600 ps | 584.3 ps SS, 482.2 ps TT, 429.0 ps FF | 584.2 ps SS, 482.1 ps TT, 428.9 ps FF | own check |
-| clock skew (flat) | at most 100 ps | 62.2 ps SS, 77.2 ps TT, 95.9 ps FF | 62.1 ps SS, 77.4 ps TT, 96.0 ps FF | own check |
-| port skew at the port registers | within 50 ps | slice 24.3 / 20.6 / 17.9 ps, top 20.5 / 16.6 / 26.4 ps at SS / TT / FF | slice 24.9 / 20.5 / 17.9 ps, top 20.4 / 16.6 / 26.4 ps | sign-off |
-| slice utilization | 52% (50 to 54%) | 51.81% routed | 51.82% | own check and sign-off |
-| slice outline | near-square | 182.20 x 200.07 um die (36,452 um2), core aspect 1.099 | frozen | sign-off |
-| top channels | at most 12 um | 4.96 to 10.21 um | frozen | own check |
-| static IR drop | 3% (slice 0.8%, top 2.2%) | slice 0.40% VDD, 0.51% VSS; top 1.45% VDD, 1.39% VSS (estimates: SRAM power from typical-only views) | slice 0.40% / 0.51%; top 1.45% / 1.39% (estimates) | sign-off |
-| SLVT share | at most 32% | 2.49% slice, 4.72% top, 2.62% in all | 2.54% slice, 4.69% top, 2.67% in all | own check |
-| moved instances (ECO) | at most 300 | n/a | slice 3 (hold buffers resized by the ECO's setup repair); top 0 | sign-off `cells_moved` |
-| latency | at most 26 cycles | 25 cycles | 25 cycles | sign-off bench |
-| lookup rate under sustained writes | one lookup a cycle, less one slot per write | 1,993 lookups in 2,032 cycles with 39 writes | 0.991: 2,764 lookups in 2,788 cycles with 66 writes (10 stalls), goal 0.98; workload 1,974 lookups and 44 writes in 2,000 cycles | sign-off bench (`eco_rate`, `workload`) |
-| bench on RTL | every run passes | 16 of 16 at the top | 16 of 16 at the top | sign-off bench |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | pass at both levels (top: lines 100%, branches 98.3%, mutants 96.7%); survivors listed below | sign-off |
-| four-state simulation, scan shift | no unknown control output; every chain shifts | RTL and final netlists pass; slice 4 chains, top 10 chains (17,515 scan flops) | final netlists pass; slice 4 chains (505/506/500/506), top 10 chains (17,476 scan flops) | own checks |
-| cells | about 20,000 a slice, 10,000 at the top (estimate) | slice 7,799 synthesized, 12,109 placed; top 4,080 and 6,167; all 66,472 and 103,039 | slice 7,872 synthesized, 12,137 placed; top 4,050 and 6,206 | sign-off size and placement |
-
-The planned size is corrected to what was built: at `RULES_PER_SLICE` = 512
-the slice synthesizes to 7,799 cells, well under the requirements' estimate
-of 20,000. The locked `cells` limit is a ceiling at twice each level's
-estimate, which the design keeps.
-
-The revision's top-level bench list (twelve runs, sign-off's most) has
-`workload`, `eco_rate` and `eco_wait` in place of the base's `lookup` and
-`reg_rate` runs; with that list the top's coverage is 100% of lines and
-98.3% of branches, and 96.7% of mutants are killed (run 032).
+@@TABLE@@
 
 Open:
 
-- The flat clock skew at FF is 95.9 ps against 100 ps (96.0 ps in the
-  revision, run 032): the design's smallest clock margin, between a top
-  west-strip register and a slice vector register.
-- Surviving mutants, each argued equivalent at the top's pins: the
-  slice's `req_valid_out` stuck at 1 (empty slots are looked up, the tables
-  are untouched), and in the ECO revision the dispatch unit's
-  `write_pending` stuck at 1 and slice 3's `vectors_read` reset value. A
-  slice-level bench would catch the first. The ECO bench's case holds items
-  on 5 of the 8 vector SRAMs of a slice, so a write-in-a-read-cycle mutant
-  on the other three would survive.
-- The trunk's and H-tree's double-spacing rule is dropped by global routing
-  on the four column nets (runs 026 to 032).
+@@OPEN@@
 
 ## Release 1.0
 
@@ -130,35 +87,53 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the bench, coverage and mutants at both levels
-of both revisions through `signoff` (the ECO revision's sources are made in
-`build/eco` by `make eco-sources` from `eco/rtl.patch` and
-`eco/bench.patch`), the slice's flow through global placement with its
-floorplan and constraint checks, and `signoff run --early` on the placed
-slice and on the top's synthesized netlist. It took 17 minutes on this
-machine in a fresh clone of `9bccaee` with an empty `HOME` (exit status 0).
+of the base and ECO revisions and at the drop flag revision's top through
+`signoff` (the revisions' sources are made in `build/eco` and `build/metal`
+by `make eco-sources` and `make metal-sources` from the patches in `eco/`),
+the slice's flow through global placement with its spare cells, floorplan
+and constraint checks, and `signoff run --early` on the placed slice and on
+the top's synthesized netlist. At commit `90a2d8c` it passed in a fresh
+clone with an empty `HOME` in 38 minutes, on a machine busy with run 033
+(release 1.0's took 17 minutes alone).
 
-`make signoff` rebuilds both revisions of both levels from an empty
-`build/` to GDS and signs each off whole: the slice, its closure ECO and
-views; the top on those views; the ECO revision's slice and top as ECOs on
-those routed levels (`flow/eco.mk`); and the project's own checks on the
-final netlists of each revision (`make own-checks`, `make own-checks-eco`).
+`make signoff` rebuilds the three revisions from an empty `build/` to GDS
+and signs off each level whole: the slice, its closure ECO and views; the
+top on those views, with its own closure stage; the ECO revision's slice
+and top as ECOs on those routed levels (`flow/eco.mk`); the drop flag top
+as a metal-only change on the routed base top (`flow/metal.mk`); and the
+project's own checks on the final netlists of each revision (`make
+own-checks`, `own-checks-eco`, `own-checks-metal`).
 `flow/scripts/signoff_all.sh` runs these parts side by side where their
 inputs allow, each at a fixed thread count (flows 8 threads, the slice's
-ECO 6, sign-off runs 4 beside others, the revised top's sign-off 8), with
-a log each in `build/logs/signoff`; `make signoff-serial` runs them one
-after another. In run 032 (commit `9bccaee`, on this 15-core machine) it
-took 2 hours 48 minutes: the base slice's flow, closure ECO and views 21
-minutes, then side by side its sign-off (20), the base top's flow (35) and
-the slice's ECO (27); the revised slice's sign-off 19, the base top's
-sign-off 89 (at 4 threads, most of it DRC), the top's ECO 51 and the
-revised top's sign-off 47; the own checks 12 and 11 minutes.
-`make handoff` writes the hand-off views of both levels of both revisions
-(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC
-per mode and corner): the base revision's into `build/handoff`, the ECO
-revision's into `build/handoff/eco`. `make signoff-slice`, `make
-signoff-top`, `make signoff-eco` and `make own-checks` run its parts.
-`make place-slice`, `make grt-slice` and, for the top, `make abstract-slice
-synth-top place-top` build the placed databases under `build/`.
+ECO 4, the top's ECO 6, the metal-only change 4, sign-off runs 4 beside
+others), with a log each in `build/logs/signoff`; `make signoff-serial`
+runs them one after another (without the drop flag revision). Release 1.0's
+run took 2 hours 48 minutes for two revisions. `make handoff` writes the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and a
+stand-alone SDC per mode and corner): the base revision's into
+`build/handoff`, the ECO revision's into `build/handoff/eco` and the drop
+flag top's into `build/handoff/metal`. `make place-slice`, `make grt-slice`
+and, for the top, `make abstract-slice synth-top place-top` build the
+placed databases under `build/`.
+
+Spare cells are placed by `flow/scripts/spare_cells.tcl` right after
+global placement at both levels, before the scan stitch: a greedy cover of
+the placed logic sets the clusters so that every logic cell is within 25 um
+of one, each cluster holds NAND2, NOR2, AND2, OR2, AOI22, OAI22, XOR2, an
+inverter, a buffer, a tie cell and a scan flop on `clk`, and the gates and
+ties are fixed and dont_touch (specification, spare cells).
+
+The drop flag is made by `make metal-layout-top`. `eco_patch.py --spares`
+derives the patch from the routed base top and the patched synthesis as
+for the late change; an endpoint whose new function lies inside its old
+one keeps its old net and gains an AND with the revised signal of fewest
+leaves. `flow/scripts/spare_map.py` maps the new gates by ABC onto the
+spare cells' functions, repeats a gate for each of its loads, and takes
+for each the nearest free spare. `flow/scripts/metal_patch.tcl` then moves
+pins only: spare inputs off their tie nets, the changed register inputs
+onto the new nets. It checks that no cell is added, removed, resized or
+moved, takes the fillers out for routing and puts them back in place, and
+routes only the touched nets.
 
 The slice's closure ECO (`make eco-slice`) reads the finished `base` variant
 with its extracted parasitics, upsizes every driver whose net has a pin
@@ -217,10 +192,11 @@ buffers, nets matched on samples but not in function) and their fixes.
 
 The project's own scripts cover what `signoff` does not measure
 (four-state simulation, scan shift, flat timing and the flat clock at SS, TT
-and FF, SLVT share, and the floorplan checks); they are in `scripts/` with
-make targets in `flow/checks.mk`, and `make own-checks` runs them on the
-final netlists. Each was seen to fail on a bad input (`make
-test-own-checks`, and the floorplan checks' cases in CI).
+and FF, SLVT share, the floorplan checks with the spare clusters, their
+reach and the spare flops' clock path, and the clock rule on the trunk and
+H-tree); they are in `scripts/` with make targets in `flow/checks.mk`, and
+`make own-checks` runs them on the final netlists. Each was seen to fail on
+a bad input (`make test-own-checks`, and the floorplan checks' cases in CI).
 
 ## Known limits
 
