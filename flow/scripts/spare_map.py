@@ -138,38 +138,10 @@ def map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires
         if cell["type"] not in masters:
             raise SystemExit(f"spare_map: the mapped patch holds {cell['type']}, which no spare is")
         gates.append((name, cell["type"], {pin: bits[0] for pin, bits in cell["connections"].items()}))
-    # CLONES
-    # A small spare that drives several loads far apart is slow: one NOR2
-    # for the four drop flag endpoints drove 20 fF at 314 ps of slew. A
-    # mapped gate whose inputs are all nets of the layout is therefore
-    # repeated for each further load, so that each copy can stand beside its
-    # load.
     def output_of(master, pins):
         return [pins[pin] for pin in pins if liberty[master]["dir"].get(pin) == "out"][0]
 
     port_bits = {bit for entry in module["ports"].values() for bit in entry["bits"]}
-    input_bits = {bit for port, entry in module["ports"].items() if entry["direction"] == "input" for bit in entry["bits"]}
-    clones = []
-    next_bit = 1 + max(bit for _, _, pins in gates for bit in pins.values() if isinstance(bit, int))
-    for name, master, pins in list(gates):
-        driven = output_of(master, pins)
-        if driven in port_bits:
-            continue
-        if not all(bit in input_bits for pin, bit in pins.items() if liberty[master]["dir"].get(pin) == "in"):
-            continue
-        loads = [(other, pin) for other, other_master, other_pins in gates for pin, bit in other_pins.items()
-                 if bit == driven and liberty[other_master]["dir"].get(pin) == "in"]
-        for index, (other, pin) in enumerate(loads[1:], start=1):
-            copy_bit = next_bit
-            next_bit += 1
-            copy_pins = dict(pins)
-            out_pin = [p for p in pins if liberty[master]["dir"].get(p) == "out"][0]
-            copy_pins[out_pin] = copy_bit
-            clones.append((f"{name}_copy{index}", master, copy_pins))
-            for gate in gates:
-                if gate[0] == other:
-                    gate[2][pin] = copy_bit
-    gates += clones
 
     internal_count = 0
     for _, master, pins in gates:
@@ -220,6 +192,12 @@ def map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires
                 depth[name] = min(below) + 1
     order = sorted(gates, key=lambda gate: (depth.get(gate[0], len(gates)), gate[0]))
     def hint(name, master, pins):
+        # A gate that drives an endpoint stands beside it, since its other
+        # inputs are nets of the layout that already run there.
+        ends = [layout.place[cell][:2] for cell in rewired_at.get(bit_net[output_of(master, pins)], [])
+                if cell != "port" and cell in layout.place]
+        if ends:
+            return (sum(p[0] for p in ends) / len(ends), sum(p[1] for p in ends) / len(ends))
         points = []
         for pin, bit in pins.items():
             net = bit_net[bit]
@@ -259,6 +237,54 @@ def map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires
         del remaining[spare]
         assigned[name] = spare
         placed_at[name] = layout.place[spare][:2]
+
+    # FAR LOADS
+    # A small spare that drives loads far away is slow: one NOR2x1 for the
+    # drop flag's four endpoints, one of them 120 um off, missed setup by
+    # 15.6 ps, and a copy of it for each load, which lengthened the input
+    # nets instead, by 134 ps (run 033). The loads of a mapped gate more
+    # than 60 um from it therefore move behind a free spare buffer placed
+    # nearest to the gate.
+    buffers = sorted(master for master in masters
+                     if len([p for p, d in liberty[master]["dir"].items() if d == "in"]) == 1
+                     and re.fullmatch(r"\(?\s*\w+\s*\)?", liberty[master]["func"].get(
+                         [p for p, d in liberty[master]["dir"].items() if d == "out"][0], "!")))
+    far_um = 60.0
+    next_bit = 1 + max(bit for _, _, pins in gates for bit in pins.values() if isinstance(bit, int))
+    for name, master, pins in list(order):
+        driven = output_of(master, pins)
+        net = bit_net[driven]
+        dx, dy = placed_at[name]
+        far_gates = [(other, pin) for other, other_master, other_pins in gates for pin, bit in other_pins.items()
+                     if bit == driven and liberty[other_master]["dir"].get(pin) == "in"
+                     and abs(placed_at[other][0] - dx) + abs(placed_at[other][1] - dy) > far_um * 1000]
+        far_cells = [cell for cell in rewired_at.get(final_net.get(net, net), []) if cell in layout.place
+                     and abs(layout.place[cell][0] - dx) + abs(layout.place[cell][1] - dy) > far_um * 1000]
+        if not far_gates and not far_cells:
+            continue
+        candidates = [cell for cell, cell_master in remaining.items() if cell_master in buffers]
+        if not candidates:
+            raise SystemExit(f"spare_map: no free spare buffer for the far loads of {name}")
+        spare = min(candidates, key=lambda cell: (abs(layout.place[cell][0] - dx) + abs(layout.place[cell][1] - dy), cell))
+        buffer_master = remaining.pop(spare)
+        in_pin = [p for p, d in liberty[buffer_master]["dir"].items() if d == "in"][0]
+        out_pin = [p for p, d in liberty[buffer_master]["dir"].items() if d == "out"][0]
+        internal_count += 1
+        bit_net[next_bit] = f"metal_net_{internal_count}"
+        buffer_name = f"{name}_far"
+        gates.append((buffer_name, buffer_master, {in_pin: driven, out_pin: next_bit}))
+        order.append(gates[-1])
+        assigned[buffer_name] = spare
+        placed_at[buffer_name] = layout.place[spare][:2]
+        for other, pin in far_gates:
+            for gate in gates:
+                if gate[0] == other:
+                    gate[2][pin] = next_bit
+        if far_cells:
+            moved = final_net.get(net, net)
+            rewires = [(cell, pin, bit_net[next_bit]) if final_net.get(rewired, rewired) == moved and cell in far_cells
+                       else (cell, pin, rewired) for cell, pin, rewired in rewires]
+        next_bit += 1
 
     # PLAN
     def tcl(text):
