@@ -3,55 +3,55 @@ mrl_slice,bench_latency_cycles,25
 mrl_slice,bench_lookups,1993
 mrl_slice,bench_table_writes,39
 mrl_slice,bench_window_cycles,2032
-mrl_slice,cell_area_um2,1640.15
+mrl_slice,cell_area_um2,1672.6
 mrl_slice,core_area_um2,35630.9
 mrl_slice,die_area_um2,36452
 mrl_slice,excepted_endpoints,0
 mrl_slice,exceptions,4
-mrl_slice,hold_slack_ns,0.007565
+mrl_slice,hold_slack_ns,0.007673
 mrl_slice,period_ns,1
-mrl_slice,power_mw,93.6314
-mrl_slice,setup_slack_ns,0.034224
+mrl_slice,power_mw,93.7439
+mrl_slice,setup_slack_ns,0.039267
 mrl_slice,synth_cells,7799
-mrl_slice,timed_endpoints,12826
-mrl_slice,wire_length_um,160939
+mrl_slice,timed_endpoints,12908
+mrl_slice,wire_length_um,163434
 mrl_slice_eco,bench_eco_cycles,2788
 mrl_slice_eco,bench_eco_lookups,2764
 mrl_slice_eco,bench_eco_rate,991
 mrl_slice_eco,bench_eco_stalls,10
 mrl_slice_eco,bench_eco_write_slots,14
 mrl_slice_eco,bench_eco_writes,66
-mrl_slice_eco,cell_area_um2,1641.12
+mrl_slice_eco,cell_area_um2,1673.74
 mrl_slice_eco,core_area_um2,35630.9
 mrl_slice_eco,die_area_um2,36452
 mrl_slice_eco,eco_lookup_rate,0.991392
 mrl_slice_eco,excepted_endpoints,0
 mrl_slice_eco,exceptions,4
-mrl_slice_eco,hold_slack_ns,0.01012
+mrl_slice_eco,hold_slack_ns,0.007695
 mrl_slice_eco,period_ns,1
-mrl_slice_eco,power_mw,93.5548
-mrl_slice_eco,setup_slack_ns,0.006042
+mrl_slice_eco,power_mw,93.6689
+mrl_slice_eco,setup_slack_ns,0.000516
 mrl_slice_eco,synth_cells,7872
-mrl_slice_eco,timed_endpoints,12806
-mrl_slice_eco,wire_length_um,162042
+mrl_slice_eco,timed_endpoints,12888
+mrl_slice_eco,wire_length_um,164596
 mrl_top,bench_latency_cycles,25
 mrl_top,bench_lookups,1993
 mrl_top,bench_table_writes,39
 mrl_top,bench_window_cycles,2032
-mrl_top,cell_area_um2,927.58
+mrl_top,cell_area_um2,1019.73
 mrl_top,core_area_um2,318396
 mrl_top,die_area_um2,320963
 mrl_top,excepted_endpoints,812
 mrl_top,exceptions,12
-mrl_top,hold_slack_ns,0.008528
+mrl_top,hold_slack_ns,0.009822
 mrl_top,lookup_slot_use,1
 mrl_top,max_delays_ns,15
 mrl_top,period_ns,1
-mrl_top,power_mw,751.217
-mrl_top,setup_slack_ns,0.072571
+mrl_top,power_mw,752.249
+mrl_top,setup_slack_ns,0.124296
 mrl_top,synth_cells,4080
-mrl_top,timed_endpoints,9580
-mrl_top,wire_length_um,123914
+mrl_top,timed_endpoints,9674
+mrl_top,wire_length_um,125854
 mrl_top_eco,bench_eco_cycles,2788
 mrl_top_eco,bench_eco_lookups,2764
 mrl_top_eco,bench_eco_rate,991

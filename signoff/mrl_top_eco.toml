@@ -39,7 +39,7 @@ except = [
     "_5574_",
     "_5575_",
     "_5580_",
-    "place2345",
+    "place2252",
     "u_dispatch.stall_taken$_SDFF_PP0_",
 ]
 reason = "the late change rebuilds the dispatch unit's slot and acknowledge logic and the register core's done, busy and state logic: flow/scripts/eco_patch.py sweeps the 20 cells that only the replaced logic loaded, and adds the stall_taken register on the leaf and scan chain of the dispatch unit's registers"
