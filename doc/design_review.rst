@@ -268,8 +268,9 @@ again with the requirements.
        not. Each spare flop is created with its clock pin on ``clk`` before
        the tree, so the register tree balances it as a free sink.
      - run 033: both levels of base 1.1 through the tree and to GDS
-       (slice 41 spare flops, top 47); the own flat clock check at SS, TT
-       and FF with the spare flops among the sinks (see the run record)
+       (41 spare flops a slice, 47 at the top); the own flat clock check
+       with the spare flops among the sinks passes, skew 62.2, 66.3 and
+       86.7 ps and insertion 567.0, 465.7 and 415.2 ps at SS, TT and FF
    * - R18
      - A spare flop at the vector AND clocked from the nearest leaf, which
        is behind the AND register's clock gate. Used as a stall request it

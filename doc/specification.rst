@@ -568,16 +568,18 @@ in functional mode. The top's own flops form two chains of their own.
 =====  ====================================================  ==============
 chain  path                                                  flops
 =====  ====================================================  ==============
-0-3    north row, slices 0 to 3, joined in the RTL           2,020 or 2,024
-4-7    south row, slices 4 to 7, joined in the RTL           2,020 or 2,024
+0-3    north row, slices 0 to 3, joined in the RTL           2,060 to 2,064
+4-7    south row, slices 4 to 7, joined in the RTL           2,060 to 2,064
 8      the top's ``reg_clk`` flops, stitched at layout       199
-9      the top's ``clk`` flops, west strip then east strip   1,140
+9      the top's ``clk`` flops, west strip then east strip   1,187
 =====  ====================================================  ==============
 
 Chains are stitched by location after global placement. SDFH has only an
 inverted output, so each flop's scan input takes the previous flop's QN and
-a chain inverts at every flop. In the slice the four chains hold 505 or 506
-flops each. At the top, chains 8 and 9 run west to east in strips 5 um wide.
+a chain inverts at every flop. In the slice the four chains hold 515 or 516
+flops each, with the 41 spare flops (505 or 506 without them, release 1.0).
+Chain 9 holds the top's 1,140 ``clk`` flops and its 47 spare flops. These
+lengths are run 033's own scan shift check. At the top, chains 8 and 9 run west to east in strips 5 um wide.
 Chain 9 takes the flops west of the array's middle first and then those east
 of it, so it crosses the die once, between two flops. Its ports reach only
 the flops next to them and keep the core scan ports' budget. The eight reset
@@ -814,8 +816,12 @@ At the top (``flow/mrl_top/cts_pre.tcl`` and ``cts_post.tcl``):
   array, and each branch drives two column buffers, one under each column's
   pair of slice clock pins, so that all eight slice pins see the same stages
   and the same wire. The trunk and H-tree take a double-spacing rule on M6
-  and M7 at the minimum width. Global routing drops it on the four column
-  nets to clear congestion at the slice pins (runs 026 to 028).
+  and M7 at the minimum width. With M7 as the top layer the global router
+  left one M7 track into the gcells of the north slices' clock pins and
+  dropped the rule on the four column nets (GRT-0273, runs 026 to 032). From
+  base 1.1 it is lent M8 at no capacity, with M7 kept closed over the slices
+  but for a window at each clock pin, and all 14 nets keep the rule through
+  detailed routing (run 033, own clock rule check).
 * The top's registers are split into groups by place: the west strip, the
   row channel by the nearest column, and the east strip (the merge). Each
   group gets a register tree and is fed from the nearest node of the trunk

@@ -13,7 +13,9 @@ ECO: its row gives the revised slice; the revised top (SIGNOFF PASS,
 setup +72.7 ps, hold +8.6 ps, DRC clean) is in its record. Run 032 is
 release 1.0: one ``make signoff`` from a clean checkout of both revisions,
 then ``signoff run --release`` at all four configurations; its row gives
-the base slice, and its record gives the other three levels.
+the base slice, and its record gives the other three levels. Run 033 built
+base 1.1 with spare cells and the late change and drop flag revisions on it
+in parts; its row gives the base slice, and its record the rest.
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -50,4 +52,5 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 030  029_clean_signoff.rst       be0525c      sign-off        +34.2     0         +7.8       0         0        1,640
 031  031_eco_revision.rst        17545b2      sign-off        +6.0      0         +10.1      0         0        1,641
 032  032_release.rst            9bccaee      release         +34.2     0         +7.8       0         0        1,640
+033  033_base_spares.rst        40eb797      sign-off        +39.3     0         +7.7       0         0        1,673
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
