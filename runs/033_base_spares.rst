@@ -131,6 +131,32 @@ Attempt 1 kept every cell in its place and routed only its 14 touched
 nets again, with 0 routing violations. Sign-off of the drop flag top had
 not finished when this record was written.
 
+Worst paths
+-----------
+
+From sign-off's reports of the base levels (func mode; shift has more
+margin at both corners).
+
+* Slice, setup at SS, +39.3 ps: ``u_write.wr_ack`` to the ``wr_ack``
+  output, 240 ps of tree to the flop, 122 ps clock to output and three
+  buffers across the slice. The pin's output budget limits it.
+* Slice, hold at FF, +7.7 ps: ``wr_data_in[44]`` to
+  ``wr_data_out[44]``, the stage-0 register beside its input, with one hold
+  buffer and the input buffer. The port's input delay, counted from the port
+  registers' mean arrival, limits it.
+* Top, setup at SS, +124.3 ps: ``u_slice_3/res_hit_out`` (406 ps after the
+  slice's clock pin) through the row selection, the RPF compare (XOR2, AND4,
+  AO31) and the event's NOR2 to ``u_merge.events[2]``, 260 um west of the
+  merge. This is the path that the drop flag lengthens.
+* Top, hold at FF, +9.8 ps: ``scan_in[8]`` to the scan input of
+  ``u_regport.reg_rdata[47]`` on ``reg_clk``, through one hold buffer and
+  the port buffer.
+
+The flow's own final report gives other figures than sign-off, which
+times the modes one at a time: the base top read +5.6 ps there against
+sign-off's +124.3 ps. The drop flag attempts' setup figures below are the
+flow's, so they are not sign-off's.
+
 Not run
 -------
 
