@@ -154,7 +154,7 @@ margin at both corners).
 
 The flow's own final report gives other figures than sign-off, which
 times the modes one at a time: the base top read +5.6 ps there against
-sign-off's +124.3 ps. The drop flag attempts' setup figures below are the
+sign-off's +124.3 ps. The drop flag attempts' setup figures above are the
 flow's, so they are not sign-off's.
 
 Not run
