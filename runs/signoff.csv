@@ -52,8 +52,8 @@ mrl_top,setup_slack_ns,0.124296
 mrl_top,synth_cells,4080
 mrl_top,timed_endpoints,9674
 mrl_top,wire_length_um,125854
-mrl_top_eco,bench_eco_cycles,2788
-mrl_top_eco,bench_eco_lookups,2764
+mrl_top_eco,bench_eco_cycles,2807
+mrl_top_eco,bench_eco_lookups,2783
 mrl_top_eco,bench_eco_rate,991
 mrl_top_eco,bench_eco_stalls,10
 mrl_top_eco,bench_eco_write_slots,14
@@ -62,18 +62,18 @@ mrl_top_eco,bench_latency_cycles,25
 mrl_top_eco,bench_lookups,1974
 mrl_top_eco,bench_table_writes,44
 mrl_top_eco,bench_window_cycles,2000
-mrl_top_eco,cell_area_um2,931.152
+mrl_top_eco,cell_area_um2,1023.65
 mrl_top_eco,core_area_um2,318396
 mrl_top_eco,die_area_um2,320963
-mrl_top_eco,eco_lookup_rate,0.991392
+mrl_top_eco,eco_lookup_rate,0.99145
 mrl_top_eco,excepted_endpoints,812
 mrl_top_eco,exceptions,12
-mrl_top_eco,hold_slack_ns,0.008628
+mrl_top_eco,hold_slack_ns,0.009826
 mrl_top_eco,lookup_slot_use,1.009
 mrl_top_eco,max_delays_ns,15
 mrl_top_eco,period_ns,1
-mrl_top_eco,power_mw,750.624
-mrl_top_eco,setup_slack_ns,0.072742
+mrl_top_eco,power_mw,751.668
+mrl_top_eco,setup_slack_ns,0.086415
 mrl_top_eco,synth_cells,4050
-mrl_top_eco,timed_endpoints,9584
-mrl_top_eco,wire_length_um,125034
+mrl_top_eco,timed_endpoints,9678
+mrl_top_eco,wire_length_um,127273
