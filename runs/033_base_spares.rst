@@ -103,8 +103,21 @@ The late change's ECO on this top planned the patch of run 031 (the
 ``stall_taken`` register, 56 gates, 20 swept, none a spare); its closure
 stage resized 11 cells and added 4 repeaters. Its detailed routes each took
 over 20 minutes here, against under a minute in release 1.0, with other runs
-beside them. Its sign-off run failed ``frozen`` on one swept buffer whose
-name changed (``place2252`` for ``place2345``), now in the exception list.
+beside them. Sign-off::
+
+    FAIL  frozen       5 of 7 items passed
+          fail placement: 1 changes: place2252 (removed)
+          fail listed: 1 frozen.except names that match no change: place2345
+    FAIL  levels       0 of 1 items passed
+          fail mrl_slice: build/signoff/slice-eco-full/report.json says FAIL
+    FAIL  record       26 of 27 items passed
+    SIGNOFF FAIL mrl_top_eco (not signed off): 28 passed; failed: frozen, levels, record
+
+The swept buffer's name changed with the rebuilt base and is now in the
+exception list, ``levels`` read the revised slice's run with its stale
+exception, and the record now holds run 033's figures. Setup +86.4 ps at
+SS, hold +9.8 ps at FF, 0 cells moved, DRC clean on its sample, lookup rate
+0.991 under writes.
 
 Drop flag top
 -------------
