@@ -129,11 +129,11 @@ fillers in place took 13 minutes for its first iteration alone, so
 ``metal_patch.tcl`` takes them out for routing and puts them back in place.
 
 =======  ==============================================  ==================
-attempt  mapping                                         setup, flow's own
+attempt  mapping                                         setup at SS
 =======  ==============================================  ==================
-1        one NOR2 and four AND2 spares                   -15.6 ps
-2        the NOR2 repeated for each AND                  -134.0 ps
-3        AND beside each endpoint, far loads behind a    not measured yet
+1        one NOR2 and four AND2 spares                   -15.6 ps (flow)
+2        the NOR2 repeated for each AND                  -134.0 ps (flow)
+3        AND beside each endpoint, far loads behind a    +65.7 ps (sign-off)
          spare BUFx4 beside the NOR2 (6 spares)
 =======  ==============================================  ==================
 
@@ -141,8 +141,20 @@ In attempt 1 the NOR2x1 drove all four ANDs, one of them 120 um away beside
 the event register, at 314 ps of slew. In attempt 2 the input net
 ``u_merge.word[29]`` reached four NOR2s across 270 um, at 369 ps of slew.
 Attempt 1 kept every cell in its place and routed only its 14 touched
-nets again, with 0 routing violations. Sign-off of the drop flag top had
-not finished when this record was written.
+nets again, with 0 routing violations. Attempt 3 puts the event's AND
+beside ``u_merge.events[2]``, 207 um from the NOR2 and its buffer, and
+sign-off's logic and timing groups (``--only logic,timing``) gave::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       5 of 5 items passed
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 1 pins over; worst place2043/Y 0.3243 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+    SIGNOFF FAIL mrl_top_metal (not signed off): 13 passed; failed: electrical
+
+with cells added, removed, resized and moved all 0, 29 nets rerouted (the
+16 touched and neighbours that the router moved), setup +65.7 ps and hold
++9.8 ps. The slew is the base top's repeater, which the revision inherits.
 
 Worst paths
 -----------
