@@ -1281,3 +1281,11 @@ The change is a patch of the merge (``eco/metal_rtl.patch``), applied to a
 copy of the RTL. Its logic is one NAND of hit and bit 29 and an AND on each
 of the four register inputs, or what the spare cells beside the merge can
 build of it. The RTL stays frozen.
+
+As built (run 033), each endpoint keeps its old input net and gains an AND2
+spare beside it, with "hit and not bit 29" from a NOR2 spare near the merge
+behind a BUFx4 spare, because the RPF-failure event register stands 260 um
+west of the result registers. Six spares are used and no cell is added,
+removed, resized or moved. Sign-off's equivalence check proves the layout
+against the patched RTL's synthesis, and the event path keeps +65.7 ps of
+setup at SS.
