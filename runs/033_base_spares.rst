@@ -44,7 +44,9 @@ release 1.0 and missed ``_11453_``::
 
 Every other check passed (setup +0.5 ps at SS, hold +7.7 ps at FF, 1 cell
 moved, lookup rate 0.991). With the exception corrected, ``--only frozen``
-passes (7 of 7). The whole run was not repeated.
+passes (7 of 7), and the whole run repeated afterwards gave::
+
+    SIGNOFF PASS mrl_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Top
 ---
@@ -155,6 +157,19 @@ sign-off's logic and timing groups (``--only logic,timing``) gave::
 with cells added, removed, resized and moved all 0, 29 nets rerouted (the
 16 touched and neighbours that the router moved), setup +65.7 ps and hold
 +9.8 ps. The slew is the base top's repeater, which the revision inherits.
+The whole sign-off run that followed had passed 26 checks and failed only
+``electrical`` when the session's runs were stopped in its DRC.
+
+The own checks on the drop flag top (``make own-checks-metal``) pass flat
+timing (setup +69.3 ps at SS, hold +8.1 ps at FF), the flat clock (skew
+87.4 ps at FF, insertion 567.9 ps at SS), SLVT, scan shift and the clock
+rule, and fail the floorplan check's ``spare_clusters``::
+
+    FAIL spare_clusters: ... 6 in use; 6 gates or ties not dont_touch (spare_28_and2, spare_19_and2_2, spare_16_and2_2)
+
+``metal_patch.tcl`` lifted the mark to rewire a spare and left it off; it
+now sets it again (not yet run). The four-state netlist run was cut short
+once by a restart of the target and not repeated.
 
 Worst paths
 -----------
@@ -186,6 +201,6 @@ Not run
 -------
 
 * ``make signoff`` from a clean checkout, and ``--release`` at any level.
-* Sign-off of the closed base top, and of the late change's revision and
-  the drop flag revision on it.
-* The own checks on the revisions.
+* Sign-off of the closed base top, a whole run of the revised top with its
+  corrected exception, and the drop flag top's whole run.
+* The own checks on the late change's revision.

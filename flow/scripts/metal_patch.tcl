@@ -58,8 +58,8 @@ proc metal_use_spare {inst_name master_name connections} {
     set inst [$::block findInst $inst_name]
     if {$inst eq "NULL"} { error "metal_patch: no spare $inst_name" }
     if {[[$inst getMaster] getName] ne $master_name} { error "metal_patch: $inst_name is [[$inst getMaster] getName], not $master_name" }
-    # odb refuses to move the pins of a dont_touch cell (ODB-0370), and a
-    # used spare is ordinary logic from here on.
+    # odb refuses to move the pins of a dont_touch cell (ODB-0370), so the
+    # mark is lifted for the rewiring and set again after it.
     $inst setDoNotTouch 0
     foreach {pin net_name} $connections {
         set iterm [$inst findITerm $pin]
@@ -76,6 +76,7 @@ proc metal_use_spare {inst_name master_name connections} {
         $iterm connect $net
         touch $net
     }
+    $inst setDoNotTouch 1
     incr ::spares_used
 }
 

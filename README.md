@@ -44,22 +44,22 @@ its record), from `signoff` or an own check as the last column says; release
 
 | target | required | base 1.1 | ECO revision on base 1.1 | drop flag revision | run 033, measured by |
 |---|---|---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | 29 of 30 pass; `frozen` failed on a stale exception, passes alone once corrected | slice unchanged | sign-off |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks), after its stale exception was corrected | slice unchanged | sign-off |
 | top sign-off | SIGNOFF PASS | 28 of 30 pass; slew 324.3 ps against 320 on one repeater, `record` | 28 of 31 pass; `frozen` (stale exception, corrected), `levels` (the revised slice's report), `record` | logic and timing groups (`--only`): 13 of 14 pass, `equiv` against the patched RTL's synthesis and `frozen` (base layers, pins, pin order, outline, clock tree) among them; `electrical` fails on the base's repeater; the whole run did not finish | sign-off |
 | setup at SS / hold at FF, routed | slack at least 0 | slice +39.3 / +7.7 ps; top +124.3 / +9.8 ps | slice +0.5 / +7.7 ps; top +86.4 / +9.8 ps | top +65.7 / +9.8 ps | sign-off |
-| flat timing, both modes, SS and FF | slack at least 0 | setup +102.0 ps, hold +35.8 ps at SS; hold +8.1 ps at FF | not run | not run | own check |
-| clock insertion from `clk` (flat) | at most 600 ps | 567.0 ps SS, 465.7 ps TT, 415.2 ps FF | not run | not run | own check |
-| clock skew (flat) | at most 100 ps | 62.2 ps SS, 66.3 ps TT, 86.7 ps FF | not run | not run | own check |
+| flat timing, both modes, SS and FF | slack at least 0 | setup +102.0 ps, hold +35.8 ps at SS; hold +8.1 ps at FF | not run | setup +69.3 ps, hold +35.8 ps at SS; hold +8.1 ps at FF | own check |
+| clock insertion from `clk` (flat) | at most 600 ps | 567.0 ps SS, 465.7 ps TT, 415.2 ps FF | not run | 567.9 ps SS, 466.4 ps TT, 415.9 ps FF | own check |
+| clock skew (flat) | at most 100 ps | 62.2 ps SS, 66.3 ps TT, 86.7 ps FF | not run | 62.8 ps SS, 67.0 ps TT, 87.4 ps FF | own check |
 | port skew at the port registers, SS | within 50 ps | slice 34.5 ps, top 22.4 ps | slice 34.7 ps, top 22.4 ps | top 25.6 ps | sign-off |
 | slice utilization | 52% (50 to 54%) | 51.90% routed, spares counted | 51.91% | slice unchanged | own check and sign-off |
 | spare cells, reach 25 um | at least 110 gates and 6 flops a slice, 87 and 2 at the top | slice 41 clusters, 496 cells, logic within 18.0 um; top 47, 661, 17.6 um | none removed (slice, sign-off `frozen`) | 6 used: an AND2 beside each of the four endpoints, a NOR2 and a BUFx4 | own check |
 | trunk and H-tree on their rule | every net | 14 of 14 (release 1.0: 10) | same wires | same wires | own check |
 | static IR drop (estimate) | 3% (slice 0.8%, top 2.2%) | slice 0.51%, top 1.45% | slice 0.51%, top 1.45% | not measured | sign-off |
-| SLVT share | at most 32% | 2.50% slice, 4.14% top, 2.61% in all | not run | not run | own check |
+| SLVT share | at most 32% | 2.50% slice, 4.14% top, 2.61% in all | not run | 2.61% in all | own check |
 | moved instances | at most 300 (ECO); none (metal-only) | n/a | slice 1, top 0 | 0 added, removed, resized or moved; 29 nets rerouted | sign-off `frozen` figures |
 | lookup rate under sustained writes | goal 0.98 | 1,993 lookups in 2,032 cycles with 39 writes | 0.991 | base rate | sign-off bench |
 | drop flag | dropped hits with checked, failed and forward low, not counted as RPF failures | n/a | n/a | 12 of 12 bench runs pass on RTL (`drop_codes`, `drop_counters`), coverage and mutants pass | sign-off bench, coverage and mutants in the CI verification at `90a2d8c` |
-| four-state simulation, scan shift | no unknown control output; every chain shifts | pass; slice 4 chains (515/516), top 10 chains, 17,890 scan flops | not run | not run | own checks |
+| four-state simulation, scan shift | no unknown control output; every chain shifts | pass; slice 4 chains (515/516), top 10 chains, 17,890 scan flops | not run | scan shift passes (17,890 flops) | own checks |
 | cells | about 20,000 a slice, 10,000 at the top (estimate) | slice 7,799 synthesized, 12,212 placed; top 4,080 and 6,973 | slice 7,872 and 12,240 | top 4,016 synthesized | sign-off |
 
 Open:
@@ -74,8 +74,12 @@ Open:
   far loads behind a spare buffer) passes sign-off's logic and timing groups
   with no cell added, removed, resized or moved; its whole sign-off run and
   the layout groups (DRC, LVS, routing, IR) had not finished in run 033.
-- A whole sign-off run of the revised top and slice with their corrected
-  exceptions, the drop flag top's sign-off, and the revisions' own checks.
+- A whole sign-off run of the revised top with its corrected exception,
+  the drop flag top's whole sign-off, and the ECO revision's own checks.
+- The drop flag top's own floorplan check failed `spare_clusters`: the six
+  used spares had lost their dont_touch mark, which `metal_patch.tcl` now
+  sets again after the rewiring (not yet run). Its four-state netlist run
+  was cut short once and not repeated; its other own checks pass.
 - Surviving mutants: the slice's `req_valid_out` stuck at 1 is now killed by
   the slice bench (`test=slice_ports`), which sign-off runs as an extra
   bench and so does not count at `--release`, where the slice still reads
