@@ -15,8 +15,8 @@ mrl_slice,setup_slack_ns,0.039267
 mrl_slice,synth_cells,7799
 mrl_slice,timed_endpoints,12908
 mrl_slice,wire_length_um,163434
-mrl_slice_eco,bench_eco_cycles,2788
-mrl_slice_eco,bench_eco_lookups,2764
+mrl_slice_eco,bench_eco_cycles,2807
+mrl_slice_eco,bench_eco_lookups,2783
 mrl_slice_eco,bench_eco_rate,991
 mrl_slice_eco,bench_eco_stalls,10
 mrl_slice_eco,bench_eco_write_slots,14
@@ -24,7 +24,7 @@ mrl_slice_eco,bench_eco_writes,66
 mrl_slice_eco,cell_area_um2,1673.74
 mrl_slice_eco,core_area_um2,35630.9
 mrl_slice_eco,die_area_um2,36452
-mrl_slice_eco,eco_lookup_rate,0.991392
+mrl_slice_eco,eco_lookup_rate,0.99145
 mrl_slice_eco,excepted_endpoints,0
 mrl_slice_eco,exceptions,4
 mrl_slice_eco,hold_slack_ns,0.007695
@@ -77,3 +77,11 @@ mrl_top_eco,setup_slack_ns,0.086415
 mrl_top_eco,synth_cells,4050
 mrl_top_eco,timed_endpoints,9678
 mrl_top_eco,wire_length_um,127273
+mrl_top_metal,excepted_endpoints,812
+mrl_top_metal,exceptions,12
+mrl_top_metal,hold_slack_ns,0.009809
+mrl_top_metal,max_delays_ns,15
+mrl_top_metal,period_ns,1
+mrl_top_metal,setup_slack_ns,0.065685
+mrl_top_metal,synth_cells,4008
+mrl_top_metal,timed_endpoints,9674
