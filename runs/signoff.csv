@@ -68,20 +68,30 @@ mrl_top_eco,die_area_um2,320963
 mrl_top_eco,eco_lookup_rate,0.99145
 mrl_top_eco,excepted_endpoints,812
 mrl_top_eco,exceptions,12
-mrl_top_eco,hold_slack_ns,0.009826
+mrl_top_eco,hold_slack_ns,0.00981
 mrl_top_eco,lookup_slot_use,1.009
 mrl_top_eco,max_delays_ns,15
 mrl_top_eco,period_ns,1
 mrl_top_eco,power_mw,751.668
-mrl_top_eco,setup_slack_ns,0.086415
+mrl_top_eco,setup_slack_ns,0.086414
 mrl_top_eco,synth_cells,4050
 mrl_top_eco,timed_endpoints,9678
-mrl_top_eco,wire_length_um,127273
+mrl_top_eco,wire_length_um,127279
+mrl_top_metal,bench_latency_cycles,25
+mrl_top_metal,bench_lookups,1993
+mrl_top_metal,bench_table_writes,39
+mrl_top_metal,bench_window_cycles,2032
+mrl_top_metal,cell_area_um2,1019.81
+mrl_top_metal,core_area_um2,318396
+mrl_top_metal,die_area_um2,320963
 mrl_top_metal,excepted_endpoints,812
 mrl_top_metal,exceptions,12
-mrl_top_metal,hold_slack_ns,0.009809
+mrl_top_metal,hold_slack_ns,0.009825
+mrl_top_metal,lookup_slot_use,1
 mrl_top_metal,max_delays_ns,15
 mrl_top_metal,period_ns,1
-mrl_top_metal,setup_slack_ns,0.065685
+mrl_top_metal,power_mw,752.25
+mrl_top_metal,setup_slack_ns,0.065686
 mrl_top_metal,synth_cells,4008
 mrl_top_metal,timed_endpoints,9674
+mrl_top_metal,wire_length_um,126310
