@@ -149,6 +149,10 @@ views-slice: eco-slice
 # The slice is rebuilt from empty variant folders to GDS, its closure ECO
 # and views, and signed off whole.
 SIGNOFF_SLICE_OUT ?= build/signoff/slice-full
+# Flags of every whole sign-off run (the signoff-*-run targets here and in
+# flow/). make signoff sets --release: its runs judge the release bars, under
+# which nothing may be open, so that one make signoff is the release run.
+SIGNOFF_RUN_FLAGS ?=
 
 .PHONY: signoff-slice signoff-slice-build signoff-slice-run
 signoff-slice:
@@ -160,7 +164,7 @@ signoff-slice-build:
 	$(MAKE) --no-print-directory views-slice
 
 signoff-slice-run:
-	signoff run signoff/mrl_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_SLICE_OUT)
+	signoff run signoff/mrl_slice.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_SLICE_OUT)
 
 # WHOLE DESIGN
 # Every level from an empty build to GDS, each signed off whole, then the

@@ -192,7 +192,7 @@ signoff-eco-slice-build:
 	$(MAKE) --no-print-directory views-eco-slice
 
 signoff-eco-slice-run:
-	signoff run signoff/mrl_slice_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_SLICE_OUT)
+	signoff run signoff/mrl_slice_eco.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_SLICE_OUT)
 
 signoff-eco-top:
 	$(MAKE) --no-print-directory signoff-eco-top-build
@@ -202,7 +202,7 @@ signoff-eco-top-build:
 	$(MAKE) --no-print-directory eco-layout-top
 
 signoff-eco-top-run:
-	signoff run signoff/mrl_top_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_TOP_OUT)
+	signoff run signoff/mrl_top_eco.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_TOP_OUT)
 
 signoff-eco:
 	status=0; \

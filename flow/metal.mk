@@ -90,7 +90,7 @@ signoff-metal-top-build:
 	$(MAKE) --no-print-directory metal-layout-top
 
 signoff-metal-top-run:
-	signoff run signoff/mrl_top_metal.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_METAL_TOP_OUT)
+	signoff run signoff/mrl_top_metal.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_METAL_TOP_OUT)
 
 # OWN CHECKS
 # The base slice with the revision's top.

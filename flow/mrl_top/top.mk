@@ -114,7 +114,7 @@ closure-top:
 	$(TOP_ORFS) do-gds
 
 signoff-top-run:
-	signoff run signoff/mrl_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_TOP_OUT)
+	signoff run signoff/mrl_top.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_TOP_OUT)
 
 .PHONY: report-top
 report-top:

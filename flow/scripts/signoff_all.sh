@@ -13,6 +13,10 @@
 #   both ECO sign-off runs -> own checks (ECO)
 #   base slice and drop flag top sign-off runs -> own checks (drop flag)
 #
+# Every sign-off run here is a release run (signoff run --release: the
+# release bars, nothing may be open), so that this one run both signs off
+# and releases the five configurations.
+#
 # Each part is a make target with a fixed thread count, so that a part gives
 # the same layout whatever else runs beside it; its output goes to
 # build/logs/signoff/PART.log, and this script prints when each part starts
@@ -28,6 +32,11 @@ FLOW_CORES=${FLOW_CORES:-8}
 ECO_CORES=${ECO_CORES:-4}
 ECO_TOP_CORES=${ECO_TOP_CORES:-6}
 RUN_CORES=${RUN_CORES:-4}
+# The revised top's sign-off run is the last part but the own checks, and by
+# then at most the drop flag top's run is beside it. A sign-off run's thread
+# count changes only its time, never the layout.
+ECO_TOP_RUN_CORES=${ECO_TOP_RUN_CORES:-10}
+export SIGNOFF_RUN_FLAGS=${SIGNOFF_RUN_FLAGS:---release}
 METAL_CORES=${METAL_CORES:-4}
 
 mkdir -p "$LOGS"
@@ -104,7 +113,7 @@ if ok slice_build; then
     if ok top_build eco_slice_build; then
         part eco_top_build signoff-eco-top-build NUM_CORES="$ECO_TOP_CORES"
         if ok eco_top_build; then
-            part eco_top_signoff signoff-eco-top-run SIGNOFF_CORES="$FLOW_CORES" &
+            part eco_top_signoff signoff-eco-top-run SIGNOFF_CORES="$ECO_TOP_RUN_CORES" &
             eco_top_signoff=$!
         else
             skip eco_top_signoff "the revised top was not built"
