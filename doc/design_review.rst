@@ -21,7 +21,7 @@ Findings
      - fix, or reason for none
      - covered by
    * - R1
-     - A (*,G) rule marks every source root entry. A lookup that descends
+     - A (\*,G) rule marks every source root entry. A lookup that descends
        from a marked root entry into an unmarked level-1 child never reads the
        root's header, so the vector SRAMs are gated off and the rule misses.
        A /4 or /8 group rule under a host group fails the same way.
@@ -267,10 +267,11 @@ again with the requirements.
      - Gates, tie cells and tie nets are dont_touch, the spare flops are
        not. Each spare flop is created with its clock pin on ``clk`` before
        the tree, so the register tree balances it as a free sink.
-     - run 033: both levels of base 1.1 through the tree and to GDS
-       (41 spare flops a slice, 47 at the top); the own flat clock check
-       with the spare flops among the sinks passes, skew 62.2, 66.3 and
-       86.7 ps and insertion 567.0, 465.7 and 415.2 ps at SS, TT and FF
+     - runs 033 and 035 (release 1.1): both levels of base 1.1 through the
+       tree and to GDS (41 spare flops a slice, 47 at the top); the own flat
+       clock check with the spare flops among the sinks passes, skew 62.2,
+       66.3 and 86.7 ps and insertion 567.0, 465.7 and 415.2 ps at SS, TT
+       and FF
    * - R18
      - A spare flop at the vector AND clocked from the nearest leaf, which
        is behind the AND register's clock gate. Used as a stall request it
@@ -280,7 +281,8 @@ again with the requirements.
      - Every spare flop is clocked from the ungated ``clk`` net, ahead of
        every clock gate.
      - the own floorplan check's ``spare_clock`` item (slice: 41 spare flops
-       on ``clk`` through buffers alone, 6 cells deep; passes in run 033),
+       on ``clk`` through buffers alone, 6 cells deep; passes in runs 033 and
+       035),
        seen failing on a spare flop hung behind a clock gate
        (``tests/test_check_floorplan.py``, ``tests/test_check_floorplan_top.py``)
    * - R19
@@ -307,8 +309,9 @@ again with the requirements.
      - No decap in release 1.1 (R21). The planner never sweeps a spare
        (``eco_patch.py --keep``, default ``spare_*``).
      - the revised slice's sign-off ``[frozen]`` placement check, with no
-       spare among its removed cells (run 033: passes), and the own
+       spare among its removed cells (runs 033 and 035: passes), and the own
        floorplan check's spare count on the revision against the base
+       (run 035: 496 of 496 a slice, 661 of 661 at the top)
    * - R21
      - Decap sized from the switched charge per cycle: 93.6 mW at 0.7 V is
        134 pC a cycle, 2.6 nF for a 35 mV droop, about 210,000 um2 of decap

@@ -9,11 +9,12 @@ at 250 MHz on ``reg_clk``, which is asynchronous to ``clk``. The behaviour
 at the pins is in the interface document, and the reasons behind the
 numbers are in the specification.
 
-Release 1.0 is commit ``9bccaee`` (run 032), signed off at both levels of
-both revisions. Figures that come from a build name their run. The hand-off
-files are made by ``make handoff`` from whichever build is in ``build/``,
-and their SDC carry that build's own latencies; those of run 032's build
-are given below.
+Release 1.1 is commit ``1615fb6`` (run 035), signed off at both levels of
+the three revisions (base, ECO and drop flag), each with SIGNOFF PASS at
+``--release``; release 1.0 is commit ``9bccaee`` (run 032). Figures that
+come from a build name their run. The hand-off files are made by ``make
+handoff`` from whichever build is in ``build/``, and their SDC carry that
+build's own latencies; those of run 035's build are given below.
 
 Pins
 ----
@@ -78,21 +79,24 @@ arrive with the slices' registers.
 =======  ===========  ============  ===========  ====================================  ====================
 clock    level        period (ps)   uncertainty  latency SS / TT / FF (ps)             run
 =======  ===========  ============  ===========  ====================================  ====================
-clk      ``mrl_top``  1000          30 / 8       506.7 / 389.7 / 326.3                 run 032, top views
-reg_clk  ``mrl_top``  4000          120 / 8      103.7 / 78.3 / 63.7                   run 032, top views
-clk      slice        1000          30 / 8       234.3 / 193.2 / 172.1 (estimates)     run 032, slice views
+clk      ``mrl_top``  1000          30 / 8       500.6 / 385.0 / 322.3                 run 035, top views
+reg_clk  ``mrl_top``  4000          120 / 8      98.9 / 74.5 / 60.6                    run 035, top views
+clk      slice        1000          30 / 8       231.1 / 189.9 / 168.5 (estimates)     run 035, slice views
 =======  ===========  ============  ===========  ====================================  ====================
 
 The uncertainty is for setup and hold. In shift both clocks run at 10 ns
 with 300 ps of setup uncertainty.
 
-At SS the top's 141 port registers on ``clk`` arrive from 491.2 to
-513.3 ps and its 197 on ``reg_clk`` from 100.7 to 107.3 ps, and the mean of
-all of its ``clk`` registers is 511.7 ps (run 032, base revision; every latency
-of the ECO revision's views is within 0.2 ps of the base's). The slice's tree also
+At SS the top's 141 port registers on ``clk`` arrive from 487.4 to
+502.7 ps and its 197 on ``reg_clk`` from 95.5 to 102.3 ps, and the mean of
+all of its ``clk`` registers is 504.7 ps (run 035, base revision; every
+latency of the ECO revision's views is within 0.3 ps of the base's, and
+the drop flag top's port registers on ``clk`` arrive at 503.2, 386.7 and
+323.6 ps, 1.3 to 2.6 ps later than the base's, from 487.4 to 509.2 ps at
+SS). The slice's tree also
 drives the SRAM clock pins, whose capacitance comes from the SRAMs'
 typical-only views at every corner, so the slice's latencies are estimates.
-At SS its sinks, SRAMs included, arrive from 223.9 to 281.6 ps (run 032).
+At SS its sinks, SRAMs included, arrive from 209.4 to 269.2 ps (run 035).
 
 ``clk`` and ``reg_clk`` have no phase relation. Every path between them
 passes a synchronizer or is qualified by a synchronized level, and the
@@ -213,8 +217,8 @@ only with a bump at every site.
 The limit of 3% static drop is shared as 0.8% inside a slice and 2.2% at the
 top. The latest sign-off figures are estimates, because the SRAMs' power
 comes from their typical-only views. The top read 1.45% on VDD and 1.39% on
-VSS with 751 mW, and the slice 0.40% and 0.51% with 93.6 mW (run 032, base
-revision; the ECO revision within 0.01 point of these).
+VSS with 752 mW, and the slice 0.41% and 0.51% with 93.7 mW (run 035, base
+revision; the ECO and drop flag revisions within 0.01 point of these).
 
 Decap and free rows
 ~~~~~~~~~~~~~~~~~~~
@@ -254,17 +258,21 @@ once at every flop it passes. Chains never mix the two clocks.
 =====  =========  ===================================================  =======  ===========
 chain  clock      path                                                 flops    out
 =====  =========  ===================================================  =======  ===========
-0, 2   clk        north row, slices 0 to 3, slice chain 0 or 2         2,020    true
-1, 3   clk        north row, slices 0 to 3, slice chain 1 or 3         2,024    true
-4, 6   clk        south row, slices 4 to 7, slice chain 0 or 2         2,020    true
-5, 7   clk        south row, slices 4 to 7, slice chain 1 or 3         2,024    true
+0      clk        north row, slices 0 to 3, slice chain 0              2,060    true
+1-3    clk        north row, slices 0 to 3, slice chain 1, 2 or 3      2,064    true
+4      clk        south row, slices 4 to 7, slice chain 0              2,060    true
+5-7    clk        south row, slices 4 to 7, slice chain 1, 2 or 3      2,064    true
 8      reg_clk    the top's ``reg_clk`` flops, west strip              199      inverted
-9      clk        the top's ``clk`` flops, west then east strip        1,140    true
+9      clk        the top's ``clk`` flops, west then east strip        1,187    inverted
 =====  =========  ===================================================  =======  ===========
 
-The counts are the base revision's (run 032): a slice's chains hold 505,
-506, 505 and 506 flops, and the top's chain 9 holds 1,058 flops in the west
-strip and 82 in the east.
+The counts are the base revision's (run 035, own scan shift check): a
+slice's chains hold 515, 516, 516 and 516 flops, its 41 spare flops among
+them, and the top's chain 9 holds 1,085 flops in the west strip and 102 in
+the east, its 47 spare flops among them. The out column gives whether a
+bit leaves the chain as it entered (an even number of flops) or inverted.
+Release 1.0's chains (run 032, no spare flops) held 505 or 506 flops a
+slice chain and 1,140 on chain 9, which then left a bit uninverted.
 
 =====  ===========  ===============  ====================================
 mode   ``scan_en``  ``test_mode``    clocks
@@ -356,10 +364,11 @@ follows.
 * A core reset drops a waiting write that has not reached its SRAM, and the
   write is done whole after the reset. A register-port reset leaves it to
   complete without an acknowledge.
-* Scan: the revised slice has 2,017 scan flops on its four chains, of 505,
-  506, 500 and 506 flops (the ECO removed five registers from chain 2 and
-  put the four new ones in the places and chain positions of the other
-  four dropped ones). The revised top adds ``stall_taken`` to the chain of
+* Scan: on base 1.1 the revised slice has 2,058 scan flops on its four
+  chains, of 515, 516, 511 and 516 flops (run 035; on release 1.0's base
+  2,017, of 505, 506, 500 and 506). The ECO removed five registers from
+  chain 2 and put the four new ones in the places and chain positions of
+  the other four dropped ones. The revised top adds ``stall_taken`` to the chain of
   the dispatch unit's free-clock registers, one flop longer. The longest
   slice chain, and so the shift time, is unchanged.
 
@@ -381,7 +390,7 @@ Spare cells
 
 Both levels of base 1.1 carry clusters of spare gates, a tie cell and a
 scan flop, named ``spare_<cluster>_<function>``: 41 clusters and 496 cells
-a slice, 47 clusters and 661 cells at the top (run 033). Every logic cell
+a slice, 47 clusters and 661 cells at the top (runs 033 and 035). Every logic cell
 is within 25 um of a cluster. The gates and ties are dont_touch, the spare
 flops are clocked from ``clk`` ahead of every clock gate and are on the
 scan chains, so the chains are longer by one flop for each cluster that

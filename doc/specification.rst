@@ -1250,6 +1250,12 @@ Run 032, release 1.0 at commit ``9bccaee``, rebuilt both revisions from a
 clean checkout with ``make signoff`` and gave the same figures, with
 SIGNOFF PASS at both levels of both revisions, also at ``--release``.
 
+Run 035, release 1.1 at commit ``1615fb6``, rebuilt the three revisions on
+base 1.1 from a clean checkout with one ``make signoff``, whose sign-off
+runs judge the release bars, and gave SIGNOFF PASS at all five
+configurations and a pass in every own check, with the figures of run 033
+for the base and ECO revisions.
+
 Drop flag revision
 ------------------
 
@@ -1282,7 +1288,7 @@ copy of the RTL. Its logic is one NAND of hit and bit 29 and an AND on each
 of the four register inputs, or what the spare cells beside the merge can
 build of it. The RTL stays frozen.
 
-As built (run 033), each endpoint keeps its old input net and gains an AND2
+As built (run 033, and the same in runs 034 and 035), each endpoint keeps its old input net and gains an AND2
 spare beside it, with "hit and not bit 29" from a NOR2 spare near the merge
 behind a BUFx4 spare, because the RPF-failure event register stands 260 um
 west of the result registers. Six spares are used and no cell is added,

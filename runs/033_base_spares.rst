@@ -1,5 +1,5 @@
 Run 033: base 1.1 with spare cells, the kept clock rule and the drop flag
-========================================================================
+=========================================================================
 
 We built base 1.1 (spare cells at both levels, the top's H-tree keeping its
 double-spacing rule), the late change's revision on it and the drop flag
@@ -20,17 +20,17 @@ stage read it, and ran again unchanged. Sign-off::
 
     SIGNOFF PASS mrl_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-==========================  ================  ============
-figure                      release 1.0 (032)  run 033
-==========================  ================  ============
-setup at SS / hold at FF    +34.2 / +7.8 ps   +39.3 / +7.7 ps
-port skew at SS             24.3 ps           34.5 ps
-placed cells                12,109            12,212
-utilization (own check)     51.81%            51.90%
-scan flops, chains          2,022, 505/506    2,063, 515/516
-spare clusters, cells       none              41, 496
-IR drop (estimate)          0.51%             0.51%
-==========================  ================  ============
+========================  =================  ===============
+figure                    release 1.0 (032)  run 033
+========================  =================  ===============
+setup at SS / hold at FF  +34.2 / +7.8 ps    +39.3 / +7.7 ps
+port skew at SS           24.3 ps            34.5 ps
+placed cells              12,109             12,212
+utilization (own check)   51.81%             51.90%
+scan flops, chains        2,022, 505/506     2,063, 515/516
+spare clusters, cells     none               41, 496
+IR drop (estimate)        0.51%              0.51%
+========================  =================  ===============
 
 The late change's ECO on this slice planned the same patch as in run 031
 (4 registers added, 9 removed, 55 gates, 23 swept, none of them a spare).

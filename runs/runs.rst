@@ -15,7 +15,11 @@ release 1.0: one ``make signoff`` from a clean checkout of both revisions,
 then ``signoff run --release`` at all four configurations; its row gives
 the base slice, and its record gives the other three levels. Run 033 built
 base 1.1 with spare cells and the late change and drop flag revisions on it
-in parts; its row gives the base slice, and its record the rest.
+in parts; its row gives the base slice, and its record the rest. Run 034
+was the first try at release 1.1, stopped by out-of-memory kills and the
+machine's shutdown. Run 035 is release 1.1: one ``make signoff`` of the
+three revisions whose sign-off runs are release runs; its row gives the
+base slice, and its record the other four configurations.
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -51,6 +55,8 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 029  029_clean_signoff.rst       5ef9693      sign-off        +34.2     0         +7.8       0         0        1,640
 030  029_clean_signoff.rst       be0525c      sign-off        +34.2     0         +7.8       0         0        1,640
 031  031_eco_revision.rst        17545b2      sign-off        +6.0      0         +10.1      0         0        1,641
-032  032_release.rst            9bccaee      release         +34.2     0         +7.8       0         0        1,640
-033  033_base_spares.rst        40eb797      sign-off        +39.3     0         +7.7       0         0        1,673
+032  032_release.rst             9bccaee      release         +34.2     0         +7.8       0         0        1,640
+033  033_base_spares.rst         40eb797      sign-off        +39.3     0         +7.7       0         0        1,673
+034  034_release_1_1.rst         bdcb7f7      sign-off        +39.3     0         +7.7       0         0        1,673
+035  035_release_1_1.rst         1615fb6      release         +39.3     0         +7.7       0         0        1,673
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

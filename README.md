@@ -29,65 +29,71 @@ the slice's SRAM columns are drawn in `runs/img/mrl_slice_columns.png`.
 
 ## Status
 
-Release 1.0 (run 032, commit `9bccaee`) is the last release and stays
-buildable. Release 1.1 is in progress. Run 033 built base 1.1 with spare
-cells and the kept clock rule, and the ECO and drop flag revisions on it,
-in one build folder in parts (see `runs/033_base_spares.rst`); it is not
-the release run, which must be one uninterrupted `make signoff` from a
-clean checkout. The RTL is frozen at commit `b46ceb4` with two changes
-since, both in the top (see the specification's RTL freeze); the drop flag
-is a patch of its own (`eco/metal_rtl.patch`).
+Release 1.1 is commit `1615fb6`, run 035 (`runs/035_release_1_1.rst`).
+In a fresh clone with an empty `build/` and the locked limits beside it
+(`signoff lock`: LOCK PASS, `signoff/pending` empty), one uninterrupted
+`make signoff` built the three revisions and gave SIGNOFF PASS at all five
+configurations, each sign-off run with the release bars (`signoff run
+--release`), and a pass in every own check: exit status 0 after
+3 hours 50 minutes (03:40 to 07:30 UTC). `make handoff` then wrote the
+three revisions' hand-off views in the same build folder (3 minutes).
+Run 034, the first try, is not a release: out-of-memory kills, caused by
+release runs started beside `make signoff`, and then the machine's
+shutdown cut it short (`runs/034_release_1_1.rst`). Release 1.0 (run 032, commit
+`9bccaee`) stays buildable; see below. The RTL is frozen at commit `b46ceb4` with two changes since, both
+in the top (see the specification's RTL freeze); the drop flag is a patch
+of its own (`eco/metal_rtl.patch`).
 
-Figures are run 033's (commits `40eb797` to `f60d098` and those named in
-its record), from `signoff` or an own check as the last column says; release
-1.0's figures (run 032) are in its record.
+| configuration | verdict at `--release`, run 035 |
+|---|---|
+| `mrl_slice` | SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) |
+| `mrl_top` | SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, faults) |
+| `mrl_slice_eco` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) |
+| `mrl_top_eco` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) |
+| `mrl_top_metal` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) |
 
-| target | required | base 1.1 | ECO revision on base 1.1 | drop flag revision | run 033, measured by |
+Figures are run 035's (commit `1615fb6`), from `signoff` or an own check
+as the last column says. Those of the base and ECO revisions equal run
+033's and 034's to the printed digit, and the drop flag top's equal run
+034's where that run measured them. Release 1.0's figures (run 032) are in
+its record.
+
+| target | required | base 1.1 | ECO revision on base 1.1 | drop flag revision | measured by |
 |---|---|---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks), after its stale exception was corrected | slice unchanged | sign-off |
-| top sign-off | SIGNOFF PASS | 28 of 30 pass; slew 324.3 ps against 320 on one repeater, `record` | 28 of 31 pass; `frozen` (stale exception, corrected), `levels` (the revised slice's report), `record` | logic and timing groups (`--only`): 13 of 14 pass, `equiv` against the patched RTL's synthesis and `frozen` (base layers, pins, pin order, outline, clock tree) among them; `electrical` fails on the base's repeater; the whole run did not finish | sign-off |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | slice unchanged | sign-off, `--release` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks), `equiv` against the patched RTL's synthesis and `frozen` (base layers, pins, pin order, outline, clock tree) among them | sign-off, `--release` |
 | setup at SS / hold at FF, routed | slack at least 0 | slice +39.3 / +7.7 ps; top +124.3 / +9.8 ps | slice +0.5 / +7.7 ps; top +86.4 / +9.8 ps | top +65.7 / +9.8 ps | sign-off |
-| flat timing, both modes, SS and FF | slack at least 0 | setup +102.0 ps, hold +35.8 ps at SS; hold +8.1 ps at FF | not run | setup +69.3 ps, hold +35.8 ps at SS; hold +8.1 ps at FF | own check |
-| clock insertion from `clk` (flat) | at most 600 ps | 567.0 ps SS, 465.7 ps TT, 415.2 ps FF | not run | 567.9 ps SS, 466.4 ps TT, 415.9 ps FF | own check |
-| clock skew (flat) | at most 100 ps | 62.2 ps SS, 66.3 ps TT, 86.7 ps FF | not run | 62.8 ps SS, 67.0 ps TT, 87.4 ps FF | own check |
+| flat timing, both modes, SS and FF | slack at least 0 | setup +102.0 ps, hold +35.8 ps at SS; hold +8.1 ps at FF | setup +20.8 ps, hold +35.8 ps at SS; hold +8.1 ps at FF | setup +69.3 ps, hold +35.8 ps at SS; hold +8.1 ps at FF | own check |
+| clock insertion from `clk` (flat) | at most 600 ps | 567.0 ps SS, 465.7 ps TT, 415.2 ps FF | 566.8 ps SS, 465.5 ps TT, 415.1 ps FF | 567.9 ps SS, 466.4 ps TT, 415.9 ps FF | own check |
+| clock skew (flat) | at most 100 ps | 62.2 ps SS, 66.3 ps TT, 86.7 ps FF | 62.4 ps SS, 66.1 ps TT, 86.6 ps FF | 62.8 ps SS, 67.0 ps TT, 87.4 ps FF | own check |
 | port skew at the port registers, SS | within 50 ps | slice 34.5 ps, top 22.4 ps | slice 34.7 ps, top 22.4 ps | top 25.6 ps | sign-off |
 | slice utilization | 52% (50 to 54%) | 51.90% routed, spares counted | 51.91% | slice unchanged | own check and sign-off |
-| spare cells, reach 25 um | at least 110 gates and 6 flops a slice, 87 and 2 at the top | slice 41 clusters, 496 cells, logic within 18.0 um; top 47, 661, 17.6 um | none removed (slice, sign-off `frozen`) | 6 used: an AND2 beside each of the four endpoints, a NOR2 and a BUFx4 | own check |
-| trunk and H-tree on their rule | every net | 14 of 14 (release 1.0: 10) | same wires | same wires | own check |
-| static IR drop (estimate) | 3% (slice 0.8%, top 2.2%) | slice 0.51%, top 1.45% | slice 0.51%, top 1.45% | not measured | sign-off |
-| SLVT share | at most 32% | 2.50% slice, 4.14% top, 2.61% in all | not run | 2.61% in all | own check |
-| moved instances | at most 300 (ECO); none (metal-only) | n/a | slice 1, top 0 | 0 added, removed, resized or moved; 29 nets rerouted | sign-off `frozen` figures |
-| lookup rate under sustained writes | goal 0.98 | 1,993 lookups in 2,032 cycles with 39 writes | 0.991 | base rate | sign-off bench |
-| drop flag | dropped hits with checked, failed and forward low, not counted as RPF failures | n/a | n/a | 12 of 12 bench runs pass on RTL (`drop_codes`, `drop_counters`), coverage and mutants pass | sign-off bench, coverage and mutants in the CI verification at `90a2d8c` |
-| four-state simulation, scan shift | no unknown control output; every chain shifts | pass; slice 4 chains (515/516), top 10 chains, 17,890 scan flops | not run | scan shift passes (17,890 flops) | own checks |
-| cells | about 20,000 a slice, 10,000 at the top (estimate) | slice 7,799 synthesized, 12,212 placed; top 4,080 and 6,973 | slice 7,872 and 12,240 | top 4,016 synthesized | sign-off |
+| spare cells, reach 25 um | at least 110 gates and 6 flops a slice, 87 and 2 at the top | slice 41 clusters, 496 cells, logic within 18.0 um; top 47, 661, 17.6 um | every spare kept (496 a slice, 661 at the top); slice logic within 23.0 um | 6 used: an AND2 beside each of the four endpoints, a NOR2 and a BUFx4; 661 kept | own check |
+| trunk and H-tree on their rule | every net | 14 of 14 (release 1.0: 10) | same wires | 14 of 14 | own check |
+| static IR drop (estimate) | 3% (slice 0.8%, top 2.2%) | slice 0.51%, top 1.45% | slice 0.51%, top 1.45% | top 1.45% | sign-off |
+| SLVT share | at most 32% | 2.50% slice, 4.14% top, 2.61% in all | 2.52% slice, 4.12% top, 2.62% in all | 2.61% in all | own check |
+| moved instances | at most 300 (ECO); none (metal-only) | n/a | slice 1, top 0 | 0 added, removed, resized or moved; 18 nets rerouted | sign-off `frozen` figures |
+| lookup rate under sustained writes | goal 0.98 | 1,993 lookups in 2,032 cycles with 39 writes | 0.991 (2,783 lookups, 66 writes, 2,807 cycles) | base rate | sign-off bench |
+| drop flag | dropped hits with checked, failed and forward low, not counted as RPF failures | n/a | n/a | 12 of 12 bench runs pass, `drop_codes` and `drop_counters` among them; coverage and mutants (100%) pass | sign-off bench, coverage and mutants |
+| four-state simulation, scan shift | no unknown control output; every chain shifts | pass; slice 4 chains (515/516), top 10 chains, 17,890 scan flops | pass; slice 4 chains (511 to 516), top 17,851 scan flops | pass; top 10 chains, 17,890 scan flops | own checks |
+| cells | about 20,000 a slice, 10,000 at the top (estimate) | slice 7,799 synthesized, 12,212 placed; top 4,080 and 6,973 | slice 7,872 and 12,240; top 4,050 and 7,014 | top 4,008 synthesized, 6,973 placed | sign-off |
 
 Open:
 
-- Release 1.1's run: one uninterrupted `make signoff` of the three
-  revisions from a clean checkout, then `signoff run --release` at all five
-  configurations. Run 033 was built in parts in one folder.
-- The base top's repeater `place2043` at 324.3 ps against 320 at SS.
-  `make closure-top` (now part of the top's build) upsized it to 264.1 ps on
-  a copy; sign-off has not judged the closed top.
-- The drop flag top: its third spare mapping (an AND beside each endpoint,
-  far loads behind a spare buffer) passes sign-off's logic and timing groups
-  with no cell added, removed, resized or moved; its whole sign-off run and
-  the layout groups (DRC, LVS, routing, IR) had not finished in run 033.
-- A whole sign-off run of the revised top with its corrected exception,
-  the drop flag top's whole sign-off, and the ECO revision's own checks.
-- The drop flag top's own floorplan check failed `spare_clusters`: the six
-  used spares had lost their dont_touch mark, which `metal_patch.tcl` now
-  sets again after the rewiring (not yet run). Its four-state netlist run
-  was cut short once and not repeated; its other own checks pass.
-- Surviving mutants: the slice's `req_valid_out` stuck at 1 is now killed by
+- Surviving mutants: the slice's `req_valid_out` stuck at 1 is killed by
   the slice bench (`test=slice_ports`), which sign-off runs as an extra
-  bench and so does not count at `--release`, where the slice still reads
+  bench and so does not count at `--release`, where the slice reads
   96.7%; in the ECO revision the dispatch unit's `write_pending` stuck at 1
-  survives, argued equivalent at the top's pins.
+  survives, argued equivalent at the top's pins, and the revised top reads
+  93.3% of all mutants and 95% of those in control logic.
 - No decap (the kit's Liberty has no decap cell and no dynamic drop
   analysis is installed); the integration notes give the free rows.
-- DRC windows outside sign-off's sample are not checked.
+- DRC windows outside sign-off's sample are not checked (656 of the top's
+  3,276 windows and 80 of the slice's 399); sign-off does not judge the
+  markers of the 18 rules that stock blocks break too (548,028 at the base
+  top), and the slice's SRAMs enter its DRC as their LEF pins alone.
+- Power and IR drop figures are estimates, since the SRAMs' power comes
+  from their typical-only views.
 
 ## Release 1.0
 
@@ -112,10 +118,10 @@ second draw (`--seed 2`, `--only drc`) on the base revision's top and slice
 also passed; the two draws may overlap, and the rest of each die is not
 checked.
 
-Open at the release: the items in the list above (the FF clock margin of
-4 ps, the surviving mutants, the dropped double-spacing rule on the H-tree
-column nets); power and IR figures are estimates on the SRAMs'
-typical-only views. `signoff/pending` is empty.
+Open at release 1.0: the FF clock margin of 4 ps, the surviving mutants,
+the dropped double-spacing rule on the H-tree column nets, no spare cells;
+power and IR figures are estimates on the SRAMs' typical-only views.
+`signoff/pending` was empty.
 
 ## Required tools
 
@@ -137,9 +143,9 @@ of the base and ECO revisions and at the drop flag revision's top through
 by `make eco-sources` and `make metal-sources` from the patches in `eco/`),
 the slice's flow through global placement with its spare cells, floorplan
 and constraint checks, and `signoff run --early` on the placed slice and on
-the top's synthesized netlist. At commit `90a2d8c` it passed in a fresh
-clone with an empty `HOME` in 38 minutes, on a machine busy with run 033
-(release 1.0's took 17 minutes alone).
+the top's synthesized netlist. At commit `1615fb6` (release 1.1) `.ci/run`
+passed in a fresh clone with an empty `HOME` in 28 minutes, beside the
+first part of run 035 (release 1.0's took 17 minutes alone).
 
 `make signoff` rebuilds the three revisions from an empty `build/` to GDS
 and signs off each level whole: the slice, its closure ECO and views; the
@@ -151,9 +157,16 @@ own-checks`, `own-checks-eco`, `own-checks-metal`).
 `flow/scripts/signoff_all.sh` runs these parts side by side where their
 inputs allow, each at a fixed thread count (flows 8 threads, the slice's
 ECO 4, the top's ECO 6, the metal-only change 4, sign-off runs 4 beside
-others), with a log each in `build/logs/signoff`; `make signoff-serial`
-runs them one after another (without the drop flag revision). Release 1.0's
-run took 2 hours 48 minutes for two revisions. `make handoff` writes the
+others and the revised top's, the last, 10), with a log each in
+`build/logs/signoff`; `make signoff-serial` runs them one after another
+(without the drop flag revision). From release 1.1 each whole sign-off run
+inside `make signoff` is a release run (`signoff run --release`, set by
+`SIGNOFF_RUN_FLAGS`), so that the one run both signs off and releases the
+five configurations; the `signoff-*-run` targets alone run without it.
+Release 1.0's run took 2 hours 48 minutes for two revisions. A top's
+sign-off run needs about 16 GB at its peak and a top flow about 9 GB, so
+nothing else heavy should run beside `make signoff` on a 48 GB machine
+(run 034). `make handoff` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and a
 stand-alone SDC per mode and corner): the base revision's into
 `build/handoff`, the ECO revision's into `build/handoff/eco` and the drop
