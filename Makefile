@@ -163,8 +163,11 @@ signoff-slice-build:
 	rm -rf $(foreach variant,$(SLICE_VARIANT) $(SLICE_ECO_VARIANT),$(foreach folder,results logs reports objects,$(SLICE_WORK)/$(folder)/asap7/mrl_slice/$(variant))) $(VIEWS_DIR)
 	$(MAKE) --no-print-directory views-slice
 
+# The configuration that signoff-slice-run judges (the grade gives its own).
+SLICE_TOML ?= signoff/mrl_slice.toml
+
 signoff-slice-run:
-	signoff run signoff/mrl_slice.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_SLICE_OUT)
+	signoff run $(SLICE_TOML) $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_SLICE_OUT)
 
 # WHOLE DESIGN
 # Every level from an empty build to GDS, each signed off whole, then the
@@ -203,6 +206,9 @@ include flow/mrl_top/top.mk
 # OWN CHECKS
 include flow/checks.mk
 include flow/handoff.mk
+
+# 1.1 GHZ GRADE
+include flow/grade.mk
 
 # CONTINUOUS INTEGRATION
 # Function at both levels of both revisions (bench, coverage and mutants),

@@ -2,11 +2,22 @@
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 if {[info exists ::MODE]} { set mode $::MODE }
-if {$mode ni {func shift flow}} { error "mrl_slice.sdc: unknown mode '$mode'" }
+if {$mode ni {func shift flow repair}} { error "mrl_slice.sdc: unknown mode '$mode'" }
 
-if {$mode in {func flow}} {
-    set period 1000
-    set setup_uncertainty 30
+# CORE CLOCK PERIOD
+# In ps: 1000 for the 1.0 GHz revisions, 909 for the 1.1 GHz grade, given
+# as CLK_PERIOD_PS (an environment or Tcl variable). Setup uncertainty is 3%
+# of the period, to 0.1 ps.
+set core_period 1000
+if {[info exists ::env(CLK_PERIOD_PS)]} { set core_period $::env(CLK_PERIOD_PS) }
+if {[info exists ::CLK_PERIOD_PS]} { set core_period $::CLK_PERIOD_PS }
+if {![string is double -strict $core_period] || $core_period < 500 || $core_period > 2000} {
+    error "mrl_slice.sdc: CLK_PERIOD_PS '$core_period' is not a period in ps from 500 to 2000"
+}
+
+if {$mode in {func flow repair}} {
+    set period $core_period
+    set setup_uncertainty [expr {round(0.3 * $period) / 10.0}]
 } else {
     set period 10000
     set setup_uncertainty 300
@@ -37,8 +48,19 @@ if {$mode eq "func"} {
     # Shift: test_mode holds every clock gate open.
     set_case_analysis 1 [get_ports test_mode]
 }
-# In the flow's own mode both test controls are left free, so that repair
+# In the flow's own modes both test controls are left free, so that repair
 # times the scan paths and buffers the enables' nets like any other.
+if {$mode eq "repair"} {
+    # The 1.1 GHz grade's flow mode, which times what sign-off measures.
+    # test_mode is held as in functional operation, so that the reset
+    # synchronizers' bypass, used only in shift, is not timed at the core
+    # period. scan_en stays free, so that repair times the scan paths (their
+    # hold as in shift) and buffers its net, but its own paths are not timed:
+    # sign-off holds it in every mode.
+    set_case_analysis 0 [get_ports test_mode]
+    # scan_en is static in every sign-off mode (case analysis above).
+    set_false_path -from [get_ports scan_en]
+}
 
 # PORT GROUPS
 set east_outputs [get_ports {rst_out req_valid_out req_src_out* req_grp_out* wr_valid_out wr_addr_out* wr_data_out* res_valid_out res_hit_out res_rule_out* res_word_out* scan_out*}]
@@ -58,11 +80,18 @@ set_load 10 [get_ports wr_ack]
 # side and the receiver's input side. Each side's check takes the 30 ps
 # uncertainty that the joined path takes once, and that spare covers the
 # channel wire (under 10 ps). wr_ack is registered in the top's west strip,
-# up to about 500 um away, so the top gets 70% of the period for it.
+# up to about 500 um away: the slice keeps 300 ps for its register and the
+# wire to its pin, which do not shrink with the period, and the top gets the
+# rest (700 ps at 1.0 GHz, 609 ps at 1.1 GHz; specification, port budgets).
+# In shift the top gets 70% of the period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set neighbour_budget [expr {0.5 * $period}]
-set ack_budget [expr {0.7 * $period}]
+if {$mode eq "shift"} {
+    set ack_budget [expr {0.7 * $period}]
+} else {
+    set ack_budget [expr {$period - 300}]
+}
 
 set_input_delay {*}$outside -max $neighbour_budget $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs

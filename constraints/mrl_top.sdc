@@ -2,12 +2,23 @@
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 if {[info exists ::MODE]} { set mode $::MODE }
-if {$mode ni {func shift flow}} { error "mrl_top.sdc: unknown mode '$mode'" }
+if {$mode ni {func shift flow repair}} { error "mrl_top.sdc: unknown mode '$mode'" }
 
-if {$mode in {func flow}} {
-    set core_period 1000
+# CORE CLOCK PERIOD
+# In ps: 1000 for the 1.0 GHz revisions, 909 for the 1.1 GHz grade, given
+# as CLK_PERIOD_PS (an environment or Tcl variable). Setup uncertainty is 3%
+# of the period, to 0.1 ps. The register port keeps 4 ns in both grades.
+set clk_period 1000
+if {[info exists ::env(CLK_PERIOD_PS)]} { set clk_period $::env(CLK_PERIOD_PS) }
+if {[info exists ::CLK_PERIOD_PS]} { set clk_period $::CLK_PERIOD_PS }
+if {![string is double -strict $clk_period] || $clk_period < 500 || $clk_period > 2000} {
+    error "mrl_top.sdc: CLK_PERIOD_PS '$clk_period' is not a period in ps from 500 to 2000"
+}
+
+if {$mode in {func flow repair}} {
+    set core_period $clk_period
     set register_period 4000
-    set core_setup_uncertainty 30
+    set core_setup_uncertainty [expr {round(0.3 * $core_period) / 10.0}]
     set register_setup_uncertainty 120
 } else {
     set core_period 10000
@@ -45,10 +56,25 @@ if {$mode eq "func"} {
     # Shift: reset synchronizers bypassed and every clock gate held open.
     set_case_analysis 1 [get_ports test_mode]
 }
-# In the flow's own mode both test controls are left free, so that repair
+# In the flow's own modes both test controls are left free, so that repair
 # times the scan paths and buffers the enables' nets like any other. Held
 # at 0 there, scan_en reached 1,348 scan enables through one input buffer
 # (15.8 ns of slew, run 020).
+if {$mode eq "repair"} {
+    # The 1.1 GHz grade's flow mode, which times what sign-off measures.
+    # test_mode is held as in functional operation, so that the reset
+    # synchronizers' bypass, used only in shift, is not timed at the core
+    # period. scan_en stays free, so that repair times the scan paths (their
+    # hold as in shift) and buffers its net, but its own paths are not timed:
+    # sign-off holds it in every mode. In the flow's mode of the 1.0 GHz
+    # revisions, scan_en's path into slice 5 was its worst (+5.6 ps) where
+    # sign-off read +124.3 ps; on the same layout at 909 ps that mode read
+    # -79.0 ps there and -77.1 ps on the reset synchronizer's bypass from
+    # rst_n to req_ready, where the functional mode read +36.0 ps (run 036).
+    set_case_analysis 0 [get_ports test_mode]
+    # scan_en is static in every sign-off mode (case analysis above).
+    set_false_path -from [get_ports scan_en]
+}
 
 # PORT GROUPS
 set request_inputs [get_ports {req_valid req_src* req_grp* req_iif* req_tag*}]
@@ -94,7 +120,12 @@ set_output_delay {*}$core_outside -min 0 $result_outputs
 # die between two of its own flops and not at a port. scan_in[9] and
 # scan_out[9] only reach the flops of the west and east strips next to
 # them, so they keep the core budget.
-set core_scan_budget [expr {0.4 * $core_period}]
+# The budget is 400 ps in time, like the request's, at both grades.
+if {$mode eq "shift"} {
+    set core_scan_budget [expr {0.4 * $core_period}]
+} else {
+    set core_scan_budget 400
+}
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
@@ -120,7 +151,7 @@ set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[8]}]
 # They are static while the core runs, so there they arrive with the mean:
 # with the 400 ps budget, their paths into the slices' test pins missed by
 # 262 ps and repair after global route crashed on them (run 021).
-if {$mode eq "flow"} {
+if {$mode in {flow repair}} {
     set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 } else {

@@ -21,7 +21,9 @@ export VERILOG_FILES = $(sort $(wildcard $(foreach unit,$(SLICE_UNITS),$(MRL_ROO
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = RULES_PER_SLICE $(RULES_PER_SLICE)
 export SDC_FILE = $(MRL_ROOT)/constraints/mrl_slice.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The core period in ps (the 1.1 GHz grade gives 909), for ABC and the constraints.
+export CLK_PERIOD_PS ?= 1000
+export ABC_CLOCK_PERIOD_IN_PS = $(CLK_PERIOD_PS)
 # The kit's adder map builds the trie's popcount and base add from FAx1 and
 # HAxp5 ripple cells of 70 to 100 ps a bit at SS. Without it ABC maps them
 # to gates, and the level step meets timing at placement.
@@ -38,14 +40,24 @@ export ADDITIONAL_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLD
 TREE_INVBUF_WC = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
 TREE_INVBUF_BC = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz)
 TREE_INVBUF_TC = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz)
+# REPAIR_VT names further threshold voltages whose cells of every group
+# timing repair may use: the 1.1 GHz grade gives LVT and SLVT, for the cones
+# that miss the period, within the SLVT cap. Synthesis stays on RVT, and the
+# 1.0 GHz revisions leave the list empty.
+REPAIR_VT ?=
+repair_libs = $(foreach vt,$(REPAIR_VT),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+REPAIR_LIBS_WC = $(call repair_libs,SS)
+REPAIR_LIBS_BC = $(call repair_libs,FF)
+REPAIR_LIBS_TC = $(call repair_libs,TT)
 export ADDITIONAL_LEFS += $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export ADDITIONAL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ifeq ($(strip $(ABSTRACT_ODB)$(VIEWS_ODB)),)
 export CORNERS = WC BC
-export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TREE_INVBUF_WC) $(ADDITIONAL_LIBS)
-export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TREE_INVBUF_BC) $(ADDITIONAL_LIBS)
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TREE_INVBUF_WC) $(ADDITIONAL_LIBS) $(REPAIR_LIBS_WC)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TREE_INVBUF_BC) $(ADDITIONAL_LIBS) $(REPAIR_LIBS_BC)
 else
-export ADDITIONAL_LIBS += $(TREE_INVBUF_$(CORNER))
+export ADDITIONAL_LIBS += $(TREE_INVBUF_$(CORNER)) $(REPAIR_LIBS_$(CORNER))
 endif
 
 # FLOORPLAN

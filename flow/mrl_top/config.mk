@@ -19,7 +19,9 @@ export SDC_FILE = $(MRL_ROOT)/constraints/mrl_top.sdc
 # buffers both nets and times the scan paths beside the functional ones.
 # Sign-off holds them in each of its modes.
 export MODE ?= flow
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The core period in ps (the 1.1 GHz grade gives 909), for ABC and the constraints.
+export CLK_PERIOD_PS ?= 1000
+export ABC_CLOCK_PERIOD_IN_PS = $(CLK_PERIOD_PS)
 # The kit's adder map makes the 48-bit counter increment a half-adder ripple
 # that misses the period; ABC maps the adds for speed instead.
 export ADDER_MAP_FILE =
@@ -124,8 +126,13 @@ SRAM_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).li
 export ADDITIONAL_LEFS += $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export ADDITIONAL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard $(SLICE_ABSTRACT)/mrl_slice.gds)
 export CORNERS = WC BC
-export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TREE_INVBUF_WC) $(SLICE_ABSTRACT)/mrl_slice_WC.lib $(SRAM_LIBS)
-export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TREE_INVBUF_BC) $(SLICE_ABSTRACT)/mrl_slice_BC.lib $(SRAM_LIBS)
+# REPAIR_VT as in the slice: LVT and SLVT cells of every group for repair
+# in the 1.1 GHz grade, none in the 1.0 GHz revisions.
+REPAIR_VT ?=
+repair_libs = $(foreach vt,$(REPAIR_VT),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TREE_INVBUF_WC) $(SLICE_ABSTRACT)/mrl_slice_WC.lib $(SRAM_LIBS) $(call repair_libs,SS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TREE_INVBUF_BC) $(SLICE_ABSTRACT)/mrl_slice_BC.lib $(SRAM_LIBS) $(call repair_libs,FF)
 
 # CLOCK TREE
 # cts_pre.tcl takes the slices off clk and builds a tree of the slice tree's

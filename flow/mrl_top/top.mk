@@ -113,8 +113,11 @@ closure-top:
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 	$(TOP_ORFS) do-gds
 
+# The configuration that signoff-top-run judges (the grade gives its own).
+TOP_TOML ?= signoff/mrl_top.toml
+
 signoff-top-run:
-	signoff run signoff/mrl_top.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_TOP_OUT)
+	signoff run $(TOP_TOML) $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_TOP_OUT)
 
 .PHONY: report-top
 report-top:
