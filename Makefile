@@ -212,13 +212,14 @@ include flow/grade.mk
 
 # CONTINUOUS INTEGRATION
 # Function at both levels of both revisions (bench, coverage and mutants),
+# the lock, design and bench checks of the 1.1 GHz grade's configurations,
 # the slice's flow through global placement with its checks, and the early
 # sign-off of its constraints.
 SIGNOFF_CORES ?= 8
 CI_ODB = $(SLICE_WORK)/results/asap7/mrl_slice/ci/3_3_place_gp.odb
 
 .PHONY: ci test-model function-slice function-top early-slice early-top
-ci: test-model function-top function-slice function-eco-top function-eco-slice function-metal-top ci-slice early-slice early-top
+ci: test-model function-top function-slice function-eco-top function-eco-slice function-metal-top function-1100 ci-slice early-slice early-top
 	$(MAKE) --no-print-directory SLICE_VARIANT=ci CHECK_STAGE=3_3_place_gp test-slice-checks
 
 test-model:

@@ -52,14 +52,12 @@ if {$mode eq "func"} {
 # times the scan paths and buffers the enables' nets like any other.
 if {$mode eq "repair"} {
     # The 1.1 GHz grade's flow mode, which times what sign-off measures.
-    # test_mode is held as in functional operation, so that the reset
-    # synchronizers' bypass, used only in shift, is not timed at the core
-    # period. scan_en stays free, so that repair times the scan paths (their
-    # hold as in shift) and buffers its net, but its own paths are not timed:
-    # sign-off holds it in every mode.
-    set_case_analysis 0 [get_ports test_mode]
-    # scan_en is static in every sign-off mode (case analysis above).
-    set_false_path -from [get_ports scan_en]
+    # scan_en and test_mode stay free, so that repair times the scan paths
+    # (their hold as in shift) and buffers both nets, but their own paths are
+    # not timed: sign-off holds them in every mode. Held by case
+    # analysis instead, test_mode was left unbuffered at the clock gates
+    # (514 ps of slew against 320, run 036).
+    set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # PORT GROUPS

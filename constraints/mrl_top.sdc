@@ -62,18 +62,20 @@ if {$mode eq "func"} {
 # (15.8 ns of slew, run 020).
 if {$mode eq "repair"} {
     # The 1.1 GHz grade's flow mode, which times what sign-off measures.
-    # test_mode is held as in functional operation, so that the reset
-    # synchronizers' bypass, used only in shift, is not timed at the core
-    # period. scan_en stays free, so that repair times the scan paths (their
-    # hold as in shift) and buffers its net, but its own paths are not timed:
-    # sign-off holds it in every mode. In the flow's mode of the 1.0 GHz
-    # revisions, scan_en's path into slice 5 was its worst (+5.6 ps) where
-    # sign-off read +124.3 ps; on the same layout at 909 ps that mode read
-    # -79.0 ps there and -77.1 ps on the reset synchronizer's bypass from
-    # rst_n to req_ready, where the functional mode read +36.0 ps (run 036).
-    set_case_analysis 0 [get_ports test_mode]
-    # scan_en is static in every sign-off mode (case analysis above).
-    set_false_path -from [get_ports scan_en]
+    # scan_en and test_mode stay free, so that repair times the scan paths
+    # (their hold as in shift) and buffers both nets, but their own paths are
+    # not timed: sign-off holds them in every mode.
+    # In the flow's mode of the 1.0 GHz revisions, scan_en's path into
+    # slice 5 was its worst (+5.6 ps) where sign-off read +124.3 ps; on the
+    # same layout at 909 ps that mode read -79.0 ps there and -77.1 ps on
+    # the reset synchronizer's bypass from rst_n to req_ready, where the
+    # functional mode read +36.0 ps (run 036). Held by case
+    # analysis instead, test_mode was left unbuffered at the clock gates
+    # (514 ps of slew against 320, run 036).
+    set_false_path -from [get_ports {scan_en test_mode}]
+    # rst_n reaches req_ready only through the reset synchronizer's bypass,
+    # which test_mode selects in shift alone, where the bound is 10 ns.
+    set_false_path -from [get_ports rst_n] -to [get_ports req_ready]
 }
 
 # PORT GROUPS

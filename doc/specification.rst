@@ -942,6 +942,53 @@ derate) - 50 (5% OCV) = 865 ps for the sum of the partial counts, the base
 add and the mux, before clock skew. The vector stage has 1000 - 30 - 240 (SRAM output with derate) -
 50 = 680 ps for the AND and the wires from both pin edges to its register.
 
+The 1.1 GHz grade
+~~~~~~~~~~~~~~~~~
+
+The 1.1 GHz grade (release 1.2) is the base revision, RTL and spare cells
+unchanged, built again with ``clk`` at 909 ps on base 1.1's outlines, pins
+and pin order. The constraints are the same files. The core period comes from
+one variable, ``CLK_PERIOD_PS`` (1000 by default, 909 for the grade), and
+the setup uncertainty is 3% of it. Only budgets that the period enters
+change:
+
+=============================  ==========================================
+item                           figure at 909 ps
+=============================  ==========================================
+clock                          909 ps at SS, 0.63 V, 100 C; hold also at FF
+setup uncertainty              27.3 ps (3%); 300 ps in shift at 10 ns
+hold uncertainty               8 ps
+request ports                  400 ps in and out, as at 1.0 GHz
+result ports                   500 ps out, as at 1.0 GHz
+register port and its pins     4 ns; 1.8 ns in and out, as at 1.0 GHz
+top scan ports, functional     400 ps, the request's budget in time
+slice neighbour ports          454.5 ps on each side (half the period)
+slice ``wr_ack``               300 ps in the slice, 609 ps outside it
+=============================  ==========================================
+
+The neighbours' delays do not shrink with the clock, so the top's port
+budgets stay the same in time. The scan ports shared the request's budget as
+40% of the period; they keep its 400 ps in time.
+
+Between two slices each side keeps half the period, as at 1.0 GHz: the
+channel is at most 12 um, and the joined path takes the uncertainty once.
+
+``wr_ack`` is registered in the top's west strip, up to about 600 um from
+the slice. The slice's part of that path is its register and the wire to its
+pin, which does not shrink with the period. On base 1.1's layouts it took
+230.7 ps from the registers' mean clock arrival (the slice's sign-off in
+run 035, +39.3 ps against 270 ps), and the top's part, from the slice's pin
+to the west strip's register, took 535.4 ps on the longest return (slice 7,
++203.9 ps in the whole path at 1.0 GHz; run 036 on run 035's layouts).
+The slice therefore keeps 300 ps in both grades and the top gets the
+period less 300 ps: 700 ps at 1.0 GHz, as before, and 609 ps at 909 ps. On
+base 1.1's layouts at 909 ps that leaves 42.0 ps to the slice's path and
+73.6 ps to the top's.
+
+The trie's one-cycle path has 909 - 27.3 - 55 - 45 = 782 ps for the sum of
+the partial counts, the base add and the mux, and the vector stage
+909 - 27.3 - 240 - 45 = 597 ps for the AND and its wires.
+
 ECO revision
 ------------
 
