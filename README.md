@@ -29,6 +29,39 @@ the slice's SRAM columns are drawn in `runs/img/mrl_slice_columns.png`.
 
 ## Status
 
+Release 1.2, the 1.1 GHz grade of the base revision (`clk` at 909 ps on
+base 1.1's outlines and pins), is in progress and not signed off. Done so
+far (run 036, `runs/036_grade_correlation.rst`, commits `c86d68b` and
+later):
+
+- the grade's configurations `signoff/mrl_slice_1100.toml` and
+  `signoff/mrl_top_1100.toml` on the locked limits, with `[frozen]` keeping
+  outline, pins and pin order against base 1.1's floorplans, which
+  `make reference-1100` builds in the grade's folders (their die areas and
+  all pins equal run 035's routed base slice and top); design files at
+  0.909 ns; `make function-1100` (lock, design, bench) passes and is part
+  of `make ci`;
+- the period from one variable, `CLK_PERIOD_PS`, in the same SDC files,
+  and the slice's port budgets derived again for 909 ps (the
+  specification's 1.1 GHz grade);
+- the flow against sign-off on base 1.1: the flow's +5.6 ps against
+  sign-off's +124.3 ps at the top came from the flow's constraints mode,
+  which times `scan_en`'s paths into the slices and the reset
+  synchronizer's bypass; extraction agreed to 0.1 ps. The grade's flow
+  uses a mode `repair` without those paths, which reads what sign-off
+  reads on base 1.1 at both periods;
+- trials at 909 ps: a slice routed at +23.3 ps and a top (on the 1.0 GHz
+  slice's views) at +30.7 ps by the flow's own figures, before the
+  closure stages.
+
+Open for release 1.2: the grade's whole run (`make signoff-1100`) and its
+sign-off, own checks and hand-off views; and a new `make signoff` of the
+1.0 GHz revisions from a clean checkout, since this job changed files that
+they read (the SDC files, both flow configurations, the Makefile). Their
+effective constraints were shown unchanged on run 035's layouts in every
+mode (run 036), but their rebuild has not been run, so release 1.1's
+figures below are those of commit `1615fb6`.
+
 Release 1.1 is commit `1615fb6`, run 035 (`runs/035_release_1_1.rst`).
 In a fresh clone with an empty `build/` and the locked limits beside it
 (`signoff lock`: LOCK PASS, `signoff/pending` empty), one uninterrupted
@@ -146,6 +179,14 @@ and constraint checks, and `signoff run --early` on the placed slice and on
 the top's synthesized netlist. At commit `1615fb6` (release 1.1) `.ci/run`
 passed in a fresh clone with an empty `HOME` in 28 minutes, beside the
 first part of run 035 (release 1.0's took 17 minutes alone).
+
+`make signoff-1100` builds the 1.1 GHz grade (`flow/grade.mk`): the
+drop-in reference, the slice and top from empty variant folders in
+`build/mrl_slice_1100` and `build/mrl_top_1100` with `CLK_PERIOD_PS=909`,
+`MODE=repair` and LVT and SLVT cells for repair, their whole sign-off runs
+with the release bars, and the own checks (`flow/scripts/signoff_1100.sh`,
+logs in `build/logs/signoff-1100`). `make grade TARGET=...` runs any target
+of the flow for the grade. It has not yet run whole.
 
 `make signoff` rebuilds the three revisions from an empty `build/` to GDS
 and signs off each level whole: the slice, its closure ECO and views; the
