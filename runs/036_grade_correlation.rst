@@ -122,13 +122,19 @@ report, worst at ``u_core_reset_sync.reset_stage[1]`` to ``req_ready``;
 970 hold buffers at the clock tree. Its ``test_mode`` net was left unbuffered
 in the same way.
 
-Slice t2 and top t1, with the second form, were started at the end of the
-run; their results are not recorded here.
+Slice t2, with the second form of the repair mode, from synthesis: its
+closure stage ran one round (nothing resized, hold repaired on 12 nets)
+and ended at +34.0 ps setup at SS and +5.3 ps hold at FF on the flow's own
+extraction, in both modes (shift setup +2,530.6 ps), with no slew over its
+limit; the stage that writes its views was still running when the run was
+recorded. Top t1 (second form, on the 1.0 GHz slice's views) was in
+detailed routing; its results are not recorded here.
 
 Not run
 -------
 
-No grade configuration was signed off; no own check ran on the grade; no
+No grade configuration was signed off, and no sign-off run read slice
+t2; no own check ran on the grade; no
 ``make signoff`` of the 1.0 GHz revisions ran after the SDC and
 configuration changes; the useful-skew and placement means of the plan were
 not tried, since the trials met setup without them.

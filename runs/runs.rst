@@ -21,7 +21,8 @@ machine's shutdown. Run 035 is release 1.1: one ``make signoff`` of the
 three revisions whose sign-off runs are release runs; its row gives the
 base slice, and its record the other four configurations. Run 036 is the
 1.1 GHz grade's flow-to-sign-off study and first trials; its row gives the
-trial slice at 909 ps by the flow's own final report.
+trial slice t2 at 909 ps after its closure stage, by the flow's own
+extraction, not sign-off's.
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -61,5 +62,5 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 033  033_base_spares.rst         40eb797      sign-off        +39.3     0         +7.7       0         0        1,673
 034  034_release_1_1.rst         bdcb7f7      sign-off        +39.3     0         +7.7       0         0        1,673
 035  035_release_1_1.rst         1615fb6      release         +39.3     0         +7.7       0         0        1,673
-036  036_grade_correlation.rst   c86d68b      detailed route  +23.3     0         not read   not read  not run  not read
+036  036_grade_correlation.rst   58fd987      closure ECO     +34.0     0         +5.3       not read  not run  not read
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

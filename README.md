@@ -50,9 +50,10 @@ later):
   synchronizer's bypass; extraction agreed to 0.1 ps. The grade's flow
   uses a mode `repair` without those paths, which reads what sign-off
   reads on base 1.1 at both periods;
-- trials at 909 ps: a slice routed at +23.3 ps and a top (on the 1.0 GHz
-  slice's views) at +30.7 ps by the flow's own figures, before the
-  closure stages.
+- trials at 909 ps, by the flow's own figures (not signed off): a slice
+  through its closure stage at +34.0 ps setup at SS and +5.3 ps hold at
+  FF, and a top on the 1.0 GHz slice's views routed at +30.7 ps before
+  its closure stage.
 
 Open for release 1.2: the grade's whole run (`make signoff-1100`) and its
 sign-off, own checks and hand-off views; and a new `make signoff` of the
