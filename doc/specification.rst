@@ -488,8 +488,10 @@ reset clears all three counters.
 Clocks, resets and test
 -----------------------
 
-``clk`` is the core clock (1.0 GHz) and ``reg_clk`` the register port's clock
-(250 MHz). They are asynchronous to each other. ``rst_n`` resets the core and
+``clk`` is the core clock: 1.0 GHz in the three revisions of releases 1.0
+and 1.1, and 1.1 GHz (909 ps) in the grade of release 1.2 (see the 1.1 GHz
+grade under Timing budgets). ``reg_clk`` is the register port's clock
+(250 MHz) in all of them. They are asynchronous to each other. ``rst_n`` resets the core and
 ``reg_rst_n`` the register port. Both are asynchronous and active low.
 
 Reset synchronizers

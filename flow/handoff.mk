@@ -25,13 +25,15 @@ endef
 handoff_latency = $$(awk '$$0 ~ /^$(2) / { print $$NF }' $(1))
 
 .PHONY: handoff handoff-base handoff-eco handoff-slice handoff-top handoff-manifest
-# The three revisions: the base in build/handoff, the late change's in
-# build/handoff/eco and the drop flag's top in build/handoff/metal, each with
-# its own manifest.
+# The three revisions at 1.0 GHz and the 1.1 GHz grade: the base in
+# build/handoff, the late change's in build/handoff/eco, the drop flag's top
+# in build/handoff/metal and the grade in build/handoff/1100, each with its
+# own manifest. Each part can also be made alone.
 handoff:
 	$(MAKE) --no-print-directory handoff-base
 	$(MAKE) --no-print-directory handoff-eco
 	$(MAKE) --no-print-directory handoff-metal
+	$(MAKE) --no-print-directory handoff-1100
 
 handoff-base:
 	$(MAKE) --no-print-directory handoff-slice
@@ -53,6 +55,15 @@ HANDOFF_METAL_VARS = TOP_WORK=$(METAL_TOP_WORK) TOP_VARIANT=metal HANDOFF_DIR=$(
 .PHONY: handoff-metal
 handoff-metal:
 	$(MAKE) --no-print-directory $(HANDOFF_METAL_VARS) handoff-top
+
+# The 1.1 GHz grade (flow/grade.mk): the base revision's targets, pointed at
+# the grade's folders, with the grade's period in the environment, so that
+# the top's views and every constraints file are written at 909 ps.
+HANDOFF_1100_VARS = SLICE_WORK=$(GRADE_SLICE_WORK) TOP_WORK=$(GRADE_TOP_WORK) HANDOFF_DIR=$(CURDIR)/build/handoff/1100
+
+.PHONY: handoff-1100
+handoff-1100:
+	CLK_PERIOD_PS=$(GRADE_PERIOD_PS) $(MAKE) --no-print-directory $(HANDOFF_1100_VARS) handoff-base
 
 # MRL_SLICE
 HANDOFF_SLICE = $(HANDOFF_DIR)/mrl_slice

@@ -21,3 +21,8 @@ export TREE_GATE_LEAVES = 4
 export TREE_FREE_LEAVES = 6
 export TREE_FREE_SPAN = 40
 export TREE_TAP_NODES = 7
+# Tap balance (register_tree.tcl, slice only): off unless TREE_BALANCE_PS
+# is given, as the 1.1 GHz grade does (flow/grade.mk).
+export TREE_BALANCE_PS ?=
+export TREE_BALANCE_BUFFER = BUFx12f_ASAP7_75t_SL
+export TREE_BALANCE_MAX = 4

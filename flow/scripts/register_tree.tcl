@@ -250,3 +250,101 @@ proc mrl_register_tree {prefix pins} {
         [expr {[lindex $centre 0] / $dbu}] [expr {[lindex $centre 1] / $dbu}]]
     return $centre_buffer
 }
+
+# BALANCE
+# The taps are clusters by place, so their loads differ, and a tap with few
+# nodes beside the centre drives its registers early: in the 1.1 GHz
+# grade's first slice a tap of 34 registers arrived 48 ps before the mean of
+# all registers at SS in sign-off, against a port skew limit of 45.45 ps
+# (run 037). With TREE_BALANCE_PS set, each tap whose registers' mean late
+# arrival is earlier than that of all of the tree's registers by more than
+# that many ps gets a TREE_BALANCE_BUFFER ahead of its input, one a round,
+# timed again after each round, at most TREE_BALANCE_MAX a tap. The
+# constraints must be read, with propagated clocks. Returns the number of
+# buffers added.
+proc mrl_tree_registers {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDF* $master_name] || [string match DFF* $master_name]} {
+            lappend registers [$inst getName]/[[$iterm getMTerm] getName]
+            continue
+        }
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend registers {*}[mrl_tree_registers [$other getNet]] }
+        }
+    }
+    return $registers
+}
+
+proc mrl_tree_mean_arrival {pins} {
+    set sum 0.0
+    foreach name $pins {
+        set pin [get_pins $name]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} { error "register_tree: no clock arrival at $name" }
+        set sum [expr {$sum + $arrival}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc mrl_tree_balance {prefix} {
+    if {![info exists ::env(TREE_BALANCE_PS)] || $::env(TREE_BALANCE_PS) eq {}} { return 0 }
+    set limit $::env(TREE_BALANCE_PS)
+    if {![string is double -strict $limit] || $limit <= 0} { error "register_tree: TREE_BALANCE_PS '$limit' is not a time in ps" }
+    set master [mrl_tree_master [mrl_tree_setting BALANCE_BUFFER]]
+    set most [mrl_tree_setting BALANCE_MAX]
+    set block [ord::get_db_block]
+    set centre [$block findInst ${prefix}_centre]
+    if {$centre eq "NULL"} { error "register_tree: no ${prefix}_centre" }
+
+    # Each tap's registers, by the centre's loads.
+    set taps {}
+    set tap_registers [dict create]
+    set all {}
+    foreach iterm [[[$centre findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set tap [$iterm getInst]
+        set registers [mrl_tree_registers [[$tap findITerm Y] getNet]]
+        if {![llength $registers]} continue
+        lappend taps $tap
+        dict set tap_registers [$tap getName] $registers
+        lappend all {*}$registers
+    }
+    if {![llength $taps]} { error "register_tree: ${prefix}_centre drives no tap with registers" }
+
+    set added 0
+    for {set round 0} {$round < $most} {incr round} {
+        # Every tap is timed before any buffer goes in, since a new net has
+        # no parasitics until the next estimate.
+        estimate_parasitics -placement
+        set mean [mrl_tree_mean_arrival $all]
+        set early_taps {}
+        foreach tap $taps {
+            set name [$tap getName]
+            set tap_mean [mrl_tree_mean_arrival [dict get $tap_registers $name]]
+            utl::info FLW 932 [format "register_tree: balance round %d: %s, %d registers, mean arrival %.1f ps against %.1f ps" \
+                $round $name [llength [dict get $tap_registers $name]] $tap_mean $mean]
+            if {$tap_mean < $mean - $limit} { lappend early_taps $tap }
+        }
+        set early 0
+        foreach tap $early_taps {
+            # A buffer beside the tap, between the tap's input net and the tap.
+            set input [$tap findITerm A]
+            set feed [$input getNet]
+            set box [$tap getBBox]
+            set buffer [mrl_tree_buffer $master ${prefix}_balance_$added \
+                [list [expr {[$box xMin] - [$master getWidth] / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]] [list $input]]
+            [$buffer findITerm A] connect $feed
+            incr added
+            incr early
+        }
+        if {$early == 0} break
+    }
+    estimate_parasitics -placement
+    utl::info FLW 933 [format "register_tree: %s: %d balance buffers ahead of the taps" $prefix $added]
+    return $added
+}
