@@ -14,12 +14,16 @@
 #   TREE_BALANCE_PS a buffer ahead of each of the slice's clock taps whose
 #                   registers arrive more than this before the mean of all
 #                   (flow/scripts/register_tree.tcl)
-#   ECO_HOLD_SKIP_PORT_NETS  the slice's closure stage puts no hold buffer on
-#                   an input port's own net (flow/mrl_slice/eco_closure.tcl)
+#   ECO_HOLD_MARGIN 1 ps for the slice's closure stage, not 5: with the taps
+#                   balanced, every path under 5 ps of hold at FF is an input
+#                   port's (wr_data_in into the write unit, +1.5 ps at worst),
+#                   which the chip feeds from the top's west strip; the hold
+#                   buffers that 5 ps asked for left two shorts on M2 that no
+#                   reroute cleared (run 037)
 GRADE_PERIOD_PS = 909
 GRADE_SLICE_WORK = $(CURDIR)/build/mrl_slice_1100
 GRADE_TOP_WORK = $(CURDIR)/build/mrl_top_1100
-GRADE_VARS = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) MODE=repair REPAIR_VT='LVT SLVT' TREE_BALANCE_PS=10 ECO_HOLD_SKIP_PORT_NETS=1 \
+GRADE_VARS = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) MODE=repair REPAIR_VT='LVT SLVT' TREE_BALANCE_PS=10 ECO_HOLD_MARGIN=1 \
 	SLICE_WORK=$(GRADE_SLICE_WORK) TOP_WORK=$(GRADE_TOP_WORK) \
 	SIGNOFF_SLICE_OUT=build/signoff/slice-1100 SIGNOFF_TOP_OUT=build/signoff/top-1100 \
 	CHECKS_WORK=$(CURDIR)/build/checks-1100 \

@@ -151,7 +151,4 @@ export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_7
 # that the ECO routes again and the load that a larger cell adds upstream.
 export ECO_SLEW_MARGIN = 10
 # The same rounds repair hold on the extracted wires with a 5 ps margin.
-export ECO_HOLD_MARGIN = 5
-# Set (the 1.1 GHz grade), hold repair leaves the input ports' own nets
-# alone, so that no pin at the die edge is routed again (eco_closure.tcl).
-export ECO_HOLD_SKIP_PORT_NETS ?=
+export ECO_HOLD_MARGIN ?= 5

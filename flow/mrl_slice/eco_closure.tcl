@@ -317,28 +317,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {[worst_hold] < $hold_margin} {
         set before [dict create]
         foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-        # With ECO_HOLD_SKIP_PORT_NETS set (the 1.1 GHz grade), the input
-        # ports' own nets are kept, so that a hold buffer goes in behind the
-        # port's input buffer, inside the core. A buffer on the port's net
-        # routes that net again from its pin at the die edge, and in the
-        # grade's slice (run 037) the router left a wire from an M6 pin on
-        # its pin's track, through the VSS vias every 4 um (27 shorts after
-        # 60 iterations).
-        set kept_port_nets {}
-        if {[info exists ::env(ECO_HOLD_SKIP_PORT_NETS)] && $::env(ECO_HOLD_SKIP_PORT_NETS) ne {}} {
-            foreach port [get_ports -quiet * -filter "direction == input"] {
-                set net [get_nets -quiet [get_full_name $port]]
-                if {$net ne {}} { lappend kept_port_nets $net }
-            }
-            if {![llength $kept_port_nets]} { error "eco_closure: no input port nets found to keep" }
-            set_dont_touch $kept_port_nets
-            utl::info FLW 972 "eco_closure: round $round, [llength $kept_port_nets] input port nets kept out of hold repair"
-        }
         foreach mode $modes {
             load_mode $mode
             repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
         }
-        if {[llength $kept_port_nets]} { unset_dont_touch $kept_port_nets }
         set added 0
         foreach inst [$block getInsts] {
             if {[dict exists $before [$inst getName]]} continue
