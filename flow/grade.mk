@@ -84,6 +84,16 @@ signoff-1100-top-run:
 own-checks-1100:
 	$(GRADE_MAKE) own-checks
 
+# RECORD
+# A release run compares its figures with runs/signoff.csv and cannot write
+# them, so a grade whose figures move is first signed off whole without the
+# release bars and with --record, on a build of the same commit (make
+# signoff-1100's parts), and the file is committed before the release run.
+.PHONY: record-1100
+record-1100:
+	signoff run signoff/mrl_slice_1100.toml --record -j $(SIGNOFF_CORES) --out build/signoff/slice-1100
+	signoff run signoff/mrl_top_1100.toml --record -j $(SIGNOFF_CORES) --out build/signoff/top-1100
+
 # CONTINUOUS INTEGRATION
 # The grade's configurations read their limits, design files and bench.
 .PHONY: function-1100

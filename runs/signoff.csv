@@ -15,6 +15,22 @@ mrl_slice,setup_slack_ns,0.039267
 mrl_slice,synth_cells,7799
 mrl_slice,timed_endpoints,12908
 mrl_slice,wire_length_um,163434
+mrl_slice_1100,bench_latency_cycles,25
+mrl_slice_1100,bench_lookups,2002
+mrl_slice_1100,bench_table_writes,37
+mrl_slice_1100,bench_window_cycles,2039
+mrl_slice_1100,cell_area_um2,1683.3
+mrl_slice_1100,core_area_um2,35630.9
+mrl_slice_1100,die_area_um2,36452
+mrl_slice_1100,excepted_endpoints,0
+mrl_slice_1100,exceptions,4
+mrl_slice_1100,hold_slack_ns,0.001347
+mrl_slice_1100,period_ns,0.909
+mrl_slice_1100,power_mw,102.838
+mrl_slice_1100,setup_slack_ns,0.003882
+mrl_slice_1100,synth_cells,7799
+mrl_slice_1100,timed_endpoints,12910
+mrl_slice_1100,wire_length_um,163662
 mrl_slice_eco,bench_eco_cycles,2807
 mrl_slice_eco,bench_eco_lookups,2783
 mrl_slice_eco,bench_eco_rate,991
@@ -52,6 +68,24 @@ mrl_top,setup_slack_ns,0.124296
 mrl_top,synth_cells,4080
 mrl_top,timed_endpoints,9674
 mrl_top,wire_length_um,125854
+mrl_top_1100,bench_latency_cycles,25
+mrl_top_1100,bench_lookups,2002
+mrl_top_1100,bench_table_writes,37
+mrl_top_1100,bench_window_cycles,2039
+mrl_top_1100,cell_area_um2,1023.21
+mrl_top_1100,core_area_um2,318396
+mrl_top_1100,die_area_um2,320963
+mrl_top_1100,excepted_endpoints,812
+mrl_top_1100,exceptions,12
+mrl_top_1100,hold_slack_ns,0.014418
+mrl_top_1100,lookup_slot_use,1
+mrl_top_1100,max_delays_ns,14.909
+mrl_top_1100,period_ns,0.909
+mrl_top_1100,power_mw,825.191
+mrl_top_1100,setup_slack_ns,0.02633
+mrl_top_1100,synth_cells,4080
+mrl_top_1100,timed_endpoints,9682
+mrl_top_1100,wire_length_um,124906
 mrl_top_eco,bench_eco_cycles,2807
 mrl_top_eco,bench_eco_lookups,2783
 mrl_top_eco,bench_eco_rate,991
