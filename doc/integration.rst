@@ -4,8 +4,9 @@ Cashel-MRL integration
 ``mrl_top`` is a hardened block of 777.978 x 412.560 um for ASAP7. It holds
 eight hardened ``mrl_slice`` blocks of 182.196 x 200.07 um in a 2x4 array,
 with the request, register and test ports on the west edge and the result on
-the east edge. It runs the core at 1.0 GHz on ``clk`` and the register port
-at 250 MHz on ``reg_clk``, which is asynchronous to ``clk``. The behaviour
+the east edge. It runs the core at 1.0 GHz on ``clk`` (1.1 GHz in the grade
+of release 1.2, see the 1.1 GHz grade below) and the register port at
+250 MHz on ``reg_clk``, which is asynchronous to ``clk``. The behaviour
 at the pins is in the interface document, and the reasons behind the
 numbers are in the specification.
 
@@ -396,3 +397,56 @@ flops are clocked from ``clk`` ahead of every clock gate and are on the
 scan chains, so the chains are longer by one flop for each cluster that
 they pass.
 
+
+1.1 GHz grade
+-------------
+
+Release 1.2 adds a 1.1 GHz grade of the base revision: the same RTL and
+spare cells, with ``clk`` at 909 ps. It drops into base 1.1's place in the
+chip floorplan. At both levels the outline, every pin (layer, position and
+size) and the pin order are base 1.1's, which sign-off's ``frozen`` check
+compares with base 1.1's floorplan, built in the same run. The pins table,
+the bump sites, the keep-outs, the power grid, the scan chains' paths and
+clocks, and the reset and test behaviour above hold for the grade as they
+stand. The chains are longer by the grade's spare flops: a slice has 42
+clusters and its four chains 516 flops each, and the top has 51 clusters
+and 1,191 flops on chain 9, 17,902 scan flops in all (run 038, own scan
+shift and floorplan checks). ``reg_clk`` stays at 250 MHz. Cells and
+their places differ from base 1.1's, since the grade is placed and routed
+again, so the spare cells' names and places are the grade's own.
+
+The grade's hand-off files are in ``build/handoff/1100/mrl_slice/`` and
+``build/handoff/1100/mrl_top/``, in the names of the hand-off files above,
+with their own ``MANIFEST.txt`` (``make handoff-1100``; ``make handoff``
+writes them with the other revisions'). Their SDC are at 909 ps.
+
+=======  ===========  ============  ===========  ====================================  ====================
+clock    level        period (ps)   uncertainty  latency SS / TT / FF (ps)             run
+=======  ===========  ============  ===========  ====================================  ====================
+clk      ``mrl_top``  909           27.3 / 8     495.2 / 381.1 / 319.4                 run 038, top views
+reg_clk  ``mrl_top``  4000          120 / 8      96.8 / 72.9 / 59.2                    run 038, top views
+clk      slice        909           27.3 / 8     224.1 / 183.8 / 163.2 (estimates)     run 038, slice views
+=======  ===========  ============  ===========  ====================================  ====================
+
+The port budgets of the top are those of base 1.1 in time (the table under
+port budgets), and so are the scan ports' 400 ps in func. Inside the top a
+slice's west inputs and east outputs each take half the period, 454.5 ps,
+from the slice registers' mean arrival, and ``wr_ack`` takes the period
+less 300 ps, 609 ps, into the west strip (the specification's 1.1 GHz
+grade).
+
+Port registers: at SS the top's 142 port registers on ``clk`` lie within
+18.6 ps of the mean clock arrival of its ``clk`` registers (515.1 ps), and
+its 197 on ``reg_clk`` within 2.8 ps of theirs; a slice's 408 port
+registers lie within 26.0 ps of its registers' mean (233.4 ps), against a
+limit of 45.45 ps, 5% of the period (sign-off's port skew, run 038). The
+slice's clock taps are balanced for the grade (``TREE_BALANCE_PS``), which
+brought a group of the write unit's port registers from 48 ps before the
+mean to within the limit (run 037).
+
+Power, by sign-off at TT with the SRAMs' power scaled to 1.1 GHz (2.2 mW
+for each 256x128 SRAM, 1.1 mW for each other), is an estimate, since the
+SRAMs' figures come from their typical-only views: 825.2 mW for the top
+with its eight slices, each slice 102.8 mW (base 1.1 at 1.0 GHz: 752 and
+93.7 mW). Static drop, on the same bump sites: @IR_TOP@, and 0.45% on VDD
+and 0.42% on VSS in a slice (run 038; limits 2.2% and 0.8%).

@@ -59,7 +59,10 @@ handoff-metal:
 # The 1.1 GHz grade (flow/grade.mk): the base revision's targets, pointed at
 # the grade's folders, with the grade's period in the environment, so that
 # the top's views and every constraints file are written at 909 ps.
-HANDOFF_1100_VARS = SLICE_WORK=$(GRADE_SLICE_WORK) TOP_WORK=$(GRADE_TOP_WORK) HANDOFF_DIR=$(CURDIR)/build/handoff/1100
+# Its repair used LVT and SLVT cells of every group, whose Liberty the top's
+# views read too (REPAIR_VT).
+HANDOFF_1100_VARS = SLICE_WORK=$(GRADE_SLICE_WORK) TOP_WORK=$(GRADE_TOP_WORK) HANDOFF_DIR=$(CURDIR)/build/handoff/1100 \
+	REPAIR_VT='LVT SLVT'
 
 .PHONY: handoff-1100
 handoff-1100:
@@ -121,7 +124,9 @@ HANDOFF_TOP_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VIEWS_ODB=$(TOP_RESULTS)/6_final.odb VIEWS_SPEF=$(TOP_RESULTS)/6_final.spef VIEWS_DIR=$(HANDOFF_TOP_VIEWS)
 handoff_top_libs = $(VIEWS_DIR)/mrl_slice_$(1).lib \
 	$(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib) \
-	$(foreach vt,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(PVT_$(1))_nldm_220122.lib.gz)
+	$(foreach vt,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(PVT_$(1))_nldm_220122.lib.gz) \
+	$(foreach vt,$(REPAIR_VT),$(foreach group,AO_$(vt)_$(PVT_$(1))_nldm_211120.lib.gz OA_$(vt)_$(PVT_$(1))_nldm_211120.lib.gz \
+		SIMPLE_$(vt)_$(PVT_$(1))_nldm_211120.lib.gz SEQ_$(vt)_$(PVT_$(1))_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
 
 handoff-top:
 	@$(call handoff_require,$(HANDOFF_TOP_FINAL),run make finish-top)
