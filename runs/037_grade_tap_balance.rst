@@ -1,5 +1,5 @@
 Run 037: the grade slice's first sign-off, and the clock taps balanced
-=====================================================================
+======================================================================
 
 The first sign-off of a 1.1 GHz grade slice, the cause of its one miss, the
 fix in the slice's clock tree, and the grade's whole run that recorded its
@@ -135,3 +135,37 @@ about 600 um, and the flat timing of the own checks judges them there.
 Standing alone, the slice keeps them at least +1.3 ps by the flow's
 extraction, which agreed with sign-off's to 0.1 ps on base 1.1 (run 036).
 The cause of the two shorts was not found.
+
+Recording build
+---------------
+
+A clean clone of ``0580021`` built the reference, the slice (21 minutes at
+8 threads, its closure stage an unchanged copy at the 1 ps margin) and the
+top (53 minutes), by ``make signoff-1100``, whose release runs stopped at
+once: a release run cannot write ``runs/signoff.csv``. In the same build
+folder:
+
+- ``signoff run signoff/mrl_slice_1100.toml --record`` (4 threads):
+  SIGNOFF PASS, 29 checks passed, ``record`` not applicable (16 figures
+  written). Setup +3.9 ps at SS (``res_hit_in`` to
+  ``u_chain.res_rule_out[9]``), hold +1.3 ps at FF (``wr_data_in[72]`` to
+  ``wr_data_out[72]``), port skew 26.0 ps at SS (t2: 49.4 ps), static
+  drop 0.45% on VDD and 0.42% on VSS, 102.84 mW.
+- ``signoff run signoff/mrl_top_1100.toml --record --only`` the 17 checks
+  that give figures or are quick (size, design, structure, frozen, bench,
+  placement, routing, power, slack, clocks, exceptions, constrained, sdc,
+  electrical, corners, parasitics, goals; 12 threads): all 17 passed and
+  18 figures were written. Setup +26.3 ps at SS, hold +14.4 ps at FF, port
+  skew 18.6 ps on ``clk``. Coverage, mutants, gate simulation,
+  equivalence, crossings, macros, grid, IR, DRC and LVS were left to the
+  release run.
+- ``make own-checks-1100``: every check passed (the figures are those of
+  the README's table for run 038).
+- ``make handoff-1100`` stopped on the top's views: they had no Liberty
+  for the LVT and SLVT logic cells that the grade's repair had used
+  (``AND2x2_ASAP7_75t_SL`` and two more). The target now gives them that
+  Liberty (``REPAIR_VT``, commit ``3e451b5``), and then wrote both levels'
+  files.
+
+The figures were committed in ``runs/signoff.csv`` (commit ``88a82ac``),
+and the release run started from that commit (run 038).

@@ -22,7 +22,11 @@ three revisions whose sign-off runs are release runs; its row gives the
 base slice, and its record the other four configurations. Run 036 is the
 1.1 GHz grade's flow-to-sign-off study and first trials; its row gives the
 trial slice t2 at 909 ps after its closure stage, by the flow's own
-extraction, not sign-off's.
+extraction, not sign-off's. Run 037 balanced the grade slice's clock taps
+and recorded the grade's figures; its row gives the grade slice signed off
+whole without the release bars. Run 038 is release 1.2: one ``make
+signoff-1100`` whose sign-off runs are release runs; its row gives the
+grade slice, and its record the grade top.
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -63,4 +67,6 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 034  034_release_1_1.rst         bdcb7f7      sign-off        +39.3     0         +7.7       0         0        1,673
 035  035_release_1_1.rst         1615fb6      release         +39.3     0         +7.7       0         0        1,673
 036  036_grade_correlation.rst   58fd987      closure ECO     +34.0     0         +5.3       not read  not run  not read
+037  037_grade_tap_balance.rst   0580021      sign-off        +3.9      0         +1.3       0         0        1,683
+038  038_release_1_2.rst         88a82ac      release         +3.9      0         +1.3       0         0        1,683
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
