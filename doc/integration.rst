@@ -10,7 +10,9 @@ of release 1.2, see the 1.1 GHz grade below) and the register port at
 at the pins is in the interface document, and the reasons behind the
 numbers are in the specification.
 
-Release 1.1 is commit ``1615fb6`` (run 035), signed off at both levels of
+Release 1.2 (run 038, commit ``88a82ac``) adds the 1.1 GHz grade of the
+base revision, signed off at both levels at ``--release``; see the 1.1 GHz
+grade below. Release 1.1 is commit ``1615fb6`` (run 035), signed off at both levels of
 the three revisions (base, ECO and drop flag), each with SIGNOFF PASS at
 ``--release``; release 1.0 is commit ``9bccaee`` (run 032). Figures that
 come from a build name their run. The hand-off files are made by ``make
@@ -448,5 +450,6 @@ Power, by sign-off at TT with the SRAMs' power scaled to 1.1 GHz (2.2 mW
 for each 256x128 SRAM, 1.1 mW for each other), is an estimate, since the
 SRAMs' figures come from their typical-only views: 825.2 mW for the top
 with its eight slices, each slice 102.8 mW (base 1.1 at 1.0 GHz: 752 and
-93.7 mW). Static drop, on the same bump sites: @IR_TOP@, and 0.45% on VDD
+93.7 mW). Static drop, on the same bump sites: 1.59% on VDD and 1.52% on VSS at the
+top (base 1.1: 1.45% and 1.39%), and 0.45% on VDD
 and 0.42% on VSS in a slice (run 038; limits 2.2% and 0.8%).

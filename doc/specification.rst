@@ -991,6 +991,17 @@ The trie's one-cycle path has 909 - 27.3 - 55 - 45 = 782 ps for the sum of
 the partial counts, the base add and the mux, and the vector stage
 909 - 27.3 - 240 - 45 = 597 ps for the AND and its wires.
 
+The port registers' skew limit is 5% of the period, 45.45 ps. The slice's
+tree has taps clustered by place, whose loads differ; in the grade a buffer
+goes ahead of each tap whose registers arrive more than 10 ps before the
+mean of all registers, and a slice's port registers then lie within
+26.0 ps of that mean at SS (run 038; 48 ps before it without the balance,
+run 037). In the grade's layouts the slice's binding paths are its ports':
+the result chain from ``res_hit_in`` (+3.9 ps at SS) and the write data
+inputs' hold at FF (+1.3 ps), each with its budget outside; in the flat
+timing the same chip reads +16.4 ps of setup at SS and +11.4 ps of hold at
+FF (run 038).
+
 ECO revision
 ------------
 

@@ -40,16 +40,19 @@ empty `build/` and the locked limits beside it (`signoff lock`: LOCK PASS,
 drop-in reference (base 1.1's floorplans), the grade's slice and top, and
 gave SIGNOFF PASS at both grade configurations with the release bars
 (`signoff run --release`), `frozen` and `record` among the passed checks,
-and a pass in every own check: @RUNTIME@. `make handoff-1100` then wrote
-the grade's hand-off views in `build/handoff/1100` (@HANDOFF@). The
+and a pass in every own check: exit status 0 after 2 hours 20 minutes
+(19:47 to 22:07 UTC). `make handoff-1100` then wrote the grade's hand-off
+views in `build/handoff/1100` (1 minute, in the same build folder, after a
+pull of `cdefd0c`, which gives the top's views the LVT and SLVT Liberty
+of the grade's repair cells; no input of the build changed). The
 grade's figures in `runs/signoff.csv` were recorded from a build of the
 same flow (run 037), since a release run compares with the record and
 cannot write it; run 038 read them again within its 2%.
 
 | configuration | verdict at `--release`, run 038 |
 |---|---|
-| `mrl_slice_1100` | @SLICE_VERDICT@ |
-| `mrl_top_1100` | @TOP_VERDICT@ |
+| `mrl_slice_1100` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) |
+| `mrl_top_1100` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) |
 
 Figures of the grade are run 038's (commit `88a82ac`), from `signoff` or
 an own check as the last column says; they equal those of run 037's
@@ -68,7 +71,7 @@ release 1.1 table below.
 | slice utilization | 52% (50 to 54%) | 51.93% routed, spares counted | own check and sign-off |
 | spare cells, reach 25 um | at least 110 gates and 6 flops a slice, 87 and 2 at the top | slice 42 clusters, 507 cells, logic within 18.0 um; top 51, 705, 18.4 um | own check |
 | trunk and H-tree on their rule | every net | 14 of 14 | own check |
-| static IR drop (estimate) | 3% (slice 0.8%, top 2.2%) | slice 0.45%, top @IR_TOP@ | sign-off |
+| static IR drop (estimate) | 3% (slice 0.8%, top 2.2%) | slice 0.45%, top 1.59% (VDD; base 1.1: 1.45%) | sign-off |
 | power (estimate, TT) | none set | top with eight slices 825.2 mW, slice 102.8 mW | sign-off |
 | lookup rate under sustained writes | goal 0.98 | 2,002 lookups in 2,039 cycles with 37 writes, latency 25 | sign-off bench |
 | four-state simulation, scan shift | no unknown control output; every chain shifts | pass; slice 4 chains of 516, top 10 chains, 17,902 scan flops | own checks |
@@ -238,7 +241,8 @@ grade's figures, `make record-1100` signs both levels off whole with
 `--record` on a build of the same commit, and the file is committed before
 the release run (run 037). `make handoff-1100` writes the grade's hand-off
 views into `build/handoff/1100`, and `make handoff` writes them after the
-other revisions'. Run 038's `make signoff-1100` took @RUNTIME_SHORT@.
+other revisions'. Run 038's `make signoff-1100` took 2 hours 20 minutes, beside a
+`.ci/run` for its first 20 minutes.
 
 `make signoff` rebuilds the three revisions from an empty `build/` to GDS
 and signs off each level whole: the slice, its closure ECO and views; the
