@@ -227,7 +227,9 @@ the top's synthesized netlist. At commit `1615fb6` (release 1.1) `.ci/run`
 passed in a fresh clone with an empty `HOME` in 28 minutes, beside the
 first part of run 035 (release 1.0's took 17 minutes alone). At commit
 `9275821`, with the grade's lock, design and bench checks added, it passed
-in 36 minutes beside two trial flows of run 036.
+in 36 minutes beside two trial flows of run 036. At commit `cdefd0c`
+(the grade's code as released; later commits change documents only) it
+passed in 32 minutes beside run 038.
 
 `make signoff-1100` builds the 1.1 GHz grade (`flow/grade.mk`): the
 drop-in reference, the slice and top from empty variant folders in
