@@ -17,7 +17,9 @@ the three revisions (base, ECO and drop flag), each with SIGNOFF PASS at
 ``--release``; release 1.0 is commit ``9bccaee`` (run 032). Figures that
 come from a build name their run. The hand-off files are made by ``make
 handoff`` from whichever build is in ``build/``, and their SDC carry that
-build's own latencies; those of run 035's build are given below.
+build's own latencies; those of run 035's build are given below, and run
+039 built the three 1.0 GHz revisions again after release 1.2 with the
+same layouts, figures and view latencies.
 
 Pins
 ----
@@ -313,7 +315,9 @@ corner.
 Hand-off files
 --------------
 
-``make handoff`` writes the views below for both revisions. The base
+``make handoff`` writes the views below for every revision, the 1.1 GHz
+grade's too, and so needs the builds of both ``make signoff`` and ``make
+signoff-1100``; each revision's part can be made alone. The base
 revision's (``make handoff-base``: ``handoff-slice``, ``handoff-top``) go
 into ``build/handoff/mrl_slice/`` and ``build/handoff/mrl_top/``, with every
 file's size and sha1 in ``build/handoff/MANIFEST.txt``; the ECO revision's

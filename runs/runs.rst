@@ -26,7 +26,12 @@ extraction, not sign-off's. Run 037 balanced the grade slice's clock taps
 and recorded the grade's figures; its row gives the grade slice signed off
 whole without the release bars. Run 038 is release 1.2: one ``make
 signoff-1100`` whose sign-off runs are release runs; its row gives the
-grade slice, and its record the grade top.
+grade slice, and its record the grade top. Run 039 built the three 1.0 GHz
+revisions again after release 1.2 and found every layout and sign-off
+figure equal to run 035's; its row gives the base slice. Run 040 studied
+the grade slice's closure-stage shorts again on run 038's layout; its row
+gives the slice as read by that stage and the markers left in its two
+forms.
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -69,4 +74,6 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 036  036_grade_correlation.rst   58fd987      closure ECO     +34.0     0         +5.3       not read  not run  not read
 037  037_grade_tap_balance.rst   0580021      sign-off        +3.9      0         +1.3       0         0        1,683
 038  038_release_1_2.rst         88a82ac      release         +3.9      0         +1.3       0         0        1,683
+039  039_rebuild_1_0_ghz.rst     1be88cf      sign-off        +39.3     0         +7.7       0         0        1,673
+040  040_closure_shorts.rst      88a82ac      closure ECO     +5.8      0         +1.3       not read  27; 2    not read
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

@@ -88,22 +88,37 @@ constraints mode `repair` (run 036), LVT and SLVT cells for repair, a
 balance buffer ahead of each early clock tap of the slice, and a 1 ps hold
 margin in the slice's closure stage (run 037).
 
+The 1.0 GHz revisions still build and sign off as released. Release 1.2
+changed files that `make signoff` reads (both SDC files, both flow
+configurations, the clock tree scripts, `flow/mrl_top/top.mk`,
+`flow/handoff.mk` and the Makefile), every change off unless the grade's
+variables are set. Run 039
+(`runs/039_rebuild_1_0_ghz.rst`) ran `make signoff` again in a fresh clone
+of commit `1be88cf` with an empty `build/` and the locked limits beside
+it: SIGNOFF PASS at all five configurations with the release bars, every
+own check passing, exit status 0 after 3 hours 53 minutes (22:42 to 02:35
+UTC). Every final layout (DEF and netlist) and every sign-off figure
+equals run 035's, but the bench's run time; so release 1.1's table below
+holds for this commit.
+
 Open for release 1.2:
 
-- The 1.0 GHz revisions have not been built again. This job changed files
-  that `make signoff` reads (both SDC files, both flow configurations, the
-  slice's clock tree and closure scripts, the Makefile). Their effective
-  constraints were shown unchanged on run 035's layouts in every mode (run
-  036), and every change to the tree and closure scripts is off unless the
-  grade's variables are set, but no `make signoff` from a clean checkout
-  has run since, so release 1.1's figures below are those of commit
-  `1615fb6`, not of this commit.
 - The slice's hold at FF is +1.3 ps standing alone, on input ports that
   the chip drives from the top's west strip (flat: +11.4 ps at FF); its
   setup at SS is +3.9 ps on the result chain's port path (flat: +16.4 ps).
   The hold buffers that the closure stage's usual 5 ps margin asked for
-  left two shorts that no reroute cleared, and their cause was not found
-  (run 037).
+  left routing markers that no reroute cleared (run 037). Run 040
+  (`runs/040_closure_shorts.rst`) found part of the cause: with a buffer
+  on a west input port's net, the closure stage's global route guides the
+  net along M6 in its pin's row, which the M6 VSS and VDD straps fill (27
+  markers); with the buffers behind the input buffers, two M2 shorts stay
+  beside the registers that the buffers drive, and connecting the buffers'
+  supplies before the route does not clear them. No fix was tried.
+- `make handoff` writes all four revisions and needs both `make signoff`
+  and `make signoff-1100` in one build folder; after `make signoff` alone
+  it writes the three 1.0 GHz revisions' views and then stops with an
+  error at the grade's part (run 039), and `make handoff-base handoff-eco
+  handoff-metal` writes those three alone.
 - The open items of release 1.1 below (mutants, decap, DRC sample, power
   and IR as estimates) hold for the grade too.
 
@@ -135,7 +150,9 @@ of its own (`eco/metal_rtl.patch`).
 Figures are run 035's (commit `1615fb6`), from `signoff` or an own check
 as the last column says. Those of the base and ECO revisions equal run
 033's and 034's to the printed digit, and the drop flag top's equal run
-034's where that run measured them. Release 1.0's figures (run 032) are in
+034's where that run measured them. Run 039 built all three revisions again
+at commit `1be88cf`, after release 1.2's changes, and every figure here
+came out the same. Release 1.0's figures (run 032) are in
 its record.
 
 | target | required | base 1.1 | ECO revision on base 1.1 | drop flag revision | measured by |
@@ -243,7 +260,7 @@ grade's figures, `make record-1100` signs both levels off whole with
 `--record` on a build of the same commit, and the file is committed before
 the release run (run 037). `make handoff-1100` writes the grade's hand-off
 views into `build/handoff/1100`, and `make handoff` writes them after the
-other revisions'. Run 038's `make signoff-1100` took 2 hours 20 minutes, beside a
+other revisions', so it needs both whole builds in the build folder. Run 038's `make signoff-1100` took 2 hours 20 minutes, beside a
 `.ci/run` for its first 20 minutes.
 
 `make signoff` rebuilds the three revisions from an empty `build/` to GDS
