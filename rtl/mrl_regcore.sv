@@ -56,9 +56,12 @@ module mrl_regcore (
 
     // SEQUENCE
     // Busy resets to 1 so that the port forwards nothing while the core is in
-    // reset. A request still held after the reset is then taken again from IDLE.
+    // reset. A finished request keeps its done through the reset until the
+    // port withdraws it, because the port may already have seen that done and
+    // read the snapshot. Any other request still held after the reset is
+    // taken again from IDLE.
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset && !(state == FINISHED && port_req)) begin
             state <= IDLE;
             busy <= 1'b1;
             done <= 1'b0;

@@ -22,7 +22,9 @@ module mrl_regport (
     logic start;
     logic finish;
 
-    assign start = reg_req && !port_req && !ack_q && !core_busy && !core_done;
+    // The synchronous reset reaches port_req two edges after reg_rst_n falls,
+    // so start also waits for the synchronizer, which clears at once.
+    assign start = reg_req && rst_sync_n && !reset && !port_req && !ack_q && !core_busy && !core_done;
     assign finish = port_req && core_done;
 
     // HANDSHAKE

@@ -82,11 +82,13 @@ module mrl_top (
     );
 
     // LEVEL SYNCHRONIZERS
+    // Not cleared by the core reset, so that the core sees a held request
+    // and its withdrawal as soon as it leaves reset.
     mrl_sync #(
         .RESET_VALUE (1'b0)
     ) u_port_req_sync (
         .clk       (clk),
-        .reset     (core_reset),
+        .reset     (1'b0),
         .level_in  (port_req),
         .level_out (port_req_sync)
     );
