@@ -22,18 +22,20 @@ module mrl_regport (
     logic start;
     logic finish;
 
-    // The synchronous reset reaches port_req two edges after reg_rst_n falls,
-    // so start also waits for the synchronizer, which clears at once.
-    assign start = reg_req && rst_sync_n && !reset && !port_req && !ack_q && !core_busy && !core_done;
+    assign start = reg_req && !port_req && !ack_q && !core_busy && !core_done;
     assign finish = port_req && core_done;
 
     // HANDSHAKE
+    // The synchronous reset reaches port_req only at the second edge after
+    // reg_rst_n falls, so port_req also waits for the synchronizer, which
+    // clears at once. The held command loads on start alone, so that it never
+    // disagrees with port_req.
     always_ff @(posedge reg_clk) begin
         if (reset) begin
             port_req <= 1'b0;
             ack_q <= 1'b0;
         end else if (start) begin
-            port_req <= 1'b1;
+            port_req <= rst_sync_n;
         end else if (finish) begin
             port_req <= 1'b0;
             ack_q <= 1'b1;
