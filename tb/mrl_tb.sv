@@ -35,6 +35,12 @@ module mrl_tb;
   localparam int DONE_EDGES = 22;
   localparam int SHORT_RESET_FIRST = 8;
   localparam int SHORT_RESET_LAST = 20;
+  localparam int DONE_OFFSET_FIRST = -5;    // rst_n falls this many cycles from the done of a write
+  localparam int DONE_OFFSET_LAST = 6;
+  // Out of a core reset the synchronizer and the synchronous reset take four clk edges, so
+  // the core can do a held request again no sooner than that after rst_n rises.
+  localparam int REDO_EDGES = 4;
+  localparam logic [15:0] ABSENT_ADDRESS = {3'd0, 5'd13, 8'd0};    // a write that only takes its slot
   localparam int HELD_ACK_EDGES = 10;       // reg_clk edges after reg_rst_n rises, see read_through_port_reset
   localparam int HELD_ACK_LIMIT = 40;
   localparam logic [55:0] FLAG_BITS = 56'he000_0000;
@@ -147,6 +153,7 @@ module mrl_tb;
 
   // RUN STATE
   string test_name = "";
+  string run_name = "";           // the run's tests, in the order given
   string case_name = "";
   longint cycle = 0;
   longint watchdog_cycles = 5000;
@@ -178,6 +185,7 @@ module mrl_tb;
   bit access_active = 1'b0;
   bit reissue_after_port_reset = 1'b0;
   bit disturbance_running = 1'b0;
+  realtime port_release_ns = 0.0;
   realtime reg_edge_ns = -1.0;
 
   lookup_t pending [$];
@@ -224,7 +232,7 @@ module mrl_tb;
     if (error_count == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+      $display("BENCH FAIL: %0d errors in run %s", error_count, run_name);
     $finish;
   endfunction
 
@@ -297,7 +305,7 @@ module mrl_tb;
   endtask
 
   function automatic void set_watchdog(int base, int writes, int lookups);
-    watchdog_cycles = longint'(base) + 100 * longint'(writes) + 20 * longint'(lookups);
+    watchdog_cycles = cycle + longint'(base) + 100 * longint'(writes) + 20 * longint'(lookups);
   endfunction
 
   function automatic int count_ops(logic [3:0] op);
@@ -1424,6 +1432,333 @@ module mrl_tb;
     read_through_port_reset(0);
   endtask
 
+  // RESETS AT A REQUEST'S DONE
+  // The last loaded root or level word of a column that no live write touches
+  function automatic int settled_tree_word(int column, int stopped);
+    for (int index = stopped - 1; index >= 0; index--) begin
+      logic [15:0] address = address_of(index);
+      bit live = 1'b0;
+      if (op_of(index) != OP_WRITE || address[12:8] > 5'd12 || int'(address[14:13]) != column)
+        continue;
+      for (int other = stopped; other < record_count; other++)
+        live |= op_of(other) == OP_LIVE_WRITE && address_of(other) == address;
+      if (!live)
+        return index;
+    end
+    fail($sformatf("case %s loads no root or level word in column %0d", case_name, column));
+    finish_run();
+    return 0;
+  endfunction
+
+  function automatic void group_lookups(int live, int count, ref int list [$]);
+    list.delete();
+    for (int index = live + 1; index < record_count && list.size() < count; index++) begin
+      if (op_of(index) == OP_LOOKUP2)
+        list.push_back(index);
+      else if (op_of(index) != OP_BESIDE && op_of(index) != OP_MARK)
+        break;
+    end
+    if (list.size() == 0)
+      fail($sformatf("case %s record %0d: LIVE_WRITE without LOOKUP2 records", case_name, live));
+  endfunction
+
+  // rst_n low from a fraction of a cycle to seven cycles
+  function automatic realtime reset_low_ns(int step);
+    case (step % 4)
+      0: return 0.07;
+      1: return 1.2;
+      2: return 2.6;
+      default: return 6.6;
+    endcase
+  endfunction
+
+  // A fall on a clk edge races the monitor's check of req_ready, so it is moved off the edge.
+  task automatic core_reset_from(realtime fall_ns, realtime low_ns);
+    realtime after_edge = fall_ns - period_ns * ($floor(fall_ns / period_ns - 0.5) + 0.5);
+    if (after_edge < 0.05 || after_edge > period_ns - 0.05)
+      fall_ns += 0.1;
+    if (fall_ns > $realtime)
+      #(fall_ns - $realtime);
+    first_accept_required = stream_on;
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    while (guard)
+      @(posedge clk);
+    disturbance_running = 1'b0;
+  endtask
+
+  // The write's done is expected DONE_EDGES plus its column after the issue edge before its slot.
+  task automatic pulse_near_done(int id, int offset, realtime low_ns);
+    access_t access;
+    int done_edges;
+    while (accesses[id].slots == 0 && !accesses[id].ack_seen)
+      @(posedge clk);
+    if (accesses[id].slots == 0) begin
+      fail($sformatf("write %0d acknowledged before its empty slot", id));
+      disturbance_running = 1'b0;
+      return;
+    end
+    access = accesses[id];
+    done_edges = DONE_EDGES + int'(access.address[14:13]) - 1 + offset;
+    core_reset_from(access.first_slot_ns + (done_edges + 0.35) * period_ns, low_ns);
+  endtask
+
+  // A requester that looks at reg_ack just after each edge. It drops reg_req in the cycle in
+  // which reg_ack rose and returns in the cycle in which reg_ack fell, so that the next
+  // request can be raised at once, the earliest that the handshake allows. register_access
+  // samples on the edge itself and is a cycle slower at both steps.
+  task automatic prompt_access(input int id, input logic [127:0] data, output logic [47:0] read_data);
+    int waited = 0;
+
+    reg_write = accesses[id].write;
+    reg_addr = accesses[id].address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    accesses[id].request_ns = $realtime;
+    current_access = id;
+    access_active = 1'b1;
+    do begin
+      @(posedge reg_clk);
+      reg_edge_ns = $realtime;
+      #(CHECK_NS);
+      waited++;
+      if (waited * REG_PERIOD_NS > ACK_TIMEOUT_CYCLES * period_ns) begin
+        fail($sformatf("no reg_ack for access %0d to address %h", id, accesses[id].address));
+        finish_run();
+      end
+    end while (!reg_ack);
+    read_data = reg_rdata;
+    accesses[id].ack_seen = 1'b1;
+    reg_req = 1'b0;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      reg_edge_ns = $realtime;
+      #(CHECK_NS);
+      waited++;
+      if (waited > 16) begin
+        fail($sformatf("reg_ack stays high after reg_req fell, access %0d", id));
+        finish_run();
+      end
+    end while (reg_ack);
+    access_active = 1'b0;
+    close_access(id);
+  endtask
+
+  // The first write rewrites a word with its own data, and an rst_n pulse lands near its done.
+  // The second write, of the live word, is raised in the cycle after the first's reg_ack falls.
+  task automatic write_after_reset_done(int tree, int live, int lookups [$], int offset, realtime low_ns);
+    logic [15:0] address = address_of(tree);
+    int first_id = new_access(1'b1, address);
+    int second_id = new_access(1'b1, address_of(live));
+    logic [47:0] unused;
+
+    start_stream(lookups, 1'b1, second_id);
+    clk_cycles(6);
+    disturbance_running = 1'b1;
+    fork
+      pulse_near_done(first_id, offset, low_ns);
+    join_none
+    align_reg_clk();
+    #(DRIVE_NS);
+    prompt_access(first_id, data_of(tree), unused);
+    prompt_access(second_id, data_of(live), unused);
+    while (disturbance_running)
+      @(posedge clk);
+    stream_on = 1'b0;
+    wait_feed_empty();
+    start_stream(lookups, 1'b0, second_id);
+    wait_quiet();
+
+    while (judged.size() != 0)
+      judge(judged.pop_front());
+    $display("reset_done_write: column %0d, rst_n %0d cycles from the done for %0.2f ns, first reg_ack %0.3f ns after rst_n rose, next write %0d slots and reg_ack %0.3f ns after its request",
+             address[14:13], offset, low_ns, accesses[first_id].ack_ns - accesses[first_id].core_rise_ns,
+             accesses[second_id].slots, accesses[second_id].ack_ns - accesses[second_id].request_ns);
+  endtask
+
+  task automatic test_reset_done_write();
+    int groups [$];
+    int first_lookups [$];
+    int second_lookups [$];
+    int trees [4];
+    int stopped;
+    int step = 0;
+
+    load_case("root_write");
+    set_watchdog(60000, count_ops(OP_WRITE), count_ops(OP_LOOKUP));
+    run_records(0, 1'b1, stopped);
+    live_groups(stopped, groups);
+    if (groups.size() < 2 || address_of(groups[0]) != address_of(groups[1]))
+      fail("case root_write needs a LIVE_WRITE that the next one puts back");
+    group_lookups(groups[0], 8, first_lookups);
+    group_lookups(groups[1], 8, second_lookups);
+    foreach (trees[column])
+      trees[column] = settled_tree_word(column, stopped);
+
+    // Each column moves the done by one cycle against reg_clk. An even number of
+    // steps leaves the live word as loaded.
+    foreach (trees[column])
+      for (int offset = DONE_OFFSET_FIRST; offset <= DONE_OFFSET_LAST; offset++)
+        for (int low = 0; low < 4; low++) begin
+          if (step % 2 == 0)
+            write_after_reset_done(trees[column], groups[0], first_lookups, offset, reset_low_ns(low));
+          else
+            write_after_reset_done(trees[column], groups[1], second_lookups, offset, reset_low_ns(low));
+          step++;
+        end
+    $display("reset_done_write: %0d write pairs", step);
+    replay_lookups("reset_done_write: after the pulses");
+  endtask
+
+  // The read's done follows the reg_clk edge that takes it by a few clk cycles. An
+  // acknowledge before the core could have done the read again after rst_n rose rests on
+  // the done from before the reset, so the read must return the count from before it.
+  task automatic read_across_reset(int counter, int lookups [$], realtime fall_ns, realtime low_ns);
+    int id;
+    logic [47:0] value;
+    realtime counted_from;
+    realtime maybe_from;
+    realtime redo_ns;
+    realtime take_ns;
+    longint low;
+    longint high;
+    longint after;
+    bit held;
+
+    // 13 reg_clk periods are 51.74 ns, so each read is taken 0.26 ns later against clk.
+    stream_once(lookups);
+    wait_quiet();
+    align_reg_clk();
+    repeat (13) @(posedge reg_clk);
+    reg_edge_ns = $realtime;
+    counted_from = counted_from_ns[counter];
+    maybe_from = maybe_from_ns[counter];
+    id = new_access(1'b0, {3'd0, CODE_TOP, 8'(counter)});
+    disturbance_running = 1'b1;
+    fork
+      pulse_after_take(id, fall_ns, low_ns);
+    join_none
+    register_access(id, '0, value);
+    while (disturbance_running)
+      @(posedge clk);
+
+    low = count_events(counter, counted_from, accesses[id].request_ns - 3 * period_ns);
+    high = count_events(counter, maybe_from, accesses[id].ack_ns);
+    after = count_events(counter, accesses[id].core_fall_ns, accesses[id].ack_ns);
+    redo_ns = accesses[id].core_rise_ns + REDO_EDGES * period_ns + 2 * REG_PERIOD_NS;
+    held = !accesses[id].core_reset_seen || accesses[id].ack_ns < redo_ns;
+    if (low == 0)
+      fail($sformatf("no %s events before the read, so the two counts cannot be told apart", counter_names[counter]));
+    if (held && (longint'(value) < low || longint'(value) > high))
+      fail($sformatf("%s counter read acknowledged at %0.3f ns, before a read after rst_n rose at %0.3f ns could be done (%0.3f ns): read %0d, expected the count from before the reset, %0d to %0d",
+                     counter_names[counter], accesses[id].ack_ns, accesses[id].core_rise_ns, redo_ns, value, low, high));
+    else if (!held && (longint'(value) < low || longint'(value) > high) && longint'(value) > after)
+      fail($sformatf("%s counter read across a core reset: read %0d, expected %0d to %0d from before it or at most %0d after it",
+                     counter_names[counter], value, low, high, after));
+    take_ns = accesses[id].request_ns - DRIVE_NS + REG_PERIOD_NS;
+    $display("reset_done_read: taking edge %0.2f ns after a clk edge, rst_n %0.2f ns after it for %0.2f ns, %s counter read %0d (%0d before the reset), reg_ack %0.3f ns after rst_n rose",
+             take_ns - period_ns * ($floor(take_ns / period_ns - 0.5) + 0.5), fall_ns, low_ns, counter_names[counter], value, low,
+             accesses[id].ack_ns - accesses[id].core_rise_ns);
+  endtask
+
+  task automatic pulse_after_take(int id, realtime fall_ns, realtime low_ns);
+    while (accesses[id].request_ns == 0.0)
+      @(posedge clk);
+    core_reset_from(accesses[id].request_ns - DRIVE_NS + REG_PERIOD_NS + fall_ns, low_ns);
+  endtask
+
+  task automatic test_reset_done_read();
+    int lookups [$];
+    int stopped;
+    int step = 0;
+
+    load_case("root_write");
+    set_watchdog(40000, count_ops(OP_WRITE), 40 * count_ops(OP_LOOKUP));
+    run_records(0, 1'b1, stopped);
+    collect_ops(OP_LOOKUP, lookups);
+
+    // rst_n falls from before the read's done to after the port could have seen it
+    for (int low = 0; low < 2; low++)
+      for (realtime fall_ns = 0.0; fall_ns < 10.0; fall_ns += 0.5) begin
+        read_across_reset(step % 3, lookups, fall_ns, low == 0 ? 0.1 : 1.6);
+        step++;
+      end
+    $display("reset_done_read: %0d reads", step);
+  endtask
+
+  // A write raised once reg_rst_n is low, so that the first, second or third reg_clk edge
+  // after the fall sees it. The port must forward nothing until its reset has ended and
+  // then do the write once, with one empty slot.
+  task automatic write_in_port_reset(int raise_edges, realtime low_ns);
+    int id = new_access(1'b1, ABSENT_ADDRESS);
+    int waited = 0;
+
+    // idle port, busy and done low
+    align_reg_clk();
+    repeat (4) @(posedge reg_clk);
+    reg_edge_ns = $realtime;
+    #(DRIVE_NS);
+    reg_rst_n = 1'b0;
+    port_release_ns = 1.0e12;
+    fork
+      release_port_reset(low_ns);
+    join_none
+    repeat (raise_edges) @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_write = 1'b1;
+    reg_addr = ABSENT_ADDRESS;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    accesses[id].request_ns = $realtime;
+    current_access = id;
+    access_active = 1'b1;
+
+    do begin
+      @(posedge reg_clk);
+      #(CHECK_NS);
+      waited++;
+      if (waited * REG_PERIOD_NS > ACK_TIMEOUT_CYCLES * period_ns) begin
+        fail($sformatf("no reg_ack for a write raised while reg_rst_n was low, access %0d", id));
+        finish_run();
+      end
+    end while (!reg_ack);
+    accesses[id].ack_seen = 1'b1;
+    reg_req = 1'b0;
+    do begin
+      @(posedge reg_clk);
+      reg_edge_ns = $realtime;
+    end while (reg_ack);
+    access_active = 1'b0;
+    close_access(id);
+    if (accesses[id].slots != 0 && accesses[id].first_slot_ns <= port_release_ns)
+      fail($sformatf("write %0d raised while reg_rst_n was low took an empty slot in cycle %0d, before reg_rst_n rose at %0.3f ns",
+                     id, accesses[id].first_slot, port_release_ns));
+    $display("reg_reset_start: reg_rst_n low for %0.3f ns, request raised after %0d reg_clk edges, %0d slots, reg_ack %0.3f ns after reg_rst_n rose",
+             low_ns, raise_edges, accesses[id].slots, accesses[id].ack_ns - port_release_ns);
+  endtask
+
+  task automatic release_port_reset(realtime low_ns);
+    #(low_ns);
+    reg_rst_n = 1'b1;
+    port_release_ns = $realtime;
+  endtask
+
+  task automatic test_reg_reset_start();
+    realtime lengths [6] = '{0.001, 2.0, 5.0, 9.0, 17.0, 40.0};
+    int step = 0;
+
+    set_watchdog(5000, 3 * $size(lengths), 0);
+    for (int raise_edges = 0; raise_edges < 3; raise_edges++)
+      foreach (lengths[index]) begin
+        write_in_port_reset(raise_edges, lengths[index]);
+        step++;
+      end
+    $display("reg_reset_start: %0d writes", step);
+  endtask
+
   task automatic test_counters();
     int lookups [$];
     int id;
@@ -1618,6 +1953,7 @@ module mrl_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+    run_name = test_name;
 
     // Drop both resets after time 0 so that the asynchronous clears see a falling edge.
     #(0.2);
@@ -1634,6 +1970,17 @@ module mrl_tb;
     powered_up = 1'b1;
     $display("test %s: out of reset at cycle %0d, clk period %0.3f ns", test_name, cycle, period_ns);
 
+    // Tests named together, separated by commas, run one after the other.
+    for (int first = 0, index = 0; index <= run_name.len(); index++)
+      if (index == run_name.len() || run_name[index] == ",") begin
+        test_name = run_name.substr(first, index - 1);
+        run_test();
+        first = index + 1;
+      end
+    finish_run();
+  end
+
+  task automatic run_test();
     case (test_name)
       "lookup": test_lookup();
       "fallback": test_case_run("fallback");
@@ -1641,7 +1988,10 @@ module mrl_tb;
       "root_write": test_root_write();
       "absent": test_case_run("absent");
       "core_reset": test_core_reset();
+      "reset_done_write": test_reset_done_write();
+      "reset_done_read": test_reset_done_read();
       "reg_reset": test_reg_reset();
+      "reg_reset_start": test_reg_reset_start();
       "counters": test_counters();
       "reg_rate": test_reg_rate();
       "workload": test_workload();
@@ -1651,7 +2001,6 @@ module mrl_tb;
     endcase
 
     wait_quiet();
-    finish_run();
-  end
+  endtask
 
 endmodule
