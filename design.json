@@ -66,8 +66,8 @@
       "+test=gating",
       "+test=root_write",
       "+test=absent",
-      "+test=core_reset",
-      "+test=reg_reset",
+      "+test=core_reset,reset_done_write,reset_done_read",
+      "+test=reg_reset,reg_reset_start",
       "+test=counters",
       "+test=reg_rate",
       "+test=workload",
