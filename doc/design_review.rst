@@ -41,11 +41,23 @@ Findings
      - Completion state lives on the ``reg_clk`` side, ``reg_ack`` is held
        until ``reg_req`` falls, the core's busy level (synchronizer reset
        value 1) gates new requests, the core never acknowledges a withdrawn
-       request, and the command is held in ``reg_clk`` registers.
+       request, and the command is held in ``reg_clk`` registers. A request
+       that the core has finished keeps its done through a core reset until
+       the port withdraws it, and the core's ``port_req`` synchronizer is
+       not cleared by the core reset, so a request that the port finishes
+       on a done from before the reset is neither taken again nor has its
+       snapshot reloaded. ``port_req`` rises only while the port's reset
+       synchronizer is set, so nothing is forwarded during a port reset.
      - bench runs ``test=reg_reset`` (a port reset in mid-handshake
        followed by a different write, checked right after its acknowledge)
        and ``test=core_reset`` (a write pending through the reset is done
-       and acknowledged once); both pass
+       and acknowledged once); both pass. Bench runs
+       ``test=reset_done_write`` (core reset pulses around a write's done,
+       then a second write checked by lookups), ``test=reset_done_read``
+       (core reset pulses just after a counter read is done) and
+       ``test=reg_reset_start`` (a write raised in the cycles after
+       ``reg_rst_n`` falls) fail on the RTL before this fix and pass on it
+       (run 041)
    * - R3
      - 52% utilization does not fit seven 16.72 um macro columns with 9 um
        channels and the cell estimate; the first outline gives 38 to 43%.
@@ -152,7 +164,8 @@ Second reading
        write enable change inside the setup and hold window and overwrite a
        good root entry, which no reset restores.
      - high
-     - The asynchronous output only forces ``req_ready`` and ``reg_ack`` low.
+     - The asynchronous output only forces ``req_ready`` and ``reg_ack`` low
+       and keeps ``port_req`` from rising.
        Two more flops without asynchronous clear make each domain's
        synchronous reset, so every other flop sees reset edges aligned to its
        clock.
@@ -166,8 +179,12 @@ Second reading
        slice's single write register, which then loses it.
      - medium
      - Busy drops only when the request has been withdrawn and the
-       operation has finished, that is, after ``wr_ack`` has returned.
-     - bench run ``test=reg_reset``; passes. In the ECO revision, bench run
+       operation has finished, that is, after ``wr_ack`` has returned. The
+       core reset does not clear the core's ``port_req`` synchronizer, so
+       busy does not fall for two cycles as the core leaves reset while a
+       request is still held.
+     - bench run ``test=reg_reset``; passes. Bench run
+       ``test=reset_done_write`` covers the core reset (run 041). In the ECO revision, bench run
        ``test=eco_wait`` resets the register port while a write waits and
        raises another write to the same slice in the first cycle after;
        passes on the revision's RTL

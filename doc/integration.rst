@@ -120,14 +120,15 @@ asynchronous and active low, and either may be asserted alone.
   is the domain's synchronous reset.
 * At power-up each reset must be held low for at least 8 cycles of its own
   clock with that clock running, so that the core reset has passed every
-  slice before it is released. Later pulses may be of any length.
+  slice before it is released. Later pulses may be of any length, spaced as
+  the interface's Resets section requires.
 * ``req_ready`` falls at once with ``rst_n`` and is high again no later than
   the 16th rising edge of ``clk`` after ``rst_n`` rises, once the reset has
   travelled down both rows (one register a slice, ``rst_in`` to
   ``rst_out``).
-* The register port neither forwards nor acknowledges while its own reset or
-  the core's is active. A request held through a reset is served once
-  afterwards.
+* A request held through a reset is served once. The interface's
+  Resets section gives when the register port forwards and acknowledges
+  around a reset of either domain.
 * ``test_mode`` bypasses both synchronizers.
 
 Each reset has a budget from its clock pin, 400 ps for ``rst_n`` and 1.8 ns

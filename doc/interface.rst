@@ -11,7 +11,7 @@ Top ports
 ==============  ===  =====  ======  ==============================================
 port            dir  width  edge    function
 ==============  ===  =====  ======  ==============================================
-``clk``         in   1      SW      core clock, 1.0 GHz
+``clk``         in   1      SW      core clock, up to 1.0 GHz (1.1 GHz in the grade)
 ``rst_n``       in   1      west    core reset, asynchronous, active low
 ``req_valid``   in   1      west    request valid
 ``req_ready``   out  1      west    request accepted when high with ``req_valid``
@@ -21,7 +21,7 @@ port            dir  width  edge    function
 ``req_tag``     in   8      west    returned with the result
 ``res_valid``   out  1      east    result valid, one cycle; no back-pressure
 ``res_data``    out  56     east    result, see below; meaningful only with ``res_valid``
-``reg_clk``     in   1      west    register-port clock, 250 MHz
+``reg_clk``     in   1      west    register-port clock, up to 250 MHz and a quarter of ``clk``
 ``reg_rst_n``   in   1      west    register-port reset, asynchronous, active low
 ``reg_req``     in   1      west    request, four-phase
 ``reg_write``   in   1      west    1 for a write, 0 for a read
@@ -81,7 +81,8 @@ The port is a four-phase handshake in ``reg_clk``:
 A write is done when it is in the table: every lookup accepted after
 ``reg_ack`` rises sees it. ``reg_ack`` and ``reg_rdata`` come straight from
 ``reg_clk`` flops (``reg_ack`` also passes one AND with the reset
-synchronizer).
+synchronizer). ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are
+low.
 
 ========================  =========  ========================================
 address                   access     effect
@@ -120,8 +121,8 @@ Resets
 =========================================  ==================================================
 case                                       outcome
 =========================================  ==================================================
-``rst_n`` falls in mid-traffic             ``req_ready`` falls at once; every lookup in flight returns its correct result or none; counters clear; tables are kept
-``rst_n`` falls in mid-handshake           the request stays pending and unacknowledged; after the core's reset the core takes it again and does it whole, then acknowledges it. If the core had finished the request before its reset took effect, the acknowledge may come during the core reset, and a counter read then returns the count from before the reset
+``rst_n`` falls in mid-traffic             ``req_ready`` falls at once; every lookup in flight returns its correct result or none; counters clear, and count only lookups accepted after the reset; tables are kept
+``rst_n`` falls in mid-handshake           the request stays pending and unacknowledged; after the core's reset the core takes it again and does it whole, then acknowledges it. If the core had finished the request before its reset took effect, it is not done again, the acknowledge may come during the core reset, and a counter read returns the count from before the reset
 first cycle with ``req_ready`` high        a request accepted then is looked up normally
 ``reg_rst_n`` falls in mid-handshake       ``reg_ack`` falls at once; the handshake returns to idle; a write taken by the core completes in the table and is not acknowledged
 ``reg_rst_n`` falls in mid-traffic         lookups are unaffected, apart from the write's own empty slot
@@ -129,10 +130,16 @@ first cycle after ``reg_rst_n`` rises      the port waits for the core's synchro
 both resets together                       each domain behaves as above; the request, if still held, is served once both are out of reset
 =========================================  ==================================================
 
-No port accepts a transfer while the logic behind it is in reset: ``req_ready``
-is low from the core's reset until the last slice is out of it, and the
-register port neither forwards nor acknowledges while its own reset or the
-core's is active.
+``rst_n`` must stay high for at least 16 ``clk`` cycles before it falls
+again, so that each reset has passed the last slice before the next one
+starts.
+
+No port accepts a transfer while the logic behind it is in reset.
+``req_ready`` is low from the core's reset until the last slice is out of
+it. The core takes no register request while its reset is active, and the
+register port forwards nothing while its own is. The port acknowledges
+nothing while its own reset is active. During the core's reset it may
+acknowledge a request that the core finished before that reset took effect.
 
 Slice ports
 -----------

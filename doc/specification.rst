@@ -491,7 +491,11 @@ Clocks, resets and test
 ``clk`` is the core clock: 1.0 GHz in the three revisions of releases 1.0
 and 1.1, and 1.1 GHz (909 ps) in the grade of release 1.2 (see the 1.1 GHz
 grade under Timing budgets). ``reg_clk`` is the register port's clock
-(250 MHz) in all of them. They are asynchronous to each other. ``rst_n`` resets the core and
+(250 MHz) in all of them. They are asynchronous to each other. Either may
+run slower, as long as ``reg_clk`` stays at or below a quarter of ``clk``'s
+frequency. The margins across the register port that are counted in ``clk``
+cycles, such as the 20 cycles between writes in the ECO revision, hold at
+that ratio and grow with a slower ``reg_clk``. ``rst_n`` resets the core and
 ``reg_rst_n`` the register port. Both are asynchronous and active low.
 
 Reset synchronizers
@@ -500,7 +504,8 @@ Reset synchronizers
 Each reset passes a two-flop synchronizer in its own domain that clears
 asynchronously and releases on a clock edge. The synchronizer output is used
 only to force the domain's port handshake low at once: ``req_ready`` in
-``clk`` and ``reg_ack`` in ``reg_clk`` are ANDed with it. Two more flops
+``clk`` and ``reg_ack`` in ``reg_clk`` are ANDed with it, and ``port_req``
+rises only while it is high. Two more flops
 without asynchronous clear follow it, and their output is the domain's
 synchronous reset. All other logic sees only that synchronous reset, so both
 of its edges are aligned to its clock. A root write in flight can then never
@@ -512,7 +517,10 @@ it. ``req_ready`` stays low until that reset has been seen to end in column 3
 of both rows. It is high no later than the 16th rising edge of ``clk`` after
 ``rst_n`` rises (10 in the RTL). At power-up each reset must be held low for
 at least 8 cycles of its clock with the clock running, so that the reset has
-passed every slice before it is released. Later pulses may be of any length.
+passed every slice before it is released. Later pulses may be of any length,
+spaced as the interface's Resets section requires. The dispatch unit keeps
+one record of the reset wave, and a pulse that starts while the last one is
+still in the rows clears that record too early.
 
 A core reset alone:
 
@@ -524,12 +532,23 @@ A core reset alone:
 * clears the counters, the dispatch unit and the state of the slices' write
   units, so no write stays in flight. The write registers' row and data are
   kept, as are the SRAM contents.
-* keeps a register request waiting, unacknowledged, until the core is out of
-  reset. The core then takes it again from the held command and does it whole.
+* keeps a register request that the core has not finished waiting,
+  unacknowledged, until the core is out of reset. The core then takes it
+  again from the held command and does it whole. A request that the core has
+  finished keeps its done through the reset until the port withdraws it, because
+  the port may already have seen that done and loaded ``reg_rdata``. It is not
+  done again, and a counter read returns the snapshot from before the reset.
+  The core's ``port_req`` synchronizer is cleared by no reset, so that the
+  core sees the held level, and its withdrawal, as soon as it leaves reset.
 
 A register-port reset alone:
 
-* returns the handshake to idle and drops ``reg_ack`` at once.
+* returns the handshake to idle and drops ``reg_ack`` at once. The
+  synchronous reset reaches ``port_req`` only at the second ``reg_clk`` edge
+  after the fall, and ``port_req`` does not rise from the fall on, so that
+  no request is forwarded during the reset. The held command loads on the
+  request alone, so that it agrees with ``port_req`` whatever edge the
+  fall meets.
 * leaves a write already taken by the core to complete in the tables. It is
   not acknowledged. The port, out of reset, waits until the core's busy level
   is low before it forwards a request again.
