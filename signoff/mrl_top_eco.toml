@@ -20,29 +20,41 @@ gds = "build/eco/mrl_top/results/asap7/mrl_top/eco/6_final.gds"
 start = "build/mrl_top/results/asap7/mrl_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "_3405_",
-    "_3407_",
-    "_3411_",
-    "_3412_",
-    "_3415_",
-    "_5557_",
-    "_5558_",
-    "_5559_",
-    "_5560_",
-    "_5561_",
-    "_5562_",
-    "_5563_",
-    "_5564_",
-    "_5565_",
-    "_5566_",
-    "_5567_",
-    "_5574_",
-    "_5575_",
-    "_5580_",
-    "place2252",
+    "_3309_",
+    "_3310_",
+    "_3311_",
+    "_3313_",
+    "_3314_",
+    "_3315_",
+    "_3316_",
+    "_3317_",
+    "_3318_",
+    "_3319_",
+    "_3320_",
+    "_3321_",
+    "_3322_",
+    "_3323_",
+    "_3324_",
+    "_3329_",
+    "_3330_",
+    "_3331_",
+    "_3336_",
+    "_3337_",
+    "_3338_",
+    "_3339_",
+    "_5411_",
+    "_5412_",
+    "_5413_",
+    "_5414_",
+    "_5415_",
+    "_5417_",
+    "_5418_",
+    "_5426_",
+    "_5427_",
+    "_5432_",
     "u_dispatch.stall_taken$_SDFF_PP0_",
 ]
-reason = "the late change rebuilds the dispatch unit's slot and acknowledge logic and the register core's done, busy and state logic: flow/scripts/eco_patch.py sweeps the 20 cells that only the replaced logic loaded, and adds the stall_taken register on the leaf and scan chain of the dispatch unit's registers"
+reason = "the late change rebuilds the dispatch unit's slot and acknowledge logic and the register core's done, busy and state logic: flow/scripts/eco_patch.py sweeps the 32 cells that only the replaced logic loaded, and adds the stall_taken register on the leaf and scan chain of the dispatch unit's registers"
 
 [[goal]]
 figure = "cells_moved"
