@@ -57,7 +57,7 @@ mrl_top,bench_window_cycles,2032
 mrl_top,cell_area_um2,1019.73
 mrl_top,core_area_um2,318396
 mrl_top,die_area_um2,320963
-mrl_top,excepted_endpoints,812
+mrl_top,excepted_endpoints,814
 mrl_top,exceptions,12
 mrl_top,hold_slack_ns,0.009822
 mrl_top,lookup_slot_use,1
@@ -100,7 +100,7 @@ mrl_top_eco,cell_area_um2,1023.65
 mrl_top_eco,core_area_um2,318396
 mrl_top_eco,die_area_um2,320963
 mrl_top_eco,eco_lookup_rate,0.99145
-mrl_top_eco,excepted_endpoints,812
+mrl_top_eco,excepted_endpoints,814
 mrl_top_eco,exceptions,12
 mrl_top_eco,hold_slack_ns,0.00981
 mrl_top_eco,lookup_slot_use,1.009
