@@ -19,7 +19,10 @@ come from a build name their run. The hand-off files are made by ``make
 handoff`` from whichever build is in ``build/``, and their SDC carry that
 build's own latencies; those of run 035's build are given below, and run
 039 built the three 1.0 GHz revisions again after release 1.2 with the
-same layouts, figures and view latencies.
+same layouts, figures and view latencies. The register port's reset repair
+(run 041) placed and routed every top again. No hand-off views have been
+written from those tops yet, so the top latencies below are still run
+035's.
 
 Pins
 ----

@@ -66,7 +66,7 @@ levels (runs 018 to 020) asked for no RTL change. From here an RTL change
 needs a reason from a report, a review finding or a failing test, named in
 its commit.
 
-Two changes have been made since the freeze, both in the top.
+Three changes have been made since the freeze, all in the top.
 
 * ``35008f1``: the top's ``scan_in`` and ``scan_out`` grew from 9 to 10
   bits, and ``scan_out[9]`` is tied low like ``scan_out[8]``, so that the
@@ -79,6 +79,13 @@ Two changes have been made since the freeze, both in the top.
   acknowledge only once the core reset has left column 3 (see table
   writes). The reason is bench run ``test=short_reset``, which failed on the
   frozen RTL.
+* ``cb6b489`` and ``43919d1``: a finished register request keeps the core's
+  done through a core reset, the core's ``port_req`` synchronizer is cleared
+  by no reset, and ``port_req`` rises only while the port's reset
+  synchronizer is set (see reset synchronizers). The reason is three faults
+  of the register path across resets, shown by the bench runs of tests
+  ``reset_done_write``, ``reset_done_read`` and ``reg_reset_start``, which
+  fail on the earlier RTL.
 
 The slice as synthesized at R = 512, against the requirements' estimate of
 about 20,000 cells a slice and 10,000 at the top:

@@ -31,7 +31,9 @@ revisions again after release 1.2 and found every layout and sign-off
 figure equal to run 035's; its row gives the base slice. Run 040 studied
 the grade slice's closure-stage shorts again on run 038's layout; its row
 gives the slice as read by that stage and the markers left in its two
-forms.
+forms. Run 041 repaired the register port across resets and built the
+three 1.0 GHz revisions again; its row gives the base slice, which did not
+change, and its record the tops and the grade's slice.
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -76,4 +78,5 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 038  038_release_1_2.rst         88a82ac      release         +3.9      0         +1.3       0         0        1,683
 039  039_rebuild_1_0_ghz.rst     1be88cf      sign-off        +39.3     0         +7.7       0         0        1,673
 040  040_closure_shorts.rst      88a82ac      closure ECO     +5.8      0         +1.3       not read  27; 2    not read
+041  041_regport_resets.rst      259cc74      sign-off        +39.3     0         +7.7       0         0        1,673
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

@@ -118,7 +118,7 @@ mrl_top_metal,bench_window_cycles,2032
 mrl_top_metal,cell_area_um2,1019.81
 mrl_top_metal,core_area_um2,318396
 mrl_top_metal,die_area_um2,320963
-mrl_top_metal,excepted_endpoints,812
+mrl_top_metal,excepted_endpoints,814
 mrl_top_metal,exceptions,12
 mrl_top_metal,hold_slack_ns,0.009825
 mrl_top_metal,lookup_slot_use,1

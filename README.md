@@ -30,6 +30,106 @@ the slice's SRAM columns are drawn in `runs/img/mrl_slice_columns.png`.
 
 ## Status
 
+The register path across resets was repaired at commit `43919d1`
+(`runs/041_regport_resets.rst`). Three faults were present in every
+revision and in the grade: after a core reset between a request's done and
+its acknowledge, the next write was acknowledged and never written; a
+counter read across a core reset could load `reg_rdata` from a snapshot
+that the core was reloading; and a request first seen in the second
+`reg_clk` cycle after `reg_rst_n` fell was forwarded during the port's
+reset and done twice. A request that the core has finished now keeps its
+done through a core reset until the port withdraws it, the core's
+`port_req` synchronizer is cleared by no reset, and `port_req` rises only
+while the port's reset synchronizer is set. The top bench's new tests
+`reset_done_write`, `reset_done_read` and `reg_reset_start` fail on the RTL
+before the repair and pass on it, in every revision's bench.
+
+Run 041 built the three 1.0 GHz revisions again from the repaired RTL,
+from an empty `build/` in a fresh clone with the locked limits beside it,
+and ran each level's whole sign-off with the release bars (`signoff run
+--release`). The parts of `make signoff` after the base top's flow were run
+by hand with its targets and thread counts, because the bench's tests were
+committed during the run (`a9eafc8`, before any top sign-off run), and two
+top sign-off runs were made again after out-of-memory kills and a stale
+list of frozen exceptions (`259cc74`). The figures below are run 041's, at
+commit `259cc74`.
+
+| configuration | run 041, `--release` |
+|---|---|
+| `mrl_slice` | SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) |
+| `mrl_slice_eco` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) |
+| `mrl_slice_1100` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) |
+| `mrl_top` | first run: SIGNOFF FAIL on `record` alone (29 passed): `excepted_endpoints` 814 against the recorded 812; second run on the renewed record: under way |
+| `mrl_top_eco` | SIGNOFF FAIL on `record` alone (30 passed): `excepted_endpoints` 814 against the recorded 812 |
+| `mrl_top_metal` | SIGNOFF FAIL on `slack` and `record` (29 passed): setup at SS -5.6 ps on the drop flag's path, and `excepted_endpoints` 814 |
+| `mrl_top_1100` | not run on the repaired RTL |
+
+The repair adds two endpoints under the `reg_rst_n` maximum delay, since
+`port_req` now sees the port's reset synchronizer, so every top's
+`excepted_endpoints` changed from 812 to 814. Sign-off counts it exactly.
+The record was renewed from run 041's build (`signoff run --record --only
+exceptions`, commit `64edf90` and after). At the base and ECO tops every
+other figure lay within its 2%; at the drop flag top the setup slack did
+not (below). The base top was signed off again on the renewed record; the revision and drop flag tops were not.
+
+| target | required | base | ECO revision | drop flag revision | measured by |
+|---|---|---|---|---|---|
+| setup at SS / hold at FF, top, routed | slack at least 0 | +117.4 / +15.5 ps (release 1.1: +124.3 / +9.8) | +70.1 / +15.5 ps (+86.4 / +9.8) | **-5.6** / +15.4 ps | sign-off |
+| flat timing, both modes, SS and FF | slack at least 0 | setup +103.6 ps, hold +44.6 ps at SS; hold +8.1 ps at FF | setup **-21.4 ps** at SS (3 endpoints), hold +44.5 ps at SS | setup **-3.6 ps** at SS (1 endpoint), hold +44.6 ps at SS; hold +8.1 ps at FF | own check |
+| clock insertion / skew (flat, SS) | at most 600 / 100 ps | 579.9 / 68.5 ps | 579.9 / 68.9 ps | 579.9 / 68.5 ps | own check |
+| port skew at the top's port registers, SS | within 50 ps | 23.6 ps | 23.6 ps | 23.6 ps | sign-off |
+| static IR drop, top (estimate) | 2.2% | 1.45% | 1.45% | 1.45% | sign-off |
+| power with eight slices (estimate, TT) | none set | 752.2 mW | 751.7 mW | 752.2 mW | sign-off |
+| SLVT share | at most 32% | 4.26% top, 2.61% in all | 4.24% top, 2.63% in all | 4.26% top, 2.61% in all | own check |
+| mutants at the top | 85% (control 70%) | 100% (100%) | 93.3% (95%); survivor `write_pending` stuck at 1, as before | 100% (100%) | sign-off |
+| top cells | about 10,000 (estimate) | 4,006 synthesized, 6,876 placed | 4,045 and 6,908; 0 moved | 4,013 synthesized, 6,876 placed; 0 added, removed, resized or moved | sign-off |
+| lookup rate under sustained writes | goal 0.98 | 1,993 lookups in 2,032 cycles with 39 writes | 0.991 (2,783 lookups, 66 writes, 2,807 cycles) | base rate | sign-off bench |
+
+The slices did not change: every slice figure of release 1.1's table and
+of release 1.2's grade slice came out the same in run 041. The ECO
+revision's flat setup miss is on `u_dispatch.wr_addr[13]` into slice 4's
+write unit (`wait_count`, `waiting`). The dispatch register is clocked
+579.7 ps after `clk` at SS and the slice's register at 465.7 ps, and the
+register drives twelve loads from an SDFHx1. Both levels pass alone
+against their budgets. On the repaired base top the dispatch unit's
+registers are the latest sinks of the whole tree (579.9 ps at SS, where
+release 1.1's latest sink was at 567.0 ps and its revision's flat setup
+was +20.8 ps), and the revision's slice keeps only +0.5 ps on that port
+path.
+
+The 1.1 GHz grade is not signed off on the repaired RTL. Its slice gave
+SIGNOFF PASS at `--release` again in run 041 (30 passed), with release
+1.2's figures, but its top flow was stopped to give the 1.0 GHz runs
+memory, so `mrl_top_1100` has no sign-off at this commit. Release 1.2
+(commit `88a82ac`) and release 1.1 (commit `1615fb6`) are signed off at
+their own commits, with the faults.
+
+Open at this commit:
+
+- The ECO revision's flat timing misses setup at SS by 21.4 ps on three
+  endpoints (above). Both of its levels pass sign-off alone, so the repair
+  lies in the revision's top, on the dispatch register's drive or its clock
+  leaf, and needs the revision's top ECO and sign-off again.
+- The drop flag revision misses setup at SS by 5.6 ps at sign-off (3.6 ps
+  flat) on `u_slice_3/res_hit_out` to `u_merge.events[2]`, through the
+  spare NOR2 and BUFx4 of cluster 16 and the AND2 of cluster 27, which the
+  metal-only change took as the nearest free spares on the repaired base
+  top. It needs another mapping of those gates onto nearer spares, and the
+  revision's sign-off again.
+- The tops' release runs on the renewed record (above).
+- The 1.1 GHz grade's top on the repaired RTL (`make signoff-1100`).
+- The hand-off views of the repaired revisions were not written in run 041.
+- The new tests' limits: a pins-only bench cannot see the core's done, so
+  `reset_done_read` requires the count from before the reset only for an
+  acknowledge that comes before `rst_n` rise + 4 `clk` + 2 `reg_clk`
+  periods; `reg_reset_start` writes an absent code and so checks slots and
+  the acknowledge, not the table. The bench's usual requester answers a
+  cycle late and did not show the first fault; the new tests use the
+  fastest requester that the handshake allows.
+- The open items of releases 1.2 and 1.1 below still hold.
+
+## Release 1.2
+
 Release 1.2 is the 1.1 GHz grade of the base revision: the same RTL and
 spare cells with `clk` at 909 ps, on base 1.1's outlines, pins and pin
 order at both levels (`signoff/mrl_slice_1100.toml`,
@@ -88,7 +188,8 @@ constraints mode `repair` (run 036), LVT and SLVT cells for repair, a
 balance buffer ahead of each early clock tap of the slice, and a 1 ps hold
 margin in the slice's closure stage (run 037).
 
-The 1.0 GHz revisions still build and sign off as released. Release 1.2
+After release 1.2 the 1.0 GHz revisions still built and signed off as
+released. Release 1.2
 changed files that `make signoff` reads (both SDC files, both flow
 configurations, the clock tree scripts, `flow/mrl_top/top.mk`,
 `flow/handoff.mk` and the Makefile), every change off unless the grade's
@@ -99,9 +200,9 @@ it: SIGNOFF PASS at all five configurations with the release bars, every
 own check passing, exit status 0 after 3 hours 53 minutes (22:42 to 02:35
 UTC). Every final layout (DEF and netlist) and every sign-off figure
 equals run 035's, but the bench's run time; so release 1.1's table below
-holds for this commit.
+held for that commit.
 
-Open for release 1.2:
+Open at release 1.2:
 
 - The slice's hold at FF is +1.3 ps standing alone, on input ports that
   the chip drives from the top's west strip (flat: +11.4 ps at FF); its
@@ -136,7 +237,7 @@ Run 034, the first try, is not a release: out-of-memory kills, caused by
 release runs started beside `make signoff`, and then the machine's
 shutdown cut it short (`runs/034_release_1_1.rst`). Release 1.0 (run 032, commit
 `9bccaee`) stays buildable; see below. The RTL is frozen at commit `b46ceb4` with two changes since, both
-in the top (see the specification's RTL freeze); the drop flag is a patch
+in the top, at release 1.1 (see the specification's RTL freeze); the drop flag is a patch
 of its own (`eco/metal_rtl.patch`).
 
 | configuration | verdict at `--release`, run 035 |
@@ -246,7 +347,9 @@ first part of run 035 (release 1.0's took 17 minutes alone). At commit
 `9275821`, with the grade's lock, design and bench checks added, it passed
 in 36 minutes beside two trial flows of run 036. At commit `cdefd0c`
 (the grade's code as released; later commits change documents only) it
-passed in 32 minutes beside run 038.
+passed in 32 minutes beside run 038. At commit `a9eafc8` (the register
+port's repair and the bench's reset tests) it passed in 52 minutes beside
+run 041's sign-off runs.
 
 `make signoff-1100` builds the 1.1 GHz grade (`flow/grade.mk`): the
 drop-in reference, the slice and top from empty variant folders in
