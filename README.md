@@ -70,7 +70,7 @@ The repair adds two endpoints under the `reg_rst_n` maximum delay, since
 The record was renewed from run 041's build (`signoff run --record --only
 exceptions`, commit `64edf90` and after). At the base and ECO tops every
 other figure lay within its 2%; at the drop flag top the setup slack did
-not (below). The base top was signed off again on the renewed record; the revision and drop flag tops were not.
+not (below). A second release run of the base top on the renewed record was under way at this commit; the revision and drop flag tops were not run again.
 
 | target | required | base | ECO revision | drop flag revision | measured by |
 |---|---|---|---|---|---|
