@@ -51,8 +51,10 @@ and ran each level's whole sign-off with the release bars (`signoff run
 by hand with its targets and thread counts, because the bench's tests were
 committed during the run (`a9eafc8`, before any top sign-off run), and two
 top sign-off runs were made again after out-of-memory kills and a stale
-list of frozen exceptions (`259cc74`). The figures below are run 041's, at
-commit `259cc74`.
+list of frozen exceptions (`259cc74`). The late change and the drop flag
+were made again by their scripts on the repaired base layouts, so no ECO
+script or patch was set aside. The figures below are run 041's, at commit
+`259cc74`.
 
 | configuration | run 041, `--release` |
 |---|---|
