@@ -115,6 +115,7 @@ top sign-off (drop flag), again                 6        17:20  81       fails `
 own checks (revision)                           serial   18:09  15       flat setup fails at SS
 own checks (base)                               serial   18:23  15       every check passes
 own checks (drop flag)                          serial   18:42  16       flat setup fails at SS
+top sign-off (base), on the renewed record      8        18:31  53       SIGNOFF PASS
 ==============================================  =======  =====  =======  ================================
 
 The top's flow gave setup +117.4 ps and hold +15.1 ps at its closure stage
@@ -132,7 +133,9 @@ configuration       verdict at ``--release``
                     levels, faults), on the old bench and again on the new one
 ``mrl_slice_eco``   SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels,
                     faults), on both benches
-``mrl_top``         SIGNOFF FAIL, ``record`` alone (29 passed); second run: under way
+``mrl_top``         SIGNOFF FAIL, ``record`` alone (29 passed); second run on the
+                    renewed record: SIGNOFF PASS (30 passed; not applicable: frozen,
+                    antenna, rebuilt, faults)
 ``mrl_top_eco``     SIGNOFF FAIL, ``record`` alone (30 passed)
 ``mrl_top_metal``   SIGNOFF FAIL, ``slack`` and ``record`` (29 passed)
 ==================  ====================================================================
@@ -202,6 +205,7 @@ flow was stopped at 16:37 to give the 1.0 GHz runs memory, so
 Not run
 -------
 
-The grade's top flow and sign-off, and the own checks of the grade. The
+The revision and drop flag tops' release runs on the renewed record. The
+grade's top flow and sign-off, and the own checks of the grade. The
 hand-off views. As before, a DRC draw outside sign-off's sample and a
 dynamic drop analysis.

@@ -61,7 +61,7 @@ script or patch was set aside. The figures below are run 041's, at commit
 | `mrl_slice` | SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) |
 | `mrl_slice_eco` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) |
 | `mrl_slice_1100` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) |
-| `mrl_top` | first run: SIGNOFF FAIL on `record` alone (29 passed): `excepted_endpoints` 814 against the recorded 812; second run on the renewed record: under way |
+| `mrl_top` | SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, faults), second run, on the renewed record; the first failed `record` alone on `excepted_endpoints` |
 | `mrl_top_eco` | SIGNOFF FAIL on `record` alone (30 passed): `excepted_endpoints` 814 against the recorded 812 |
 | `mrl_top_metal` | SIGNOFF FAIL on `slack` and `record` (29 passed): setup at SS -5.6 ps on the drop flag's path, and `excepted_endpoints` 814 |
 | `mrl_top_1100` | not run on the repaired RTL |
@@ -72,7 +72,7 @@ The repair adds two endpoints under the `reg_rst_n` maximum delay, since
 The record was renewed from run 041's build (`signoff run --record --only
 exceptions`, commit `64edf90` and after). At the base and ECO tops every
 other figure lay within its 2%; at the drop flag top the setup slack did
-not (below). A second release run of the base top on the renewed record was under way at this commit; the revision and drop flag tops were not run again.
+not (below). A second release run of the base top on the same build and the renewed record (commit `64edf90`, 18:31 to 19:24) gave SIGNOFF PASS, so the base revision is signed off at both levels on the repaired RTL, with every own check passing. The revision and drop flag tops were not run again.
 
 | target | required | base | ECO revision | drop flag revision | measured by |
 |---|---|---|---|---|---|
@@ -106,7 +106,8 @@ memory, so `mrl_top_1100` has no sign-off at this commit. Release 1.2
 (commit `88a82ac`) and release 1.1 (commit `1615fb6`) are signed off at
 their own commits, with the faults.
 
-Open at this commit:
+Closed at this commit: the base revision (`mrl_slice` and `mrl_top`) and
+the revision's and the grade's slices. Open at this commit:
 
 - The ECO revision's flat timing misses setup at SS by 21.4 ps on three
   endpoints (above). Both of its levels pass sign-off alone, so the repair
@@ -118,7 +119,7 @@ Open at this commit:
   metal-only change took as the nearest free spares on the repaired base
   top. It needs another mapping of those gates onto nearer spares, and the
   revision's sign-off again.
-- The tops' release runs on the renewed record (above).
+- The revision and drop flag tops' release runs on the renewed record.
 - The 1.1 GHz grade's top on the repaired RTL (`make signoff-1100`).
 - The hand-off views of the repaired revisions were not written in run 041.
 - The new tests' limits: a pins-only bench cannot see the core's done, so
