@@ -10,6 +10,7 @@ outputs to new nets, and the changed endpoints to those nets.
 
 import itertools
 import json
+import math
 import os
 import re
 import subprocess
@@ -174,9 +175,6 @@ def map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires
     rewired_at = {}
     for cell, pin, net in rewires:
         rewired_at.setdefault(final_net.get(net, net), []).append(cell)
-    assigned = {}
-    placed_at = {}
-    remaining = dict(free)
     # Gates nearest the endpoints go first, so that each gate is placed
     # towards loads that already have their spares.
     depth = {}
@@ -191,11 +189,16 @@ def map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires
             if below:
                 depth[name] = min(below) + 1
     order = sorted(gates, key=lambda gate: (depth.get(gate[0], len(gates)), gate[0]))
+    # Loads that a gate leaves behind a buffer chain (FAR LOADS below), by
+    # gate: they do not pull the gate towards them.
+    excluded = {}
+
     def hint(name, master, pins):
         # A gate that drives an endpoint stands beside it, since its other
         # inputs are nets of the layout that already run there.
+        skip = excluded.get(name, set())
         ends = [layout.place[cell][:2] for cell in rewired_at.get(bit_net[output_of(master, pins)], [])
-                if cell != "port" and cell in layout.place]
+                if cell != "port" and cell in layout.place and cell not in skip]
         if ends:
             return (sum(p[0] for p in ends) / len(ends), sum(p[1] for p in ends) / len(ends))
         points = []
@@ -210,81 +213,134 @@ def map_patch(layout, liberty, function_expression, new_cells, new_nets, rewires
                         points.append(placed_at[other])
             else:
                 for load in rewired_at.get(net, []):
-                    if load != "port" and load in layout.place:
+                    if load != "port" and load in layout.place and load not in skip:
                         points.append(layout.place[load][:2])
                 for other, other_master, other_pins in gates:
-                    if other in placed_at and any(b == bit and liberty[other_master]["dir"].get(p) == "in"
-                                                  for p, b in other_pins.items()):
+                    if other in placed_at and other not in skip and any(
+                            b == bit and liberty[other_master]["dir"].get(p) == "in" for p, b in other_pins.items()):
                         points.append(placed_at[other])
         if not points:
             return None
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    for round_ in range(3):
+    def assign():
+        """Each mapped gate, from the endpoints back, takes the free spare of
+        its cell nearest to its hint."""
+        placed_at.clear()
+        assigned.clear()
+        remaining.clear()
+        remaining.update(free)
+        for round_ in range(3):
+            for name, master, pins in order:
+                point = hint(name, master, pins)
+                if point:
+                    placed_at[name] = point
         for name, master, pins in order:
             point = hint(name, master, pins)
-            if point:
-                placed_at[name] = point
-    for name, master, pins in order:
-        point = hint(name, master, pins)
-        if point is None:
-            raise SystemExit(f"spare_map: mapped gate {name} connects to nothing placed")
-        x, y = point
-        candidates = [cell for cell, cell_master in remaining.items() if cell_master == master]
-        if not candidates:
-            raise SystemExit(f"spare_map: no free spare {master} left for the patch")
-        spare = min(candidates, key=lambda cell: (abs(layout.place[cell][0] - x) + abs(layout.place[cell][1] - y), cell))
-        del remaining[spare]
-        assigned[name] = spare
-        placed_at[name] = layout.place[spare][:2]
+            if point is None:
+                raise SystemExit(f"spare_map: mapped gate {name} connects to nothing placed")
+            x, y = point
+            candidates = [cell for cell, cell_master in remaining.items() if cell_master == master]
+            if not candidates:
+                raise SystemExit(f"spare_map: no free spare {master} left for the patch")
+            spare = min(candidates, key=lambda cell: (abs(layout.place[cell][0] - x) + abs(layout.place[cell][1] - y), cell))
+            del remaining[spare]
+            assigned[name] = spare
+            placed_at[name] = layout.place[spare][:2]
 
     # FAR LOADS
     # A small spare that drives loads far away is slow: one NOR2x1 for the
     # drop flag's four endpoints, one of them 120 um off, missed setup by
     # 15.6 ps, and a copy of it for each load, which lengthened the input
     # nets instead, by 134 ps (run 033). The loads of a mapped gate more
-    # than 60 um from it therefore move behind a free spare buffer placed
-    # nearest to the gate.
+    # than far_um from it therefore move behind a chain of free spare
+    # buffers. With those loads still pulling it, the drop flag's NOR2
+    # stood 80 um from its critical input's driver, an AO22x1, and its one
+    # buffer drove 160 um of wire alone: setup at SS -5.6 ps (run 041). So
+    # the far loads no longer pull the gate, which is placed again among
+    # its near loads and inputs, and the chain's buffers stand at even
+    # steps from the gate towards the far loads, each driving at most
+    # hop_um of wire: a wire's delay grows with the square of its length,
+    # and on that path a buffer cost about as much as 110 um of wire.
     buffers = sorted(master for master in masters
                      if len([p for p, d in liberty[master]["dir"].items() if d == "in"]) == 1
                      and re.fullmatch(r"\(?\s*\w+\s*\)?", liberty[master]["func"].get(
                          [p for p, d in liberty[master]["dir"].items() if d == "out"][0], "!")))
     far_um = 60.0
+    hop_um = 110.0
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def far_loads():
+        """{gate: (far gate loads as (gate, pin), far endpoint cells)}"""
+        found = {}
+        for name, master, pins in order:
+            driven = output_of(master, pins)
+            net = bit_net[driven]
+            at = placed_at[name]
+            far_gates = [(other, pin) for other, other_master, other_pins in gates for pin, bit in other_pins.items()
+                         if bit == driven and liberty[other_master]["dir"].get(pin) == "in"
+                         and distance(placed_at[other], at) > far_um * 1000]
+            far_cells = [cell for cell in rewired_at.get(final_net.get(net, net), []) if cell in layout.place
+                         and distance(layout.place[cell], at) > far_um * 1000]
+            if far_gates or far_cells:
+                found[name] = (far_gates, far_cells)
+        return found
+
+    assigned = {}
+    placed_at = {}
+    remaining = {}
+    assign()
+    # The gates are placed again without their far loads, until the far
+    # loads no longer change (a gate's move can make another load far).
+    for attempt in range(4):
+        far = far_loads()
+        wanted = {name: {other for other, _ in far_gates} | set(far_cells) for name, (far_gates, far_cells) in far.items()}
+        merged = {name: excluded.get(name, set()) | wanted.get(name, set()) for name in set(excluded) | set(wanted)}
+        if merged == excluded:
+            break
+        excluded = merged
+        assign()
+    else:
+        raise SystemExit("spare_map: the far loads did not settle in four placements")
+
     next_bit = 1 + max(bit for _, _, pins in gates for bit in pins.values() if isinstance(bit, int))
-    for name, master, pins in list(order):
+    for name, (far_gates, far_cells) in far_loads().items():
+        master, pins = [(m, p) for n, m, p in gates if n == name][0]
         driven = output_of(master, pins)
         net = bit_net[driven]
-        dx, dy = placed_at[name]
-        far_gates = [(other, pin) for other, other_master, other_pins in gates for pin, bit in other_pins.items()
-                     if bit == driven and liberty[other_master]["dir"].get(pin) == "in"
-                     and abs(placed_at[other][0] - dx) + abs(placed_at[other][1] - dy) > far_um * 1000]
-        far_cells = [cell for cell in rewired_at.get(final_net.get(net, net), []) if cell in layout.place
-                     and abs(layout.place[cell][0] - dx) + abs(layout.place[cell][1] - dy) > far_um * 1000]
-        if not far_gates and not far_cells:
-            continue
-        candidates = [cell for cell, cell_master in remaining.items() if cell_master in buffers]
-        if not candidates:
-            raise SystemExit(f"spare_map: no free spare buffer for the far loads of {name}")
-        spare = min(candidates, key=lambda cell: (abs(layout.place[cell][0] - dx) + abs(layout.place[cell][1] - dy), cell))
-        buffer_master = remaining.pop(spare)
-        in_pin = [p for p, d in liberty[buffer_master]["dir"].items() if d == "in"][0]
-        out_pin = [p for p, d in liberty[buffer_master]["dir"].items() if d == "out"][0]
-        internal_count += 1
-        bit_net[next_bit] = f"metal_net_{internal_count}"
-        buffer_name = f"{name}_far"
-        gates.append((buffer_name, buffer_master, {in_pin: driven, out_pin: next_bit}))
-        order.append(gates[-1])
-        assigned[buffer_name] = spare
-        placed_at[buffer_name] = layout.place[spare][:2]
+        start = placed_at[name]
+        ends = [placed_at[other] for other, _ in far_gates] + [layout.place[cell][:2] for cell in far_cells]
+        target = (sum(p[0] for p in ends) / len(ends), sum(p[1] for p in ends) / len(ends))
+        hops = max(1, math.ceil(distance(start, target) / (hop_um * 1000)))
+        source_bit = driven
+        for step in range(hops):
+            ideal = (start[0] + (target[0] - start[0]) * step / hops, start[1] + (target[1] - start[1]) * step / hops)
+            candidates = [cell for cell, cell_master in remaining.items() if cell_master in buffers]
+            if not candidates:
+                raise SystemExit(f"spare_map: no free spare buffer for the far loads of {name}")
+            spare = min(candidates, key=lambda cell: (distance(layout.place[cell], ideal), cell))
+            buffer_master = remaining.pop(spare)
+            in_pin = [p for p, d in liberty[buffer_master]["dir"].items() if d == "in"][0]
+            out_pin = [p for p, d in liberty[buffer_master]["dir"].items() if d == "out"][0]
+            internal_count += 1
+            bit_net[next_bit] = f"metal_net_{internal_count}"
+            buffer_name = f"{name}_far" if step == 0 else f"{name}_far{step}"
+            gates.append((buffer_name, buffer_master, {in_pin: source_bit, out_pin: next_bit}))
+            order.append(gates[-1])
+            assigned[buffer_name] = spare
+            placed_at[buffer_name] = layout.place[spare][:2]
+            source_bit = next_bit
+            next_bit += 1
         for other, pin in far_gates:
             for gate in gates:
                 if gate[0] == other:
-                    gate[2][pin] = next_bit
+                    gate[2][pin] = source_bit
         if far_cells:
             moved = final_net.get(net, net)
-            rewires = [(cell, pin, bit_net[next_bit]) if final_net.get(rewired, rewired) == moved and cell in far_cells
+            rewires = [(cell, pin, bit_net[source_bit]) if final_net.get(rewired, rewired) == moved and cell in far_cells
                        else (cell, pin, rewired) for cell, pin, rewired in rewires]
-        next_bit += 1
 
     # PLAN
     def tcl(text):
