@@ -75,7 +75,7 @@ mrl_top_1100,bench_window_cycles,2039
 mrl_top_1100,cell_area_um2,1023.21
 mrl_top_1100,core_area_um2,318396
 mrl_top_1100,die_area_um2,320963
-mrl_top_1100,excepted_endpoints,812
+mrl_top_1100,excepted_endpoints,814
 mrl_top_1100,exceptions,12
 mrl_top_1100,hold_slack_ns,0.014418
 mrl_top_1100,lookup_slot_use,1
