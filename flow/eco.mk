@@ -125,9 +125,15 @@ ECO_TOP_PATCH_RESULTS = $(ECO_TOP_WORK)/results/asap7/mrl_top/eco_patch
 ECO_TOP_SETUP_ORFS = $(ECO_TOP_ORFS) FLOW_VARIANT=eco_setup
 ECO_TOP_SETUP_RESULTS = $(ECO_TOP_WORK)/results/asap7/mrl_top/eco_setup
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/mrl_top/eco
+ECO_TOP_BOUNDARY_ORFS = $(ECO_TOP_ORFS) FLOW_VARIANT=eco_boundary
+ECO_TOP_BOUNDARY_RESULTS = $(ECO_TOP_WORK)/results/asap7/mrl_top/eco_boundary
 # The top has no closure stage of its own in the base revision; the slice's
 # serves, with the slice's margins.
 ECO_TOP_CLOSURE = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=5
+# Slew at SS, in ps, above which a slice input gets a repeater in the
+# revision's top (flow/mrl_top/eco_boundary.tcl): the kit's limit for the
+# cells that receive it inside the slice.
+ECO_BOUNDARY_SLEW = 320
 
 .PHONY: eco-plan-top eco-layout-top
 eco-plan-top: synth-eco-top
@@ -150,8 +156,9 @@ eco-layout-top: eco-plan-top
 	cp $(ECO_TOP_PATCH_RESULTS)/6_1_fill.sdc $(ECO_TOP_PATCH_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory eco-close-top
 
-# Setup repair on the patched layout's extraction, then the closure ECO
-# stage (slew and hold) and the stock finish stages.
+# Setup repair on the patched layout's extraction, repeaters for the slice
+# inputs over ECO_BOUNDARY_SLEW, then the closure ECO stage (slew and hold)
+# and the stock finish stages.
 .PHONY: eco-close-top
 eco-close-top:
 	rm -rf $(foreach folder,results logs reports objects,$(ECO_TOP_WORK)/$(folder)/asap7/mrl_top/eco_setup)
@@ -161,8 +168,14 @@ eco-close-top:
 		ECO_SPEF=$(ECO_TOP_PATCH_RESULTS)/6_final.spef ECO_SDC=$(ECO_TOP_PATCH_RESULTS)/6_final.sdc
 	$(ECO_TOP_SETUP_ORFS) do-6_report
 	cp $(ECO_TOP_SETUP_RESULTS)/6_1_fill.sdc $(ECO_TOP_SETUP_RESULTS)/6_final.sdc
+	rm -rf $(foreach folder,results logs reports objects,$(ECO_TOP_WORK)/$(folder)/asap7/mrl_top/eco_boundary)
+	$(ECO_TOP_BOUNDARY_ORFS) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/mrl_top/eco_boundary.tcl RUN_LOG_NAME_STEM=6_0_eco_boundary \
+		ECO_BOUNDARY_SLEW=$(ECO_BOUNDARY_SLEW) ECO_ODB=$(ECO_TOP_SETUP_RESULTS)/6_final.odb \
+		ECO_SPEF=$(ECO_TOP_SETUP_RESULTS)/6_final.spef ECO_SDC=$(ECO_TOP_SETUP_RESULTS)/6_final.sdc
+	$(ECO_TOP_BOUNDARY_ORFS) do-6_report
+	cp $(ECO_TOP_BOUNDARY_RESULTS)/6_1_fill.sdc $(ECO_TOP_BOUNDARY_RESULTS)/6_final.sdc
 	$(ECO_TOP_ORFS) $(ECO_TOP_CLOSURE) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/mrl_slice/eco_closure.tcl RUN_LOG_NAME_STEM=6_0_eco_closure \
-		ECO_ODB=$(ECO_TOP_SETUP_RESULTS)/6_final.odb ECO_SPEF=$(ECO_TOP_SETUP_RESULTS)/6_final.spef ECO_SDC=$(ECO_TOP_SETUP_RESULTS)/6_final.sdc
+		ECO_ODB=$(ECO_TOP_BOUNDARY_RESULTS)/6_final.odb ECO_SPEF=$(ECO_TOP_BOUNDARY_RESULTS)/6_final.spef ECO_SDC=$(ECO_TOP_BOUNDARY_RESULTS)/6_final.sdc
 	$(ECO_TOP_ORFS) do-6_report
 	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
 	$(ECO_TOP_ORFS) do-gds
