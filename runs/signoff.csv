@@ -96,21 +96,21 @@ mrl_top_eco,bench_latency_cycles,25
 mrl_top_eco,bench_lookups,1974
 mrl_top_eco,bench_table_writes,44
 mrl_top_eco,bench_window_cycles,2000
-mrl_top_eco,cell_area_um2,1023.65
+mrl_top_eco,cell_area_um2,1025.76
 mrl_top_eco,core_area_um2,318396
 mrl_top_eco,die_area_um2,320963
 mrl_top_eco,eco_lookup_rate,0.99145
 mrl_top_eco,excepted_endpoints,814
 mrl_top_eco,exceptions,12
-mrl_top_eco,hold_slack_ns,0.00981
+mrl_top_eco,hold_slack_ns,0.015415
 mrl_top_eco,lookup_slot_use,1.009
 mrl_top_eco,max_delays_ns,15
 mrl_top_eco,period_ns,1
-mrl_top_eco,power_mw,751.668
-mrl_top_eco,setup_slack_ns,0.086414
+mrl_top_eco,power_mw,751.661
+mrl_top_eco,setup_slack_ns,0.086479
 mrl_top_eco,synth_cells,4050
-mrl_top_eco,timed_endpoints,9678
-mrl_top_eco,wire_length_um,127279
+mrl_top_eco,timed_endpoints,9668
+mrl_top_eco,wire_length_um,127407
 mrl_top_metal,bench_latency_cycles,25
 mrl_top_metal,bench_lookups,1993
 mrl_top_metal,bench_table_writes,39
