@@ -108,7 +108,8 @@ Findings
      - Both come from ``reg_clk`` flops loaded from the held snapshot after
        the synchronized done. The crossing has a datapath-only maximum delay.
      - ``signoff run --early`` on the top's netlist passes sdc, constrained
-       and exceptions; the full run's slack in ``func`` is not yet run
+       and exceptions; the full run's slack in ``func`` passes at every top
+       (runs 041 and 042)
    * - R8
      - Source level 6 and the result SRAM stacked in column G need 63.6 um in
        a 43 um band.
@@ -144,7 +145,8 @@ Findings
      - Port budgets count from the mean arrival at the port registers, so the
        common latency cancels. Those registers must arrive within 5% of the
        period of their mean.
-     - the full run's clocks and sdc checks on ``mrl_top``; not yet run
+     - the full run's clocks and sdc checks on ``mrl_top`` pass, port skew
+       23.6 ps at SS against 50 (run 041)
 
 Second reading
 --------------
@@ -171,8 +173,8 @@ Second reading
        clock.
      - ``scripts/check_async_resets.py`` on the top's synthesized netlist
        in CI (only the synchronizers' first two stages clear
-       asynchronously; passes) and the bench's core reset runs; the
-       sign-off crossings check is not yet run
+       asynchronously; passes), the bench's core reset runs, and the
+       sign-off crossings check at every top (runs 041 and 042)
    * - C2
      - If busy drops when the request is withdrawn, a register-port reset can
        let a second write leave dispatch while the first still waits in the

@@ -17,12 +17,10 @@ the three revisions (base, ECO and drop flag), each with SIGNOFF PASS at
 ``--release``; release 1.0 is commit ``9bccaee`` (run 032). Figures that
 come from a build name their run. The hand-off files are made by ``make
 handoff`` from whichever build is in ``build/``, and their SDC carry that
-build's own latencies; those of run 035's build are given below, and run
-039 built the three 1.0 GHz revisions again after release 1.2 with the
-same layouts, figures and view latencies. The register port's reset repair
-(run 041) placed and routed every top again. No hand-off views have been
-written from those tops yet, so the top latencies below are still run
-035's.
+build's own latencies. Those given below are from the hand-off views of
+run 042, written from the tops that the register port's reset repair
+placed and routed again (runs 041 and 042); the slices did not change, and
+their latencies are still run 035's.
 
 Pins
 ----
@@ -87,21 +85,21 @@ arrive with the slices' registers.
 =======  ===========  ============  ===========  ====================================  ====================
 clock    level        period (ps)   uncertainty  latency SS / TT / FF (ps)             run
 =======  ===========  ============  ===========  ====================================  ====================
-clk      ``mrl_top``  1000          30 / 8       500.6 / 385.0 / 322.3                 run 035, top views
-reg_clk  ``mrl_top``  4000          120 / 8      98.9 / 74.5 / 60.6                    run 035, top views
+clk      ``mrl_top``  1000          30 / 8       516.1 / 396.0 / 330.9                 run 042, top views
+reg_clk  ``mrl_top``  4000          120 / 8      100.7 / 76.2 / 62.2                   run 042, top views
 clk      slice        1000          30 / 8       231.1 / 189.9 / 168.5 (estimates)     run 035, slice views
 =======  ===========  ============  ===========  ====================================  ====================
 
 The uncertainty is for setup and hold. In shift both clocks run at 10 ns
 with 300 ps of setup uncertainty.
 
-At SS the top's 141 port registers on ``clk`` arrive from 487.4 to
-502.7 ps and its 197 on ``reg_clk`` from 95.5 to 102.3 ps, and the mean of
-all of its ``clk`` registers is 504.7 ps (run 035, base revision; every
-latency of the ECO revision's views is within 0.3 ps of the base's, and
-the drop flag top's port registers on ``clk`` arrive at 503.2, 386.7 and
-323.6 ps, 1.3 to 2.6 ps later than the base's, from 487.4 to 509.2 ps at
-SS). The slice's tree also
+At SS the top's 141 port registers on ``clk`` arrive from 503.7 to
+518.7 ps and its 197 on ``reg_clk`` from 97.7 to 104.7 ps, and the mean of
+all of its ``clk`` registers is 518.6 ps (run 042's views of run 041's base
+top; the drop flag top's views give the same latencies, since its change
+moves no clock wire, and the ECO revision's port registers on ``clk``
+arrive at 512.9, 393.7 and 329.1 ps, 1.8 to 3.2 ps before the base's, from
+498.5 to 517.2 ps at SS). The slice's tree also
 drives the SRAM clock pins, whose capacitance comes from the SRAMs'
 typical-only views at every corner, so the slice's latencies are estimates.
 At SS its sinks, SRAMs included, arrive from 209.4 to 269.2 ps (run 035).
@@ -433,8 +431,8 @@ writes them with the other revisions'). Their SDC are at 909 ps.
 =======  ===========  ============  ===========  ====================================  ====================
 clock    level        period (ps)   uncertainty  latency SS / TT / FF (ps)             run
 =======  ===========  ============  ===========  ====================================  ====================
-clk      ``mrl_top``  909           27.3 / 8     495.2 / 381.1 / 319.4                 run 038, top views
-reg_clk  ``mrl_top``  4000          120 / 8      96.8 / 72.9 / 59.2                    run 038, top views
+clk      ``mrl_top``  909           27.3 / 8     499.3 / 384.0 / 321.5                 run 042, top views
+reg_clk  ``mrl_top``  4000          120 / 8      98.0 / 73.7 / 59.9                    run 042, top views
 clk      slice        909           27.3 / 8     224.1 / 183.8 / 163.2 (estimates)     run 038, slice views
 =======  ===========  ============  ===========  ====================================  ====================
 
@@ -446,10 +444,10 @@ less 300 ps, 609 ps, into the west strip (the specification's 1.1 GHz
 grade).
 
 Port registers: at SS the top's 142 port registers on ``clk`` lie within
-18.6 ps of the mean clock arrival of its ``clk`` registers (515.1 ps), and
-its 197 on ``reg_clk`` within 2.8 ps of theirs; a slice's 408 port
-registers lie within 26.0 ps of its registers' mean (233.4 ps), against a
-limit of 45.45 ps, 5% of the period (sign-off's port skew, run 038). The
+21.6 ps of the mean clock arrival of its ``clk`` registers (516.8 ps), and
+its 197 on ``reg_clk`` within 3.5 ps of theirs (sign-off's port skew, run
+042); a slice's 408 port registers lie within 26.0 ps of its registers'
+mean (233.4 ps) (run 038), against a limit of 45.45 ps, 5% of the period. The
 slice's clock taps are balanced for the grade (``TREE_BALANCE_PS``), which
 brought a group of the write unit's port registers from 48 ps before the
 mean to within the limit (run 037).
@@ -460,4 +458,4 @@ SRAMs' figures come from their typical-only views: 825.2 mW for the top
 with its eight slices, each slice 102.8 mW (base 1.1 at 1.0 GHz: 752 and
 93.7 mW). Static drop, on the same bump sites: 1.59% on VDD and 1.52% on VSS at the
 top (base 1.1: 1.45% and 1.39%), and 0.45% on VDD
-and 0.42% on VSS in a slice (run 038; limits 2.2% and 0.8%).
+and 0.42% on VSS in a slice (runs 038 and 042, the same figures; limits 2.2% and 0.8%).

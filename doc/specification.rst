@@ -1332,6 +1332,21 @@ setup and +10.1 ps hold, with 3 existing cells moved. At the top, the ECO
 register on a free-clock leaf and scan chain of the dispatch unit's
 registers and 56 gates; the closure stage adds two repeaters.
 
+On the base top that the register port's reset repair laid out again (run
+042), the top's ECO sweeps 32 cells and adds the ``stall_taken`` register
+and 62 gates. The base top's long nets down the west strip reach 133 of
+slice 4's and slice 0's inputs with a slew above the kit's 320 ps limit, up
+to 602 ps at SS, and the slow edge costs the revision's write-wait logic
+time that the slice's single-valued view does not show. A stage between
+the setup repair and the closure stage (``flow/mrl_top/eco_boundary.tcl``)
+therefore puts a BUFx4f repeater on each such input, spread from 30% to
+70% of the way from its driver, and in two more rounds on fresh
+extractions repeats the inputs that rerouting pushed over the limit: 149
+repeaters in all, with one input left at 327.1 ps. The closure stage then
+adds two repeaters. Flat timing of the revision has setup +20.8 ps at
+SS, +29.5 ps on the dispatch unit's write address into slice 4's
+write-wait logic.
+
 Run 032, release 1.0 at commit ``9bccaee``, rebuilt both revisions from a
 clean checkout with ``make signoff`` and gave the same figures, with
 SIGNOFF PASS at both levels of both revisions, also at ``--release``.
@@ -1374,10 +1389,12 @@ copy of the RTL. Its logic is one NAND of hit and bit 29 and an AND on each
 of the four register inputs, or what the spare cells beside the merge can
 build of it. The RTL stays frozen.
 
-As built (run 033, and the same in runs 034 and 035), each endpoint keeps its old input net and gains an AND2
-spare beside it, with "hit and not bit 29" from a NOR2 spare near the merge
-behind a BUFx4 spare, because the RPF-failure event register stands 260 um
-west of the result registers. Six spares are used and no cell is added,
-removed, resized or moved. Sign-off's equivalence check proves the layout
-against the patched RTL's synthesis, and the event path keeps +65.7 ps of
-setup at SS.
+As built on the repaired base top (run 042), each endpoint keeps its old
+input net and gains an AND2 spare beside it, with "hit and not bit 29" from
+a NOR2 spare beside the result registers, 23 um from the driver of bit 29.
+The RPF-failure event register stands about 215 um west of that NOR2, so
+its AND2 takes the signal through two BUFx4 spares, one beside the NOR2 and
+one about halfway. Seven spares are used and no cell is added, removed,
+resized or moved. Sign-off's equivalence check proves the layout against
+the patched RTL's synthesis, and the event path keeps +77.0 ps of setup at
+SS.

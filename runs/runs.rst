@@ -33,7 +33,9 @@ the grade slice's closure-stage shorts again on run 038's layout; its row
 gives the slice as read by that stage and the markers left in its two
 forms. Run 041 repaired the register port across resets and built the
 three 1.0 GHz revisions again; its row gives the base slice, which did not
-change, and its record the tops and the grade's slice.
+change, and its record the tops and the grade's slice. Run 042 closed the
+drop flag and ECO revision tops and the grade's top on run 041's builds;
+its row gives the ECO revision's top, and its record the other two.
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -79,4 +81,5 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 039  039_rebuild_1_0_ghz.rst     1be88cf      sign-off        +39.3     0         +7.7       0         0        1,673
 040  040_closure_shorts.rst      88a82ac      closure ECO     +5.8      0         +1.3       not read  27; 2    not read
 041  041_regport_resets.rst      259cc74      sign-off        +39.3     0         +7.7       0         0        1,673
+042  042_revision_tops.rst       7e321ad      sign-off        +86.5     0         +15.4      0         0        1,026
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

@@ -44,84 +44,86 @@ while the port's reset synchronizer is set. The top bench's new tests
 `reset_done_write`, `reset_done_read` and `reg_reset_start` fail on the RTL
 before the repair and pass on it, in every revision's bench.
 
-Run 041 built the three 1.0 GHz revisions again from the repaired RTL,
-from an empty `build/` in a fresh clone with the locked limits beside it,
-and ran each level's whole sign-off with the release bars (`signoff run
---release`). The parts of `make signoff` after the base top's flow were run
-by hand with its targets and thread counts, because the bench's tests were
-committed during the run (`a9eafc8`, before any top sign-off run), and two
-top sign-off runs were made again after out-of-memory kills and a stale
-list of frozen exceptions (`259cc74`). The late change and the drop flag
-were made again by their scripts on the repaired base layouts, so no ECO
-script or patch was set aside. The figures below are run 041's, at commit
-`259cc74`.
+Run 041 built the three 1.0 GHz revisions again from the repaired RTL in a
+fresh clone with an empty `build/` and the locked limits beside it, ran
+each level's whole sign-off with the release bars (`signoff run
+--release`), and signed off the base revision at both levels. Run 042
+(`runs/042_revision_tops.rst`) closed the rest in the same build folders:
+the drop flag top with another mapping of its gates onto the spares
+(`flow/scripts/spare_map.py`, commit `ecf89e6`), the ECO revision's top
+with repeaters on its slow slice inputs (`flow/mrl_top/eco_boundary.tcl`,
+commit `7e321ad`), and the grade's top flow, stopped in run 041, run on to
+its end. The slices did not change: every slice figure of release 1.1's
+table and of release 1.2's grade slice came out the same in run 041.
 
-| configuration | run 041, `--release` |
-|---|---|
-| `mrl_slice` | SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) |
-| `mrl_slice_eco` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) |
-| `mrl_slice_1100` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) |
-| `mrl_top` | SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, faults), second run, on the renewed record; the first failed `record` alone on `excepted_endpoints` |
-| `mrl_top_eco` | SIGNOFF FAIL on `record` alone (30 passed): `excepted_endpoints` 814 against the recorded 812 |
-| `mrl_top_metal` | SIGNOFF FAIL on `slack` and `record` (29 passed): setup at SS -5.6 ps on the drop flag's path, and `excepted_endpoints` 814 |
-| `mrl_top_1100` | not run on the repaired RTL |
+| configuration | verdict at `--release` | run, commit of the run's sources |
+|---|---|---|
+| `mrl_slice` | SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 041, `43919d1` with the bench of `a9eafc8` |
+| `mrl_slice_eco` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) | 041, as above |
+| `mrl_slice_1100` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) | 041, as above |
+| `mrl_top` | SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 041, on the record of `64edf90` |
+| `mrl_top_eco` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) | 042, `26eda1e` |
+| `mrl_top_metal` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) | 042, `344367f` |
+| `mrl_top_1100` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) | 042, `344367f` |
 
-The repair adds two endpoints under the `reg_rst_n` maximum delay, since
-`port_req` now sees the port's reset synchronizer, so every top's
-`excepted_endpoints` changed from 812 to 814. Sign-off counts it exactly.
-The record was renewed from run 041's build (`signoff run --record --only
-exceptions`, commit `64edf90` and after). At the base and ECO tops every
-other figure lay within its 2%; at the drop flag top the setup slack did
-not (below). A second release run of the base top on the same build and the renewed record (commit `64edf90`, 18:31 to 19:24) gave SIGNOFF PASS, so the base revision is signed off at both levels on the repaired RTL, with every own check passing. The revision and drop flag tops were not run again.
+Every own check passes at all four tops: the base in run 041, the ECO and
+drop flag revisions and the grade in run 042. The ECO revision's new stage
+stopped at its old end check with one input left at 327.1 ps; the stage
+now reports such an input instead, and the rest of its make recipe was run
+by hand on the stage's database (the run record gives the commands). The
+figures below are those runs'; each sign-off figure is within its 2% of
+`runs/signoff.csv`, whose `excepted_endpoints` were
+renewed to 814 at every top (the repaired `port_req` sees the `reg_rst_n`
+synchronizer, so two more endpoints fall under its maximum delay) and whose
+ECO revision's figures were renewed for its repeaters (commit `26eda1e`).
 
-| target | required | base | ECO revision | drop flag revision | measured by |
+| target | required | base (041) | ECO revision (042) | drop flag revision (042) | measured by |
 |---|---|---|---|---|---|
-| setup at SS / hold at FF, top, routed | slack at least 0 | +117.4 / +15.5 ps (release 1.1: +124.3 / +9.8) | +70.1 / +15.5 ps (+86.4 / +9.8) | **-5.6** / +15.4 ps | sign-off |
-| flat timing, both modes, SS and FF | slack at least 0 | setup +103.6 ps, hold +44.6 ps at SS; hold +8.1 ps at FF | setup **-21.4 ps** at SS (3 endpoints), hold +44.5 ps at SS | setup **-3.6 ps** at SS (1 endpoint), hold +44.6 ps at SS; hold +8.1 ps at FF | own check |
-| clock insertion / skew (flat, SS) | at most 600 / 100 ps | 579.9 / 68.5 ps | 579.9 / 68.9 ps | 579.9 / 68.5 ps | own check |
-| port skew at the top's port registers, SS | within 50 ps | 23.6 ps | 23.6 ps | 23.6 ps | sign-off |
+| setup at SS / hold at FF, top, routed | slack at least 0 | +117.4 / +15.5 ps | +86.5 / +15.4 ps | +77.0 / +15.4 ps | sign-off |
+| flat timing, both modes, SS and FF | slack at least 0 | setup +103.6 ps, hold +44.6 ps at SS; hold +8.1 ps at FF | setup +20.8 ps (inside the slices; +29.5 ps on `u_dispatch.wr_addr[13]`, -21.4 ps in run 041), hold +43.6 ps at SS; hold +8.1 ps at FF | setup +82.2 ps, hold +44.6 ps at SS; hold +8.1 ps at FF | own check |
+| clock insertion / skew (flat, SS) | at most 600 / 100 ps | 579.9 / 68.5 ps | 575.0 / 65.5 ps | 579.9 / 68.5 ps | own check |
+| port skew at the top's port registers, SS | within 50 ps | 23.6 ps | 24.9 ps | 23.6 ps | sign-off |
 | static IR drop, top (estimate) | 2.2% | 1.45% | 1.45% | 1.45% | sign-off |
 | power with eight slices (estimate, TT) | none set | 752.2 mW | 751.7 mW | 752.2 mW | sign-off |
-| SLVT share | at most 32% | 4.26% top, 2.61% in all | 4.24% top, 2.63% in all | 4.26% top, 2.61% in all | own check |
-| mutants at the top | 85% (control 70%) | 100% (100%) | 93.3% (95%); survivor `write_pending` stuck at 1, as before | 100% (100%) | sign-off |
-| top cells | about 10,000 (estimate) | 4,006 synthesized, 6,876 placed | 4,045 and 6,908; 0 moved | 4,013 synthesized, 6,876 placed; 0 added, removed, resized or moved | sign-off |
+| SLVT share | at most 32% | 4.26% top, 2.61% in all | 4.15% top, 2.63% in all | 4.26% top, 2.61% in all | own check |
+| mutants at the top | 85% (control 70%) | 100% (100%) | 93.3% (95%); survivors below | 100% (100%) | sign-off |
+| top cells | about 10,000 (estimate) | 4,006 synthesized, 6,876 placed | 4,045 synthesized, 7,058 placed; 214 added (62 gates and `stall_taken` of the change, 149 slice-input and 2 closure repeaters), 32 removed, 0 moved | 4,013 synthesized, 6,876 placed; 7 spares used, 18 nets rerouted; 0 cells added, removed, resized or moved | sign-off |
 | lookup rate under sustained writes | goal 0.98 | 1,993 lookups in 2,032 cycles with 39 writes | 0.991 (2,783 lookups, 66 writes, 2,807 cycles) | base rate | sign-off bench |
 
-The slices did not change: every slice figure of release 1.1's table and
-of release 1.2's grade slice came out the same in run 041. The ECO
-revision's flat setup miss is on `u_dispatch.wr_addr[13]` into slice 4's
-write unit (`wait_count`, `waiting`). The dispatch register is clocked
-579.7 ps after `clk` at SS and the slice's register at 465.7 ps, and the
-register drives twelve loads from an SDFHx1. Both levels pass alone
-against their budgets. On the repaired base top the dispatch unit's
-registers are the latest sinks of the whole tree (579.9 ps at SS, where
-release 1.1's latest sink was at 567.0 ps and its revision's flat setup
-was +20.8 ps), and the revision's slice keeps only +0.5 ps on that port
-path.
+The grade at 909 ps (run 042): top setup at SS +13.4 ps and hold at FF
++7.2 ps (release 1.2: +26.3 and +14.4 ps); flat setup +4.3 ps and hold
++31.7 ps at SS, hold +7.2 ps at FF; clock insertion 569.1 ps and skew
+60.2 ps at SS; SLVT 3.66% at the top and 2.33% in all; power 825.2 mW
+(estimate). Its slice's figures are release 1.2's.
 
-The 1.1 GHz grade is not signed off on the repaired RTL. Its slice gave
-SIGNOFF PASS at `--release` again in run 041 (30 passed), with release
-1.2's figures, but its top flow was stopped to give the 1.0 GHz runs
-memory, so `mrl_top_1100` has no sign-off at this commit. Release 1.2
-(commit `88a82ac`) and release 1.1 (commit `1615fb6`) are signed off at
-their own commits, with the faults.
+`make handoff-base handoff-eco handoff-metal` and `make handoff-1100`
+wrote the hand-off views of the four revisions from these builds; their
+latencies are in the integration notes.
 
-Closed at this commit: the base revision (`mrl_slice` and `mrl_top`) and
-the revision's and the grade's slices. Open at this commit:
+Closed at this commit: the three 1.0 GHz revisions and the 1.1 GHz grade,
+each signed off at both levels with the release bars. Release 1.2 (commit
+`88a82ac`) and release 1.1 (commit `1615fb6`) are signed off at their own
+commits, with the faults. Open:
 
-- The ECO revision's flat timing misses setup at SS by 21.4 ps on three
-  endpoints (above). Both of its levels pass sign-off alone, so the repair
-  lies in the revision's top, on the dispatch register's drive or its clock
-  leaf, and needs the revision's top ECO and sign-off again.
-- The drop flag revision misses setup at SS by 5.6 ps at sign-off (3.6 ps
-  flat) on `u_slice_3/res_hit_out` to `u_merge.events[2]`, through the
-  spare NOR2 and BUFx4 of cluster 16 and the AND2 of cluster 27, which the
-  metal-only change took as the nearest free spares on the repaired base
-  top. It needs another mapping of those gates onto nearer spares, and the
-  revision's sign-off again.
-- The revision and drop flag tops' release runs on the renewed record.
-- The 1.1 GHz grade's top on the repaired RTL (`make signoff-1100`).
-- The hand-off views of the repaired revisions were not written in run 041.
+- The slices' inputs' slew. The base, drop flag and grade tops drive 133
+  (grade: 140) slice inputs with a slew above the kit's 320 ps limit for
+  the cells that receive them, up to 602 ps at SS: long nets down the west
+  strip from the dispatch unit and the request inputs to slice 4's edge
+  (105 `wr_data_in`, 10 `wr_addr_in`, 9 `req_src_in`, 6 `req_grp_in`) and
+  3 of slice 0's `req_grp_in`. Neither level's sign-off judges them: the
+  slice's view gives its inputs no slew limit, and its setup and hold
+  constraints are single values taken with the slice's own BUFx2 input
+  driver, so the top reads them as if the edge were sharp. Flat timing,
+  which sees the slow edges, passes at these tops. The ECO revision's top
+  has repeaters on them (`eco_boundary.tcl`), but for one input left at
+  327.1 ps. The remedy for the other tops is an input slew limit in the
+  slice's views, or the same stage in every top's flow, and a new layout
+  of those tops. Releases 1.0 to 1.2 were not measured.
+- Surviving mutants in the ECO revision's top (93.3% of all, 95% of those
+  in control logic): the dispatch unit's `write_pending` stuck at 1 (both
+  draws), argued equivalent at the top's pins, and slice 3's
+  `vectors_read` with its reset value inverted (the draw of all mutants),
+  which earlier records did not list. No test was added for them.
 - The new tests' limits: a pins-only bench cannot see the core's done, so
   `reset_done_read` requires the count from before the reset only for an
   acknowledge that comes before `rst_n` rise + 4 `clk` + 2 `reg_clk`
@@ -408,8 +410,10 @@ derives the patch from the routed base top and the patched synthesis as
 for the late change; an endpoint whose new function lies inside its old
 one keeps its old net and gains an AND with the revised signal of fewest
 leaves. `flow/scripts/spare_map.py` maps the new gates by ABC onto the
-spare cells' functions, repeats a gate for each of its loads, and takes
-for each the nearest free spare. `flow/scripts/metal_patch.tcl` then moves
+spare cells' functions and takes for each the free spare nearest to what it
+connects to. Loads more than 60 um from a gate do not pull it towards them:
+they move behind a chain of spare buffers at most 110 um apart, the first
+beside the gate. `flow/scripts/metal_patch.tcl` then moves
 pins only: spare inputs off their tie nets, the changed register inputs
 onto the new nets. It checks that no cell is added, removed, resized or
 moved, takes the fillers out for routing and puts them back in place, and
@@ -454,8 +458,11 @@ The late change is applied to the routed base levels by scripts, in
   (`flow/scripts/eco_patch.tcl`): edits inside an incremental global
   route, the slice's kept whitespace freed, new cells legalised with every
   existing cell locked, the changed nets routed again. `eco_setup.tcl` then
-  resizes the cells of failing setup paths on the extracted parasitics,
-  and the closure ECO stage repairs slew and hold, as for the base. Where
+  resizes the cells of failing setup paths on the extracted parasitics. At
+  the top, `flow/mrl_top/eco_boundary.tcl` next puts a repeater on each
+  slice input that the top drives with a slew over 320 ps at SS, in up to
+  three rounds on fresh extractions. The closure ECO stage then repairs
+  slew and hold, as for the base. Where
   no size of a driver brings its net within the slew margin (a scan flop,
   which has one size, driving a new gate far away), the closure stage
   inserts a repeater for the far loads.
