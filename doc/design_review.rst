@@ -109,7 +109,7 @@ Findings
        the synchronized done. The crossing has a datapath-only maximum delay.
      - ``signoff run --early`` on the top's netlist passes sdc, constrained
        and exceptions; the full run's slack in ``func`` passes at every top
-       (runs 041 and 042)
+       (run 043)
    * - R8
      - Source level 6 and the result SRAM stacked in column G need 63.6 um in
        a 43 um band.
@@ -146,7 +146,7 @@ Findings
        common latency cancels. Those registers must arrive within 5% of the
        period of their mean.
      - the full run's clocks and sdc checks on ``mrl_top`` pass, port skew
-       23.6 ps at SS against 50 (run 041)
+       23.6 ps at SS against 50 (run 043)
 
 Second reading
 --------------
@@ -174,7 +174,7 @@ Second reading
      - ``scripts/check_async_resets.py`` on the top's synthesized netlist
        in CI (only the synchronizers' first two stages clear
        asynchronously; passes), the bench's core reset runs, and the
-       sign-off crossings check at every top (runs 041 and 042)
+       sign-off crossings check at every top (run 043)
    * - C2
      - If busy drops when the request is withdrawn, a register-port reset can
        let a second write leave dispatch while the first still waits in the

@@ -18,9 +18,9 @@ the three revisions (base, ECO and drop flag), each with SIGNOFF PASS at
 come from a build name their run. The hand-off files are made by ``make
 handoff`` from whichever build is in ``build/``, and their SDC carry that
 build's own latencies. Those given below are from the hand-off views of
-run 042, written from the tops that the register port's reset repair
-placed and routed again (runs 041 and 042); the slices did not change, and
-their latencies are still run 035's.
+run 043, written from the builds of its ``make signoff`` and ``make
+signoff-1100``; the slices did not change with the register port's
+repair, and their latencies are still run 035's.
 
 Pins
 ----
@@ -85,8 +85,8 @@ arrive with the slices' registers.
 =======  ===========  ============  ===========  ====================================  ====================
 clock    level        period (ps)   uncertainty  latency SS / TT / FF (ps)             run
 =======  ===========  ============  ===========  ====================================  ====================
-clk      ``mrl_top``  1000          30 / 8       516.1 / 396.0 / 330.9                 run 042, top views
-reg_clk  ``mrl_top``  4000          120 / 8      100.7 / 76.2 / 62.2                   run 042, top views
+clk      ``mrl_top``  1000          30 / 8       516.1 / 396.0 / 330.9                 run 043, top views
+reg_clk  ``mrl_top``  4000          120 / 8      100.7 / 76.2 / 62.2                   run 043, top views
 clk      slice        1000          30 / 8       231.1 / 189.9 / 168.5 (estimates)     run 035, slice views
 =======  ===========  ============  ===========  ====================================  ====================
 
@@ -95,7 +95,7 @@ with 300 ps of setup uncertainty.
 
 At SS the top's 141 port registers on ``clk`` arrive from 503.7 to
 518.7 ps and its 197 on ``reg_clk`` from 97.7 to 104.7 ps, and the mean of
-all of its ``clk`` registers is 518.6 ps (run 042's views of run 041's base
+all of its ``clk`` registers is 518.6 ps (run 043's views of its base
 top; the drop flag top's views give the same latencies, since its change
 moves no clock wire, and the ECO revision's port registers on ``clk``
 arrive at 512.9, 393.7 and 329.1 ps, 1.8 to 3.2 ps before the base's, from
@@ -431,8 +431,8 @@ writes them with the other revisions'). Their SDC are at 909 ps.
 =======  ===========  ============  ===========  ====================================  ====================
 clock    level        period (ps)   uncertainty  latency SS / TT / FF (ps)             run
 =======  ===========  ============  ===========  ====================================  ====================
-clk      ``mrl_top``  909           27.3 / 8     499.3 / 384.0 / 321.5                 run 042, top views
-reg_clk  ``mrl_top``  4000          120 / 8      98.0 / 73.7 / 59.9                    run 042, top views
+clk      ``mrl_top``  909           27.3 / 8     499.3 / 384.0 / 321.5                 run 043, top views
+reg_clk  ``mrl_top``  4000          120 / 8      98.0 / 73.7 / 59.9                    run 043, top views
 clk      slice        909           27.3 / 8     224.1 / 183.8 / 163.2 (estimates)     run 038, slice views
 =======  ===========  ============  ===========  ====================================  ====================
 
@@ -446,7 +446,7 @@ grade).
 Port registers: at SS the top's 142 port registers on ``clk`` lie within
 21.6 ps of the mean clock arrival of its ``clk`` registers (516.8 ps), and
 its 197 on ``reg_clk`` within 3.5 ps of theirs (sign-off's port skew, run
-042); a slice's 408 port registers lie within 26.0 ps of its registers'
+043); a slice's 408 port registers lie within 26.0 ps of its registers'
 mean (233.4 ps) (run 038), against a limit of 45.45 ps, 5% of the period. The
 slice's clock taps are balanced for the grade (``TREE_BALANCE_PS``), which
 brought a group of the write unit's port registers from 48 ps before the
@@ -458,4 +458,4 @@ SRAMs' figures come from their typical-only views: 825.2 mW for the top
 with its eight slices, each slice 102.8 mW (base 1.1 at 1.0 GHz: 752 and
 93.7 mW). Static drop, on the same bump sites: 1.59% on VDD and 1.52% on VSS at the
 top (base 1.1: 1.45% and 1.39%), and 0.45% on VDD
-and 0.42% on VSS in a slice (runs 038 and 042, the same figures; limits 2.2% and 0.8%).
+and 0.42% on VSS in a slice (runs 038 and 043, the same figures; limits 2.2% and 0.8%).

@@ -1332,8 +1332,8 @@ setup and +10.1 ps hold, with 3 existing cells moved. At the top, the ECO
 register on a free-clock leaf and scan chain of the dispatch unit's
 registers and 56 gates; the closure stage adds two repeaters.
 
-On the base top that the register port's reset repair laid out again (run
-042), the top's ECO sweeps 32 cells and adds the ``stall_taken`` register
+On the base top that the register port's reset repair laid out again (runs
+041 to 043), the top's ECO sweeps 32 cells and adds the ``stall_taken`` register
 and 62 gates. The base top's long nets down the west strip reach 133 of
 slice 4's and slice 0's inputs with a slew above the kit's 320 ps limit, up
 to 602 ps at SS, and the slow edge costs the revision's write-wait logic
@@ -1389,7 +1389,7 @@ copy of the RTL. Its logic is one NAND of hit and bit 29 and an AND on each
 of the four register inputs, or what the spare cells beside the merge can
 build of it. The RTL stays frozen.
 
-As built on the repaired base top (run 042), each endpoint keeps its old
+As built on the repaired base top (runs 042 and 043), each endpoint keeps its old
 input net and gains an AND2 spare beside it, with "hit and not bit 29" from
 a NOR2 spare beside the result registers, 23 um from the driver of bit 29.
 The RPF-failure event register stands about 215 um west of that NOR2, so

@@ -35,7 +35,11 @@ forms. Run 041 repaired the register port across resets and built the
 three 1.0 GHz revisions again; its row gives the base slice, which did not
 change, and its record the tops and the grade's slice. Run 042 closed the
 drop flag and ECO revision tops and the grade's top on run 041's builds;
-its row gives the ECO revision's top, and its record the other two.
+its row gives the ECO revision's top, and its record the other two. Run
+043 is one ``make signoff`` and one ``make signoff-1100`` of commit
+``76c1731`` from clean checkouts, every layout and figure equal to runs
+041 and 042; its row gives the base slice, and its record the other six
+configurations.
 
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 run  record                      commit       stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC      area (um2)
@@ -82,4 +86,5 @@ run  record                      commit       stage reached   WNS (ps)  TNS (ps)
 040  040_closure_shorts.rst      88a82ac      closure ECO     +5.8      0         +1.3       not read  27; 2    not read
 041  041_regport_resets.rst      259cc74      sign-off        +39.3     0         +7.7       0         0        1,673
 042  042_revision_tops.rst       7e321ad      sign-off        +86.5     0         +15.4      0         0        1,026
+043  043_clean_rebuild.rst       76c1731      sign-off        +39.3     0         +7.7       0         0        1,673
 ===  ==========================  ===========  ==============  ========  ========  =========  ========  =======  ==========

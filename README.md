@@ -30,108 +30,92 @@ the slice's SRAM columns are drawn in `runs/img/mrl_slice_columns.png`.
 
 ## Status
 
-The register path across resets was repaired at commit `43919d1`
-(`runs/041_regport_resets.rst`). Three faults were present in every
-revision and in the grade: after a core reset between a request's done and
-its acknowledge, the next write was acknowledged and never written; a
-counter read across a core reset could load `reg_rdata` from a snapshot
-that the core was reloading; and a request first seen in the second
-`reg_clk` cycle after `reg_rst_n` fell was forwarded during the port's
-reset and done twice. A request that the core has finished now keeps its
-done through a core reset until the port withdraws it, the core's
-`port_req` synchronizer is cleared by no reset, and `port_req` rises only
-while the port's reset synchronizer is set. The top bench's new tests
-`reset_done_write`, `reset_done_read` and `reg_reset_start` fail on the RTL
-before the repair and pass on it, in every revision's bench.
+Commit `76c1731` is signed off at every level, the three 1.0 GHz
+revisions and the 1.1 GHz grade. Run 043 (`runs/043_clean_rebuild.rst`)
+ran one `make signoff` and one `make signoff-1100`, each in a fresh clone
+of that commit with an empty `build/` and the locked limits beside it.
+Every sign-off run inside them is a release run (`signoff run
+--release`), and every own check passed. `make signoff` ended with exit
+status 0 after 5 hours 45 minutes (04:06 to 09:51 UTC), and `make
+signoff-1100` after 2 hours 44 minutes (06:37 to 09:22 UTC). The run
+record also gives the starts that did not count. Later commits change
+documents only.
 
-Run 041 built the three 1.0 GHz revisions again from the repaired RTL in a
-fresh clone with an empty `build/` and the locked limits beside it, ran
-each level's whole sign-off with the release bars (`signoff run
---release`), and signed off the base revision at both levels. Run 042
-(`runs/042_revision_tops.rst`) closed the rest in the same build folders:
-the drop flag top with another mapping of its gates onto the spares
-(`flow/scripts/spare_map.py`, commit `ecf89e6`), the ECO revision's top
-with repeaters on its slow slice inputs (`flow/mrl_top/eco_boundary.tcl`,
-commit `7e321ad`), and the grade's top flow, stopped in run 041, run on to
-its end. The slices did not change: every slice figure of release 1.1's
-table and of release 1.2's grade slice came out the same in run 041.
+| configuration | verdict at `--release`, run 043 |
+|---|---|
+| `mrl_slice` | SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) |
+| `mrl_slice_eco` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) |
+| `mrl_top` | SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, faults) |
+| `mrl_top_eco` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) |
+| `mrl_top_metal` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) |
+| `mrl_slice_1100` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) |
+| `mrl_top_1100` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) |
 
-| configuration | verdict at `--release` | run, commit of the run's sources |
-|---|---|---|
-| `mrl_slice` | SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | 041, `43919d1` with the bench of `a9eafc8` |
-| `mrl_slice_eco` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) | 041, as above |
-| `mrl_slice_1100` | SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults) | 041, as above |
-| `mrl_top` | SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, faults) | 041, on the record of `64edf90` |
-| `mrl_top_eco` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) | 042, `26eda1e` |
-| `mrl_top_metal` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) | 042, `344367f` |
-| `mrl_top_1100` | SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt, faults) | 042, `344367f` |
+Every ECO and metal-only change in the tree (the slice's closure stage,
+the late change's patches and stages at both levels, the drop flag's
+mapping onto the spares) runs inside these make targets on the layouts
+that they build; none is kept for an older layout. Figures are run 043's,
+from `signoff` or an own check as the last column says.
 
-Every own check passes at all four tops: the base in run 041, the ECO and
-drop flag revisions and the grade in run 042. The ECO revision's new stage
-stopped at its old end check with one input left at 327.1 ps; the stage
-now reports such an input instead, and the rest of its make recipe was run
-by hand on the stage's database (the run record gives the commands). The
-figures below are those runs'; each sign-off figure is within its 2% of
-`runs/signoff.csv`, whose `excepted_endpoints` were
-renewed to 814 at every top (the repaired `port_req` sees the `reg_rst_n`
-synchronizer, so two more endpoints fall under its maximum delay) and whose
-ECO revision's figures were renewed for its repeaters (commit `26eda1e`).
-
-| target | required | base (041) | ECO revision (042) | drop flag revision (042) | measured by |
+| target | required | base | ECO revision | drop flag revision | measured by |
 |---|---|---|---|---|---|
-| setup at SS / hold at FF, top, routed | slack at least 0 | +117.4 / +15.5 ps | +86.5 / +15.4 ps | +77.0 / +15.4 ps | sign-off |
-| flat timing, both modes, SS and FF | slack at least 0 | setup +103.6 ps, hold +44.6 ps at SS; hold +8.1 ps at FF | setup +20.8 ps (inside the slices; +29.5 ps on `u_dispatch.wr_addr[13]`, -21.4 ps in run 041), hold +43.6 ps at SS; hold +8.1 ps at FF | setup +82.2 ps, hold +44.6 ps at SS; hold +8.1 ps at FF | own check |
+| setup at SS / hold at FF, routed | slack at least 0 | slice +39.3 / +7.7 ps; top +117.4 / +15.5 ps | slice +0.5 / +7.7 ps; top +86.5 / +15.4 ps | top +77.0 / +15.4 ps | sign-off |
+| flat timing, both modes, SS and FF | slack at least 0 | setup +103.6 ps, hold +44.6 ps at SS; hold +8.1 ps at FF | setup +20.8 ps, hold +43.6 ps at SS; hold +8.1 ps at FF | setup +82.2 ps, hold +44.6 ps at SS; hold +8.1 ps at FF | own check |
 | clock insertion / skew (flat, SS) | at most 600 / 100 ps | 579.9 / 68.5 ps | 575.0 / 65.5 ps | 579.9 / 68.5 ps | own check |
-| port skew at the top's port registers, SS | within 50 ps | 23.6 ps | 24.9 ps | 23.6 ps | sign-off |
-| static IR drop, top (estimate) | 2.2% | 1.45% | 1.45% | 1.45% | sign-off |
+| port skew at the port registers, SS | within 50 ps | slice 34.5 ps, top 23.6 ps | slice 34.7 ps, top 24.9 ps | top 23.6 ps | sign-off |
+| static IR drop (estimate) | 3% (slice 0.8%, top 2.2%) | slice 0.51%, top 1.45% | slice 0.51%, top 1.45% | top 1.45% | sign-off |
 | power with eight slices (estimate, TT) | none set | 752.2 mW | 751.7 mW | 752.2 mW | sign-off |
-| SLVT share | at most 32% | 4.26% top, 2.61% in all | 4.15% top, 2.63% in all | 4.26% top, 2.61% in all | own check |
-| mutants at the top | 85% (control 70%) | 100% (100%) | 93.3% (95%); survivors below | 100% (100%) | sign-off |
-| top cells | about 10,000 (estimate) | 4,006 synthesized, 6,876 placed | 4,045 synthesized, 7,058 placed; 214 added (62 gates and `stall_taken` of the change, 149 slice-input and 2 closure repeaters), 32 removed, 0 moved | 4,013 synthesized, 6,876 placed; 7 spares used, 18 nets rerouted; 0 cells added, removed, resized or moved | sign-off |
+| SLVT share | at most 32% | 2.50% slice, 4.26% top, 2.61% in all | 2.52% slice, 4.15% top, 2.63% in all | 4.26% top, 2.61% in all | own check |
+| mutants, all (control logic) | 85% (70%) | slice 96.7% (100%), top 100% (100%) | slice 100% (100%), top 93.3% (95%) | top 100% (100%) | sign-off |
+| cells | about 20,000 a slice, 10,000 at the top (estimate) | slice 7,799 synthesized, 12,212 placed; top 4,006 and 6,876 | slice 7,872 and 12,240, 60 added, 32 removed, 1 moved; top 4,045 and 7,058, 214 added (62 gates and `stall_taken` of the change, 149 slice-input and 2 closure repeaters), 32 removed, 0 moved | top 4,013 and 6,876; 7 spares used, 0 cells added, removed, resized or moved | sign-off |
 | lookup rate under sustained writes | goal 0.98 | 1,993 lookups in 2,032 cycles with 39 writes | 0.991 (2,783 lookups, 66 writes, 2,807 cycles) | base rate | sign-off bench |
 
-The grade at 909 ps (run 042): top setup at SS +13.4 ps and hold at FF
-+7.2 ps (release 1.2: +26.3 and +14.4 ps); flat setup +4.3 ps and hold
-+31.7 ps at SS, hold +7.2 ps at FF; clock insertion 569.1 ps and skew
-60.2 ps at SS; SLVT 3.66% at the top and 2.33% in all; power 825.2 mW
-(estimate). Its slice's figures are release 1.2's.
+The grade at 909 ps: slice setup at SS +3.9 ps and hold at FF +1.3 ps;
+top +13.4 and +7.2 ps; flat setup +4.3 ps and hold +31.7 ps at SS, hold
++7.2 ps at FF; clock insertion 569.1 ps and skew 60.2 ps at SS; SLVT 2.24% in the
+slice, 3.66% at the top and 2.33% in all; power 825.2 mW (estimate).
+Top port skew is 21.6 ps at SS against 45.45 ps. The slice's other
+figures are those of release 1.2's table below.
 
 `make handoff-base handoff-eco handoff-metal` and `make handoff-1100`
-wrote the hand-off views of the four revisions from these builds; their
+wrote the four revisions' hand-off views from run 043's builds; their
 latencies are in the integration notes.
 
-Closed at this commit: the three 1.0 GHz revisions and the 1.1 GHz grade,
-each signed off at both levels with the release bars. Release 1.2 (commit
-`88a82ac`) and release 1.1 (commit `1615fb6`) are signed off at their own
-commits, with the faults. Open:
+Open:
 
 - The slices' inputs' slew. The base, drop flag and grade tops drive 133
   (grade: 140) slice inputs with a slew above the kit's 320 ps limit for
-  the cells that receive them, up to 602 ps at SS: long nets down the west
-  strip from the dispatch unit and the request inputs to slice 4's edge
-  (105 `wr_data_in`, 10 `wr_addr_in`, 9 `req_src_in`, 6 `req_grp_in`) and
-  3 of slice 0's `req_grp_in`. Neither level's sign-off judges them: the
-  slice's view gives its inputs no slew limit, and its setup and hold
-  constraints are single values taken with the slice's own BUFx2 input
-  driver, so the top reads them as if the edge were sharp. Flat timing,
-  which sees the slow edges, passes at these tops. The ECO revision's top
-  has repeaters on them (`eco_boundary.tcl`), but for one input left at
+  the cells that receive them, up to 602 ps at SS (run 042's probe of the
+  same layouts): long nets down the west
+  strip from the dispatch unit and the request inputs to slice 4's edge,
+  and 3 of slice 0's `req_grp_in`. Neither level's sign-off judges them,
+  since the slice's view gives its inputs no slew limit and single-valued
+  setup and hold taken with a sharp edge. Flat timing, which sees the slow
+  edges, passes at these tops. The ECO revision's top has repeaters on
+  them (`flow/mrl_top/eco_boundary.tcl`), but for one input left at
   327.1 ps. The remedy for the other tops is an input slew limit in the
-  slice's views, or the same stage in every top's flow, and a new layout
-  of those tops. Releases 1.0 to 1.2 were not measured.
-- Surviving mutants in the ECO revision's top (93.3% of all, 95% of those
-  in control logic): the dispatch unit's `write_pending` stuck at 1 (both
-  draws), argued equivalent at the top's pins, and slice 3's
-  `vectors_read` with its reset value inverted (the draw of all mutants),
-  which earlier records did not list. No test was added for them.
-- The new tests' limits: a pins-only bench cannot see the core's done, so
-  `reset_done_read` requires the count from before the reset only for an
-  acknowledge that comes before `rst_n` rise + 4 `clk` + 2 `reg_clk`
-  periods; `reg_reset_start` writes an absent code and so checks slots and
-  the acknowledge, not the table. The bench's usual requester answers a
-  cycle late and did not show the first fault; the new tests use the
-  fastest requester that the handshake allows.
-- The open items of releases 1.2 and 1.1 below still hold.
+  slice's views, or the same stage in every top's flow, and new layouts.
+  Releases 1.0 to 1.2 were not measured.
+- Surviving mutants in the ECO revision's top: the dispatch unit's
+  `write_pending` stuck at 1 (both draws), argued equivalent at the top's
+  pins, and slice 3's `vectors_read` with its reset value inverted (the
+  draw of all mutants). No test was added for them. The slice's
+  `req_valid_out` stuck at 1 is killed only by the slice bench
+  (`test=slice_ports`), an extra bench that `--release` does not count.
+- The register port's reset tests have limits. A pins-only bench cannot
+  see the core's done, so `reset_done_read` requires the count from
+  before the reset only for an acknowledge that comes no later than 4
+  `clk` and 2 `reg_clk` periods after `rst_n` rises, and `reg_reset_start`
+  writes an absent code and so checks slots and the acknowledge, not the
+  table.
+- No decap, since the kit's Liberty has no decap cell and no dynamic drop
+  analysis is installed. The integration notes give the free rows.
+- DRC is a sample: sign-off runs the deck on 656 of the top's 3,276
+  windows and 80 of the slice's 399, does not judge the markers of the
+  rules that stock blocks break too, and reads the slice's SRAMs as their
+  LEF pins alone.
+- Power and IR drop figures are estimates, since the SRAMs' power comes
+  from their typical-only views.
 
 ## Release 1.2
 
@@ -369,7 +353,8 @@ grade's figures, `make record-1100` signs both levels off whole with
 the release run (run 037). `make handoff-1100` writes the grade's hand-off
 views into `build/handoff/1100`, and `make handoff` writes them after the
 other revisions', so it needs both whole builds in the build folder. Run 038's `make signoff-1100` took 2 hours 20 minutes, beside a
-`.ci/run` for its first 20 minutes.
+`.ci/run` for its first 20 minutes, and run 043's 2 hours 44 minutes,
+beside `make signoff`.
 
 `make signoff` rebuilds the three revisions from an empty `build/` to GDS
 and signs off each level whole: the slice, its closure ECO and views; the
@@ -387,10 +372,12 @@ others and the revised top's, the last, 10), with a log each in
 inside `make signoff` is a release run (`signoff run --release`, set by
 `SIGNOFF_RUN_FLAGS`), so that the one run both signs off and releases the
 five configurations; the `signoff-*-run` targets alone run without it.
-Release 1.0's run took 2 hours 48 minutes for two revisions. A top's
-sign-off run needs about 16 GB at its peak and a top flow about 9 GB, so
-nothing else heavy should run beside `make signoff` on a 48 GB machine
-(run 034). `make handoff` writes the
+Run 043's took 5 hours 45 minutes for three revisions, beside the grade's run. A top's sign-off run needs
+about 16 GB at its peak and a top flow about 9 GB. While its three top
+sign-off runs and the revised top's ECO run side by side, `make signoff`
+alone holds about 40 GB, and in run 043 the kernel stopped a `make
+signoff-1100` that ran beside it for memory. On a 48 GB machine the two are
+best run one after the other. `make handoff` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and a
 stand-alone SDC per mode and corner): the base revision's into
 `build/handoff`, the ECO revision's into `build/handoff/eco` and the drop
